@@ -236,19 +236,34 @@ module cfg #(
         end
     end
 
-    // Timestamp entries pop on a read of the info register that returns valid.
+    // Timestamp entries pop on a read of the info register that returned valid. The pop follows the
+    // read by one cycle and takes the valid bit from response_data, because the read path from a far
+    // port leaves no time for the pop decode in the same cycle.
+    reg         pop_check;
+    reg         pop_rx_info;
+    reg         pop_tx_info;
+    reg  [1:0]  pop_port;
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            ts_rx_pop <= 4'd0;
-            ts_tx_pop <= 4'd0;
+            pop_check   <= 1'b0;
+            pop_rx_info <= 1'b0;
+            pop_tx_info <= 1'b0;
+            pop_port    <= 2'd0;
+            ts_rx_pop   <= 4'd0;
+            ts_tx_pop   <= 4'd0;
         end else begin
-            ts_rx_pop <= 4'd0;
-            ts_tx_pop <= 4'd0;
-            if (read_step && opcode_read && port_page && read_value[31]) begin
-                if (offset == 8'h0B)
-                    ts_rx_pop[port_index] <= 1'b1;
-                if (offset == 8'h0D)
-                    ts_tx_pop[port_index] <= 1'b1;
+            pop_check   <= read_step && opcode_read && port_page;
+            pop_rx_info <= offset == 8'h0B;
+            pop_tx_info <= offset == 8'h0D;
+            pop_port    <= port_index;
+            ts_rx_pop   <= 4'd0;
+            ts_tx_pop   <= 4'd0;
+            if (pop_check && response_data[31]) begin
+                if (pop_rx_info)
+                    ts_rx_pop[pop_port] <= 1'b1;
+                if (pop_tx_info)
+                    ts_tx_pop[pop_port] <= 1'b1;
             end
         end
     end

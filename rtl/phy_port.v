@@ -51,7 +51,7 @@ module phy_port #(
     output wire         energy,
     output wire         sync_lock,
     output wire         remote_locked,
-    output wire         in_reset,
+    output reg          in_reset,
     output wire [6:0]   sticky_set,
     output wire [6:0]   count_inc,
     output wire [3:0]   loop_latency,
@@ -99,6 +99,29 @@ module phy_port #(
 
     assign smp_pop = dsp_run ? smp_pop_dsp : smp_pop_idle;
 
+    // RESET STATUS
+    // Registered again on its way to the status register in the configuration unit.
+    wire in_reset_link;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            in_reset <= 1'b0;
+        else
+            in_reset <= in_reset_link;
+    end
+
+    // MARCH TEST FLAG
+    // Registered here because the flag comes across the die from the BIST controller. The controller
+    // waits eight cycles before the march, which covers the extra cycle.
+    reg mbist_run_port;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            mbist_run_port <= 1'b0;
+        else
+            mbist_run_port <= mbist_run;
+    end
+
     link_ctrl #(
         .PORT (PORT)
     ) u_link_ctrl (
@@ -113,7 +136,7 @@ module phy_port #(
         .sync_lock     (sync_lock),
         .port_enable   (port_enable),
         .ed_threshold  (ed_threshold),
-        .mbist_run     (mbist_run),
+        .mbist_run     (mbist_run_port),
         .link_state    (link_state),
         .energy        (energy),
         .dsp_run       (dsp_run),
@@ -122,7 +145,7 @@ module phy_port #(
         .ctl_up        (ctl_up),
         .line_down     (line_down),
         .link_clear    (link_clear),
-        .in_reset      (in_reset),
+        .in_reset      (in_reset_link),
         .link_up       (link_up),
         .en_rx         (en_rx),
         .en_tx         (en_tx),
@@ -434,7 +457,7 @@ module phy_port #(
         .short_gap   (short_gap),
         .rx_frame    (rx_frame),
         .rx_dropped  (rx_dropped),
-        .mbist_run   (mbist_run),
+        .mbist_run   (mbist_run_port),
         .bist_en     (bist_en),
         .bist_men    (bist_men),
         .bist_wen    (bist_wen),
@@ -591,7 +614,7 @@ module phy_port #(
         .txb_last       (txb_last),
         .txb_bad        (txb_bad),
         .tx_overflow    (tx_overflow),
-        .mbist_run      (mbist_run),
+        .mbist_run      (mbist_run_port),
         .bist_en        (bist_en),
         .bist_men       (bist_men),
         .bist_wen       (bist_wen),

@@ -265,17 +265,32 @@ module rx_ffe #(
             assign ffe_coef[16*i+15 -: 16] = 16'd0;
         end
     endgenerate
-    assign ffe_coef[16*FFE_TAPS-1:0] = reported;
+
+    // COEFFICIENT READBACK
+    // The configuration unit reads a copy one cycle late, so that the coefficient registers stay next
+    // to their multipliers and do not drift toward the register file.
+    localparam [16*FFE_TAPS-1:0] REPORTED_INIT = {{(16 * FFE_TAPS - 32){1'b0}}, CURSOR_INIT[18:3], CURSOR_INIT[18:3]};
+
+    reg [16*FFE_TAPS-1:0] reported_copy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reported_copy <= REPORTED_INIT;
+        else
+            reported_copy <= reported;
+    end
+
+    assign ffe_coef[16*FFE_TAPS-1:0] = reported_copy;
 
     // POST-CURSOR SUM
     // The second slot folds the first-slot products into one register, and the shared product
     // registers then keep the second-slot products until the symbol's adder tree.
     reg signed [16:0] post_total;
-    integer t;
+    integer post_term;
     always @(*) begin
         post_total = {cursor_product[15], cursor_product};
-        for (t = 0; t < SHARED; t = t + 1)
-            post_total = post_total + {shared_products[16*t+15], shared_products[16*t+15 -: 16]};
+        for (post_term = 0; post_term < SHARED; post_term = post_term + 1)
+            post_total = post_total + {shared_products[16*post_term+15], shared_products[16*post_term+15 -: 16]};
     end
 
     reg signed [16:0] post_sum;
@@ -291,6 +306,7 @@ module rx_ffe #(
 
     // ADDER TREE
     reg signed [18:0] total;
+    integer t;
     always @(*) begin
         total = 19'sd8 + {{3{cursor_product[15]}}, cursor_product} + {{2{post_sum[16]}}, post_sum};
         for (t = 0; t < SHARED; t = t + 1)

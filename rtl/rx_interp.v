@@ -82,20 +82,37 @@ module rx_interp (
 
     // FARROW COEFFICIENTS
     // c0..c3 are twice the Catmull-Rom coefficients so that they stay integers, built from three
-    // sample differences.
-    wire signed [7:0]  s_m1 = next0;
-    wire signed [7:0]  s_0  = next1;
-    wire signed [7:0]  s_1  = next2;
-    wire signed [7:0]  s_2  = next3;
+    // sample differences. Both windows, shifted and held, are worked out in parallel and pop picks
+    // one at the register, because pop settles late in the cycle.
+    function [39:0] farrow;
+        input signed [7:0] s_m1;
+        input signed [7:0] s_0;
+        input signed [7:0] s_1;
+        input signed [7:0] s_2;
+        reg signed [8:0]  rise;
+        reg signed [8:0]  prior;
+        reg signed [8:0]  span;
+        reg signed [9:0]  outer;
+        reg signed [8:0]  coef1;
+        reg signed [11:0] coef2;
+        reg signed [10:0] coef3;
+        begin
+            rise   = s_1 - s_0;
+            prior  = s_0 - s_m1;
+            span   = s_2 - s_m1;
+            outer  = prior + span;
+            coef1  = s_1 - s_m1;
+            coef2  = (rise <<< 2) - outer;
+            coef3  = span - rise - (rise <<< 1);
+            farrow = {s_0, coef1, coef2, coef3};
+        end
+    endfunction
 
-    wire signed [8:0]  rise   = s_1 - s_0;
-    wire signed [8:0]  prior = s_0 - s_m1;
-    wire signed [8:0]  span   = s_2 - s_m1;
-    wire signed [9:0]  outer  = prior + span;
-
-    wire signed [8:0]  coef1 = s_1 - s_m1;
-    wire signed [11:0] coef2 = (rise <<< 2) - outer;
-    wire signed [10:0] coef3 = span - rise - (rise <<< 1);
+    wire [39:0] shifted_coefs = farrow(window1, window2, window3, smp_data);
+    wire [39:0] held_coefs    = farrow(window0, window1, window2, window3);
+    wire [39:0] next_coefs    = pop ? shifted_coefs : held_coefs;
+    wire [15:0] shifted_index = smp_count[15:0] - 16'd2;
+    wire [15:0] held_index    = newest_index - 16'd2;
 
     reg  signed [7:0]  c_base;
     reg  signed [8:0]  c1_reg;
@@ -115,12 +132,12 @@ module rx_interp (
             c_index <= 16'd0;
         end else begin
             c_valid <= issue;
-            c_base  <= s_0;
-            c1_reg  <= coef1;
-            c2_reg  <= coef2;
-            c3_reg  <= coef3;
+            c_base  <= next_coefs[39:32];
+            c1_reg  <= next_coefs[31:23];
+            c2_reg  <= next_coefs[22:11];
+            c3_reg  <= next_coefs[10:0];
             c_mu    <= slot_mu;
-            c_index <= next_index - 16'd2;
+            c_index <= pop ? shifted_index : held_index;
         end
     end
 

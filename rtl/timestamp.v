@@ -225,6 +225,29 @@ module timestamp (
         .q     (fe_acknowledge)
     );
 
+    // TRANSMIT BYTE MONITOR
+    // The byte stream is watched one cycle late, because txb_valid and txb_ready settle late in the
+    // cycle. A stamp reaches the parser many cycles after its frame's first byte, so pairing is not
+    // affected.
+    reg         tx_seen_take;
+    reg  [7:0]  tx_seen_data;
+    reg         tx_seen_last;
+    reg         tx_seen_bad;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            tx_seen_take <= 1'b0;
+            tx_seen_data <= 8'd0;
+            tx_seen_last <= 1'b0;
+            tx_seen_bad  <= 1'b0;
+        end else begin
+            tx_seen_take <= txb_valid & txb_ready;
+            tx_seen_data <= txb_data;
+            tx_seen_last <= txb_last;
+            tx_seen_bad  <= txb_bad;
+        end
+    end
+
     // TRANSMIT FRAME PARSER
     reg         tx_expect_first;
     reg  [5:0]  tx_count;
@@ -234,11 +257,11 @@ module timestamp (
     reg         tx_parsed;         // frame ended, stamp not yet paired
     reg         tx_parsed_event;
 
-    wire        tx_take = txb_valid & txb_ready;
+    wire        tx_take = tx_seen_take;
     wire [5:0]  tx_byte = tx_expect_first ? 6'd0 : tx_count;
     wire        tx_stamp_arrives = core_request != core_seen;
-    wire        tx_event = tx_ptp & (tx_type[3:2] == 2'd0) & (tx_count == 6'd46) & ~txb_bad;
-    wire        tx_frame_end = tx_take & txb_last;
+    wire        tx_event = tx_ptp & (tx_type[3:2] == 2'd0) & (tx_count == 6'd46) & ~tx_seen_bad;
+    wire        tx_frame_end = tx_take & tx_seen_last;
 
     // Stamps and frames are paired in order. A stamp still held when the next frame starts is stale and dropped.
     wire        tx_pair_now = (tx_frame_end & (tx_stamp_valid | tx_stamp_arrives))
@@ -275,17 +298,17 @@ module timestamp (
             end
 
             if (tx_take) begin
-                tx_expect_first <= txb_last;
+                tx_expect_first <= tx_seen_last;
                 if (tx_byte != 6'd46)
                     tx_count <= tx_byte + 6'd1;
                 if (tx_byte == 6'd12)
-                    tx_ptp <= txb_data == 8'h88;
+                    tx_ptp <= tx_seen_data == 8'h88;
                 if (tx_byte == 6'd13)
-                    tx_ptp <= tx_ptp & (txb_data == 8'hF7);
+                    tx_ptp <= tx_ptp & (tx_seen_data == 8'hF7);
                 if (tx_byte == 6'd14)
-                    tx_type <= txb_data[3:0];
+                    tx_type <= tx_seen_data[3:0];
                 if (tx_byte == 6'd44 || tx_byte == 6'd45)
-                    tx_sequence <= {tx_sequence[7:0], txb_data};
+                    tx_sequence <= {tx_sequence[7:0], tx_seen_data};
             end
         end
     end

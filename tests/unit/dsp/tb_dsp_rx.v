@@ -165,7 +165,7 @@ module tb_dsp_rx;
             symbols = symbols + 1;
         end
         if (smp_pop)
-            read = read + 1;
+            read <= read + 1;
         if (sym_valid || itp_valid || smp_pop)
             last_activity = cycle;
         cycle = cycle + 1;
