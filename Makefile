@@ -1,5 +1,6 @@
 TOP := punelo_top
 NUM_THREADS ?= 8
+ROUTE_THREADS ?= 12
 FFE_TAPS ?= 4
 PERIOD_PS := 8333
 
@@ -17,12 +18,16 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_splash -exit
 FLOW_ENV := TOP=$(TOP) OUT_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: ci synth floorplan place ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route final gds signoff handoff ci-flow check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png $(BUILD)/timing.rpt
+cts: $(BUILD)/4_hold.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # CONTENT HASHES
 # A stage's hash file is rewritten only when the content of its inputs changes, so a stage reruns on
@@ -59,12 +64,81 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
 
 # GLOBAL PLACEMENT, SCAN STITCHING AND REPAIR
 $(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb FORCE
-	$(call inputs_hash,$(BUILD)/2_floorplan.odb flow/setup.tcl flow/scan.tcl flow/rc.tcl flow/place.tcl \
+	$(call inputs_hash,$(BUILD)/2_floorplan.odb flow/setup.tcl flow/scan.tcl flow/rc.tcl flow/place.tcl flow/legalize.tcl \
 		constraints/func.sdc constraints/board.sdc,)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(call timed,place,$(FLOW_ENV) SDC=constraints/func.sdc $(OPENROAD) flow/place.tcl > $(BUILD)/3_place.log 2>&1 \
 		|| { tail -20 $(BUILD)/3_place.log; exit 1; })
+
+# CLOCK TREES, SETUP AND FUNCTIONAL HOLD REPAIR
+$(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
+	$(call inputs_hash,$(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl flow/rc.tcl flow/legalize.tcl flow/cts.tcl \
+		constraints/func.sdc constraints/board.sdc,)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
+	$(call timed,cts,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
+		|| { tail -20 $(BUILD)/4_cts.log; exit 1; })
+	@cat $(BUILD)/sram_clock.rpt
+
+# TEST-MODE HOLD REPAIR
+# One session a mode, each on the database of the one before.
+$(BUILD)/4_hold.hash: $(BUILD)/4_cts.odb FORCE
+	$(call inputs_hash,$(BUILD)/4_cts.odb flow/setup.tcl flow/rc.tcl flow/legalize.tcl flow/hold.tcl \
+		$(SDC_FILES),)
+
+$(BUILD)/4_hold.odb: $(BUILD)/4_hold.hash
+	$(call timed,hold,cp $(BUILD)/4_cts.odb $(BUILD)/4_hold_func.odb && previous=func && \
+		for mode in shift capture mbist; do \
+			MODE=$$mode DB_IN=$(BUILD)/4_hold_$$previous.odb DB_OUT=$(BUILD)/4_hold_$$mode.odb $(FLOW_ENV) \
+				$(OPENROAD) flow/hold.tcl > $(BUILD)/4_hold_$$mode.log 2>&1 || { tail -20 $(BUILD)/4_hold_$$mode.log; exit 1; }; \
+			previous=$$mode; \
+		done && cp $(BUILD)/4_hold_mbist.odb $@)
+
+# ROUTING
+$(BUILD)/5_route.hash: $(BUILD)/4_hold.odb FORCE
+	$(call inputs_hash,$(BUILD)/4_hold.odb flow/setup.tcl flow/rc.tcl flow/legalize.tcl flow/route.tcl \
+		constraints/func.sdc constraints/board.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	$(call timed,route,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(BUILD)/5_route.log 2>&1 \
+		|| { tail -20 $(BUILD)/5_route.log; exit 1; })
+	@cat $(BUILD)/5_global_route.rpt
+
+# FINAL DATABASE, DEF AND NETLIST
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/final.tcl
+	$(call timed,final,$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+		|| { tail -20 $(BUILD)/6_final.log; exit 1; })
+
+# GDS
+# Cell layouts merged into the routed DEF, then the kit's seal ring and metal fill. The die is square.
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	$(call timed,gds,klayout -b -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd output=$(BUILD)/6_merged.gds \
+		> $(BUILD)/6_gds.log 2>&1 \
+		&& die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(BUILD)/6_final.def) \
+		&& $(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+			-rd input=$(BUILD)/6_merged.gds -rd output=$(BUILD)/6_sealed.gds >> $(BUILD)/6_gds.log 2>&1 \
+		&& $(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
+			$(BUILD)/6_sealed.gds >> $(BUILD)/6_gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/6_gds.log; exit 1; })
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, and per corner the extracted SPEF and a Liberty timing model, with the
+# constraints of every mode.
+VIEWS := $(BUILD)/views
+
+handoff: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+		CORNER=$$corner VIEWS=$(VIEWS) $(FLOW_ENV) $(OPENROAD) flow/handoff.tcl > $(VIEWS)/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.gds $(VIEWS)/punelo_top.gds
+	cp $(SDC_FILES) $(VIEWS)/
+	ls -l $(VIEWS)
 
 # REPORTS
 # Slow-corner setup in every mode; the summary lists WNS, TNS and unconstrained endpoints.

@@ -15,6 +15,11 @@ set_output_delay -clock clk_core -min 0.0 $tester_outputs
 # At-speed BIST strobes tdo alone; the other outputs are not compared while it runs.
 if {!$strobe_outputs} {
     set_false_path -to $tester_outputs
+} else {
+    # The DDR output muxes pass clk_core itself through their select pins to the front-end transmit
+    # pads and the forwarded clock pads. The tester strobes what the flops launch through the mux data
+    # inputs and never compares the clock edge that drives the select.
+    set_false_path -through [get_pins -hierarchical {*u_fe_tx_ddr.g_txd*.u_mux/S *u_fe_tx_ddr.g_clock.u_mux/S}]
 }
 
 # TEST ACCESS PORT

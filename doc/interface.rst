@@ -68,8 +68,9 @@ Top ports are the outside pins of the pads. Port p is 0 to 3.
 
 Input timing at the front-end pins is 1.0 ns minimum and 5.5 ns maximum
 after each edge; output timing is -1.0 ns to 5.0 ns against the forwarded
-clock. RMII inputs arrive 2 ns to 10 ns after ``rmii_ref_clk`` rises; outputs
-are valid 8 ns after it. In test mode the RMII pins are scan pins
+clock. RMII inputs arrive 2 ns to 10 ns after ``rmii_ref_clk`` rises. RMII
+outputs leave the chip at most 12 ns after that edge, which leaves the MAC
+8 ns of the 20 ns period, and change no earlier than the edge itself. In test mode the RMII pins are scan pins
 (``plan.rst``, Test), and ``rmii{p}_crs_dv`` is held low.
 
 Core supply enters through one VDD and one VSS pad per edge. The pad ring
@@ -171,7 +172,7 @@ Where requests meet
    * - timestamp FIFO full when a new entry comes
      - the new entry is dropped, the oldest are kept, the overflow bit is set
    * - timestamp FIFO read (pop) and written in one cycle
-     - both take effect; a push onto a full FIFO that is popped in the same cycle is accepted
+     - both take effect; a push onto a full FIFO that is popped in the same cycle is accepted (the pop takes effect one cycle after the read of the info register)
    * - timestamp FIFO read when empty
      - valid bit 0, data 0, nothing changes
    * - soft reset written while another request is pending
@@ -321,7 +322,7 @@ Port registers, at 0x0100 * (p + 1) plus:
      - FFE_COEF k
      - RO
      - model
-     - tap k (k = 0 is the cursor), sign-extended; 0 for k >= FFE_TAPS, k < 8
+     - tap k (k = 0 is the cursor), sign-extended, as it stood one cycle before the read; 0 for k >= FFE_TAPS, k < 8
    * - 0x18
      - LOOP_FREQ
      - RO

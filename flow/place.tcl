@@ -62,37 +62,28 @@ global_connect
 step_done scan_stitching
 
 # LEGAL PLACEMENT
-# The legalizer keeps cells of no group out of a region, so cells that the placer or the repair left
-# inside one join its group. A few cells that the placer left over an SRAM are far from a free site,
-# hence the wide search.
-proc legalize {} {
-    set block [ord::get_db_block]
-    foreach region [$block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        foreach box [$region getBoundaries] {
-            foreach inst [$block getInsts] {
-                if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [$inst isFixed]} continue
-                lassign [$inst getLocation] x y
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    $group addInst $inst
-                }
-            }
-        }
-    }
-    if {[catch {detailed_placement -max_displacement {2000 600}} message]} {
-        write_db $::out_dir/3_place_failed.odb
-        error $message
-    }
-}
+source [file join [file dirname [info script]] legalize.tcl]
 legalize
 step_done legalization
 
 # ELECTRICAL REPAIR
-# Repair starts from legal places, so that the long wires of cells moved off the SRAMs are seen.
-# Setup repair waits for the clock tree.
+# Repair starts from legal places, so that the long wires of cells moved off the SRAMs are seen. The
+# fanout limit of 8 makes deep buffer trees on resets, enables and mux selects, and a tree of the
+# smallest buffers costs up to 1 ns a level on the long nets, so those trees start at the x4 buffer.
 estimate_parasitics -placement
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design
 step_done repair_design
+
+# SETUP REPAIR
+# Legalizing the repaired cells costs up to half a nanosecond on the worst paths, so the first round
+# keeps a margin and a second round follows on legal places.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+step_done repair_timing
+legalize
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
 legalize
 check_placement -verbose
 global_connect

@@ -170,7 +170,11 @@ module link_ctrl #(
     end
 
     wire next_running = state_next == ACQUIRE || state_next == UP;
-    wire next_clear = state_next == CLEAR && timer_next >= DRAIN_CYCLES;
+    // The drain window is found from the present state rather than from timer_next, which would put the
+    // timer's increment in front of the compare. Only CLEAR counts into the window, and a soft reset
+    // outside it starts there.
+    wire count_reaches_drain = timer >= DRAIN_CYCLES - 18'd1 && timer != 18'h3FFFF && timer != CLEAR_END;
+    wire next_clear = (soft_reset && !clearing) || (link_state == CLEAR && count_reaches_drain);
     wire next_burst_gate = state_next == DOWN && port_enable && timer_next >= BURST_START && timer_next < GATE_END;
     wire next_burst = state_next == DOWN && port_enable && timer_next > BURST_START && timer_next < BURST_END;
 

@@ -366,7 +366,22 @@ module timestamp (
     reg  [2:0]   tx_used;
 
     wire         tx_empty = tx_used == 3'd0;
-    wire         tx_accept = tx_push & (tx_used != 3'd4 | ts_tx_pop);
+    // A paired entry is written one cycle after it is formed, because the pairing decision settles
+    // late and the write enable fans out to every slot.
+    reg          tx_push_held;
+    reg  [51:0]  tx_entry_held;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            tx_push_held  <= 1'b0;
+            tx_entry_held <= 52'd0;
+        end else begin
+            tx_push_held  <= tx_push;
+            tx_entry_held <= tx_entry;
+        end
+    end
+
+    wire         tx_accept = tx_push_held & (tx_used != 3'd4 | ts_tx_pop);
     wire         tx_take_entry = ts_tx_pop & ~tx_empty;
     wire [51:0]  tx_head = tx_empty ? 52'd0 : tx_slots[52*tx_read +: 52];
 
@@ -378,7 +393,7 @@ module timestamp (
                 if (!rst_core_n)
                     value <= 52'd0;
                 else if (tx_accept && tx_write == s)
-                    value <= tx_entry;
+                    value <= tx_entry_held;
             end
 
             assign tx_slots[52*s +: 52] = value;
@@ -392,7 +407,7 @@ module timestamp (
             tx_used        <= 3'd0;
             ts_tx_overflow <= 1'b0;
         end else begin
-            ts_tx_overflow <= tx_push & ~tx_accept;
+            ts_tx_overflow <= tx_push_held & ~tx_accept;
             if (tx_accept)
                 tx_write <= tx_write + 2'd1;
             if (tx_take_entry)

@@ -1,4 +1,4 @@
-include = "signoff/punelo.limits.toml"
+include = ["signoff/punelo.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]

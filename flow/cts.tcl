@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
+set_thread_count $threads
+
+read_db $out_dir/3_place.odb
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_sdc constraints/func.sdc
+source [file join [file dirname [info script]] rc.tcl]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set started [clock seconds]
+proc step_done {name} {
+    puts "step $name done at [expr {[clock seconds] - $::started}] s"
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin leaves its net while the trees are built and then goes back onto the root of the
+# subtree below its clock gate. The macro is then clocked ahead of its A_DOUT flops by the depth of
+# that subtree, which the read path needs (clock to A_DOUT is 6.4 to 6.6 ns at the slow corner).
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+# CLOCK TREES
+# Fanout is limited to 8 on every net, clock nets too, so leaf clusters hold at most 8 sinks.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -dont_use_dummy_load
+foreach {iterm net} $sram_clocks {
+    $iterm connect $net
+}
+step_done clock_tree_synthesis
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+legalize
+step_done legalization
+
+# SRAM CLOCK LEAD
+# Clock arrival at each SRAM against the mean arrival at the flops that take its A_DOUT.
+set file [open $out_dir/sram_clock.rpt w]
+foreach {iterm net} $sram_clocks {
+    set inst [$iterm getInst]
+    set sram_arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+    set total 0.0
+    set count 0
+    foreach dout [$inst getITerms] {
+        if {![string match A_DOUT* [[$dout getMTerm] getName]] || [$dout getNet] eq "NULL"} continue
+        foreach load [[$dout getNet] getITerms] {
+            if {[[$load getMTerm] getName] ne "D"} continue
+            set pin [get_pins [[$load getInst] getName]/CLK]
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    set flop_arrival [expr {$count ? $total / $count : 0.0}]
+    puts $file [format "%-48s A_CLK %6.3f ns  A_DOUT flops %6.3f ns (%2d)  lead %6.3f ns" \
+        [$inst getName] $sram_arrival $flop_arrival $count [expr {$flop_arrival - $sram_arrival}]]
+}
+close $file
+
+# TIMING REPAIR
+# Setup at the slow corner and hold at the fast one, with the functional constraints. The test modes
+# get their own hold repair afterwards (hold.tcl).
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+step_done setup_repair
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+step_done hold_repair
+legalize
+check_placement -verbose
+global_connect
+step_done detailed_placement
+
+write_db $out_dir/4_cts.odb

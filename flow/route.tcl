@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
+set_thread_count $threads
+
+read_db $out_dir/4_hold.odb
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_sdc constraints/func.sdc
+source [file join [file dirname [info script]] rc.tcl]
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set started [clock seconds]
+proc step_done {name} {
+    puts "step $name done at [expr {[clock seconds] - $::started}] s"
+}
+
+# GLOBAL ROUTING
+# Metal2 carries most pin access, so it keeps the largest share of its tracks in reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $out_dir/5_congestion.rpt -congestion_iterations 50 -verbose
+step_done global_route
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+step_done repair_antennas
+
+estimate_parasitics -global_routing
+set file [open $out_dir/5_global_route.rpt w]
+puts $file [format "func slow setup wns %8.3f ns  tns %10.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "func fast hold   wns %8.3f ns  tns %10.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $file
+
+# FILLERS
+# Filler cells only: the decap cells break the Metal1 spacing rule M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+step_done fillers
+
+# DETAILED ROUTING
+detailed_route -output_drc $out_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+step_done detailed_route
+
+write_db $out_dir/5_route.odb
