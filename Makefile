@@ -125,6 +125,29 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 			$(BUILD)/6_sealed.gds >> $(BUILD)/6_gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/6_gds.log; exit 1; })
 
+# SIGN-OFF
+# The whole sign-off run on the final database and GDS, then the project's own checks on the final
+# netlist and database. Every step runs even after a failure; the summary lists each with its verdict.
+SIGNOFF_OUT := build/signoff/punelo
+PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio final_floorplan clocks
+
+signoff: $(BUILD)/6_final.gds
+	-signoff run signoff/punelo.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log
+	@rm -f $(BUILD)/project_checks.rpt
+	@for check in $(PROJECT_CHECKS); do \
+		case $$check in \
+			scan_shift|reset_xcheck|bist) command="bash tests/gate/$$check.sh $(BUILD)/6_final.v" ;; \
+			gated_share|power_ratio) command="bash tests/power/$$check.sh $(BUILD)/6_final.v" ;; \
+			final_floorplan) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl" ;; \
+			clocks) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl" ;; \
+		esac; \
+		SCAN_CHAINS=$(BUILD)/scan_chains.rpt $$command > $(BUILD)/check_$$check.log 2>&1; status=$$?; \
+		echo "$$check $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ): $$(tail -n 1 $(BUILD)/check_$$check.log)" \
+			>> $(BUILD)/project_checks.rpt; \
+	done
+	@tail -n 1 $(BUILD)/signoff.log
+	@cat $(BUILD)/project_checks.rpt
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, and per corner the extracted SPEF and a Liberty timing model, with the
 # constraints of every mode.

@@ -13,6 +13,9 @@ foreach corner {slow fast} {
 read_sdc constraints/func.sdc
 source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $dont_use
+# The forwarded-clock outputs are judged at sign-off with one corner loaded. With two corners in one
+# session their generated clocks mix the corners' latencies, so repair here would chase false misses.
+set_false_path -to [get_ports {fe*_txd[*]}]
 set block [ord::get_db_block]
 set started [clock seconds]
 proc step_done {name} {
@@ -77,6 +80,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 step_done setup_repair
+# Hold repair may use the delay cells that synthesis leaves out.
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 step_done hold_repair
 legalize

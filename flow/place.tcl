@@ -24,6 +24,7 @@ step_done global_placement
 # channel in front of it, level with their pin; legalization then packs them there. Tie nets and the
 # BIST lines that all SRAMs share are left out.
 set block [ord::get_db_block]
+set channel_flops {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
     set box [$sram getBBox]
@@ -48,6 +49,7 @@ foreach sram [$block getInsts] {
             if {[[$other getMTerm] getName] in {D Q} && [string match sg13g2_*df* [[$flop getMaster] getName]]} {
                 set width [[$flop getMaster] getWidth]
                 $flop setLocation [expr {max([$box xMin], min($pin_x, [$box xMax] - $width - [um 5]))}] $channel_y
+                lappend channel_flops $flop
             }
         }
     }
@@ -65,6 +67,12 @@ step_done scan_stitching
 source [file join [file dirname [info script]] legalize.tcl]
 legalize
 step_done legalization
+
+# The channel flops stay where the first legalization put them, because later repair and
+# legalization rounds would otherwise push some out of the crowded channels.
+foreach flop [lsort -unique $channel_flops] {
+    $flop setPlacementStatus LOCKED
+}
 
 # ELECTRICAL REPAIR
 # Repair starts from legal places, so that the long wires of cells moved off the SRAMs are seen. The

@@ -12,6 +12,9 @@ foreach corner {slow fast} {
 read_sdc constraints/func.sdc
 source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $dont_use
+# The forwarded-clock outputs are judged at sign-off with one corner loaded. With two corners in one
+# session their generated clocks mix the corners' latencies, so repair here would chase false misses.
+set_false_path -to [get_ports {fe*_txd[*]}]
 set_propagated_clock [all_clocks]
 set started [clock seconds]
 proc step_done {name} {

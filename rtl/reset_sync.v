@@ -10,8 +10,12 @@ module reset_sync (
     reg stage1;
     reg stage2;
 
-    always @(posedge clk or negedge rst_in_n) begin
-        if (!rst_in_n) begin
+    // In test mode the stages take the pin reset too. The soft-reset holds that rst_in_n carries are
+    // scan flops, and a chain must never reset flops of its own during shift.
+    wire stage_reset_n = test_mode ? rst_pin_n : rst_in_n;
+
+    always @(posedge clk or negedge stage_reset_n) begin
+        if (!stage_reset_n) begin
             stage1 <= 1'b0;
             stage2 <= 1'b0;
         end else begin

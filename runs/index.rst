@@ -35,3 +35,12 @@ did not reach.
      - -
      - 1,721,670 um2 of cells, core 2,116.8 um, utilization 53.7%
      - r02_placement.rst
+   * - r03
+     - placement with setup repair (build ``punelo-r04``, commit 74617e0)
+     - 0.070
+     - 0
+     - -
+     - -
+     - -
+     - 87,686 logic cells, core 2,147.0 um, utilization 54.8%
+     - r03_placement_repair.rst

@@ -1,10 +1,13 @@
 include = ["signoff/punelo.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
+[vars]
+build = "build/punelo"           # make's BUILD folder
+
 [files]
-synth = "build/punelo/1_synth.v"
-odb = "build/punelo/6_final.odb"
-gds = "build/punelo/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # PAD VIEWS
 [[corner]]
