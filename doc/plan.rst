@@ -95,9 +95,9 @@ the test modes have ``clk_core`` and ``tck`` only. The front-end clocks reach
 the DDR flops through a shallow tree with no clock gate. There is no divided
 clock.
 
-Each forwarded clock ``fe_*_clk_o`` is driven by a DDR output flop pair (high
-on the rising edge, low on the falling edge) clocked like the transmit data
-flops, so the clock leaves the chip edge-aligned with its data.
+Each forwarded clock ``fe_*_clk_o`` leaves through the same kind of output
+mux as the transmit data, with constant inputs and the front-end clock on its
+select, so the clock leaves the chip edge-aligned with its data.
 
 Line format
 -----------

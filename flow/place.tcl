@@ -78,9 +78,16 @@ foreach flop [lsort -unique $channel_flops] {
 # Repair starts from legal places, so that the long wires of cells moved off the SRAMs are seen. The
 # fanout limit of 8 makes deep buffer trees on resets, enables and mux selects, and a tree of the
 # smallest buffers costs up to 1 ns a level on the long nets, so those trees start at the x4 buffer.
+# scan_en and the test-mode selects are constant under every mode's case analysis, which hides them
+# from repair_design, so the case analysis is lifted while it runs. The lockup latches' tie-high net
+# gets one tie cell per load.
 estimate_parasitics -placement
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
 step_done repair_design
 
 # SETUP REPAIR

@@ -289,6 +289,22 @@ proc loads {net} {
     return $found
 }
 
+# The net a buffered net comes from, looking back through repair buffers.
+proc root_net {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 proc chain_next {net} {
     foreach iterm [loads $net] {
         set inst [$iterm getInst]
@@ -340,8 +356,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     foreach iterm [loads $net] {
         set mux [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "A1" && [string match sg13g2_mux2_* [[$mux getMaster] getName]]
-            && [[$mux findITerm S] getNet] eq $test_mode
-            && [[$mux findITerm X] getNet] eq [pad_net u_pad_rmii${port}_rxd$bit c2p]} {
+            && [root_net [[$mux findITerm S] getNet]] eq $test_mode
+            && [root_net [pad_net u_pad_rmii${port}_rxd$bit c2p]] eq [[$mux findITerm X] getNet]} {
             set reaches 1
         }
     }
