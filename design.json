@@ -97,7 +97,8 @@
       "+test=sync_offsets",
       "+test=line_errors",
       "+test=timestamps",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=resets +rmii_reset_in_frame"
     ],
     "timescale": "1ns/1ps"
   },

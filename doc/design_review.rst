@@ -96,3 +96,40 @@ eased.
      - change
      - Taps share one multiplier a pair over the two cycles between symbols, and the interpolator's first two multiply-adds share one; symbols are at least two cycles apart, which the loop already implies. Results are unchanged bit for bit and the loop latency stays 9 cycles.
      - ``tests/unit/dsp/run.sh`` (model match at 4, 6 and 8 taps, any spacing); assertion on the spacing in ``rx_ffe``; LOOP_LATENCY in ``test=full_load``
+
+Defects found by tests
+----------------------
+
+These came from the benches and the gate-level checks rather than from the
+review. Open ones stand in ``tb/pending`` or are listed here with the check
+that shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - status
+     - fix or reason for none
+     - shown by
+   * - D1
+     - In shift mode the soft-reset holds, which are scan flops, reset the stages of the 20 per-port reset synchronizers, so five chains lose bits.
+     - fixed
+     - The synchronizer stages take the pin reset in test mode (``reset_sync``).
+     - ``tests/gate/scan_shift.sh``
+   * - D2
+     - An RMII-domain reset in the middle of MAC frames: ``tx_rmii``'s ``tx_en`` pad flop restarts at 0, its sequencer hunts for a delimiter inside the frame, and the frame's tail goes to the line.
+     - open
+     - Not fixed yet; the sequencer must wait for ``tx_en`` low after any reset.
+     - bench ``test=resets +rmii_reset_in_frame`` (in ``tb/pending``)
+   * - D3
+     - A MAC frame whose ``tx_en`` falls mid-byte ends with abort on the line but is not counted in TX_UNDERRUN, which counts every frame ended with abort.
+     - open
+     - Not fixed yet; the bench checks only that the counter is at least 1 and prints its value.
+     - bench ``test=config_load``
+   * - D4
+     - A frame ended with abort for a MAC error carries one extra zero byte before the abort, where the plan sends no further bytes.
+     - open
+     - Not fixed yet; the far-end model of the bench accepts that byte.
+     - bench ``test=config_load``

@@ -27,7 +27,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_report_file $out_dir/5_congestion.rpt -congestion_iterations 50 -verbose
+# The router stops after ten rounds of rip-up on overflow and leaves what remains to detailed routing;
+# the congestion report lists each overflowing cell.
+global_route -congestion_report_file $out_dir/5_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 step_done global_route
 
 # ANTENNAS

@@ -128,6 +128,10 @@ module far_end #(
       for (int i = 56; i < 360; i++)
         cw_bits[i] = scramble_bit(tx_scrambler);
       bch_encode(cw_bits);
+      if (c.sync_injections.size() > 0 && c.sync_skip > 0)
+        c.sync_skip--;
+      else if (c.sync_injections.size() > 0)
+        apply_errors(c.sync_injections.pop_front(), null, 0, 0);
       return;
     end
 
@@ -172,27 +176,30 @@ module far_end #(
     // error injection, into a codeword wholly inside one frame when asked
     if (c.injections.size() > 0) begin
       bit whole = continuing && end_header == 8'h00 && start_header == 8'h00;
-      if (!c.injections[0].inside_frame || whole) begin
-        injection_t e = c.injections.pop_front();
-        logic [CW_BITS-1:0] pattern = '0;
-        logic [17:0] syndrome;
-        for (int i = 0; i < e.count; i++)
-          pattern[e.bits[i]] = 1'b1;
-        syndrome = bch_syndrome(pattern);
-        cw_bits ^= pattern;
-        c.injected_total++;
-        if (e.count > 0) begin
-          if (bch_correctable(syndrome)) begin
-            c.injected_corrected++;
-          end else begin
-            c.injected_uncorrectable++;
-            if (whole) begin
-              carried.must_cut = 1;
-              if (first_frame_byte < carried.first_bad_byte)
-                carried.first_bad_byte = first_frame_byte;
-            end
-          end
-        end
+      if ((!c.injections[0].inside_frame || whole) && (!c.injections[0].aligned || first_frame_byte % 4 == 0))
+        apply_errors(c.injections.pop_front(), carried, whole, first_frame_byte);
+    end
+  endfunction
+
+  // An uncorrectable codeword inside a frame must cut it from the codeword's first byte on.
+  function automatic void apply_errors(injection_t e, Frame carried, bit whole, int first_frame_byte);
+    logic [CW_BITS-1:0] pattern = '0;
+    logic [17:0] syndrome;
+    for (int i = 0; i < e.count; i++)
+      pattern[e.bits[i]] = 1'b1;
+    syndrome = bch_syndrome(pattern);
+    cw_bits ^= pattern;
+    c.injected_total++;
+    if (e.count == 0)
+      return;
+    if (bch_correctable(syndrome)) begin
+      c.injected_corrected++;
+    end else begin
+      c.injected_uncorrectable++;
+      if (whole) begin
+        carried.must_cut = 1;
+        if (first_frame_byte < carried.first_bad_byte)
+          carried.first_bad_byte = first_frame_byte;
       end
     end
   endfunction
@@ -268,7 +275,11 @@ module far_end #(
 
     // with the fiber pulled the transmitter runs on unseen, caught up at the next lit sample
     if (!c.signal_on) begin
-      value = (c.noise_rms > 0.0) ? int'($floor(c.noise_rms * noise_sample() + 0.5)) : 0;
+      value = c.dc_level + ((c.noise_rms > 0.0) ? int'($floor(c.noise_rms * noise_sample() + 0.5)) : 0);
+      if (value > 127)
+        value = 127;
+      if (value < -128)
+        value = -128;
       return 8'(value);
     end
     while (next_symbol_time <= t)
@@ -396,6 +407,7 @@ module far_end #(
       if (popcount48(rx_window ^ SYNC_WORD) <= 2) begin
         c.rx_locked = 1;
         c.rx_locks++;
+        c.lock_times.push_back($realtime);
         rx_misses = 0;
         rx_cw_index = 0;
         rx_sym = 16;

@@ -31,6 +31,12 @@ module jtag_driver (
 
   // from Run-Test/Idle through a shift state and back to Run-Test/Idle
   task automatic shift(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out);
+    shift_paused(instruction, length, 0, data_in, data_out);
+  endtask
+
+  // A pause_after above zero stops in Pause after that many bits and returns through Exit2.
+  task automatic shift_paused(bit instruction, int length, int pause_after, logic [63:0] data_in,
+                              output logic [63:0] data_out);
     logic bit_out;
     data_out = '0;
     @(posedge tck);
@@ -40,11 +46,31 @@ module jtag_driver (
     step(1'b0, 1'b0, bit_out);
     step(1'b0, 1'b0, bit_out);
     for (int i = 0; i < length; i++) begin
-      step(i == length - 1, data_in[i], bit_out);
+      step(i == length - 1 || i == pause_after - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+      if (i == pause_after - 1 && i != length - 1) begin
+        step(1'b0, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+        step(1'b1, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+      end
     end
     step(1'b1, 1'b0, bit_out);
     step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Capture straight to Exit1 and Update, so the register is updated with what it captured
+  task automatic scan_empty(bit instruction);
+    logic unused;
+    @(posedge tck);
+    step(1'b1, 1'b0, unused);
+    if (instruction)
+      step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
   endtask
 
   task automatic shift_ir(logic [3:0] code, output logic [3:0] captured);

@@ -114,22 +114,28 @@ module punelo_tb;
   // CLOCK GENERATORS
   // Edges are placed from a running real sum, so the mean period is exact
   // although each edge lands on the 1 ps grid.
+  bit core_held = 0;                // clk_core stays low while set
+
   initial begin
     real next_edge;
     next_edge = 1.3;
     forever begin
       #(next_edge - $realtime);
-      clk_core = ~clk_core;
+      if (!core_held || clk_core)
+        clk_core = ~clk_core;
       next_edge += core_period / 2.0;
     end
   end
+
+  bit fe_e_held = 0;                // fe_e_clk_i stays low while set
 
   initial begin
     real next_edge;
     next_edge = 3.7;
     forever begin
       #(next_edge - $realtime);
-      fe_e_clk_i = ~fe_e_clk_i;
+      if (!fe_e_held || fe_e_clk_i)
+        fe_e_clk_i = ~fe_e_clk_i;
       next_edge += fe_e_period / 2.0;
     end
   end
@@ -144,12 +150,15 @@ module punelo_tb;
     end
   end
 
+  bit rmii_held = 0;                // rmii_ref_clk stays low while set
+
   initial begin
     real next_edge;
     next_edge = 5.9;
     forever begin
       #(next_edge - $realtime);
-      rmii_ref_clk = ~rmii_ref_clk;
+      if (!rmii_held || rmii_ref_clk)
+        rmii_ref_clk = ~rmii_ref_clk;
       next_edge += rmii_period / 2.0;
     end
   end
@@ -210,6 +219,11 @@ module punelo_tb;
     if (!rst_n && $realtime > reset_fall + 1.0 && {fe2_txd, fe3_txd} != 6'd0)
       fail("north DAC pads not at code 0 while rst_n is low");
   end
+
+  real mac0_tx_end;                 // tx_en of MAC 0 fell, which ends a request
+
+  always @(negedge rmii0_tx_en)
+    mac0_tx_end = $realtime;
 
   // RUN CONTROL
   string test_name = "full_load";
@@ -457,13 +471,16 @@ module punelo_tb;
     sb_tx[p].noise_window = 1;
   endfunction
 
-  task automatic expect_status(input int p, input logic [15:0] sticky_allowed, input bit up);
+  task automatic expect_status(input int p, input logic [15:0] sticky_allowed, input bit up,
+                               input logic [15:0] sticky_needed = 16'h0000);
     logic [31:0] status;
     read_port(p, PORT_STATUS, status);
     if (up)
       expect_equal($sformatf("port %0d PORT_STATUS state", p), status[1:0], 2);
     if ((status[14:8] & ~sticky_allowed[14:8]) != 0)
       fail($sformatf("port %0d PORT_STATUS %08h has sticky error bits", p, status));
+    if ((status[14:8] & sticky_needed[14:8]) != sticky_needed[14:8])
+      fail($sformatf("port %0d PORT_STATUS %08h lacks sticky bits %04h", p, status, sticky_needed));
   endtask
 
   // MONITOR
@@ -654,16 +671,71 @@ module punelo_tb;
   endtask
 
   // ONE PORT
+  // Port 0 also carries codewords with errors and a PTP exchange. Two errors in one search
+  // step land in symbols 20 and 21. The codeword that cannot be corrected starts on a word
+  // boundary of the frame. The sync word that is missed comes after the first one to report
+  // the far end locked, and the link stays up.
   task automatic run_one_port();
+    logic [31:0] value;
+    int bits[3];
     watchdog_ns = 2.0e6;
     for (int p = 1; p < 4; p++)
       far_ends[p].signal_on = 0;
     power_on(300.0);
     bring_up(4'b0001, 600000.0);
+
+    // The front end of port 1 sticks at full scale for 30 us: energy without a signal takes
+    // the port to ACQUIRE, and the energy lost afterwards takes it back down.
+    far_ends[1].dc_level = 127;
+    wait_ns(8000.0);
+    read_port(1, PORT_STATUS, value);
+    expect_equal("port 1 state and energy with the front end stuck", value[2:0], 3'b101);
+    wait_ns(10000.0);
+    far_ends[1].dc_level = 0;
+
+    far_ends[0].inject(2, 60, 63, 0, 1);
+    uncorrectable_bits(16, 359, bits);
+    far_ends[0].inject(3, bits[0], bits[1], bits[2], 1, 1);
+    uncorrectable_bits(0, 47, bits);
+    far_ends[0].inject_sync(bits[0], bits[1], bits[2], 1);
     line_rate(4'b0001, 2);
+    for (int i = 0; i < 3; i++) begin
+      far_ends[0].send(make_ptp(0, 1, seq_rx[0], i == 1 ? 8 : i, 16'h5100 + i));
+      seq_rx[0]++;
+      macs[0].send(make_ptp(0, 2, seq_tx[0], i == 1 ? 11 : 3 - i, 16'h6100 + i));
+      seq_tx[0]++;
+    end
     drain(4'b0001, 600000.0);
+
     check_counters(4'b0001);
+    read_port(1, PORT_STATUS, value);
+    expect_equal("port 1 state and energy once the front end is released", value[2:0], 3'b000);
+    check_timestamps(0, 0, 32'h0, 1);
+    check_timestamps(0, 1, 32'h0, 1);
     expect_links(4'b0001);
+    if (far_ends[0].injections.size() != 0 || far_ends[0].sync_injections.size() != 0)
+      fail("port 0: error injections not applied");
+    read_port(0, CW_CORRECTED, value);
+    expect_equal("port 0 CW_CORRECTED", value[15:0], 16'(far_ends[0].injected_corrected));
+    read_port(0, CW_UNCORRECTABLE, value);
+    expect_equal("port 0 CW_UNCORRECTABLE", value[15:0], 16'(far_ends[0].injected_uncorrectable));
+  endtask
+
+  // three bit positions in first..last that the code detects but cannot correct
+  task automatic uncorrectable_bits(input int first, input int last, output int bits[3]);
+    logic [CW_BITS-1:0] pattern;
+    for (int a = first; a <= last; a++)
+      for (int b = a + 1; b <= last; b++) begin
+        pattern = '0;
+        pattern[a] = 1'b1;
+        pattern[b] = 1'b1;
+        pattern[last] = 1'b1;
+        if (b != last && !bch_correctable(bch_syndrome(pattern))) begin
+          bits = '{a, b, last};
+          return;
+        end
+      end
+    fail($sformatf("no uncorrectable pattern of three bits in %0d to %0d", first, last));
   endtask
 
   task automatic expect_links(input logic [3:0] up);
@@ -689,6 +761,7 @@ module punelo_tb;
     read_check(REG_CHIP_ID, CHIP_ID_VALUE);
     read_check(REG_SCRATCH, 32'h0);
     read_check(REG_SOFT_RESET, 32'h0);
+    write_check(REG_SOFT_RESET, 32'h0, 32'h0);
     read(REG_CHIP_STATUS, value);
     expect_equal("CHIP_STATUS at idle", value[10:0], 0);
     read(REG_CFG_STATS, value);
@@ -753,6 +826,28 @@ module punelo_tb;
     for (int p = 0; p < 4; p++)
       if (macs[p].rx_frames != 0)
         fail($sformatf("port %0d passed %0d frames toward the MAC with its link down", p, macs[p].rx_frames));
+    check_bursts();
+  endtask
+
+  // Each far end locks briefly to every wake-up burst, one sync codeword each 65,536 symbols.
+  task automatic check_bursts();
+    real period;
+    real spacing;
+    period = 65536.0 * fe_e_period;
+    if (far_ends[0].lock_times.size() > 0 && far_ends[0].lock_times[0] + period + 3000.0 > $realtime)
+      wait_ns(far_ends[0].lock_times[0] + period + 3000.0 - $realtime);
+    for (int p = 0; p < 4; p++) begin
+      check_count++;
+      if (far_ends[p].lock_times.size() != 2) begin
+        fail($sformatf("port %0d: %0d wake-up bursts seen in %0.1f us, expected 2", p, far_ends[p].lock_times.size(),
+                       $realtime / 1000.0));
+        continue;
+      end
+      spacing = far_ends[p].lock_times[1] - far_ends[p].lock_times[0];
+      if (spacing < period * 0.9998 || spacing > period * 1.0002)
+        fail($sformatf("port %0d: wake-up bursts %0.3f us apart, expected %0.3f us", p, spacing / 1000.0,
+                       period / 1000.0));
+    end
   endtask
 
   task automatic check_unknown(input logic [15:0] address);
@@ -793,6 +888,7 @@ module punelo_tb;
         void'(far_frame(p, 1522, -1));
         void'(mac_frame(p, 1522, -1));
       end
+    faulty_mac_frames(1);
 
     // within the stated rate: one request, and no frame may be dropped
     wait_ns(20000.0);
@@ -812,21 +908,35 @@ module punelo_tb;
     seq_tx[0]++;
     macs[0].send_urgent(f);
 
-    // a request with a bad FCS is claimed, counted and not executed
+    // A request with a bad FCS is claimed, counted and not executed. Two good requests follow
+    // back to back inside one frame toward the MAC, so the second arrives while the first
+    // response waits for the frame to end, and is dropped.
     write(REG_SCRATCH, 32'h1111_2222);
     read(REG_CFG_STATS, stats_before);
-    f = make_request(8'h02, 8'hEE, REG_SCRATCH, 32'hDEAD_BEEF, CFG_DA, CFG_TYPE, 1);
-    macs[0].send_urgent(f);
-    deadline = $realtime + 60000.0;
-    while ($realtime < deadline && macs[0].responses.size() == 0)
+    while (macs[0].crs_high)
+      wait_ns(100.0);
+    while (!macs[0].crs_high)
+      wait_ns(100.0);
+    macs[0].send_urgent(make_request(8'h02, 8'hEE, REG_SCRATCH, 32'hDEAD_BEEF, CFG_DA, CFG_TYPE, 1));
+    macs[0].send_urgent(make_request(8'h01, 8'hE1, REG_CHIP_ID, 32'h0, CFG_DA, CFG_TYPE, 0));
+    macs[0].send_urgent(make_request(8'h02, 8'hE2, REG_SCRATCH, 32'h3333_4444, CFG_DA, CFG_TYPE, 0));
+    deadline = $realtime + 100000.0;
+    while ($realtime < deadline && (macs[0].tx_urgent.size() != 0 || macs[0].responses.size() < 2))
       wait_ns(1000.0);
-    if (macs[0].responses.size() != 0) begin
-      fail("a request with a bad FCS was answered");
-      macs[0].responses.delete();
+    if (macs[0].responses.size() != 1) begin
+      fail($sformatf("%0d responses to a bad request and two good ones back to back, expected 1",
+                     macs[0].responses.size()));
+    end else begin
+      byte unsigned r[$];
+      r = macs[0].responses.pop_front();
+      expect_equal("tag of the response to the first good request", r[15], 8'hE1);
+      expect_equal("data of the response to the first good request", {r[18], r[19], r[20], r[21]}, CHIP_ID_VALUE);
     end
+    macs[0].responses.delete();
     read(REG_CFG_STATS, value);
     expect_equal("CFG_STATS bad FCS count", value[23:16], stats_before[23:16] + 1);
-    expect_equal("CFG_STATS requests executed", value[15:0], stats_before[15:0] + 1);
+    expect_equal("CFG_STATS requests executed", value[15:0], stats_before[15:0] + 2);
+    expect_equal("CFG_STATS dropped while busy", value[31:24], stats_before[31:24] + 1);
 
     // requests back to back
     for (int i = 0; i < 6; i++)
@@ -839,6 +949,87 @@ module punelo_tb;
     read_port(0, PORT_STATUS, value);
     expect_equal("port 0 PORT_STATUS frame-dropped bit", value[ST_RX_DROPPED], dropped != 0);
     sb_rx[0].lost_allowed_drop = 0;
+    read_port(1, TX_UNDERRUN, value);
+    note($sformatf("port 1 TX_UNDERRUN %0d after an oversized frame and a frame with tx_en off a byte boundary",
+                   value));
+    check_count++;
+    if (value[15:0] == 0)
+      fail("port 1: the oversized frame was not counted in TX_UNDERRUN");
+    read_port(1, PORT_STATUS, value);
+    expect_equal("port 1 PORT_STATUS transmit underrun bit", value[ST_TX_UNDERRUN], 1);
+    disable_in_flight();
+  endtask
+
+  // Frames that the MAC ends badly, after those already queued. The frame whose tx_en falls
+  // between the halves of a byte after the start level has been released, so it ends with
+  // abort on the line, and the byte in which tx_en fell arrives as 0x00 ahead of the abort.
+  // The shorter ones are discarded, one of them before its first byte. The oversized frame
+  // outruns the start level and ends with abort. The last frame has a damaged preamble
+  // dibit ahead of its delimiter and passes.
+  task automatic faulty_mac_frames(input int p);
+    Frame f;
+    f = mac_frame(p, 600, -1);
+    f.tx_dibits = 4 * 300 + 1;
+    f.must_cut = 1;
+    f.first_bad_byte = 300;
+    f = mac_frame(p, 150, -1);
+    f.tx_dibits = 4 * 100 + 2;
+    f.on_line = 0;
+    f = mac_frame(p, 80, -1);
+    f.tx_dibits = 2;
+    f.on_line = 0;
+    f = mac_frame(p, 3000, -1);
+    f.must_cut = 1;
+    f = mac_frame(p, 200, -1);
+    f.preamble_glitch = 1;
+  endtask
+
+  // PORT_CTRL.enable of port 0 cleared while a frame goes to its MAC. rmii_ref_clk stops for
+  // 2 us just after the request has been taken, so the frame is still open when the port's
+  // line side is reset, and cfg must end it with an abort of its own.
+  task automatic disable_in_flight();
+    logic [31:0] value;
+    int cut_before;
+    Frame f;
+    byte unsigned r[$];
+    real deadline;
+    void'(far_frame(0, 1522, -1));
+    deadline = $realtime + 100000.0;
+    while (!macs[0].crs_high && $realtime < deadline)
+      wait_ns(100.0);
+    wait_ns(2000.0);
+    check_count++;
+    if (!macs[0].crs_high)
+      fail("port 0: no frame toward the MAC when the port is disabled");
+    cut_before = sb_rx[0].cut;
+    mark_event(0);
+    far_ends[0].data_enable = 0;
+    f = make_request(8'h02, 8'hD0, port_reg(0, PORT_CTRL), PORT_CTRL_RESET & ~32'h1, CFG_DA, CFG_TYPE, 0);
+    macs[0].send_urgent(f);
+    @(posedge rmii0_tx_en);
+    @(negedge rmii0_tx_en);
+    wait_ns(100.0);
+    @(negedge rmii_ref_clk);
+    rmii_held = 1;
+    wait_ns(2000.0);
+    rmii_held = 0;
+
+    deadline = $realtime + 20000.0;
+    while (macs[0].responses.size() == 0 && $realtime < deadline)
+      wait_ns(100.0);
+    if (macs[0].responses.size() != 1) begin
+      fail($sformatf("%0d responses to the disable of port 0, expected 1", macs[0].responses.size()));
+    end else begin
+      r = macs[0].responses.pop_front();
+      expect_equal("tag of the response to the disable", r[15], 8'hD0);
+      expect_equal("status of the disable", r[22], 0);
+      expect_equal("PORT_CTRL after the disable", {r[18], r[19], r[20], r[21]}, PORT_CTRL_RESET & ~32'h1);
+    end
+    expect_equal("port 0 frames cut by the disable", sb_rx[0].cut - cut_before, 1);
+    read(REG_CHIP_STATUS, value);
+    expect_equal("CHIP_STATUS links with port 0 disabled", value[3:0], 4'b1110);
+    read_port(0, PORT_STATUS, value);
+    expect_equal("port 0 RMII underrun bit after a cut by the disable", value[ST_RMII_UNDERRUN], 0);
   endtask
 
   function automatic void refresh_fcs(Frame f);
@@ -873,8 +1064,14 @@ module punelo_tb;
 
     // every soft reset alone in mid-traffic; pulses on different ports overlap their relinks
     bring_up(4'b1111, 600000.0);
+    // With +rmii_reset_in_frame the MACs of ports 1 to 3 start another frame as the request
+    // goes out, so the RMII reset falls inside it. The chip then passes the tail of that frame
+    // to the line, so the option stays out of the regular runs.
     line_rate(4'b1111, 1);
     wait_ns(20000.0 + real'($urandom % 20000));
+    if ($test$plusargs("rmii_reset_in_frame"))
+      for (int p = 1; p < 4; p++)
+        void'(mac_frame(p, 200 * p + 200, -1));
     soft_reset(32'h0000_0004, 4'b1111);
     wait_ns(20000.0);
     for (int p = 0; p < 4; p++) begin
@@ -894,9 +1091,23 @@ module punelo_tb;
     soft_reset(32'h0000_0002, 4'b1100);
     relink(4'b1111);
 
-    // all together
+    // All together, after clk_core has stopped for 0.5 us in mid-traffic, which overflows
+    // every sample FIFO and runs every DAC FIFO empty. fe_e_clk_i stops for 1 us after it,
+    // which starves the receivers of ports 0 and 1 while their symbols are in the loop.
     line_rate(4'b1111, 1);
     wait_ns(20000.0 + real'($urandom % 20000));
+    for (int p = 0; p < 4; p++) begin
+      mark_event(p);
+      mark_noise(p);
+    end
+    @(negedge clk_core);
+    core_held = 1;
+    wait_ns(500.0);
+    core_held = 0;
+    wait_ns(2000.0);
+    fe_e_held = 1;
+    wait_ns(1000.0);
+    fe_e_held = 0;
     soft_reset(32'h0000_00F7, 4'b1111);
     relink(4'b1111);
 
@@ -904,7 +1115,7 @@ module punelo_tb;
     line_rate(4'b1111, 1);
     drain(4'b1111, 600000.0);
     for (int p = 0; p < 4; p++)
-      expect_status(p, 16'h7F00, 1);
+      expect_status(p, 16'h7F00, 1, 16'h0300);
   endtask
 
   // A soft reset in mid-traffic, with a register read in the first frame
@@ -961,11 +1172,20 @@ module punelo_tb;
     logic [31:0] value;
     real pulled;
     real deadline;
+    real requested;
     bit was_high;
+    int cut_before;
     watchdog_ns = 3.0e6;
     power_on(300.0);
     bring_up(4'b1111, 600000.0);
     line_rate(4'b0011, 3);
+
+    // Frames on port 2 are shorter, so their boundaries fall apart from those of port 0, whose
+    // MAC holds back the requests below.
+    for (int i = 0; i < 3; i++) begin
+      void'(far_frame(2, 1300, -1));
+      void'(mac_frame(2, 1300, -1));
+    end
 
     // pull ports 0 and 1 while a frame goes to each MAC, with a request on
     // the wire of port 0 whose response comes after the pull
@@ -1005,17 +1225,45 @@ module punelo_tb;
       note($sformatf("port 1: crs_dv fell %0.2f us after the pull", (macs[1].rx_last_fall - pulled) / 1000.0));
     while (!request_done)
       wait_ns(100.0);
-    wait_ns(30000.0);
-    read(REG_CHIP_STATUS, value);
-    expect_equal("CHIP_STATUS links after the pull", value[1:0], 2'b00);
 
-    // plug back in; the first frame after link-up passes both ways
+    // Port 2 is disabled by the host with a frame open each way. The frame toward its MAC is
+    // cut ahead of the response, and the transmit buffer is flushed with a frame open. The
+    // 0.3 us from the end of the request allow for its last byte to reach clk_core, the
+    // check of its FCS and the two rmii_clk cycles from the request to crs_dv.
+    cut_before = sb_rx[2].cut;
+    mark_event(2);
+    foreach (sb_tx[2].expected[i])
+      sb_tx[2].expected[i].first_bad_byte = 0;
+    requested = $realtime;
+    write(port_reg(2, PORT_CTRL), PORT_CTRL_RESET & ~32'h1);
+    check_count++;
+    if (macs[2].crs_high || macs[2].rx_last_fall < requested)
+      fail("port 2: crs_dv did not fall between the disable request and its response");
+    else if (macs[2].rx_last_fall - mac0_tx_end > 300.0)
+      fail($sformatf("port 2: crs_dv fell %0.3f us after the disable request ended, more than 0.3 us",
+                     (macs[2].rx_last_fall - mac0_tx_end) / 1000.0));
+    expect_equal("port 2 frames cut by the disable", sb_rx[2].cut - cut_before, 1);
+    wait_ns(10000.0);
+    read(REG_CHIP_STATUS, value);
+    expect_equal("CHIP_STATUS links after the pull and the disable", value[3:0], 4'b1000);
+    read_port(2, PORT_STATUS, value);
+    expect_equal("port 2 state and energy while disabled", value[2:0], 3'b100);
+
+    // plug back in and enable port 2, which is disabled once more while it acquires;
+    // the first frame after link-up passes both ways
     for (int p = 0; p < 2; p++) begin
       far_ends[p].signal_on = 1;
       far_ends[p].rx_connected = 1;
     end
-    bring_up(4'b0011, 800000.0);
-    for (int p = 0; p < 2; p++) begin
+    write(port_reg(2, PORT_CTRL), PORT_CTRL_RESET);
+    read_port(2, PORT_STATUS, value);
+    expect_equal("port 2 state after the enable", value[1:0], 2'd1);
+    write(port_reg(2, PORT_CTRL), PORT_CTRL_RESET & ~32'h1);
+    read_port(2, PORT_STATUS, value);
+    expect_equal("port 2 state after a disable while acquiring", value[1:0], 2'd0);
+    write(port_reg(2, PORT_CTRL), PORT_CTRL_RESET);
+    bring_up(4'b0111, 800000.0);
+    for (int p = 0; p < 3; p++) begin
       macs[p].event_window = 0;
       sb_rx[p].noise_window = 0;
       sb_tx[p].noise_window = 0;
@@ -1066,7 +1314,7 @@ module punelo_tb;
         mac_at_codeword(2, tx_cw[4 * phase + 2]);
         mac_at_codeword(3, tx_cw[4 * phase + 3]);
       join
-      drain(4'b1111, 600000.0);
+      drain(4'b1111, 400000.0);
     end
     for (int p = 0; p < 4; p++)
       expect_status(p, 16'h0000, 1);
@@ -1150,7 +1398,7 @@ module punelo_tb;
         end
       end
     end
-    drain(4'b1111, 1200000.0);
+    drain(4'b1111, 600000.0);
     for (int p = 0; p < 4; p++) begin
       if (far_ends[p].injections.size() != 0)
         fail($sformatf("port %0d: %0d error injections not applied", p, far_ends[p].injections.size()));
@@ -1196,7 +1444,7 @@ module punelo_tb;
       macs[p].send(make_ptp(p, 2, seq_tx[p], 11, 16'h2100 + p));
       seq_tx[p]++;
     end
-    drain(4'b1111, 400000.0);
+    drain(4'b1111, 150000.0);
     for (int p = 0; p < 4; p++) begin
       check_timestamps(p, 0, rx_delay[p]);
       check_timestamps(p, 1, tx_delay[p]);
@@ -1211,7 +1459,7 @@ module punelo_tb;
       macs[1].send(make_ptp(1, 2, seq_tx[1], (i + 1) % 4, 16'h4000 + i));
       seq_tx[1]++;
     end
-    drain(4'b1111, 400000.0);
+    drain(4'b1111, 150000.0);
     read_port(1, PORT_STATUS, value);
     if (!value[ST_TS_RX_OVERFLOW] || !value[ST_TS_TX_OVERFLOW])
       fail($sformatf("port 1: timestamp overflow bits not set, PORT_STATUS %08h", value));
@@ -1228,7 +1476,13 @@ module punelo_tb;
   // Each entry matches the next event frame; the timestamp, with the path
   // delay taken off, lands within 0.4 ns of the true delimiter time up to a
   // whole number of sample periods that is the same for every entry of a port.
-  task automatic check_timestamps(input int p, input int direction, input logic [31:0] delay);
+  // With relative set, the offset is instead taken whole from the first entry
+  // of each direction, so only the spacing of the stamps is checked and the
+  // path delay drops out.
+  real ts_first[4][2];
+  bit  ts_first_set[4][2];
+
+  task automatic check_timestamps(input int p, input int direction, input logic [31:0] delay, input bit relative = 0);
     logic [31:0] index;
     logic [31:0] info;
     Frame expected[$];
@@ -1273,16 +1527,26 @@ module punelo_tb;
         stamp = real'(index) + real'(delay) / 64.0;
       truth = (f.delimiter_time - first_rise) / period;
       residual = stamp - truth;
-      if (!ts_offset_set[p]) begin
+      if (relative && !ts_first_set[p][direction]) begin
+        ts_first[p][direction] = residual;
+        ts_first_set[p][direction] = 1;
+        note($sformatf("port %0d %0s timestamp offset %0.4f samples", p, direction == 0 ? "receive" : "transmit",
+                       residual));
+      end
+      if (relative)
+        residual -= ts_first[p][direction];
+      else if (!ts_offset_set[p]) begin
         ts_offset[p] = real'($rtoi(residual + (residual >= 0.0 ? 0.5 : -0.5)));
         ts_offset_set[p] = 1;
         note($sformatf("port %0d timestamp origin %0.0f samples, first residual %0.4f", p, ts_offset[p], residual));
       end
+      if (!relative)
+        residual -= ts_offset[p];
       check_count++;
-      if ((residual - ts_offset[p]) * period > 0.4 || (residual - ts_offset[p]) * period < -0.4)
+      if (residual * period > 0.4 || residual * period < -0.4)
         fail($sformatf("port %0d %0s timestamp of sequenceId %04h off by %0.3f ns (index %0d, mu %0d, delay %0d)",
-                       p, direction == 0 ? "receive" : "transmit", sequence_id,
-                       (residual - ts_offset[p]) * period, index, info[21:16], delay));
+                       p, direction == 0 ? "receive" : "transmit", sequence_id, residual * period, index,
+                       info[21:16], delay));
     end
     read_port(p, direction == 0 ? TS_RX_INFO : TS_TX_INFO, info);
     expect_equal($sformatf("port %0d %0s timestamp FIFO empty at the end", p, direction == 0 ? "receive" : "transmit"),
@@ -1318,6 +1582,33 @@ module punelo_tb;
     u_jtag.shift_ir(4'b1111, captured);
     u_jtag.shift_dr(8, 64'hA5, data);
     expect_equal("BYPASS delays by one bit", data[7:0], 8'h4A);
+
+    // pauses inside a scan, and scans with no shift
+    u_jtag.shift_ir(4'b0001, captured);
+    u_jtag.shift_paused(1'b0, 32, 13, 64'h0, data);
+    expect_equal("IDCODE read across Pause-DR", data[31:0], 32'h1000_1001);
+    u_jtag.shift_paused(1'b1, 4, 2, 64'hF, data);
+    expect_equal("instruction capture bits 1:0 across Pause-IR", data[1:0], 2'b01);
+    u_jtag.shift_dr(8, 64'h96, data);
+    expect_equal("BYPASS loaded across Pause-IR", data[7:0], 8'h2C);
+    u_jtag.scan_empty(1'b1);
+    u_jtag.shift_dr(32, 64'h0, data);
+    expect_equal("instruction updated from its capture", data[31:0], captured == 4'b0001 ? 32'h1000_1001 : 32'h0);
+
+    u_jtag.shift_ir(4'b0001, captured);
+    u_jtag.scan_empty(1'b0);
+    u_jtag.shift_dr(32, 64'h0, data);
+    expect_equal("IDCODE after a scan with no shift", data[31:0], 32'h1000_1001);
+
+    // a test stopped part way reports neither done nor a fail
+    u_jtag.shift_ir(4'b1000, captured);
+    u_jtag.shift_dr(1, 64'h1, data);
+    wait_ns(15000.0);
+    u_jtag.shift_dr(1, 64'h0, data);
+    u_jtag.shift_ir(4'b1001, captured);
+    wait_ns(1000.0);
+    u_jtag.shift_dr(9, 64'h0, data);
+    expect_equal("MBIST_STATUS after a stop part way", data[8:0], 0);
 
     u_jtag.shift_ir(4'b1000, captured);
     u_jtag.shift_dr(1, 64'h1, data);

@@ -275,6 +275,7 @@ package punelo_tb_pkg;
     int abort_after;     // far end: abort after this many bytes, 0 never
     bit on_line;         // MAC: the chip must pass this frame to the line
     int tx_dibits;       // MAC: cut tx_en after this many dibits, 0 whole frame
+    bit preamble_glitch; // MAC: one preamble dibit reads 10
     real delimiter_time; // pad time of the delimiter symbol
     int delimiter_cw;
     int delimiter_offset;
@@ -487,6 +488,7 @@ package punelo_tb_pkg;
     int bits[3];
     int count;
     bit inside_frame;
+    bit aligned;         // the frame bytes before the codeword are a multiple of four
   } injection_t;
 
   class FarEnd;
@@ -494,6 +496,7 @@ package punelo_tb_pkg;
     real   ppm = 0.0;              // symbol clock against nominal 40 MBd
     real   input_delay = 3.0;      // launch delay after each front-end edge, 1.0 to 5.5 ns
     real   noise_rms = 0.0;
+    int    dc_level = 0;           // front-end output stuck here while the fiber is dark
     bit    signal_on = 1;          // fiber toward our receiver connected
     bit    rx_connected = 1;       // fiber from our transmitter connected
     bit    data_enable = 0;        // frames may start on the line
@@ -505,6 +508,8 @@ package punelo_tb_pkg;
     Frame  pending[$];
     real   next_release;
     injection_t injections[$];
+    injection_t sync_injections[$];  // applied to the sync codewords after sync_skip more
+    int    sync_skip;
     int    injected_total;
     int    injected_corrected;
     int    injected_uncorrectable;
@@ -520,6 +525,7 @@ package punelo_tb_pkg;
     int     rx_codewords;
     int     rx_codeword_errors;
     int     rx_locks;
+    real    lock_times[$];
     int     rx_frames;
     int     rx_aborts;
     int     rx_sync_seen;
@@ -550,14 +556,25 @@ package punelo_tb_pkg;
       return pending.size() + (tx_busy ? 1 : 0);
     endfunction
 
-    function void inject(int count, int bit0, int bit1, int bit2, bit inside_frame);
+    function void inject(int count, int bit0, int bit1, int bit2, bit inside_frame, bit aligned = 0);
       injection_t e;
       e.count = count;
       e.bits[0] = bit0;
       e.bits[1] = bit1;
       e.bits[2] = bit2;
       e.inside_frame = inside_frame;
+      e.aligned = aligned;
       injections.push_back(e);
+    endfunction
+
+    function void inject_sync(int bit0, int bit1, int bit2, int skip = 0);
+      injection_t e;
+      sync_skip = skip;
+      e.count = 3;
+      e.bits[0] = bit0;
+      e.bits[1] = bit1;
+      e.bits[2] = bit2;
+      sync_injections.push_back(e);
     endfunction
   endclass
 

@@ -53,7 +53,9 @@ module rmii_mac #(
     for (int i = 0; i < 32 + dibits; i++) begin
       if (c.cut_tx)
         break;
-      if (i < 31)
+      if (i == 8 && f.preamble_glitch)
+        drive(2'b10, 1'b1);
+      else if (i < 31)
         drive(2'b01, 1'b1);
       else if (i == 31)
         drive(2'b11, 1'b1);
