@@ -78,7 +78,7 @@ close $file
 # get their own hold repair afterwards (hold.tcl).
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
 step_done setup_repair
 # Hold repair may use the delay cells that synthesis leaves out.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

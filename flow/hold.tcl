@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # The march test runs at speed, with clk_core in the front-end domains too, so mbist also gets a setup
 # repair of its own.
 if {$mode eq "mbist"} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
 }
 # Hold repair may use the delay cells that synthesis leaves out.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

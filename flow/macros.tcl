@@ -4,9 +4,13 @@
 # its pins, all on one long edge, point up, and the upper one stays R0 with its pins down.
 set site_width 0.48
 set row_height 3.78
-set channel_rows 15
-set stack_gap_rows 11
-set column_gap 40.32
+# Each channel carries the nets of about 380 SRAM pins, which can leave it only at its two ends on the
+# horizontal layers, since Metal1 to Metal4 are blocked over the SRAMs. The channels, the gaps between
+# pairs and the strip west of the column are sized for those nets (runs/r04).
+set channel_rows 30
+set stack_gap_rows 24
+set column_gap 120.0
+set edge_gap 60.48
 
 proc snap {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -46,11 +50,14 @@ proc place_pair {insts x y} {
 
 set core_x $core_offset
 set core_y $core_offset
-set west_y [expr {$core_y + [snap $corner_side $row_height]}]
-set south_x [expr {$core_x + [snap $corner_side $site_width]}]
+# Every net of the clock, reset and test corner leaves it past the SRAM blocks, so they stand a street
+# away from its region rather than against it.
+set corner_gap 151.2
+set west_y [expr {$core_y + [snap [expr {$corner_side + $corner_gap}] $row_height]}]
+set south_x [expr {$core_x + [snap [expr {$corner_side + $corner_gap}] $site_width]}]
 foreach {port x y} [list \
-        0 $core_x $west_y \
-        1 $core_x [expr {$west_y + $pair_height + $stack_gap_rows * $row_height}] \
+        0 [expr {$core_x + $edge_gap}] $west_y \
+        1 [expr {$core_x + $edge_gap}] [expr {$west_y + $pair_height + $stack_gap_rows * $row_height}] \
         2 $south_x $core_y \
         3 [expr {$south_x + [snap [expr {$sram_width + $column_gap}] $site_width]}] $core_y] {
     place_pair [dict get $srams $port] $x $y

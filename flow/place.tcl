@@ -92,13 +92,14 @@ step_done repair_design
 
 # SETUP REPAIR
 # Legalizing the repaired cells costs up to half a nanosecond on the worst paths, so the first round
-# keeps a margin and a second round follows on legal places.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# keeps a margin and a second round follows on legal places. Gate cloning is off in every repair,
+# because it cloned test clock muxes and left a clock-gate clone with its clock pin open.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 step_done repair_timing
 legalize
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
 legalize
 check_placement -verbose
 global_connect

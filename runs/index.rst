@@ -44,3 +44,12 @@ did not reach.
      - -
      - 87,686 logic cells, core 2,147.0 um, utilization 54.8%
      - r03_placement_repair.rst
+   * - r04
+     - clock trees, hold repair, global routing (build ``punelo``, commit 1b57de1)
+     - +0.051 after clock trees (flow estimate); mbist -1.184
+     - 0
+     - +0.050 in every mode (flow estimate)
+     - 103,447; 998 after the floorplan fix
+     - -
+     - 1,557 hold cells in func, 895 in shift
+     - r04_clock_trees_routing.rst

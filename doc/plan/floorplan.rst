@@ -101,9 +101,18 @@ SRAMs
 Each SRAM has all its signal pins on Metal2 along its lower long edge in R0.
 Only R0 and MX are used. In each port the lower SRAM is mirrored (MX) so that
 its pins point up, the upper one stays R0, and the two face each other
-across a pin channel of 15 rows (56.7 um). The channel holds the address,
+across a pin channel of 30 rows (113.4 um). The channel holds the address,
 control and A_DOUT flops of both buffers and leaves room for the clock
-buffers that will clock each SRAM about 0.5 ns ahead of its A_DOUT flops.
+buffers that clock each SRAM ahead of its A_DOUT flops. The plan asked for
+about 0.5 ns; the SRAM clock pin on the root of its gate's subtree gives 1.1
+to 1.5 ns (runs/r04), which the read path and the input hold both allow.
+
+The channel also carries the nets of about 380 SRAM pins (address, data, bit
+mask and controls of the functional and the BIST port of two SRAMs). Metal1
+to Metal4 are blocked over the SRAMs, so those nets leave the channel only at
+its two ends, on the horizontal layers. A channel of 15 rows, a column
+against the core edge and blocks against the corner region overflowed global
+routing by about 100,000 (runs/r04), which set the sizes below.
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +121,11 @@ buffers that will clock each SRAM about 0.5 ns ahead of its A_DOUT flops.
      - arrangement
      - position
    * - 0 and 1
-     - one column of two pairs, port 0 below, 41.58 um (11 rows) between the pairs
-     - flush with the west edge, from the top of the corner region
+     - one column of two pairs, port 0 below, 90.72 um (24 rows) between the pairs
+     - 60.48 um from the west edge, so that the channels open at both ends, and 151.2 um above the corner region
    * - 2 and 3
-     - a 2 x 2 block, one column per port, 40.32 um between the columns
-     - flush with the south edge, from the east side of the corner region
+     - a 2 x 2 block, one column per port, 120 um between the columns
+     - flush with the south edge, 151.2 um east of the corner region
 
 Signals cross an SRAM only on Metal5, since its abstract blocks Metal1 to
 Metal4. The rows next to each SRAM are cut back by 2 um at the sides and one

@@ -9,25 +9,31 @@ shortened BCH (378,360) code in superframes of 50 codewords. The chip is one
 flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, signed off
 at 120 MHz at slow_1p08V_125C in the modes func, shift, capture and mbist.
 
-![Placed chip](runs/r02_placement.png)
+![Placed chip](runs/r03_placement.png)
 
-The design is **not signed off**. It is placed (pads, SRAMs, keep-out, power
-grid, scan chains) but not yet routed, and its placed timing is far from
-closed. The table gives each target with the run that measured it; figures
-come from the commit that last changed this README and the runs it names.
+The design is **not signed off**. It is placed with its timing closed in func
+mode, and it has clock trees with setup and hold repaired in every mode, but
+it does not route: global routing overflows in the SRAM pin channels
+(runs/r04). No GDS exists yet, so the whole sign-off run has not been made.
+Each figure below names the run and commit that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load`, FIGURE loop_latency_cycles |
-| cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` |
-| bench runs passing on the RTL | all | 8 of 11 (sync_offsets, line_errors and timestamps in `tb/pending`) | `signoff run signoff/punelo.toml --only lock,design,bench` |
-| cells | about 32,000 planned, 64,000 ceiling | 83,218 logic cells at FFE_TAPS = 4 | runs/r01_ffe_taps.rst |
-| placed slow-corner setup, func mode | WNS at least -0.42 ns (trial) | -9.19 ns, before any timing repair | runs/r02_placement.rst |
-| utilization | 53% | 53.7% after placement (core 2,116.8 um, die 2,782.1 um) | runs/r02_placement.rst |
-| setup and hold, every mode, slow and fast | no negative slack | not run (not routed) | |
-| clock-gated flops | at least 90% | not measured | |
-| idle power over full load | at most 15% | not measured | |
-| one-port power over full load | at most 38% | not measured | |
+| timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load`, FIGURE loop_latency_cycles (commit ae29764) |
+| cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` (commit ae29764) |
+| bench runs passing on the RTL | all | 8 of 12 (four in `tb/pending`) | `signoff run signoff/punelo.toml --only lock,design,bench` (commit ae29764) |
+| line and branch coverage | at least 90% | 99.25% of lines, 98.25% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (commit ae29764) |
+| cells | about 32,000 planned, 64,000 ceiling | 87,875 logic cells at FFE_TAPS = 4 | synthesis of commit 1b57de1 |
+| placed slow-corner setup, func mode | WNS at least -0.42 ns (trial) | +0.070 ns, TNS 0 | runs/r03 (commit 74617e0) |
+| placed slow-corner setup, mbist mode | no negative slack | -0.190 ns at placement | runs/r03 (commit 74617e0) |
+| setup after clock trees, func, slow corner | no negative slack | +0.051 ns (flow estimate, not sign-off) | runs/r04 (commit ae29764) |
+| setup after clock trees, mbist, slow corner | no negative slack | -1.184 ns (flow estimate) | runs/r04 |
+| hold after clock trees, fast corner | no negative slack | +0.050 ns in func, shift, capture and mbist (flow estimate) | runs/r04 |
+| utilization | 53% | 51.7% at floorplan, 55.9% after placement (core 2,147.0 um, die 2,812.3 um) | runs/r04 |
+| global routing overflow | none | 103,447 (Metal2 to Metal5), mostly over and between the SRAMs | runs/r04 |
+| setup and hold at sign-off, every mode and corner | no negative slack | not run (not routed) | |
+| clock-gated flops | at least 90% | not measured on a final netlist | |
+| idle and one-port power over full load | at most 15% and 38% | not measured on a final netlist | |
 | static IR drop | at most 1.6% at full load | not measured | |
 | DRC, LVS, antennas | clean | not run (no GDS) | |
 
@@ -35,12 +41,20 @@ Open items that bind:
 
 - The receiver holds lock only where the interpolator phase stays outside
   about 0.25 to 0.7 of a sample, so any clock offset between the far end and
-  the front end breaks the link. The model shows the limit (doc/plan.rst,
-  Known limitation; review case C1). The bench runs with a clock offset fail
-  for this reason and stand in `tb/pending`.
-- The chip synthesizes to 2.6 times the planned cell count (runs/r01).
-- Placed timing misses by several nanoseconds (runs/r02).
-- Routing, clock trees, GDS and the full sign-off run are not done.
+  the front end breaks the link (doc/plan.rst, Known limitation; review case
+  C1). Three bench runs with a clock offset fail for this reason and stand in
+  `tb/pending`.
+- An RMII-domain reset in the middle of a MAC frame passes the frame's tail
+  to the line (review table D2, fourth row of `tb/pending`); D3 and D4 are
+  smaller deviations listed there too.
+- The chip synthesizes to 2.7 times the planned cell count.
+- The SRAM pin channels cannot carry their nets out: each channel of two
+  facing SRAMs holds about 380 signal pins, and its nets leave only through
+  the channel's ends, one of which faces the core edge in the west column.
+  The floorplan needs wider channels open at both ends before routing can
+  finish (runs/r04).
+- RTL freeze is not declared, because D2 to D4 are open and the floorplan
+  change may call for RTL changes at the SRAM interfaces.
 
 ## Layout of the repository
 
@@ -50,10 +64,14 @@ Open items that bind:
 | `tb/` | self-checking top-level bench with far-end PHY, MAC, host and TAP models; `tb/pending` lists failing runs |
 | `model/` | bit-accurate reference models of the receive DSP and the line code, and the channel model |
 | `tests/unit/` | unit benches against the models, each with its own `run.sh` |
-| `tests/cases/` | vectors written by `model/make_*_vectors.py`, and the bad floorplan case |
+| `tests/gate/` | gate-level checks on the final netlist: scan shift, four-state reset levels, TAP and memory BIST with a fault |
+| `tests/power/` | clock-gated share and idle and one-port power against full load, on the final netlist |
+| `tests/cases/` | vectors written by `model/make_*_vectors.py`, and the bad cases of the project's checks |
 | `constraints/` | SDC for func, shift, capture and mbist |
-| `flow/` | the Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, placement, reports |
+| `flow/` | the Tcl flow: synthesis, floorplan, pads, macros, power grid, scan, placement, clock trees, hold repair, routing, GDS, hand-off views |
+| `scripts/` | CI steps, the floorplan and scan check, the clock check |
 | `signoff/` | sign-off configuration; `punelo.limits.toml` is the specification's locked limits |
+| `designs/` | the design description with the passing bench runs only, for the coverage figure |
 | `doc/` | `plan.rst` (specification), `interface.rst` (pins, registers, configuration frame), `design_review.rst`, `plan/` (unit notes) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -73,26 +91,42 @@ This runs, and ends with a line `N passed, N failed`:
 
 1. `signoff lock`, and `signoff run signoff/punelo.toml --only lock,design,bench`
    (a verdict of SIGNOFF PARTIAL or OPEN passes; the runs in `tb/pending`
-   are still run and printed). Mutants are not in CI yet, since the bench
-   does not pass every run.
-2. Each unit bench, `tests/unit/*/run.sh`.
-3. `make ci-flow`: synthesis through global placement with scan stitched,
-   failing on an unconstrained endpoint, an SDC name that matches nothing, an
-   illegal macro placement or an unconnected supply pin.
-4. `signoff run signoff/punelo.toml --early build/punelo/3_place.odb`.
-5. `make check-floorplan`, which holds the placed design to the floorplan and
+   are still run and printed). Mutants are not in CI, since the bench does not
+   pass every run.
+2. `signoff run signoff/coverage_passing.toml --only coverage`. The coverage
+   check of the full configuration gives no figure while runs fail, so this
+   configuration holds the eight passing runs (`designs/punelo_passing.json`);
+   the figure is then a lower bound for the whole bench.
+3. Each unit bench, `tests/unit/*/run.sh`.
+4. `make ci-flow`: synthesis through placement with scan stitched and setup
+   repair, failing on an unconstrained endpoint, an SDC name that matches
+   nothing, an illegal macro placement or an unconnected supply pin.
+5. `signoff run signoff/punelo.toml --early build/punelo/3_place.odb`.
+6. `make check-floorplan`, which holds the placed design to the floorplan and
    scan targets, and `make check-floorplan-bad`, which shows that check
    failing on a bad case.
-
-Coverage is not in CI yet; it joins at RTL freeze, which is not declared.
 
 ## Build
 
     make synth            # build/punelo/1_synth.v and the cell count
     make floorplan        # pads, SRAMs, keep-out, power grid, scan flops
-    make place            # global placement, scan chains, timing reports, picture
+    make place            # placement, scan chains, repair, timing reports, picture
+    make cts              # clock trees, setup and hold repair, hold in the test modes
+    make route            # global and detailed routing
+    make gds              # final database, DEF, netlist and the GDS with seal ring and fill
+    make signoff          # the whole sign-off run and the project's checks
+    make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC in build/punelo/views
     make FFE_TAPS=6 synth # another equalizer length, in build/punelo-taps6
+
+`make signoff` runs `signoff run signoff/punelo.toml` on the final database
+and then the project's own checks on the final netlist: `tests/gate/*.sh`,
+`tests/power/*.sh`, `scripts/check_floorplan.tcl` and
+`scripts/check_clocks.tcl`. Each of these was seen to fail on a bad input
+(`tests/gate/bad_cases.sh`, `tests/power/bad_cases.sh`,
+`make check-floorplan-bad`, and `scripts/check_clocks.tcl` on a placed
+database without clock trees).
 
 `build/` is never committed. Every result is rebuilt from the committed files
 and the installed tools; a stage reruns when the content of its inputs
-changes. The thread count is pinned by `NUM_THREADS` (default 8).
+changes. The thread count is pinned by `NUM_THREADS` (default 8) and
+`ROUTE_THREADS` (default 12).
