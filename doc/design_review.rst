@@ -96,6 +96,11 @@ eased.
      - change
      - Taps share one multiplier a pair over the two cycles between symbols, and the interpolator's first two multiply-adds share one; symbols are at least two cycles apart, which the loop already implies. Results are unchanged bit for bit and the loop latency stays 9 cycles.
      - ``tests/unit/dsp/run.sh`` (model match at 4, 6 and 8 taps, any spacing); assertion on the spacing in ``rx_ffe``; LOOP_LATENCY in ``test=full_load``
+   * - A2
+     - Change after the first global routing: with 15-row pin channels, the west column against the core edge and both SRAM blocks against the clock, reset and test corner, routing overflowed by 103,447, nearly all on and beside the SRAMs.
+     - change
+     - Pin channels of 30 rows, the west column 60.48 um off the core edge, 120 um between the south pairs and a 151.2 um street around the corner region. Overflow 998 at placement. This change has not had a review of its own.
+     - runs/r04 (global routing before and after)
 
 Defects found by tests
 ----------------------

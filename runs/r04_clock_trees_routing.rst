@@ -134,9 +134,17 @@ only cross the SRAMs. Of the remaining 998, 636 lie beside the two SRAMs next
 to the corner region and the rest just north-east of the region. Func setup
 at placement stays met (+0.060 ns with the wider channels).
 
+With this floorplan the whole flow ran again (commit bf8559c): clock trees,
+hold repair in every mode, and global routing with 30 rip-up rounds, which
+left 6,586 of overflow (Metal3 3,402, Metal5 1,879, Metal2 725, Metal4 580).
+The clock trees and about 3,000 hold cells add demand in the same places.
+Func WNS at placement was +0.065 ns and mbist -0.821 ns in the CI run of
+``make ci`` on a clean clone.
+
 Next
 ----
 
-The flow continues from this floorplan through clock trees and routing. The
+The overflow left after the clock trees has to come down before detailed
+routing starts. The
 sign-off run, the GDS and the final-netlist checks wait for a routed
 database.

@@ -168,8 +168,10 @@ if {$corners != 4} {
 lappend results "pads: east [dict get $found east], north [dict get $found north], west [dict get $found west], south [dict get $found south], corners $corners"
 
 # SRAMS
-# R0 or MX only, ports 0-1 against the west edge, ports 2-3 against the south edge, and at least
-# 40 um free in front of the pin edge (the bottom in R0, the top in MX).
+# R0 or MX only, ports 0-1 in a column by the west edge (at most 100 um from it, so that the pin
+# channels open at both ends), ports 2-3 against the south edge, and at least 40 um free in front of
+# the pin edge (the bottom in R0, the top in MX).
+set west_band 100.0
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -185,8 +187,8 @@ foreach inst $srams {
         continue
     }
     regexp {g_port\\?\[(\d)\\?\]} $name -> port
-    if {$port < 2 && [$box xMin] != [$core xMin]} {
-        fail "SRAM $name is not against the west edge"
+    if {$port < 2 && ([$box xMin] < [$core xMin] || [um [expr {[$box xMin] - [$core xMin]}]] > $west_band)} {
+        fail "SRAM $name is not within $west_band um of the west edge"
     }
     if {$orient eq "R0"} {
         set front [expr {[$box yMin] - [$core yMin]}]

@@ -12,10 +12,12 @@ at 120 MHz at slow_1p08V_125C in the modes func, shift, capture and mbist.
 ![Placed chip](runs/r03_placement.png)
 
 The design is **not signed off**. It is placed with its timing closed in func
-mode, and it has clock trees with setup and hold repaired in every mode, but
-it does not route: global routing overflows in the SRAM pin channels
-(runs/r04). No GDS exists yet, so the whole sign-off run has not been made.
-Each figure below names the run and commit that made it.
+mode, and it has clock trees with setup and hold repaired in every mode. The
+first global routing overflowed by 103,447 in the SRAM pin channels; a new
+floorplan brought that to 998 at placement and 6,586 after the clock trees
+(runs/r04). Detailed routing, the GDS and the
+whole sign-off run have not been made yet. Each figure below names the run
+and commit that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,15 +27,16 @@ Each figure below names the run and commit that made it.
 | line and branch coverage | at least 90% | 99.25% of lines, 98.25% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (commit ae29764) |
 | cells | about 32,000 planned, 64,000 ceiling | 87,875 logic cells at FFE_TAPS = 4 | synthesis of commit 1b57de1 |
 | placed slow-corner setup, func mode | WNS at least -0.42 ns (trial) | +0.070 ns, TNS 0 | runs/r03 (commit 74617e0) |
-| placed slow-corner setup, mbist mode | no negative slack | -0.190 ns at placement | runs/r03 (commit 74617e0) |
-| setup after clock trees, func, slow corner | no negative slack | +0.051 ns (flow estimate, not sign-off) | runs/r04 (commit ae29764) |
+| placed slow-corner setup, func mode, current floorplan | WNS at least -0.42 ns (trial) | +0.065 ns, TNS 0 | CI run of `make ci` on a clean clone (commit bf8559c) |
+| placed slow-corner setup, mbist mode | no negative slack | -0.821 ns | CI run of `make ci` on a clean clone (commit bf8559c) |
+| setup after clock trees, func, slow corner | no negative slack | +0.051 ns (flow estimate, not sign-off) | runs/r04 (commit 1b57de1) |
 | setup after clock trees, mbist, slow corner | no negative slack | -1.184 ns (flow estimate) | runs/r04 |
 | hold after clock trees, fast corner | no negative slack | +0.050 ns in func, shift, capture and mbist (flow estimate) | runs/r04 |
 | utilization | 53% | 51.7% at floorplan, 55.9% after placement (core 2,147.0 um, die 2,812.3 um) | runs/r04 |
-| global routing overflow | none | 103,447 (Metal2 to Metal5), mostly over and between the SRAMs | runs/r04 |
+| global routing overflow | none | 6,586 after clock trees and hold repair (103,447 before the floorplan fix; 998 on the placed database) | runs/r04 (commit bf8559c) |
 | setup and hold at sign-off, every mode and corner | no negative slack | not run (not routed) | |
-| clock-gated flops | at least 90% | not measured on a final netlist | |
-| idle and one-port power over full load | at most 15% and 38% | not measured on a final netlist | |
+| clock-gated flops | at least 90% | 68.35% (11,365 of 16,628) on the netlist after clock trees | `tests/power/gated_share.sh` (commit 1b57de1 netlist) |
+| idle and one-port power over full load | at most 15% and 38% | 34.4% and 51.1% (standard cells 58.2, 86.4 and 169.0 mW), estimate from placement parasitics at typ_1p20V_25C | `tests/power/power_ratio.sh` (commit 1b57de1 netlist) |
 | static IR drop | at most 1.6% at full load | not measured | |
 | DRC, LVS, antennas | clean | not run (no GDS) | |
 
@@ -48,13 +51,14 @@ Open items that bind:
   to the line (review table D2, fourth row of `tb/pending`); D3 and D4 are
   smaller deviations listed there too.
 - The chip synthesizes to 2.7 times the planned cell count.
-- The SRAM pin channels cannot carry their nets out: each channel of two
-  facing SRAMs holds about 380 signal pins, and its nets leave only through
-  the channel's ends, one of which faces the core edge in the west column.
-  The floorplan needs wider channels open at both ends before routing can
-  finish (runs/r04).
-- RTL freeze is not declared, because D2 to D4 are open and the floorplan
-  change may call for RTL changes at the SRAM interfaces.
+- Clock gating covers 68% of the flops, not 90%: ``cfg`` (777 flops), each
+  port's ``timestamp`` (659) and the sample FIFOs and ``link_ctrl`` run on the
+  free ``clk_core``. That is also why idle power is 34% and one-port power 51%
+  of full load, against 15% and 38%. Both call for enables on those units.
+- mbist mode misses setup in the front-end domains, which run on ``clk_core``
+  at 8.333 ns in that mode (runs/r03, runs/r04).
+- RTL freeze is not declared, because D2 to D4 are open and the clock-gating
+  and power misses call for RTL changes.
 
 ## Layout of the repository
 
