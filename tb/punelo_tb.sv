@@ -390,13 +390,16 @@ module punelo_tb;
       end
   endtask
 
-  // The simulator starts every flop at 0, so rst_n is first held high until
-  // the reset synchronizers release. Its fall then reaches every flop as an
+  // Flops start at 0 or at random, so rst_n is first held high until the
+  // reset synchronizers release. Its fall then reaches every flop as an
   // edge, which matters behind clock gates that stay closed during reset.
+  // The MACs judge the RMII pins only from that fall on.
   task automatic power_on(input real reset_ns);
     rst_n = 1'b1;
     wait_ns(120.0);
     rst_n = 1'b0;
+    for (int p = 0; p < 4; p++)
+      macs[p].armed = 1;
     wait_ns(reset_ns);
     @(posedge clk_core);
     #(2.0);

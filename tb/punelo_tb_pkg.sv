@@ -593,6 +593,7 @@ package punelo_tb_pkg;
   class Mac;
     int     port;
     bit     enabled = 1;           // off in test mode, where the pads carry scan
+    bit     armed = 0;             // pins are judged once the first reset has reached the chip
     bit     event_window = 0;      // a link or reset event may cut frames
     int     gap_bytes = 12;
     Frame   tx_queue[$];

@@ -95,7 +95,7 @@ module rmii_mac #(
   always @(posedge ref_clk) begin
     last_rise = $realtime;
     #(rx_sample);
-    if (c.enabled)
+    if (c.enabled && c.armed)
       receive_dibit(rxd, crs_dv);
   end
 
@@ -104,7 +104,7 @@ module rmii_mac #(
   always @(rxd or crs_dv) begin
     real since;
     since = $realtime - last_rise;
-    if (c.enabled && pad_timing_checks && $realtime > 100.0 && since > 8.0 && since < 19.0
+    if (c.enabled && c.armed && pad_timing_checks && $realtime > 100.0 && since > 8.0 && since < 19.0
         && {rxd, crs_dv} != 3'b000)
       fail($sformatf("port %0d: RMII receive output changed %0.3f ns after rmii_ref_clk rose", PORT, since));
   end
