@@ -32,10 +32,11 @@ gds: $(BUILD)/6_final.gds
 
 # CONTENT HASHES
 # A stage's hash file is rewritten only when the content of its inputs changes, so a stage reruns on
-# new content and never on a new date alone.
+# new content and never on a new date alone. Paths inside the build folder are left out, so that a copy
+# of a build folder keeps its stages.
 define inputs_hash
 	@mkdir -p $(BUILD)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@{ echo "$(2)"; sha256sum $(1) | sed 's| $(BUILD)/| |'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -77,7 +78,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 # CLOCK TREES, SETUP AND FUNCTIONAL HOLD REPAIR
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
 	$(call inputs_hash,$(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl flow/rc.tcl flow/legalize.tcl flow/cts.tcl \
-		constraints/func.sdc constraints/board.sdc,)
+		flow/forward.tcl constraints/func.sdc constraints/board.sdc,)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call timed,cts,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
@@ -110,7 +111,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.hash
 	@cat $(BUILD)/5_global_route.rpt
 
 $(BUILD)/5_route.hash: $(BUILD)/5_1_global_route.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_1_global_route.odb flow/setup.tcl flow/detail_route.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call inputs_hash,$(BUILD)/5_1_global_route.odb flow/setup.tcl flow/legalize.tcl flow/detail_route.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call timed,detail_route,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl > $(BUILD)/5_route.log 2>&1 \

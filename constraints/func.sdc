@@ -53,6 +53,13 @@ set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]
 set_input_delay -clock tck -min 2.0 [get_ports {tms tdi}]
 set_output_delay -clock tck -max 20.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
+# A code reaches a transmit pad only through the select of its DDR mux: each data input is loaded on the
+# clock edge after which the select shows the other input, and holds for the half period until it is
+# shown (assertion in fe_tx_ddr). The data inputs also change a clock-to-output delay after the select
+# switches, since both come from the same clock net. The pad timing is therefore that of the select
+# path, which the output delays above judge, and paths through the data inputs to the pads are false.
+set_false_path -through [get_pins -hierarchical {*u_fe_tx_ddr.g_txd*.u_mux/A0 *u_fe_tx_ddr.g_txd*.u_mux/A1}] \
+    -to [get_ports {fe*_txd[*]}]
 
 # RESET
 # rst_n is asynchronous and reaches only the reset synchronizers here; its release is bounded to one core cycle.

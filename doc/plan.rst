@@ -97,7 +97,15 @@ clock.
 
 Each forwarded clock ``fe_*_clk_o`` leaves through the same kind of output
 mux as the transmit data, with constant inputs and the front-end clock on its
-select, so the clock leaves the chip edge-aligned with its data.
+select. A transmit code changes when the select switches, so without more it
+would leave edge-aligned with the clock, while the output delays ask for it
+at least 1.0 ns after the clock edge. The flow puts a strong buffer beside
+every transmit and forwarded-clock pad, so that both see the same input slew,
+and a chain of delay cells behind each transmit mux, as long as the hold
+slack at the fast corner asks and the setup slack at the slow corner allows.
+A mux data input changes only while the other input is shown, and an
+assertion in ``fe_tx_ddr`` checks it, so the paths through the data inputs to
+the pads are false and the select path alone sets the pad timing.
 
 Line format
 -----------

@@ -48,6 +48,52 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# FALLING-EDGE PAD FLOPS
+# Synthesis gives the falling-edge pad flops of both ports on one front-end clock a single inverter,
+# which the tree builder takes as one sink. Its output then ran to both ports through repair buffers,
+# and those flops saw the clock 2.3 ns after the rising-edge ones (port skew at slow, run r09). Each
+# port's receive and transmit pad flops get an inverter of their own beside them, so that the tree
+# balances its input against the rising-edge flops.
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    set output_net [[$inst findITerm Y] getNet]
+    set clock_net [[$inst findITerm A] getNet]
+    if {$output_net eq "NULL" || $clock_net eq "NULL"} continue
+    set groups {}
+    foreach iterm [$output_net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[regexp {^u_core\.g_port\\?\[(\d)\\?\]\.u_port\.u_fe_(rx|tx)_ddr\.} [[$iterm getInst] getName] -> port direction]} {
+            dict lappend groups fe${port}_${direction} $iterm
+        }
+    }
+    foreach group [dict keys $groups] {
+        set loads [dict get $groups $group]
+        set net [odb::dbNet_create $block ${group}_clock_fall]
+        $net setSigType CLOCK
+        set inverter [odb::dbInst_create $block $inverter_master ${group}_clock_fall_inverter]
+        [$inverter findITerm A] connect $clock_net
+        [$inverter findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inverter setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $inverter setPlacementStatus PLACED
+        puts [format "%-8s %d falling-edge flops on their own inverter" $group [llength $loads]]
+    }
+    if {[llength [$output_net getITerms]] == 1} {
+        puts "[$inst getName] removed, no load left"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+    }
+}
+
 # CLOCK TREES
 # Fanout is limited to 8 on every net, clock nets too, so leaf clusters hold at most 8 sinks.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -130,6 +176,68 @@ estimate_parasitics -placement
 repair_clock_nets
 legalize
 step_done legalization
+
+# FORWARDED-CLOCK OUTPUTS
+# Each transmit pad takes its code from a DDR mux that the front-end clock selects, and the forwarded
+# clock leaves through the same mux with constant inputs, so the codes change with the clock edge at
+# the pins. Hold at the pins asks for them at least 1.0 ns after it, and a data pad falls about 0.6 ns
+# faster than the clock pad rises (output hold -1.71 ns at fast in run r09). Every mux gets a strong
+# buffer at its pad, so that data and clock pads see the same input slew, and each transmit mux a chain
+# of delay cells behind it, as long as the fast-corner hold slack asks and the slow-corner setup slack
+# allows. Both slacks come from sessions with one corner loaded. A cell adds about 0.32 ns at fast and
+# 0.71 ns at slow.
+set core [$block getCoreArea]
+proc pad_side_point {pad core} {
+    set box [$pad getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    return [list $x $y]
+}
+set drive_buffers {}
+foreach pad [$block getInsts] {
+    if {![string match u_pad_fe*_txd* [$pad getName]] && ![string match u_pad_fe_*_clk_o [$pad getName]]} continue
+    lassign [pad_side_point $pad $core] x y
+    set name [string range [$pad getName] 6 end]_drive
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$pad getName]/c2p] -buffer_name $name \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lappend drive_buffers $name
+}
+legalize
+write_db $out_dir/4_cts_forward.odb
+set forward_slack {}
+foreach corner {fast slow} {
+    set log $out_dir/4_cts_forward_$corner.log
+    exec env DB_IN=$out_dir/4_cts_forward.odb CORNER=$corner openroad -no_splash -exit \
+        [file join [file dirname [info script]] forward.tcl] > $log 2>@1
+    foreach line [split [exec cat $log] "\n"] {
+        if {[regexp {^txd fe(\d) (hold|setup) (\S+)$} $line -> port check slack]} {
+            dict set forward_slack $port $check $slack
+        }
+    }
+}
+set fast_delay 0.32
+set slow_delay 0.71
+foreach port {0 1 2 3} {
+    if {![dict exists $forward_slack $port hold] || ![dict exists $forward_slack $port setup]} {
+        error "no output slack of fe${port}_txd"
+    }
+    set hold_slack [dict get $forward_slack $port hold]
+    set setup_slack [dict get $forward_slack $port setup]
+    set count [expr {max(0, int(ceil((0.15 - $hold_slack) / $fast_delay)))}]
+    while {$count > 0 && $setup_slack - $count * $slow_delay < 0.3} {
+        incr count -1
+    }
+    puts [format "fe%d_txd: hold %.3f ns at fast, setup %.3f ns at slow, %d delay cells" $port $hold_slack $setup_slack $count]
+    foreach name $drive_buffers {
+        if {![string match fe${port}_txd* $name]} continue
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name/A] -buffer_name ${name}_delay_$index
+        }
+    }
+}
+legalize
+file delete $out_dir/4_cts_forward.odb
+step_done forwarded_clock_outputs
 
 # SRAM CLOCK LEAD
 # Clock arrival at each SRAM against the mean arrival at the flops that take its A_DOUT.

@@ -66,14 +66,20 @@ step_done remove_region
 # Routes around the SRAMs and the keep-out run far beyond the placement estimate: a net of 268 um
 # spread read 0.22 pF, and the worst slew after routing was 5 ns. Slew, capacitance and setup are
 # repaired again on the global routes, and the nets that the repair touched are routed again.
+# Detailed routes came out longer still (run r09: 64 pins over the capacitance limit, the worst at
+# 480 fF), so slew and capacitance are repaired here with a fifth in reserve.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {2000 600}
 global_route -end_incremental -congestion_report_file $out_dir/5_congestion_repair.rpt
 step_done repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
+# Setup repair on the global routes undid hold that the clock-tree stage had met, and nothing repaired
+# it again (run r09: -0.153 ns at fast on 94 endpoints, cfg reset_bits to soft_rmii).
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement -max_displacement {2000 600}
 global_route -end_incremental -congestion_report_file $out_dir/5_congestion_repair.rpt

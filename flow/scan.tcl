@@ -325,10 +325,14 @@ proc stitch_scan_chains {report} {
         set previous_net [pad_net u_pad_rmii${port}_txd$bit p2c]
         set previous_clock ""
         set previous_falling 1
+        set previous_inst ""
         foreach inst $chain {
             set clock [[$inst findITerm CLK] getNet]
             if {$previous_clock ne "" && $clock ne $previous_clock && !$previous_falling && ![is_falling $clock]} {
-                set latch [add_cell $scan_lockup_master "scan_lockup_$latches" $inst]
+                # The latch takes the launching flop's clock, so it sits beside that flop. Beside the
+                # capturing flop, 32 latches in run r09 hung up to 700 um of clock wire off their leaf
+                # net and saw 415 ps of clock slew at typical.
+                set latch [add_cell $scan_lockup_master "scan_lockup_$latches" $previous_inst]
                 set latch_net [odb::dbNet_create $block "scan_lockup_$latches.q"]
                 [$latch findITerm D] connect $previous_net
                 [$latch findITerm GATE_N] connect $previous_clock
@@ -342,6 +346,7 @@ proc stitch_scan_chains {report} {
             set previous_net [q_net $inst]
             set previous_clock $clock
             set previous_falling [is_falling $clock]
+            set previous_inst $inst
         }
 
         set pad [[ord::get_db_block] findInst u_pad_rmii${port}_rxd$bit]

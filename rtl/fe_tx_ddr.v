@@ -59,4 +59,16 @@ module fe_tx_ddr #(
         end
     endgenerate
 
+    // ASSERTIONS
+    // The output constraints rely on each mux input changing only while the other one is shown.
+    always @(high_phase_bits) begin
+        if (rst_n)
+            assert (!clk);
+    end
+
+    always @(low_phase_bits) begin
+        if (rst_n)
+            assert (clk);
+    end
+
 endmodule
