@@ -60,15 +60,26 @@ module fe_tx_ddr #(
     endgenerate
 
     // ASSERTIONS
-    // The output constraints rely on each mux input changing only while the other one is shown.
-    always @(high_phase_bits) begin
-        if (rst_n)
-            assert (!clk);
+    // The output constraints rely on each mux input holding while it is shown. These registers feed
+    // only the assertions, so synthesis drops them, and their start values keep the first half
+    // cycle out of the check.
+    reg [2:0] high_phase_shown;
+    reg [2:0] low_phase_shown;
+    reg       rise_seen = 1'b0;
+    reg       fall_seen = 1'b0;
+
+    always @(posedge clk) begin
+        high_phase_shown <= high_phase_bits;
+        rise_seen <= 1'b1;
+        if (rst_n && fall_seen)
+            assert (low_phase_bits == low_phase_shown);
     end
 
-    always @(low_phase_bits) begin
-        if (rst_n)
-            assert (clk);
+    always @(negedge clk) begin
+        low_phase_shown <= low_phase_bits;
+        fall_seen <= 1'b1;
+        if (rst_n && rise_seen)
+            assert (high_phase_bits == high_phase_shown);
     end
 
 endmodule
