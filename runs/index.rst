@@ -86,6 +86,6 @@ did not reach.
      - -12.27
      - -0.153 at fast (func)
      - 0
-     - 0 router violations; 36 antenna nets; ECO routing did not converge
+     - 0 router violations; 36 antenna nets; ECO routing did not converge; drc 12 of 15 items failing (fill density, pad rules)
      - 72,837 logic cells, core 2,086.6 um, utilization 52.6% at the floorplan
      - r09_routed_signoff.rst

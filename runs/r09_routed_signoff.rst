@@ -89,11 +89,55 @@ slow), because the fall-edge flops take the clock through an inverter and
 repair buffers, and their clock arrives up to 2.3 ns after the rise-edge
 flops.
 
-What was not run
-----------------
+Power and IR drop
+-----------------
 
 On the final netlist with extracted parasitics, standard-cell power of
 ``idle`` and ``one_port`` came to 20.6% and 39.5% of ``full_load`` (22.1,
-42.5 and 107.6 mW), both over budget. Static IR drop read 0.50% on VDD and
-0.42% on VSS. The sign-off checks that had not reported when this record was
-made are listed in the README.
+42.5 and 107.6 mW), both over budget. The clock network carries most of the
+idle figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (typical corner, mW)
+     - full_load
+     - one_port
+     - idle
+   * - clock network
+     - 59.9
+     - 26.3
+     - 15.9
+   * - sequential
+     - 32.9
+     - 12.0
+     - 5.4
+   * - combinational
+     - 14.7
+     - 4.1
+     - 0.9
+
+Static IR drop read 0.50% on VDD and 0.42% on VSS.
+
+Whole run
+---------
+
+The whole run was repeated on the same database from a worktree of commit
+d693a8a (``signoff run signoff/punelo.toml -j 10 --record``). It ended after
+3 h 10 min, drc alone taking 11,405 s:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 15 items passed, 11405 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL punelo (not signed off): 20 passed; failed: drc, record;
+      open: bench, coverage, mutants, gatesim, antenna, slack, clocks, electrical
+
+The 863 rules of the kit's deck found no spacing, width or enclosure error.
+What fails is fill and the bond pads: global GatPoly density (GFil.g, since
+the kit's fill ran without Activ and GatPoly), global Metal2 density (M2.j),
+Metal2 to Metal5 coverage under 25% in 14 to 18 windows of 800 um (M2Fil.h
+to M5Fil.h), and on every pad the recommended pad-to-seal-ring space
+(Pad.dR) and metal exit length (Pad.fR_M3 to Pad.fR_TM2). The run wrote
+runs/signoff.csv; record failed only because its pending row had become
+empty, and the row is removed.
