@@ -64,8 +64,8 @@ eased.
    * - R10
      - The input pad falls in 0.68 ns at slow and the forwarded clock is edge-aligned with its data, so hold at the DDR and RMII pads is short by up to about 1 ns before repair.
      - minor
-     - Delay on the data path, within about 3 ns of setup margin; no clock gate ahead of the DDR flops.
-     - sign-off hold at fast and slow in func mode on every pad port
+     - Delay on the data path, within about 3 ns of setup margin; no clock gate ahead of the DDR flops. At the transmit pads the delay goes behind the DDR mux, and the paths through the mux data inputs are false, which an assertion in ``fe_tx_ddr`` checks; the pad timing then rests on the select path, whose slow-corner setup allows about five delay cells.
+     - sign-off hold at fast and slow in func mode on every pad port (still open: runs r09 and r10)
    * - C1
      - The far end and the front end differ by 200 ppm, so ``mu`` sweeps a sample every 125 us. At ``mu`` = 0.5 the cubic taps are (-1, 9, 9, -1)/16, a zero at 20 MHz, so an alternating pattern interpolates to zero and a single-cursor equalizer loses the link.
      - serious

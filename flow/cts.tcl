@@ -193,6 +193,16 @@ proc pad_side_point {pad core} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
     return [list $x $y]
 }
+# insert_buffer appends a number to the name that it is given, so each new buffer is found again as
+# the driver of its pad's input.
+proc pad_input_driver {pad} {
+    foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "no driver at [$pad getName]/c2p"
+}
 set drive_buffers {}
 foreach pad [$block getInsts] {
     if {![string match u_pad_fe*_txd* [$pad getName]] && ![string match u_pad_fe_*_clk_o [$pad getName]]} continue
@@ -200,7 +210,11 @@ foreach pad [$block getInsts] {
     set name [string range [$pad getName] 6 end]_drive
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$pad getName]/c2p] -buffer_name $name \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    lappend drive_buffers $name
+    set buffer [pad_input_driver $pad]
+    if {[[$buffer getMaster] getName] ne "sg13g2_buf_8"} {
+        error "[$pad getName] is driven by [$buffer getName], not by its new buffer"
+    }
+    lappend drive_buffers $name [$buffer getName]
 }
 legalize
 write_db $out_dir/4_cts_forward.odb
@@ -228,10 +242,30 @@ foreach port {0 1 2 3} {
         incr count -1
     }
     puts [format "fe%d_txd: hold %.3f ns at fast, setup %.3f ns at slow, %d delay cells" $port $hold_slack $setup_slack $count]
-    foreach name $drive_buffers {
+    foreach {name buffer} $drive_buffers {
         if {![string match fe${port}_txd* $name]} continue
+        set input [get_pins $buffer/A]
+        if {[llength $input] != 1} {
+            error "no input pin on $buffer"
+        }
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name/A] -buffer_name ${name}_delay_$index
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input -buffer_name ${name}_delay
+        }
+        set chain 0
+        set inst [$block findInst $buffer]
+        while {1} {
+            set driver ""
+            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_dlygate4sd3_1"} break
+            incr chain
+            set inst $driver
+        }
+        if {$chain != $count} {
+            error "$name has $chain delay cells, not $count"
         }
     }
 }

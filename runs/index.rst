@@ -89,3 +89,12 @@ did not reach.
      - 0 router violations; 36 antenna nets; ECO routing did not converge; drc 12 of 15 items failing (fill density, pad rules)
      - 72,837 logic cells, core 2,086.6 um, utilization 52.6% at the floorplan
      - r09_routed_signoff.rst
+   * - r10
+     - own inverters for the fall-edge pad flops, pad buffers, hold repair at global route, lockup latches at their launching flops, antenna rounds after routing (build ``punelo-r10``, commit 57bed6e)
+     - -1.365 at sign-off (func, slow); -0.301 at global route
+     - -47.19
+     - -0.052 at fast (func)
+     - 0
+     - 2 router violations (Metal4 shorts); 1 antenna net
+     - core 2,086.6 um, utilization 64.1% final
+     - r10_pad_timing.rst

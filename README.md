@@ -9,50 +9,44 @@ shortened BCH (378,360) code in superframes of 50 codewords. The chip is one
 flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, signed off
 at 120 MHz at slow_1p08V_125C in the modes func, shift, capture and mbist.
 
-![Routed chip, run r09](runs/r09_final.png)
+![Routed chip, run r10](runs/r10_final.png)
 
-The design is **not signed off**. The RTL is frozen (doc/plan.rst). The chip
-has been taken through routing to a filled GDS with seal ring and bond pads
-(run r09, build `punelo`, flow of commit 89599cd on the frozen RTL), and the
-whole sign-off run was started on it with `--record`. The figures below are
-from that run where it had reported when these records were made; every miss
-stands in `signoff/pending`. The integration view of the chip is in
+The design is **not signed off**. The RTL is frozen (doc/plan.rst); since
+the freeze it has changed only by an assertion in `fe_tx_ddr` on which a
+timing exception rests (commits 57bed6e and d4cded4). The whole sign-off
+run on run r09 (build `punelo`, flow of commit 89599cd, run from commit
+d693a8a) is recorded in `runs/signoff.csv`. It ended SIGNOFF FAIL on drc
+(fill density and the recommended bond-pad rules, no spacing or width
+error), with antenna, slack, clocks, electrical, bench, coverage, mutants and
+gatesim open; every miss stands in `signoff/pending`. Run r10 (build
+`punelo-r10`, flow and RTL of commit 57bed6e) then took up the port skew,
+hold and antenna misses and was judged with `signoff run --only` on every
+check but drc, lvs, routing, rtl and the RTL-only checks
+(runs/r10_pad_timing.rst). The integration view of the chip is in
 doc/integration.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load` (commit 848dadc) |
-| cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` (commit 848dadc) |
-| bench runs passing on the RTL | all | 16 of 19 items, 9 of 12 runs (three receiver runs in `signoff/pending`) | whole sign-off run on r09 |
-| line and branch coverage | at least 90% | 99.26% of lines, 98.45% of branches over the 9 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (commit 68be18b, in CI) |
-| cells | about 32,000 planned, 64,000 ceiling | 72,837 logic cells; sign-off `size` passes | synthesis of commit 016632f |
-| clock-gated flops | at least 90% | 93.17% (15,508 of 16,645) on the final netlist | `tests/power/gated_share.sh`, r09 |
-| idle and one-port power over full load | at most 15% and 38% | 20.6% and 39.5% (standard cells: idle 22.1 mW, one_port 42.5 mW, full_load 107.6 mW; SRAM power is an estimate from its behavioral model) | `tests/power/power_ratio.sh --extract` on the r09 final netlist, typical corner |
-| global routing overflow | none | 0 | r09 |
-| detailed routing violations | none | 0 after 12 rounds (44 min, 12 threads) | r09 |
-| setup, every mode, slow corner | no negative slack | func and mbist -0.963 ns (42 and 48 endpoints); shift and capture met | whole sign-off run on r09 |
-| hold, every mode, fast corner | no negative slack | func -0.153 ns (94 endpoints), forwarded-clock outputs -1.707 ns, shift -0.008 ns | whole sign-off run on r09 |
-| utilization | 53% | 52.6% at the floorplan, 56.8% placed, 64.6% final with trees, hold cells and diodes | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl`, r09 |
-| static IR drop | at most 1.6% at full load | VDD 0.50%, VSS 0.42%, fed at the pads' supply bars (34 and 88 points; the bars' own resistance is left out) | whole sign-off run on r09 |
+| timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | whole sign-off run on r09 (bench `test=full_load`) |
+| cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | whole sign-off run on r09 (bench `test=throughput`) |
+| bench runs passing on the RTL | all | 9 of 12 runs (three receiver runs in `signoff/pending`) | `signoff run --only bench`, commit d4cded4 |
+| line and branch coverage | at least 90% | 99.26% of lines, 98.45% of branches over the 9 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (in CI) |
+| cells | about 32,000 planned, 64,000 ceiling | 72,837 logic cells; sign-off `size` passes | whole sign-off run on r09 |
+| clock-gated flops | at least 90% | 93.17% (15,508 of 16,645) | `tests/power/gated_share.sh`, r09 and r10 |
+| idle and one-port power over full load | at most 15% and 38% | 20.6% and 39.5% (standard cells: idle 22.1 mW, one_port 42.5 mW, full_load 107.6 mW; the clock network is 15.9 mW of idle; SRAM power is an estimate from its behavioral model) | `tests/power/power_ratio.sh --extract`, r09, typical corner |
+| detailed routing violations | none | r09: 0; r10: 2 Metal4 shorts between one signal net and an SRAM's VDD pin | r09, r10 |
+| setup, every mode, slow corner | no negative slack | r09: func and mbist -0.963 ns; r10: func -1.365 ns, mbist -1.406 ns | whole run on r09; `--only` on r10 |
+| hold, every mode, fast corner | no negative slack | r09: func -0.153 ns (94 endpoints), capture -0.153 ns; r10: func -0.052 ns (2 endpoints), capture -0.061 ns | whole run on r09; `--only` on r10 |
+| forwarded-clock output hold | no negative slack | r09: -1.71 ns; r10: -1.59 ns (the delay chains were not inserted, see below) | whole run on r09; `--only` on r10 |
+| front-end port skew at slow | 0.75 ns | r09: 2.26 ns; r10: 0.94 ns | whole run on r09; `--only` on r10 |
+| antennas | clean | r09: 36 nets; r10: 1 net | whole run on r09; `--only` on r10 |
+| slew and capacitance | within Liberty's limits | r09: 65 and 64 pins; r10: 40 and 55 pins | whole run on r09; `--only` on r10 |
+| utilization | 53% | 52.6% at the floorplan, 64.6% (r09) and 64.1% (r10) final | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
+| static IR drop | at most 1.6% at full load | VDD 0.50%, VSS 0.42%, fed at the pads' supply bars | whole sign-off run on r09 |
 | LVS | clean | pass (23 of 23 items) | whole sign-off run on r09 |
-| DRC | clean | not reported when these records were made | whole sign-off run on r09 |
-| clock skew, project check | a tenth of each period | clk_core 1.81 ns (over); fe_e_clk 0.95, fe_n_clk 1.05, rmii_clk 1.11, tck 0.33 ns | `scripts/check_clocks.tcl` on r09 |
-| antennas | clean | 36 nets over the ratio after detailed routing | whole sign-off run on r09 |
-| gate-level scan, reset and BIST | pass | scan shift through all 8 chains (lengths 2071 and 2070), reset X check and BIST with a stuck SRAM pass | `tests/gate/*.sh` on the r09 netlist |
-
-Whole sign-off run on r09 (`signoff run signoff/punelo.toml -D build=build/punelo -j 12 --record`),
-verdicts seen so far: PASS lock, design, placement, size, structure, equiv,
-macros, parasitics, corners, exceptions, constrained, sdc, power, lvs, rtl; OPEN (every item on
-the pending list) antenna, coverage, bench, mutants, electrical, slack; FAIL
-grid, crossings, routing and ir only because their pending rows had become
-empty (the rows are removed; routing now passes with the ports on Metal5), clocks (port skew of the DDR
-fall-edge registers and lockup-latch clock slew) and gatesim (every run on
-the synthesized netlist fails from a random start, because the bench judges
-port 3's RMII pins before the pin reset has cleared them; on the final
-netlist only the three receiver runs fail), both now in `signoff/pending`.
-The checks drc, goals and record had
-not reported when these records were made, so runs/signoff.csv is not
-committed yet.
+| DRC | clean | 3 of 15 items pass: fill density (GFil.g, M2.j, M2Fil.h to M5Fil.h) and recommended pad rules (Pad.dR, Pad.fR_*) fail | whole sign-off run on r09 |
+| clock skew, project check | a tenth of each period | clk_core 1.81 ns (r09), 1.49 ns (r10); the other clocks pass | `scripts/check_clocks.tcl` |
+| gate-level scan, reset and BIST | pass | scan shift through all 8 chains, reset X check and BIST with a stuck SRAM pass | `tests/gate/*.sh` on the r09 and r10 netlists |
 
 Open items that bind:
 
@@ -60,15 +54,17 @@ Open items that bind:
   about 0.25 to 0.7 of a sample, so any clock offset between the far end and
   the front end breaks the link (doc/plan.rst, Known limitation; review case
   C1). Three bench runs fail for this reason, and mutants cannot run.
-- The ECO stage (`make ECO=1`) did not converge in detailed routing on r09,
-  so nothing repairs hold, slew, capacitance or antennas after detailed
-  routing. The setup and electrical misses above come mostly from nets that
-  routing made longer than global routing had (runs/r09_routed_signoff.rst).
-- The forwarded-clock outputs are not balanced by hand yet, and the DDR
-  fall-edge registers take their clock 2 ns after the rise-edge ones.
-- Idle and one-port power miss their budgets on the final netlist (20.6% and
-  39.5%).
-- The synthesized netlist is 2.3 times the planned cell count.
+- Nothing repairs timing after detailed routing: the ECO stage (`make
+  ECO=1`) did not converge in a new session. Antenna repair now runs in the
+  routing session, where it converges.
+- In r10 `flow/cts.tcl` looked up the new pad buffers by the name that it
+  had given them, `insert_buffer` had appended a number, and the delay
+  chains of the transmit pads were never inserted. The lookup is fixed and
+  checked, but no run has used it yet.
+- Idle and one-port power miss their budgets; the clock network carries
+  most of the idle figure (runs/r10_pad_timing.rst compares tree settings).
+- DRC needs a fill of its own (GatPoly and metal density) and bond pads
+  placed for the recommended pad rules.
 
 ## Layout of the repository
 
@@ -87,7 +83,7 @@ Open items that bind:
 | `signoff/` | sign-off configuration; `punelo.limits.toml` is the specification's locked limits |
 | `designs/` | the design description with the passing bench runs only, for the coverage figure |
 | `doc/` | `plan.rst` (specification), `interface.rst` (pins, registers, configuration frame), `design_review.rst`, `plan/` (unit notes) |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the main figures written by `signoff run signoff/punelo.toml --record` |
 
 ## Tools
 
