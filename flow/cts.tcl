@@ -184,8 +184,8 @@ step_done legalization
 # faster than the clock pad rises (output hold -1.71 ns at fast in run r09). Every mux gets a strong
 # buffer at its pad, so that data and clock pads see the same input slew, and each transmit mux a chain
 # of delay cells behind it, as long as the fast-corner hold slack asks and the slow-corner setup slack
-# allows. Both slacks come from sessions with one corner loaded. A cell adds about 0.32 ns at fast and
-# 0.71 ns at slow.
+# allows. Both slacks come from sessions with one corner loaded. A cell adds about 0.26 ns at fast and
+# 0.64 ns at slow (five cells on the r10 placement).
 set core [$block getCoreArea]
 proc pad_side_point {pad core} {
     set box [$pad getBBox]
@@ -229,8 +229,8 @@ foreach corner {fast slow} {
         }
     }
 }
-set fast_delay 0.32
-set slow_delay 0.71
+set fast_delay 0.26
+set slow_delay 0.64
 foreach port {0 1 2 3} {
     if {![dict exists $forward_slack $port hold] || ![dict exists $forward_slack $port setup]} {
         error "no output slack of fe${port}_txd"

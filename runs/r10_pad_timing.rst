@@ -38,9 +38,8 @@ one-corner sessions:
     fe2_txd: hold -1.802 ns at fast, setup 4.258 ns at slow, 5 delay cells
     fe3_txd: hold -1.508 ns at fast, setup 3.974 ns at slow, 5 delay cells
 
-A delay cell adds about 0.32 ns at fast and 0.71 ns at slow, so five cells
-are what the slow-corner setup allows, a little short of what fast-corner
-hold asks for port 2.
+The flow counted with 0.32 ns a cell at fast and 0.71 ns at slow, so five
+cells were what the slow-corner setup allowed.
 
 Setup repair on global routes had undone hold that the clock-tree stage met
 (r09: -0.198 ns at global route, -0.153 ns at sign-off). Hold repair now
@@ -118,7 +117,9 @@ Results
 
 Scan shift through all eight chains (2071 and 2070 flops), the reset X
 check, the BIST with a stuck SRAM and the gated share (93.17%) pass on the
-r10 netlist. POWER_RESULT
+r10 netlist. Standard-cell power at the typical corner with extracted
+parasitics came to 21.1 mW idle, 40.9 mW one_port and 103.3 mW full_load,
+20.4% and 39.6%, both still over budget.
 
 What failed or was not checked
 ------------------------------
@@ -128,7 +129,23 @@ buffers up by the name it had given ``insert_buffer``, which appends a
 number, so every delay cell was refused (``STA-0363 pin 'fe0_txd0_drive/A'
 not found``, ``RSZ-3015 no loads specified``) and only the pad buffers went
 in. The lookup now goes through the pad's input net and stops the stage if
-the chain is not as long as counted; no run has used it yet.
+the chain is not as long as counted. On the r10 placement the fixed stage
+put in five cells a port; one-corner sessions on that database then read:
+
+.. code-block:: text
+
+    txd fe0 hold -0.2845    (fast)      txd fe0 setup 0.8059    (slow)
+    txd fe1 hold -0.2466                txd fe1 setup 0.7979
+    txd fe2 hold -0.4903                txd fe2 setup 1.1760
+    txd fe3 hold -0.3166                txd fe3 setup 0.8830
+
+A cell adds 0.26 ns at fast and 0.64 ns at slow, so a sixth cell would bring
+ports 0, 1 and 3 near zero at fast and leave port 2 short, and a seventh
+would break setup at slow. Delay cells alone cannot close this window, since
+their delay spreads by 2.5 times between the corners; the next step is a
+delay with less spread (wire or a slower pad-side driver), or a look at
+the 0.6 ns by which the data pads fall faster than the clock pad rises. No
+routed run has used the fixed stage yet.
 
 The setup misses grew from -0.96 to -1.37 ns. The worst paths run from
 ``ctl_up`` and ``mbist_run_port`` into the receive buffer and FIFO control of

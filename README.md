@@ -33,7 +33,7 @@ doc/integration.rst.
 | line and branch coverage | at least 90% | 99.26% of lines, 98.45% of branches over the 9 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (in CI) |
 | cells | about 32,000 planned, 64,000 ceiling | 72,837 logic cells; sign-off `size` passes | whole sign-off run on r09 |
 | clock-gated flops | at least 90% | 93.17% (15,508 of 16,645) | `tests/power/gated_share.sh`, r09 and r10 |
-| idle and one-port power over full load | at most 15% and 38% | 20.6% and 39.5% (standard cells: idle 22.1 mW, one_port 42.5 mW, full_load 107.6 mW; the clock network is 15.9 mW of idle; SRAM power is an estimate from its behavioral model) | `tests/power/power_ratio.sh --extract`, r09, typical corner |
+| idle and one-port power over full load | at most 15% and 38% | r09: 20.6% and 39.5% (standard cells: idle 22.1 mW, one_port 42.5 mW, full_load 107.6 mW; the clock network is 15.9 mW of idle); r10: 20.4% and 39.6%. SRAM power is an estimate from its behavioral model | `tests/power/power_ratio.sh --extract`, typical corner |
 | detailed routing violations | none | r09: 0; r10: 2 Metal4 shorts between one signal net and an SRAM's VDD pin | r09, r10 |
 | setup, every mode, slow corner | no negative slack | r09: func and mbist -0.963 ns; r10: func -1.365 ns, mbist -1.406 ns | whole run on r09; `--only` on r10 |
 | hold, every mode, fast corner | no negative slack | r09: func -0.153 ns (94 endpoints), capture -0.153 ns; r10: func -0.052 ns (2 endpoints), capture -0.061 ns | whole run on r09; `--only` on r10 |
@@ -42,7 +42,7 @@ doc/integration.rst.
 | antennas | clean | r09: 36 nets; r10: 1 net | whole run on r09; `--only` on r10 |
 | slew and capacitance | within Liberty's limits | r09: 65 and 64 pins; r10: 40 and 55 pins | whole run on r09; `--only` on r10 |
 | utilization | 53% | 52.6% at the floorplan, 64.6% (r09) and 64.1% (r10) final | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| static IR drop | at most 1.6% at full load | VDD 0.50%, VSS 0.42%, fed at the pads' supply bars | whole sign-off run on r09 |
+| static IR drop | at most 1.6% at full load | VDD 0.50%, VSS 0.42%, fed at the pads' supply bars; ir passes on r10 too | whole sign-off run on r09 |
 | LVS | clean | pass (23 of 23 items) | whole sign-off run on r09 |
 | DRC | clean | 3 of 15 items pass: fill density (GFil.g, M2.j, M2Fil.h to M5Fil.h) and recommended pad rules (Pad.dR, Pad.fR_*) fail | whole sign-off run on r09 |
 | clock skew, project check | a tenth of each period | clk_core 1.81 ns (r09), 1.49 ns (r10); the other clocks pass | `scripts/check_clocks.tcl` |
@@ -60,7 +60,9 @@ Open items that bind:
 - In r10 `flow/cts.tcl` looked up the new pad buffers by the name that it
   had given them, `insert_buffer` had appended a number, and the delay
   chains of the transmit pads were never inserted. The lookup is fixed and
-  checked, but no run has used it yet.
+  checked; on the r10 placement its chains leave hold at fast 0.25 to 0.49 ns
+  short with under 1.2 ns of setup at slow, so delay cells alone cannot
+  close the transmit pads.
 - Idle and one-port power miss their budgets; the clock network carries
   most of the idle figure (runs/r10_pad_timing.rst compares tree settings).
 - DRC needs a fill of its own (GatPoly and metal density) and bond pads
