@@ -117,7 +117,9 @@ Results
 
 Scan shift through all eight chains (2071 and 2070 flops), the reset X
 check, the BIST with a stuck SRAM and the gated share (93.17%) pass on the
-r10 netlist. Standard-cell power at the typical corner with extracted
+r10 netlist. gatesim, with the MAC models armed at the first reset, passes
+18 of 24 items: only the three receiver runs of limitation C1 fail, on both
+netlists. Standard-cell power at the typical corner with extracted
 parasitics came to 21.1 mW idle, 40.9 mW one_port and 103.3 mW full_load,
 20.4% and 39.6%, both still over budget.
 
@@ -157,7 +159,7 @@ macro and its net crosses it. Moving each lockup latch beside its
 launching flop fixed its clock slew but made its output a long scan wire:
 the one antenna net left and the worst capacitance pin are such wires.
 
-drc, lvs, routing, rtl, bench, coverage and mutants were not run on r10. The
+drc, lvs, routing, rtl, size, bench, coverage and mutants were not run on r10. The
 whole run and runs/signoff.csv stay those of r09.
 
 Clock-tree power at the tree stage

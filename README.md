@@ -21,7 +21,7 @@ error), with antenna, slack, clocks, electrical, bench, coverage, mutants and
 gatesim open; every miss stands in `signoff/pending`. Run r10 (build
 `punelo-r10`, flow and RTL of commit 57bed6e) then took up the port skew,
 hold and antenna misses and was judged with `signoff run --only` on every
-check but drc, lvs, routing, rtl and the RTL-only checks
+check but drc, lvs, routing, rtl, size and the RTL-only checks
 (runs/r10_pad_timing.rst). The integration view of the chip is in
 doc/integration.rst.
 
@@ -46,6 +46,7 @@ doc/integration.rst.
 | LVS | clean | pass (23 of 23 items) | whole sign-off run on r09 |
 | DRC | clean | 3 of 15 items pass: fill density (GFil.g, M2.j, M2Fil.h to M5Fil.h) and recommended pad rules (Pad.dR, Pad.fR_*) fail | whole sign-off run on r09 |
 | clock skew, project check | a tenth of each period | clk_core 1.81 ns (r09), 1.49 ns (r10); the other clocks pass | `scripts/check_clocks.tcl` |
+| gate-level bench runs (sign-off gatesim) | all | 18 of 24 items on r10: only the three receiver runs fail, on both netlists | `--only` on r10 |
 | gate-level scan, reset and BIST | pass | scan shift through all 8 chains, reset X check and BIST with a stuck SRAM pass | `tests/gate/*.sh` on the r09 and r10 netlists |
 
 Open items that bind:
