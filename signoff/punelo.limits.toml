@@ -142,3 +142,7 @@ max = 10
 [[goal]]
 figure = "bench_cycles_per_symbol"     # slowest of the eight paths, full load
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"                # square core at 53% utilization: frozen RTL gives core 2,086.6 um, die 2,751.84 um
+max = 7580000
