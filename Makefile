@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_splash -exit
 FLOW_ENV := TOP=$(TOP) OUT_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: ci synth floorplan place cts route eco final gds signoff project-checks handoff ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route eco final gds signoff project-checks handoff handoff-checks handoff-bad-cases pinout scan-description ci-flow check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -190,19 +190,60 @@ project-checks: $(BUILD)/6_final.gds
 	@cat $(BUILD)/project_checks.rpt
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, and per corner the extracted SPEF and a Liberty timing model, with the
-# constraints of every mode.
+# Views of the final database and GDS found in BUILD. The rule does not call the stage rules, so that a
+# copied database of record is handed off as it is and never rebuilt.
 VIEWS := $(BUILD)/views
 
-handoff: $(BUILD)/6_final.gds
+handoff:
+	@for file in 6_final.odb 6_final.def 6_final.gds; do \
+		test -s $(BUILD)/$$file || { echo "$(BUILD)/$$file not found, run make gds first"; exit 1; }; \
+	done
 	@mkdir -p $(VIEWS)
+	VIEWS=$(VIEWS) $(FLOW_ENV) $(OPENROAD) flow/handoff.tcl > $(VIEWS)/handoff_abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS)/handoff_abstract.log; exit 1; }
 	for corner in slow typ fast; do \
 		CORNER=$$corner VIEWS=$(VIEWS) $(FLOW_ENV) $(OPENROAD) flow/handoff.tcl > $(VIEWS)/handoff_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(BUILD)/6_final.gds $(VIEWS)/punelo_top.gds
 	cp $(SDC_FILES) $(VIEWS)/
-	ls -l $(VIEWS)
+	@$(MAKE) --no-print-directory handoff-checks
+
+# Each view read back as chip integration reads it. The Liberty figures are compared with the sign-off
+# timing facts of func mode in SIGNOFF_OUT, which must come from the same database.
+PAD_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+SIGNOFF_TIMING = $(SIGNOFF_OUT)/timing/func
+
+handoff-checks:
+	@rm -f $(VIEWS)/checks.rpt
+	@python3 tests/handoff/check_lef.py $(VIEWS)/punelo_top.lef $(BUILD)/6_final.def $(PAD_LEF) \
+		> $(VIEWS)/check_lef.log 2>&1; tail -n 1 $(VIEWS)/check_lef.log >> $(VIEWS)/checks.rpt
+	@for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		python3 tests/handoff/check_liberty.py $(VIEWS)/punelo_top_$${corner%%:*}.lib --ports $(BUILD)/6_final.def \
+			--signoff $(SIGNOFF_TIMING)/$${corner#*:}/sta.tsv > $(VIEWS)/check_liberty_$${corner%%:*}.log 2>&1; \
+		echo "$${corner%%:*}: $$(tail -n 1 $(VIEWS)/check_liberty_$${corner%%:*}.log)" >> $(VIEWS)/checks.rpt; \
+	done
+	@bash tests/handoff/check_netlist.sh $(VIEWS)/punelo_top.v $(VIEWS)/netlist_check \
+		> $(VIEWS)/check_netlist.log 2>&1; tail -n 1 $(VIEWS)/check_netlist.log >> $(VIEWS)/checks.rpt
+	@cat $(VIEWS)/checks.rpt
+	@! grep -q -v "PASS" $(VIEWS)/checks.rpt
+
+handoff-bad-cases:
+	bash tests/handoff/bad_cases.sh $(VIEWS) $(BUILD)/6_final.def $(SIGNOFF_TIMING)
+
+# PINOUT AND SCAN DESCRIPTION
+# Generated from the final DEF, GDS, netlist and chain report, and committed under doc/. RUN names the
+# run that made the database.
+RUN ?= $(notdir $(BUILD))
+
+pinout:
+	python3 scripts/pinout.py --def $(BUILD)/6_final.def --gds $(BUILD)/6_final.gds --run $(RUN) \
+		--csv doc/pinout.csv --rst doc/pinout.rst
+
+scan-description:
+	@mkdir -p $(VIEWS)
+	python3 scripts/scan_description.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.rpt \
+		--run $(RUN) --rst doc/scan.rst --order $(VIEWS)/scan_chains.txt
 
 # REPORTS
 # Slow-corner setup in every mode; the summary lists WNS, TNS and unconstrained endpoints.

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Usage: tests/handoff/bad_cases.sh VIEWS_DIR DEF SIGNOFF_TIMING_DIR
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+views=${1:?views folder}
+def=${2:?final DEF}
+timing=${3:?sign-off timing folder of func mode}
+work=$views/bad_cases
+pad_lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+mkdir -p $work
+
+# Runs one check on a bad input and passes only if the check fails with the planted cause.
+bad=0
+expect_failure() {
+    local name=$1 pattern=$2
+    shift 2
+    "$@" > $work/$name.log 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -q -E "$pattern" $work/$name.log; then
+        echo "$name: fails as expected ($(grep -m1 -E "$pattern" $work/$name.log))"
+    else
+        echo "$name: status $status without '$pattern', see $work/$name.log"
+        bad=$((bad + 1))
+    fi
+}
+
+# LEF
+sed -f tests/cases/handoff_lef_pin_moved.sed $views/punelo_top.lef > $work/pin_moved.lef
+cmp -s $work/pin_moved.lef $views/punelo_top.lef && { echo "FAIL the LEF edit changed nothing"; exit 1; }
+expect_failure lef_pin_moved "rmii0_rxd\[0\]: .*outside the die outline" \
+    python3 tests/handoff/check_lef.py $work/pin_moved.lef $def $pad_lef
+grep -q -E "tdo: .* on no pad shape" $work/lef_pin_moved.log || { echo "lef_pin_moved: tdo not reported off its pad"; bad=$((bad + 1)); }
+
+# LIBERTY
+sed -f tests/cases/handoff_liberty_pin_dropped.sed $views/punelo_top_slow.lib > $work/pin_dropped.lib
+expect_failure liberty_pin_dropped "ports without a pin: .*tdo" \
+    python3 tests/handoff/check_liberty.py $work/pin_dropped.lib --ports $def
+expect_failure liberty_wrong_corner "from the sign-off" \
+    python3 tests/handoff/check_liberty.py $views/punelo_top_fast.lib --ports $def \
+    --signoff $timing/slow_1p08V_125C/sta.tsv
+
+# NETLIST
+sed -f tests/cases/handoff_netlist_unknown_cell.sed $views/punelo_top.v > $work/unknown_cell.v
+expect_failure netlist_unknown_cell "could not (read or )?link" \
+    bash tests/handoff/check_netlist.sh $work/unknown_cell.v $work/netlist
+
+[ $bad -eq 0 ] || { echo "FAIL $bad bad cases not caught"; exit 1; }
+echo "PASS handoff bad cases: 4 bad inputs, each check failed on its planted cause"
