@@ -5,7 +5,12 @@ Punelo-PHY is delivered as one flat chip, ``punelo_top``: a ring of 76 pads
 of the kit's I/O library around a core with eight 512x32 SRAMs. These notes
 give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
-The state of sign-off is in the README.
+
+The chip is **not signed off** (see Open items). Every figure below names the
+run that made it. Run r09 is the last whole sign-off run, and run r10 the last
+routed database, judged with ``signoff run --only`` on most checks. The final
+database of record will come from a later routed run, and every generated
+table here is rebuilt from it by the command in its first line.
 
 Die and pad ring
 ----------------
@@ -16,113 +21,451 @@ Die and pad ring
    * - item
      - value
    * - die
-     - 2,751.84 um square
+     - 2,751.84 um square, origin at its south-west corner
    * - core
-     - 2,086.56 um square, origin at (332.64, 332.64) um
+     - 2,086.56 um square, from (332.64, 332.64) to (2,419.20, 2,419.20) um
    * - pads
      - 80 x 180 um, outer edge 112.5 um inside the die edge
+   * - corner cells
+     - 180 x 180 um
    * - bond pads
-     - 70 um square, on the middle of each pad's outer edge, reaching 68.5 um beyond it
+     - 70 um square, the kit's bond-pad cell, 1.5 um on each pad's outer pin
    * - seal ring
      - the kit's, drawn by its own script in the GDS
    * - keep-out
-     - 300 um square at the core's north-east corner, free of cells and signal wires
+     - 300 um square at the core's north-east corner (see below)
 
-The pads on each edge are spread evenly over its span. On the east and north
-edges the signal pads take the span beside the core and the supply pads the
-span beside the keep-out, so every front-end pad faces free core. The exact
-pad positions are in the DEF and LEF of the hand-off views.
+The sizes are derived in ``plan/floorplan.rst``. In run r10 every bond pad is
+centred on the middle of its pad's outer edge and reaches 44.0 um from the die
+edge. The bond pads are being moved for the kit's recommended pad rules, so
+their positions must be taken from the pinout below, which reads them from the
+GDS, and not from this rule.
 
-Pad order
----------
+Pinout
+------
 
-West and east run from south to north, south and north from west to east.
+The pinout of run r10 is in ``pinout.rst`` and, for tools, in
+``pinout.csv``. Both are written by ``make pinout`` from the final DEF and GDS
+and give, for each of the 76 pads, the pad cell, edge, order along the edge,
+the centres of the pad cell and of its bond pad, the direction and the function
+in func, shift, capture and mbist mode.
+
+West and east count from south to north, south and north from west to east.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pads in order
-   * - west (18)
-     - ``clk_core``, ``rmii_ref_clk``, ``rst_n``, RMII port 0 (``txd0``, ``txd1``, ``tx_en``, ``rxd0``, ``rxd1``, ``crs_dv``), VDD, VSS, IOVDD, RMII port 1 (same order)
-   * - south (20)
+     - pads
+     - order
+   * - west
+     - 18
+     - ``clk_core``, ``rmii_ref_clk``, ``rst_n``, RMII port 0 (``txd[0]``, ``txd[1]``, ``tx_en``, ``rxd[0]``, ``rxd[1]``, ``crs_dv``), VDD, VSS, IOVDD, RMII port 1 in the same order
+   * - south
+     - 20
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``test_mode``, RMII port 2, VDD, VSS, IOVSS, RMII port 3
-   * - east (19)
-     - ``fe0_rxd0`` to ``fe0_rxd3``, ``fe0_txd0`` to ``fe0_txd2``, ``fe_e_clk_i``, ``fe_e_clk_o``, ``fe1_txd0`` to ``fe1_txd2``, ``fe1_rxd0`` to ``fe1_rxd3``, then VDD, VSS, IOVDD beside the keep-out
-   * - north (19)
-     - ``fe2_rxd0`` to ``fe2_rxd3``, ``fe2_txd0`` to ``fe2_txd2``, ``fe_n_clk_i``, ``fe_n_clk_o``, ``fe3_txd0`` to ``fe3_txd2``, ``fe3_rxd0`` to ``fe3_rxd3``, then VDD, VSS, IOVSS beside the keep-out
+   * - east
+     - 19
+     - ``fe0_rxd[0..3]``, ``fe0_txd[0..2]``, ``fe_e_clk_i``, ``fe_e_clk_o``, ``fe1_txd[0..2]``, ``fe1_rxd[0..3]``, then VDD, VSS, IOVDD beside the keep-out
+   * - north
+     - 19
+     - ``fe2_rxd[0..3]``, ``fe2_txd[0..2]``, ``fe_n_clk_i``, ``fe_n_clk_o``, ``fe3_txd[0..2]``, ``fe3_rxd[0..3]``, then VDD, VSS, IOVSS beside the keep-out
 
 Inputs use ``sg13g2_IOPadIn``. The front-end transmit and forwarded-clock
-outputs use ``sg13g2_IOPadOut30mA``, the RMII and TAP outputs
-``sg13g2_IOPadOut16mA``. With ``test_mode`` high the RMII pads carry scan
-(``interface.rst``).
+outputs use ``sg13g2_IOPadOut30mA``, and the RMII and TAP outputs
+``sg13g2_IOPadOut16mA``. In test mode the RMII pads carry the scan chains
+(see Test).
 
-Supplies
---------
+Supplies and IR drop
+--------------------
 
-The core supply enters through one VDD and one VSS pad on each edge, and
-the pad ring's own supply through IOVDD on the east and west edges and IOVSS
-on the north and south. The pads' core supply bars run through every pad by
-abutment. The core ring (TopMetal1 and TopMetal2) reaches down onto those
-bars in the east and west pad rows, and the grid inside the core is a mesh of
-TopMetal1 and TopMetal2 straps over Metal1 rails, with Metal5 stripes across
-each SRAM. The sign-off IR analysis feeds the grid at those connections
-(``signoff/power_sources.toml``, written by the floorplan), so the bars'
-own resistance between a supply pad and a connection is not in its figure.
+The core supply enters through one VDD and one VSS pad on each edge. The pad
+ring has its own supply, IOVDD on the east and west edges and IOVSS on the
+north and south. The pads' supply bars run through the whole ring by
+abutment. The core ring (TopMetal1 and TopMetal2) reaches down onto the bars
+in the east and west pad rows, at 34 points on VDD and 88 on VSS, and the
+grid inside the core is a mesh of TopMetal1 and TopMetal2 straps over Metal1
+rails, with Metal5 stripes across each SRAM.
 
-Each supply net is a port of ``punelo_top`` on its supply pads (TopMetal2),
-and each signal port lies on the Metal5 shape of its pad's pin.
+The specification allows 2% static drop per rail at 1.25 times full-load
+power. Static drop scales with the load current, so we take the sign-off
+figure at full-load power and multiply it by 1.25.
+
+.. list-table:: Static IR drop, whole sign-off run on r09
+   :header-rows: 1
+
+   * - rail
+     - at full load
+     - at 1.25 times full load
+     - limit
+     - worst instance
+   * - VDD
+     - 0.498% (5.98 mV)
+     - 0.62% (7.5 mV)
+     - 2%
+     - ``clkbuf_4_10_0_u_core.g_port[0].u_port.clk_rx_regs`` at (1,178.6, 1,454.8) um
+   * - VSS
+     - 0.421% (5.05 mV)
+     - 0.53% (6.3 mV)
+     - 2%
+     - ``clkbuf_3_6_1_core_clk_core`` at (1,314.0, 1,413.3) um
+
+The analysis feeds the grid with ideal supplies at the points where the core
+ring meets the pad bars (``signoff/power_sources.toml``, written by the
+floorplan). It therefore leaves out the resistance of the pad bars between a
+supply pad and those points, the bond wires and the package, and the pads'
+own current. IOVDD and IOVSS are not analysed, since they feed no logic cell
+or macro. The sign-off ``ir`` check also passed on run r10.
+
+Power
+-----
+
+Standard-cell power is total power less SRAM and pad power. The figures come
+from ``tests/power/power_ratio.sh --extract`` on the final netlist of each run,
+with parasitics extracted from its routed database, at typ_1p20V_25C, and the
+table is written by ``scripts/power_table.py`` from those reports.
+
+.. include:: power.inc
+
+The limits are the specification's: ``idle`` at most 15% and ``one_port`` at
+most 38% of ``full_load``. Both are missed in both runs. The clock network
+carries most of the idle figure (14.87 of 21.10 mW in r10), since every port
+gate sits at the leaf end of a ``clk_core`` trunk that spans the die. SRAM
+power rests on the kit's behavioral model and Liberty power and is an
+estimate. Pad power is that of the kit's pad models driving 10 pF.
+
+The workloads are runs of the top-level testbench on the gate-level netlist,
+and each can be rerun with the script above:
+
+- ``full_load``: all four links up, and three 1,522-byte frames queued at
+  once in each direction of every port, at the far end and at the MAC, so
+  frames follow each other at the minimum gap of the bench's models.
+- ``one_port``: the same on port 0 alone. Ports 1 to 3 have no signal, and
+  port 1 sees a stuck front end for 30 us before the window.
+- ``idle``: every link down and no signal on any port, with the host reading
+  and writing registers on port 0.
+- The window starts 20 us after a mark and lasts 40 us (4,800 ``clk_core``
+  cycles). The mark is the release of ``rst_n`` for ``idle``, and for the
+  loaded runs the first moment at which every loaded port has its link up and
+  frames waiting in both directions.
+- Every pin of the netlist is annotated from the dump (100% in every run).
+  The 64 signal ports carry no parasitics, since each port lies on its pad's
+  pin and its net has no wire.
+- The clocks run at their nominal periods (``clk_core`` 8.333 ns, front end
+  25 ns, ``rmii_ref_clk`` 20 ns), ``tck`` is stopped and ``test_mode`` is low.
+
+Clock gating follows ``plan.rst`` (Power) as it stands: port-level gates near
+the root with enables from ``link_ctrl``, and finer gates inferred by
+synthesis. At least 90% of flops are behind a gate (93.17% on r09 and r10,
+``tests/power/gated_share.sh``). The gate placement is being changed, so the
+figures above will move.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - modes
+     - insertion to the registers, r10 (slow / typ / fast)
+   * - ``clk_core``
+     - 120 MHz, 20 MHz in shift and capture
+     - all
+     - 3.74 / 2.42 / 1.67 ns
+   * - ``fe_e_clk_i``, ``fe_n_clk_i``
+     - 40 MHz
+     - func
+     - 2.77 / 1.80 / 1.24 ns (east), 2.91 / 1.90 / 1.31 ns (north)
+   * - ``rmii_ref_clk``
+     - 50 MHz
+     - func
+     - 3.14 / 2.01 / 1.35 ns
+   * - ``tck``
+     - 10 MHz
+     - mbist, all test modes
+     - 1.02 / 0.65 / 0.43 ns
+
+- All clocks are asynchronous to each other, and each may be up to 100 ppm
+  off its nominal frequency.
+- Jitter and duty-cycle error at the pin must stay within the setup
+  uncertainty of the constraints, 3% of each period (0.25 ns on ``clk_core``,
+  0.75 ns on the front-end clocks, 0.6 ns on ``rmii_ref_clk``, 3 ns on
+  ``tck``). The front-end clocks are used on both edges.
+- ``fe_e_clk_o`` and ``fe_n_clk_o`` forward the front-end clocks, edge-aligned
+  with the transmit data. The forwarded clock leaves about 6.8 to 6.9 ns after
+  the input clock edge at slow (r10).
+- In test mode a clock mux at the root of each front-end and RMII domain
+  selects ``clk_core``, so the test modes need ``clk_core`` and ``tck`` only.
+
+Resets
+------
+
+``rst_n`` is active low and asynchronous. It must be held low for at least
+200 ns, and every clock must run for its release: each of the five domains
+leaves reset two of its own cycles after ``rst_n`` rises, through its own
+reset synchronizer. The rise of ``rst_n`` must reach the synchronizers within
+one ``clk_core`` period, which the constraints hold. With ``test_mode`` high
+the synchronizers are bypassed and ``rst_n`` resets every flop directly, and
+while ``test_mode`` is low the TAP is held in reset.
+
+The soft resets written through the configuration frames are pulses of 64
+``clk_core`` cycles (``plan.rst``, Resets). They need nothing at the pins.
+
+The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r10 final
+netlist holds ``rst_n`` low for 500 ns with every clock running, releases it,
+and sees all 21 synchronizers released and every output pin at a known level
+for the next 10 us.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``rmii3_tx_en`` (``scan_en``)
+     - ``clk_core``
+     - ``tck``
+   * - func
+     - 0
+     - RMII 3 TX_EN
+     - 120 MHz
+     - not used
+   * - shift
+     - 1
+     - 1
+     - 20 MHz
+     - not used
+   * - capture
+     - 1
+     - 0
+     - 20 MHz pulses
+     - not used
+   * - mbist
+     - 1
+     - 0
+     - 120 MHz
+     - 10 MHz
+
+Scan
+~~~~
+
+The eight chains use ``rmii{p}_txd[i]`` as ``scan_in[2p+i]`` and
+``rmii{p}_rxd[i]`` as ``scan_out[2p+i]``. The tester's description, with
+each chain's pads, length in shift cycles and end cells, is in ``scan.rst``,
+written by ``make scan-description`` from the final netlist and the flow's
+chain report. The full cell order of every chain is written beside the
+hand-off views (``scan_chains.txt``). In run r10 the chains hold 16,569 scan
+flops and 773 lockup latches, and a load takes 2,071 shift cycles. The TAP
+registers are not on the chains.
+
+The gate-level shift (``tests/gate/scan_shift.sh``) on the r10 final netlist
+passes every chain. Capture and ATPG patterns have not been simulated.
+
+Memory BIST
+~~~~~~~~~~~
+
+The march test runs in mbist mode through the TAP. Shift registers are loaded
+least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP sequence
+     - result
+   * - 1
+     - ``test_mode`` high, ``rmii3_tx_en`` low, ``clk_core`` and ``tck`` running, ``rst_n`` low for at least 200 ns, then high
+     - TAP in Test-Logic-Reset
+   * - 2
+     - ``tms`` high for five ``tck`` cycles, then low (Run-Test/Idle)
+     - instruction IDCODE
+   * - 3
+     - Shift-DR, 32 bits
+     - 0x10001001
+   * - 4
+     - Shift-IR ``1000`` (MBIST_CTRL), then Shift-DR one bit ``1``, Update-DR
+     - the march starts on all eight SRAMs
+   * - 5
+     - Shift-IR ``1001`` (MBIST_STATUS), then Shift-DR nine bits, repeated every few microseconds
+     - bit 0 done, bits 8:1 fail of SRAMs 0 to 7
+   * - 6
+     - Shift-IR ``1000``, then Shift-DR one bit ``0``
+     - the SRAM ports return to the logic
+
+SRAM 2p is port p's receive buffer and 2p+1 its transmit buffer. March C-
+takes 5,120 ``clk_core`` cycles for each of its two backgrounds, 85.3 us in
+all at 120 MHz. A fail bit stays set until the next start.
+
+The gate-level BIST simulation (``tests/gate/bist.sh``) on the r10 final
+netlist printed::
+
+   idcode 10001001 bypass 4a ir_capture 0001
+   status done 1 fail 00000000 after 100.2 us, 14 polls
+   idcode 10001001 bypass 4a ir_capture 0001
+   status done 1 fail 00100000 after 100.2 us, 14 polls
+
+The second run has bit 17 of SRAM 5's read data stuck at 1 in the behavioral
+model, and exactly its fail bit is set.
 
 Timing at the pins
 ------------------
 
-The constraints by mode are ``constraints/func.sdc``, ``shift.sdc``,
-``capture.sdc`` and ``mbist.sdc``. The board is modelled by a
-``sg13g2_buf_4`` driving each input and 10 pF on each output.
+The constraints of the four modes are ``func.sdc``, ``shift.sdc``,
+``capture.sdc`` and ``mbist.sdc`` (with ``test.sdc`` and ``board.sdc``). The
+board is modelled by a ``sg13g2_buf_4`` driving each input and 10 pF on each
+output. The budgets count from the chip's clock pins, so the clock trees'
+insertion is inside them.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - reference
-     - budget
+     - budget at the pins
    * - front-end receive, DDR
      - ``fe_e_clk_i`` or ``fe_n_clk_i``, both edges
-     - input delay 5.5 ns max, 1.0 ns min
+     - data valid from 5.5 ns after each edge until 1.0 ns after the next
    * - front-end transmit, DDR
      - forwarded clock on ``fe_e_clk_o`` or ``fe_n_clk_o``, both edges
-     - output delay 5.0 ns max, -1.0 ns min
-   * - RMII toward the PHY
-     - ``rmii_ref_clk``
-     - input delay 10 ns max, 2 ns min
-   * - RMII toward the MAC
-     - ``rmii_ref_clk``
-     - output delay 8 ns max, 0 ns min
+     - the front end needs 5.0 ns setup and 1.0 ns hold, so data changes 1.0 ns to 7.5 ns after each forwarded edge
+   * - RMII from the MAC
+     - rising edge of ``rmii_ref_clk``
+     - data valid from 10 ns after the edge until 2 ns after the next
+   * - RMII to the MAC
+     - rising edge of ``rmii_ref_clk``
+     - valid 12 ns after the edge, leaving the MAC its 8 ns, and unchanged before the edge
    * - TAP
      - ``tck``
-     - 20 ns in and out
+     - 20 ns in and out, ``tdo`` launched on the falling edge
    * - ``rst_n``
      - asynchronous
-     - released within one core period of ``clk_core``
+     - see Resets
 
-All clocks are asynchronous to each other. The budgets count from the clock
-pin of the chip, so the clock trees' insertion delay is inside them.
+.. include:: port_timing.inc
+
+The transmit pads miss hold by about 1.6 ns at every corner in r10, because
+the delay chains behind the transmit muxes were not inserted in that run
+(``plan.rst``, Clocks). The transmit pad design is being changed, so this
+table will move. The input hold figures include the delay cells that the flow
+puts behind each receive and RMII input pad.
+
+Keep-out
+--------
+
+The square from (2,119.2, 2,119.2) to (2,419.2, 2,419.2) um, the 300 um at the
+core's north-east corner, is kept for the process monitor and temperature
+sensor. It holds no cell and no wire on Metal1 to Metal5, which the DEF blocks
+there. Twelve TopMetal1 and twelve TopMetal2 straps of the core grid cross
+it. The pads facing it are supply pads and fillers.
+
+Note that the LEF abstract obstructs every layer over the whole core, the
+keep-out included, so the sensor cannot be placed over the abstract. It must
+be merged into this block's layout, or the abstract must be written with the
+keep-out open.
 
 Hand-off views
 --------------
 
-``make handoff`` writes into ``build/punelo/views``: the GDS with seal ring,
-bond pads and fill, an abstract LEF, the final Verilog netlist, SPEF and a
-Liberty timing model for each of the slow, typical and fast corners, and the
-four SDC files. Each corner's Liberty model and SPEF come from a session with
-only that corner loaded, so the fast model keeps its own clock-to-output
-delays.
+``make handoff BUILD=...`` writes into ``BUILD/views`` from the final
+database and GDS found in ``BUILD`` and then reads every view back
+(``make handoff-checks``).
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-Power is given for three bench workloads: ``full_load`` (all four ports at
-line rate in both directions), ``one_port`` (port 0 at line rate) and
-``idle`` (every link down). The figures, from the final netlist with
-extracted parasitics at the typical corner, and the run that made them are
-in the README.
+   * - file
+     - content
+   * - ``punelo_top.gds``
+     - layout with bond pads, the kit's seal ring and metal fill
+   * - ``punelo_top.lef``
+     - abstract: outline, pins and obstructions
+   * - ``punelo_top.v``
+     - final netlist, with the pad-ring fillers and corners
+   * - ``punelo_top.spef``
+     - parasitics extracted with the kit's rules
+   * - ``punelo_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of func mode at each corner
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``, ``test.sdc``, ``board.sdc``
+     - constraints of each mode
+   * - ``scan_chains.txt``
+     - the cell order of every scan chain
+
+Things to know when reading them:
+
+- Each LEF pin is the 3 um strip of its pad's outer pin, on Metal5 for
+  signals and TopMetal2 for supplies. The bond pads lie outside the pad cells
+  and are only in the GDS. The obstructions cover Metal1 to TopMetal2 from the
+  pad ring's outer edge inwards, pins included.
+- The kit's extraction rules hold one RC corner, so one SPEF serves all three
+  timing models. The sign-off run scales it per corner, so its slow figures
+  are a little longer.
+- Each Liberty model is written in a session with only its corner loaded. The
+  models leave out the 5% derates and the board driver at the clock pins, so
+  they read short of the sign-off (in r10 by 0.10 to 0.73 ns at slow, 0.05 to
+  0.28 ns at typ and 0.02 to 0.20 ns at fast). Chip timing must apply its own
+  derates to them.
+- The clock-to-output arcs of the forwarded clocks start at the front-end
+  clock inputs.
+
+The checks on the r10 views and what they compared are in
+``runs/r11_handoff.rst``.
+
+Open items
+----------
+
+Each miss stands in ``signoff/pending`` with its cause. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - receiver at clock offsets (``plan.rst``, Known limitation)
+     - three testbench runs with far-end offsets fail on RTL and on both netlists
+     - r09, r10
+   * - setup, func and mbist at slow
+     - -1.365 ns and -1.406 ns
+     - r10
+   * - hold, func and capture at fast
+     - -0.052 ns (2 endpoints) and -0.061 ns
+     - r10
+   * - front-end transmit output hold
+     - -1.59 ns at fast, -1.62 ns at slow
+     - r10
+   * - port skew of the pad registers at slow
+     - ``fe_e_clk`` 0.94 ns and ``fe_n_clk`` 0.86 ns against 0.75, ``rmii_clk`` 0.69 ns against 0.6
+     - r10
+   * - clock skew of ``clk_core`` (project check)
+     - 1.49 ns against 0.83 ns
+     - r10
+   * - slew and capacitance
+     - 40 and 55 pins over the Liberty limits
+     - r10
+   * - antennas
+     - 1 net
+     - r10
+   * - detailed routing
+     - 2 Metal4 shorts between one signal net and an SRAM's VDD pin
+     - r10
+   * - DRC
+     - fill density and the recommended bond-pad rules (``Pad.dR``, ``Pad.fR_*``)
+     - r09
+   * - idle and one-port power
+     - 20.4% and 39.6% of full load against 15% and 38%
+     - r10
+   * - utilization of the final database
+     - 0.641 against 0.53 +- 0.05
+     - r10
+   * - coverage and mutants
+     - no figure for the full configuration while three runs fail
+     - r09
+
+DRC, LVS and routing were last judged on r09 (LVS passed there). The
+interpolator, the clock gates and the transmit pads are being redesigned to
+close the receiver, power and transmit-hold items, so those figures will
+change with the next routed run.

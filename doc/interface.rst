@@ -33,14 +33,22 @@ Top ports are the outside pins of the pads. Port p is 0 to 3.
      - out
      -
      - forwarded front-end clocks, edge-aligned with the transmit data
-   * - ``rmii{p}_txd[1:0]``, ``rmii{p}_tx_en``
+   * - ``rmii{p}_txd[1:0]``
      - in
      - ``rmii_ref_clk``
-     - RMII transmit from the MAC; scan inputs and ``scan_en`` in test mode
-   * - ``rmii{p}_rxd[1:0]``, ``rmii{p}_crs_dv``
+     - RMII transmit data from the MAC; ``scan_in[2p+1:2p]`` in test mode
+   * - ``rmii{p}_tx_en``
+     - in
+     - ``rmii_ref_clk``
+     - RMII transmit enable from the MAC; on port 3 ``scan_en`` in test mode
+   * - ``rmii{p}_rxd[1:0]``
      - out
      - ``rmii_ref_clk``
-     - RMII receive toward the MAC; scan outputs in test mode
+     - RMII receive data toward the MAC; ``scan_out[2p+1:2p]`` in test mode
+   * - ``rmii{p}_crs_dv``
+     - out
+     - ``rmii_ref_clk``
+     - RMII carrier sense and data valid; low in test mode
    * - ``clk_core``
      - in
      -
@@ -68,10 +76,13 @@ Top ports are the outside pins of the pads. Port p is 0 to 3.
 
 Input timing at the front-end pins is 1.0 ns minimum and 5.5 ns maximum
 after each edge; output timing is -1.0 ns to 5.0 ns against the forwarded
-clock. RMII inputs arrive 2 ns to 10 ns after ``rmii_ref_clk`` rises. RMII
-outputs leave the chip at most 12 ns after that edge, which leaves the MAC
-8 ns of the 20 ns period, and change no earlier than the edge itself. In test mode the RMII pins are scan pins
-(``plan.rst``, Test), and ``rmii{p}_crs_dv`` is held low.
+clock. RMII inputs arrive 2 ns to 10 ns after ``rmii_ref_clk`` rises. The MAC
+has an external budget of 8 ns before the next rising edge, so an RMII output
+must be valid 12 ns after the rising edge of ``rmii_ref_clk`` that launched
+it, and must not change before that edge. In test mode the RMII pins carry
+the scan chains (``plan.rst``, Test), and ``rmii{p}_crs_dv`` is held low.
+
+The pad of every pin, with its position, is listed in ``pinout.rst``.
 
 Core supply enters through one VDD and one VSS pad per edge. The pad ring
 has IOVDD pads on the east and west edges and IOVSS pads on the north and

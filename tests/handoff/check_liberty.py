@@ -221,6 +221,7 @@ def main():
 
     # FIGURES AGAINST THE SIGN-OFF
     compared = []
+    unchecked = []
     if args.signoff:
         delays, uncertainty, periods, clock_ports, loads, setup, hold = read_signoff(args.signoff)
         for name in sorted(declared & set(pins)):
@@ -254,6 +255,8 @@ def main():
             compared.append((name, label, model, implied))
             if abs(model - implied) > args.tolerance:
                 problems.append(f"{name}: {label} {model:.3f} ns in the model, {implied:.3f} ns from the sign-off")
+            if direction == "input" and name not in hold:
+                unchecked.append(name)
             if direction == "input" and name in hold and (name, "min") in delays:
                 external_min = min(entry[1] for entry in delays[(name, "min")])
                 implied_hold = external_min - uncertainty.get((clock, "hold"), 0.0) - hold[name]
@@ -269,6 +272,9 @@ def main():
                   f"difference {model - implied:+.3f} ns")
         if not compared:
             problems.append("no figure compared")
+        if unchecked:
+            print(f"hold not compared at {' '.join(unchecked)}: the sign-off facts keep only the worst path of "
+                  f"each register, and none of these starts at the pin")
 
     for problem in problems:
         print(problem)
