@@ -201,6 +201,8 @@ handoff:
 	@mkdir -p $(VIEWS)
 	VIEWS=$(VIEWS) $(FLOW_ENV) $(OPENROAD) flow/handoff.tcl > $(VIEWS)/handoff_abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS)/handoff_abstract.log; exit 1; }
+	python3 scripts/lef_keepout.py $(VIEWS)/punelo_top_blocked.lef $(BUILD)/6_final.def $(VIEWS)/punelo_top.lef
+	rm $(VIEWS)/punelo_top_blocked.lef
 	for corner in slow typ fast; do \
 		CORNER=$$corner VIEWS=$(VIEWS) $(FLOW_ENV) $(OPENROAD) flow/handoff.tcl > $(VIEWS)/handoff_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS)/handoff_$$corner.log; exit 1; }; \

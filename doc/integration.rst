@@ -362,10 +362,11 @@ sensor. It holds no cell and no wire on Metal1 to Metal5, which the DEF blocks
 there. Twelve TopMetal1 and twelve TopMetal2 straps of the core grid cross
 it. The pads facing it are supply pads and fillers.
 
-Note that the LEF abstract obstructs every layer over the whole core, the
-keep-out included, so the sensor cannot be placed over the abstract. It must
-be merged into this block's layout, or the abstract must be written with the
-keep-out open.
+The LEF abstract leaves the keep-out open on Metal1 to Metal5 and obstructs
+it on TopMetal1 and TopMetal2, where the straps run. The sensor's own
+connections must leave the square on Metal1 to Metal5 only through the
+obstructions around it, so in practice they are made in this block's layout
+or through the pad ring.
 
 Hand-off views
 --------------
@@ -399,7 +400,8 @@ Things to know when reading them:
 - Each LEF pin is the 3 um strip of its pad's outer pin, on Metal5 for
   signals and TopMetal2 for supplies. The bond pads lie outside the pad cells
   and are only in the GDS. The obstructions cover Metal1 to TopMetal2 from the
-  pad ring's outer edge inwards, pins included.
+  pad ring's outer edge inwards, pins included, except the keep-out on Metal1
+  to Metal5.
 - The kit's extraction rules hold one RC corner, so one SPEF serves all three
   timing models. The sign-off run scales it per corner, so its slow figures
   are a little longer.

@@ -6,10 +6,11 @@ read_db $out_dir/6_final.odb
 
 # ABSTRACT, NETLIST AND PARASITICS
 # Written in a session without timing views. The LEF and netlist come before extraction, which drops
-# the router's patches from the database. The kit's extraction rules hold a single RC corner, so one
-# SPEF serves the timing models of every corner.
+# the router's patches from the database. The abstract blocks every occupied layer over the whole
+# block, and scripts/lef_keepout.py opens the keep-out in it afterwards. The kit's extraction rules
+# hold a single RC corner, so one SPEF serves the timing models of every corner.
 if {![info exists ::env(CORNER)]} {
-    write_abstract_lef -bloat_occupied_layers $views/punelo_top.lef
+    write_abstract_lef -bloat_occupied_layers $views/punelo_top_blocked.lef
     write_verilog $views/punelo_top.v
 
     define_process_corner -ext_model_index 0 nominal

@@ -26,11 +26,14 @@ expect_failure() {
 }
 
 # LEF
-sed -f tests/cases/handoff_lef_pin_moved.sed $views/punelo_top.lef > $work/pin_moved.lef
-cmp -s $work/pin_moved.lef $views/punelo_top.lef && { echo "FAIL the LEF edit changed nothing"; exit 1; }
-expect_failure lef_pin_moved "rmii0_rxd\[0\]: .*outside the die outline" \
-    python3 tests/handoff/check_lef.py $work/pin_moved.lef $def $pad_lef
-grep -q -E "tdo: .* on no pad shape" $work/lef_pin_moved.log || { echo "lef_pin_moved: tdo not reported off its pad"; bad=$((bad + 1)); }
+# One pin moved off the die, one moved along the edge off its pad, and an obstruction in the keep-out.
+sed -f tests/cases/handoff_lef_bad.sed $views/punelo_top.lef > $work/bad.lef
+cmp -s $work/bad.lef $views/punelo_top.lef && { echo "FAIL the LEF edit changed nothing"; exit 1; }
+expect_failure lef_bad "rmii0_rxd\[0\]: .*outside the die outline" \
+    python3 tests/handoff/check_lef.py $work/bad.lef $def $pad_lef
+for cause in "tdo: .* on no pad shape" "keep-out .* obstructed on Metal3"; do
+    grep -q -E "$cause" $work/lef_bad.log || { echo "lef_bad: no line matching '$cause'"; bad=$((bad + 1)); }
+done
 
 # LIBERTY
 sed -f tests/cases/handoff_liberty_pin_dropped.sed $views/punelo_top_slow.lib > $work/pin_dropped.lib

@@ -23,8 +23,9 @@ def read_lef(path):
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro = {"size": None, "pins": {}, "class": None}
+                macro = {"size": None, "pins": {}, "class": None, "obstructions": []}
                 macros[words[1]] = macro
+                obstructing = False
             elif macro is None:
                 continue
             elif words[0] == "SIZE":
@@ -40,13 +41,18 @@ def read_lef(path):
                 pin["direction"] = words[1]
             elif pin is not None and words[0] == "USE":
                 pin["use"] = words[1]
-            elif pin is not None and words[0] == "LAYER":
+            elif (pin is not None or obstructing) and words[0] == "LAYER":
                 layer = words[1]
             elif pin is not None and words[0] == "RECT":
                 numbers = [float(value) for value in words[1:5]]
                 pin["rects"].append((layer, tuple(numbers)))
             elif words[0] == "OBS":
                 pin = None
+                obstructing = True
+            elif obstructing and words[0] == "RECT":
+                macro["obstructions"].append((layer, tuple(float(value) for value in words[1:5])))
+            elif obstructing and words[0] == "END":
+                obstructing = False
     return macros
 
 
@@ -57,6 +63,7 @@ def read_def(path):
     pads = {}
     ports = {}
     port_pads = {}
+    keepouts = []
     section = None
     with open(path) as text:
         for line in text:
@@ -75,6 +82,11 @@ def read_def(path):
                 if not match:
                     fail(f"unparsed component line: {line.strip()}")
                 pads[match[1]] = (match[2], int(match[3]), int(match[4]), match[5])
+            elif line.lstrip().startswith("- LAYER ") and "RECT" in line:
+                match = re.match(r"\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if not match:
+                    fail(f"unparsed blockage line: {line.strip()}")
+                keepouts.append((match[1], tuple(int(value) for value in match.groups()[1:])))
             elif section == "PINS" and line.lstrip().startswith("- "):
                 match = re.match(r"\s*- (\S+) \+ NET \S+ \+ DIRECTION (\w+) \+ USE (\w+)", line)
                 if not match:
@@ -87,7 +99,8 @@ def read_def(path):
                     port_pads[match[1]] = pad[1]
     if die is None or units is None:
         fail(f"no DIEAREA or UNITS in {path}")
-    return [value / units for value in die], units, pads, ports, port_pads
+    keepouts = [(layer, tuple(value / units for value in box)) for layer, box in keepouts]
+    return [value / units for value in die], units, pads, ports, port_pads, keepouts
 
 
 def place(rect, size, origin, orient):
@@ -127,7 +140,7 @@ def main():
         fail(f"no MACRO {args.top} in {args.lef}")
     macro = abstract[args.top]
     pad_cells = read_lef(args.pad_lef)
-    die, units, pads, ports, port_pads = read_def(args.def_file)
+    die, units, pads, ports, port_pads, keepouts = read_def(args.def_file)
     problems = []
 
     # OUTLINE
@@ -180,12 +193,25 @@ def main():
             if not any(layer == target_layer and inside(rect, target) for target_layer, target in targets):
                 problems.append(f"{name}: {layer} {rect} on no {pad_pin} shape of {' '.join(instances)}")
 
+    # KEEP-OUT
+    # The layers that the DEF blocks over the keep-out must be open in the abstract too, so that the
+    # sensor can be placed there at chip level.
+    if not keepouts:
+        problems.append("no layer blockage in the DEF")
+    for layer, hole in keepouts:
+        for obstruction_layer, rect in macro["obstructions"]:
+            if obstruction_layer == layer and min(rect[2], hole[2]) > max(rect[0], hole[0]) + TOLERANCE \
+                    and min(rect[3], hole[3]) > max(rect[1], hole[1]) + TOLERANCE:
+                problems.append(f"keep-out {hole} obstructed on {layer} by {rect}")
+                break
+
     for problem in problems:
         print(problem)
     summary = f"{len(macro['pins'])} pins, {shapes} shapes, die {die_size[0]:.2f} x {die_size[1]:.2f} um"
     if problems:
         fail(f"{len(problems)} problems; {summary}")
-    print(f"PASS LEF abstract: {summary}, every shape on its pad pin and inside the die")
+    print(f"PASS LEF abstract: {summary}, every shape on its pad pin and inside the die, "
+          f"keep-out open on {len(keepouts)} layers")
 
 
 if __name__ == "__main__":
