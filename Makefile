@@ -211,7 +211,8 @@ handoff:
 	cp $(SDC_FILES) $(VIEWS)/
 	@$(MAKE) --no-print-directory handoff-checks
 
-# Each view read back as chip integration reads it. The Liberty figures are compared with the sign-off
+# Each view read back as chip integration reads it, the SDC of every mode on the hand-off netlist
+# included. The Liberty figures are compared with the sign-off
 # timing facts of func mode in SIGNOFF_OUT, which must come from the same database.
 PAD_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
 SIGNOFF_TIMING = $(SIGNOFF_OUT)/timing/func
@@ -227,6 +228,8 @@ handoff-checks:
 	done
 	@bash tests/handoff/check_netlist.sh $(VIEWS)/punelo_top.v $(VIEWS)/netlist_check \
 		> $(VIEWS)/check_netlist.log 2>&1; tail -n 1 $(VIEWS)/check_netlist.log >> $(VIEWS)/checks.rpt
+	@bash tests/handoff/check_constraints.sh $(VIEWS) \
+		> $(VIEWS)/check_constraints.log 2>&1; tail -n 1 $(VIEWS)/check_constraints.log >> $(VIEWS)/checks.rpt
 	@cat $(VIEWS)/checks.rpt
 	@! grep -q -v "PASS" $(VIEWS)/checks.rpt
 

@@ -122,8 +122,9 @@ Power
 
 Standard-cell power is total power less SRAM and pad power. The figures come
 from ``tests/power/power_ratio.sh --extract`` on the final netlist of each run,
-with parasitics extracted from its routed database, at typ_1p20V_25C, and the
-table is written by ``scripts/power_table.py`` from those reports.
+with parasitics extracted from its final database with the platform's rules,
+at typ_1p20V_25C. The table is written by ``scripts/power_table.py`` from
+those reports.
 
 .. include:: power.inc
 
@@ -373,7 +374,10 @@ Hand-off views
 
 ``make handoff BUILD=...`` writes into ``BUILD/views`` from the final
 database and GDS found in ``BUILD`` and then reads every view back
-(``make handoff-checks``).
+(``make handoff-checks``): the LEF against the pads and the keep-out, each
+Liberty model against the sign-off timing of the same database, the netlist
+in fresh Yosys and OpenROAD sessions, and the SDC of each mode on that
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +445,9 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - r10
    * - port skew of the pad registers at slow
      - ``fe_e_clk`` 0.94 ns and ``fe_n_clk`` 0.86 ns against 0.75, ``rmii_clk`` 0.69 ns against 0.6
+     - r10
+   * - mbist port skew on ``clk_core``, clock-pin slew
+     - 1.07 ns against 0.5, 296 ps on 18 flop clock pins at typ against 150
      - r10
    * - clock skew of ``clk_core`` (project check)
      - 1.49 ns against 0.83 ns

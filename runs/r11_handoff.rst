@@ -99,6 +99,12 @@ OpenROAD sessions against the kit's views only::
 
    PASS netlist: Yosys 248521 cells and 64 ports, OpenROAD 248521 instances and 64 ports, linked in fresh sessions
 
+``tests/handoff/check_constraints.sh`` reads the SDC of each mode from the
+views onto the hand-off netlist in a fresh OpenROAD session and fails on any
+warning, so a name that matches nothing is caught::
+
+   PASS constraints: func 7 clocks, shift 2 clocks, capture 2 clocks, mbist 2 clocks, every name found on the hand-off netlist
+
 ``tests/handoff/bad_cases.sh`` (``make handoff-bad-cases``) showed each check
 failing on its bad input:
 
@@ -107,6 +113,7 @@ failing on its bad input:
    lef_bad: fails as expected (rmii0_rxd[0]: Metal5 (-10.0, 1040.5, -7.0, 1110.5) outside the die outline)
    liberty_pin_dropped: fails as expected (1 ports without a pin: tdo)
    liberty_wrong_corner: fails as expected (fe0_rxd[0]: setup 1.240 ns in the model, 3.892 ns from the sign-off)
+   sdc_bad_name: fails as expected (FAIL constraints: func: [WARNING STA-0366] port 'rmii_refclk' not found., ...)
    netlist_unknown_cell: fails as expected (FAIL netlist: Yosys could not read or link ...)
 
 The LEF case also reported ``tdo`` off its pad shape and an obstruction put
@@ -148,6 +155,7 @@ Not run or not checked
   or mbist.
 - The GDS view is the flow's ``6_final.gds``, copied. Its DRC and LVS were
   last run on r09, and the bond pads fail the recommended pad rules there.
-- The SDC files are copied and were not read back in a fresh session.
+- The SDC files were read onto the netlist, but no timing was run with them
+  apart from the func mode of the models.
 - Capture, ATPG patterns and the timing of the lockup latches are not
   simulated.

@@ -43,10 +43,18 @@ expect_failure liberty_wrong_corner "from the sign-off" \
     python3 tests/handoff/check_liberty.py $views/punelo_top_fast.lib --ports $def \
     --signoff $timing/slow_1p08V_125C/sta.tsv
 
+# CONSTRAINTS
+mkdir -p $work/sdc
+cp $views/*.sdc $work/sdc/
+sed -f tests/cases/handoff_sdc_bad.sed $views/func.sdc > $work/sdc/func.sdc
+cmp -s $work/sdc/func.sdc $views/func.sdc && { echo "FAIL the SDC edit changed nothing"; exit 1; }
+expect_failure sdc_bad_name "func: .*rmii_refclk" \
+    bash tests/handoff/check_constraints.sh $views $work/sdc
+
 # NETLIST
 sed -f tests/cases/handoff_netlist_unknown_cell.sed $views/punelo_top.v > $work/unknown_cell.v
 expect_failure netlist_unknown_cell "could not (read or )?link" \
     bash tests/handoff/check_netlist.sh $work/unknown_cell.v $work/netlist
 
 [ $bad -eq 0 ] || { echo "FAIL $bad bad cases not caught"; exit 1; }
-echo "PASS handoff bad cases: 4 bad inputs, each check failed on its planted cause"
+echo "PASS handoff bad cases: 5 bad inputs, each check failed on its planted cause"

@@ -1,0 +1,1 @@
+s/\[get_ports rmii_ref_clk\]/[get_ports rmii_refclk]/
