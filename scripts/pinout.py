@@ -133,6 +133,8 @@ def outline(pad, units):
 
 
 # BOND PADS FROM THE GDS
+# Every instance of the kit's bond-pad cell at any depth, so that a bond pad kept inside a pad's own
+# wrapper cell is found too.
 def bond_pads(path):
     layout = kdb.Layout()
     layout.read(path)
@@ -140,11 +142,13 @@ def bond_pads(path):
     if len(tops) != 1:
         fail(f"{path} has {len(tops)} top cells")
     boxes = []
-    for inst in tops[0].each_inst():
-        if inst.cell.name.split("$")[0] == "bondpad":
-            if inst.size() != 1:
-                fail("bond pads placed as an array")
-            boxes.append(inst.dbbox())
+    iterator = tops[0].begin_instances_rec()
+    while not iterator.at_end():
+        cell = layout.cell(iterator.inst_cell().cell_index())
+        if cell.name.split("$")[0] == "bondpad":
+            trans = iterator.dtrans() * iterator.inst_dtrans()
+            boxes.append(trans * cell.dbbox())
+        iterator.next()
     return boxes
 
 
@@ -175,12 +179,20 @@ def main():
                      "east": die_box[2] - right, "north": die_box[3] - top}
         edge = min(distances, key=distances.get)
 
-        touching = [index for index, box in enumerate(bonds)
-                    if box.left < right and box.right > left and box.bottom < top and box.top > bottom]
-        if len(touching) != 1:
-            fail(f"{instance}: {len(touching)} bond pads overlap the pad cell")
-        used.add(touching[0])
-        bond = bonds[touching[0]].center()
+        # The bond pad of a pad is the one whose centre lies within the pad's span along its edge, on
+        # the die-edge side of the pad's inner edge.
+        if edge in ("west", "east"):
+            facing = [index for index, box in enumerate(bonds) if bottom < box.center().y < top
+                      and (box.center().x < right if edge == "west" else box.center().x > left)]
+        else:
+            facing = [index for index, box in enumerate(bonds) if left < box.center().x < right
+                      and (box.center().y < top if edge == "south" else box.center().y > bottom)]
+        if len(facing) != 1:
+            fail(f"{instance}: {len(facing)} bond pads face the pad cell")
+        if facing[0] in used:
+            fail(f"{instance}: its bond pad faces another pad too")
+        used.add(facing[0])
+        bond = bonds[facing[0]].center()
 
         if pad["cell"] in SUPPLY_NETS:
             name = SUPPLY_NETS[pad["cell"]]
