@@ -128,8 +128,8 @@ those reports.
 
 .. include:: power.inc
 
-The limits are the specification's: ``idle`` at most 15% and ``one_port`` at
-most 38% of ``full_load``. Both are missed in both runs. The clock network
+The specification limits ``idle`` to 15% and ``one_port`` to 38% of
+``full_load``. Both are missed in both runs. The clock network
 carries most of the idle figure (14.87 of 21.10 mW in r10), since every port
 gate sits at the leaf end of a ``clk_core`` trunk that spans the die. SRAM
 power rests on the kit's behavioral model and Liberty power and is an
@@ -155,8 +155,8 @@ and each can be rerun with the script above:
 - The clocks run at their nominal periods (``clk_core`` 8.333 ns, front end
   25 ns, ``rmii_ref_clk`` 20 ns), ``tck`` is stopped and ``test_mode`` is low.
 
-Clock gating follows ``plan.rst`` (Power) as it stands: port-level gates near
-the root with enables from ``link_ctrl``, and finer gates inferred by
+Clock gating is as ``plan.rst`` (Power) describes it now, with port-level
+gates near the root, enabled from ``link_ctrl``, and finer gates inferred by
 synthesis. At least 90% of flops are behind a gate (93.17% on r09 and r10,
 ``tests/power/gated_share.sh``). The gate placement is being changed, so the
 figures above will move.
@@ -185,15 +185,16 @@ Clocks
      - 3.14 / 2.01 / 1.35 ns
    * - ``tck``
      - 10 MHz
-     - mbist, all test modes
+     - all, used in mbist
      - 1.02 / 0.65 / 0.43 ns
 
 - All clocks are asynchronous to each other, and each may be up to 100 ppm
   off its nominal frequency.
-- Jitter and duty-cycle error at the pin must stay within the setup
-  uncertainty of the constraints, 3% of each period (0.25 ns on ``clk_core``,
-  0.75 ns on the front-end clocks, 0.6 ns on ``rmii_ref_clk``, 3 ns on
-  ``tck``). The front-end clocks are used on both edges.
+- The constraints reserve 3% of each period as setup uncertainty for jitter
+  at the pin (0.25 ns on ``clk_core``, 0.75 ns on the front-end clocks,
+  0.6 ns on ``rmii_ref_clk``, 3 ns on ``tck``), and 50 ps for hold.
+- Every clock is constrained with a 50% duty cycle. The front-end clocks are
+  used on both edges, so their duty cycle sets the half-period paths.
 - ``fe_e_clk_o`` and ``fe_n_clk_o`` forward the front-end clocks, edge-aligned
   with the transmit data. The forwarded clock leaves about 6.8 to 6.9 ns after
   the input clock edge at slow (r10).
@@ -203,13 +204,13 @@ Clocks
 Resets
 ------
 
-``rst_n`` is active low and asynchronous. It must be held low for at least
-200 ns, and every clock must run for its release: each of the five domains
-leaves reset two of its own cycles after ``rst_n`` rises, through its own
-reset synchronizer. The rise of ``rst_n`` must reach the synchronizers within
-one ``clk_core`` period, which the constraints hold. With ``test_mode`` high
-the synchronizers are bypassed and ``rst_n`` resets every flop directly, and
-while ``test_mode`` is low the TAP is held in reset.
+``rst_n`` is active low and asynchronous, and must be held low for at least
+200 ns. Each of the five domains leaves reset through its own reset
+synchronizer, two of its own clock cycles after ``rst_n`` rises, so a domain
+whose clock is stopped stays in reset. The path from the ``rst_n`` pad to the
+synchronizers is held within one ``clk_core`` period by the constraints. With
+``test_mode`` high the synchronizers are bypassed and ``rst_n`` resets every
+flop directly, and while ``test_mode`` is low the TAP is held in reset.
 
 The soft resets written through the configuration frames are pulses of 64
 ``clk_core`` cycles (``plan.rst``, Resets). They need nothing at the pins.
@@ -348,7 +349,7 @@ insertion is inside them.
 
 .. include:: port_timing.inc
 
-The transmit pads miss hold by about 1.6 ns at every corner in r10, because
+The transmit pads miss hold by about 1.6 ns at slow and at fast in r10, because
 the delay chains behind the transmit muxes were not inserted in that run
 (``plan.rst``, Clocks). The transmit pad design is being changed, so this
 table will move. The input hold figures include the delay cells that the flow
@@ -364,10 +365,9 @@ there. Twelve TopMetal1 and twelve TopMetal2 straps of the core grid cross
 it. The pads facing it are supply pads and fillers.
 
 The LEF abstract leaves the keep-out open on Metal1 to Metal5 and obstructs
-it on TopMetal1 and TopMetal2, where the straps run. The sensor's own
-connections must leave the square on Metal1 to Metal5 only through the
-obstructions around it, so in practice they are made in this block's layout
-or through the pad ring.
+it on TopMetal1 and TopMetal2, where the straps run. The abstract obstructs
+every layer around the square, so the sensor's connections cannot be routed
+over the abstract and must be added in this block's layout.
 
 Hand-off views
 --------------
@@ -407,8 +407,8 @@ Things to know when reading them:
   pad ring's outer edge inwards, pins included, except the keep-out on Metal1
   to Metal5.
 - The kit's extraction rules hold one RC corner, so one SPEF serves all three
-  timing models. The sign-off run scales it per corner, so its slow figures
-  are a little longer.
+  timing models. The sign-off run extracts its own parasitics and scales them
+  for each corner, so its slow figures are a little longer.
 - Each Liberty model is written in a session with only its corner loaded. The
   models leave out the 5% derates and the board driver at the clock pins, so
   they read short of the sign-off (in r10 by 0.10 to 0.73 ns at slow, 0.05 to
