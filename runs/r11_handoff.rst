@@ -15,10 +15,12 @@ Causes and fixes
 tried to rebuild every stage from synthesis. It now takes the final database
 and GDS found in ``BUILD`` and fails if one is missing.
 
-With the three corners loaded in one session, a timing model takes the slow
-clock-to-output delays at every corner. Each Liberty model is therefore
-written in a session with only its own corner's views. The fast model keeps
-its own delays (``rmii0_rxd[0]`` 3.73 ns at fast against 8.67 ns at slow).
+With several corners loaded, the timing model takes the slow figures at
+every corner. We saw it on r10 with slow and fast loaded in one session and
+``write_timing_model -scene fast``: the model said 1.08 V and 125 C, and the
+clock-to-output of ``rmii0_rxd[0]`` at 2 pF was 6.89 ns, against 2.96 ns in
+the model written with the fast views alone. Each Liberty model is therefore
+written in a session with only its own corner's views.
 
 The forwarded clocks are generated clocks defined on the output ports
 ``fe_e_clk_o`` and ``fe_n_clk_o``. The model related those pins to
