@@ -91,24 +91,7 @@ The specification allows 2% static drop per rail at 1.25 times full-load
 power. Static drop scales with the load current, so we take the sign-off
 figure at full-load power and multiply it by 1.25.
 
-.. list-table:: Static IR drop, whole sign-off run on r09
-   :header-rows: 1
-
-   * - rail
-     - at full load
-     - at 1.25 times full load
-     - limit
-     - worst instance
-   * - VDD
-     - 0.498% (5.98 mV)
-     - 0.62% (7.5 mV)
-     - 2%
-     - ``clkbuf_4_10_0_u_core.g_port[0].u_port.clk_rx_regs`` at (1,178.6, 1,454.8) um
-   * - VSS
-     - 0.421% (5.05 mV)
-     - 0.53% (6.3 mV)
-     - 2%
-     - ``clkbuf_3_6_1_core_clk_core`` at (1,314.0, 1,413.3) um
+.. include:: ir_drop.inc
 
 The analysis feeds the grid with ideal supplies at the points where the core
 ring meets the pad bars (``signoff/power_sources.toml``, written by the
@@ -170,23 +153,20 @@ Clocks
    * - pin
      - frequency
      - modes
-     - insertion to the registers, r10 (slow / typ / fast)
    * - ``clk_core``
      - 120 MHz, 20 MHz in shift and capture
      - all
-     - 3.74 / 2.42 / 1.67 ns
    * - ``fe_e_clk_i``, ``fe_n_clk_i``
      - 40 MHz
      - func
-     - 2.77 / 1.80 / 1.24 ns (east), 2.91 / 1.90 / 1.31 ns (north)
    * - ``rmii_ref_clk``
      - 50 MHz
      - func
-     - 3.14 / 2.01 / 1.35 ns
    * - ``tck``
      - 10 MHz
      - all, used in mbist
-     - 1.02 / 0.65 / 0.43 ns
+
+.. include:: clocks.inc
 
 - All clocks are asynchronous to each other, and each may be up to 100 ppm
   off its nominal frequency.
