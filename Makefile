@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_splash -exit
 FLOW_ENV := TOP=$(TOP) OUT_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: ci synth floorplan place cts route eco final gds signoff project-checks handoff handoff-checks handoff-bad-cases pinout scan-description ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route eco final gds signoff project-checks handoff handoff-checks handoff-bad-cases pinout scan-description handoff-docs ci-flow check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -249,6 +249,16 @@ scan-description:
 	@mkdir -p $(VIEWS)
 	python3 scripts/scan_description.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.rpt \
 		--run $(RUN) --rst doc/scan.rst --order $(VIEWS)/scan_chains.txt
+
+# Every generated table of the integration notes, from one run: its final database, its sign-off run in
+# SIGNOFF_OUT and its power run in POWER_OUT (tests/power/power_ratio.sh).
+POWER_OUT ?= build/power
+
+handoff-docs: pinout scan-description
+	python3 scripts/power_table.py --run $(RUN)=$(POWER_OUT) --output doc/power.inc
+	python3 scripts/port_timing.py --timing $(SIGNOFF_TIMING) --run $(RUN) --output doc/port_timing.inc
+	python3 scripts/signoff_tables.py --ir $(SIGNOFF_OUT)/report.json $(RUN) doc/ir_drop.inc \
+		--clocks $(SIGNOFF_OUT)/report.json $(RUN) doc/clocks.inc
 
 # REPORTS
 # Slow-corner setup in every mode; the summary lists WNS, TNS and unconstrained endpoints.
