@@ -9,8 +9,9 @@ give what a chip or package team needs beyond the specification
 The chip is **not signed off** (see Open items). Every figure below names the
 run that made it. Run r09 is the last whole sign-off run, and run r10 the last
 routed database, judged with ``signoff run --only`` on most checks. The final
-database of record will come from a later routed run, and every generated
-table here is rebuilt from it by the command in its first line.
+database of record will come from a later routed run. Every generated table
+here names its command in its first line, and ``make handoff-docs`` rebuilds
+them all from one run.
 
 Die and pad ring
 ----------------
