@@ -76,6 +76,14 @@ def interpolate(window, mu):
     return h3
 
 
+class CubicInterpolator:
+    first = -1                  # window reach around the base sample
+    last = 2
+
+    def __call__(self, window, mu):
+        return interpolate(window, mu)
+
+
 class Ffe:
     def __init__(self, taps):
         self.taps = taps
@@ -183,24 +191,27 @@ class LoopFilter:
 class Receiver:
     """Symbol-by-symbol receiver fed from a sample list."""
 
-    def __init__(self, taps=6, adapt=True):
+    def __init__(self, taps=6, adapt=True, interpolator=None):
+        self.interpolator = interpolator or CubicInterpolator()
         self.ffe = Ffe(taps)
         self.ted = Ted()
         self.loop = LoopFilter()
         self.adapt_enable = adapt
         self.corrections = [0] * (LOOP_DELAY - 1)
-        self.phase = PHASE_INIT               # of the next symbol, base sample 1 of the stream
-        self.base = 1
+        self.phase = PHASE_INIT               # of the next symbol
+        self.base = -self.interpolator.first
 
     def run(self, samples, symbols=None):
         trace = []
         n = 0
-        while self.base + 2 < len(samples):
+        first = self.interpolator.first
+        last = self.interpolator.last
+        while self.base + last < len(samples):
             if symbols is not None and n >= symbols:
                 break
             mu = self.phase >> (PHASE_FRACTION - MU_BITS)
-            window = [int(v) for v in samples[self.base - 1:self.base + 3]]
-            interpolated = interpolate(window, mu)
+            window = [int(v) for v in samples[self.base + first:self.base + last + 1]]
+            interpolated = self.interpolator(window, mu)
             equalized = self.ffe.equalize(interpolated)
             level, index, error, bits = slice_symbol(equalized)
             self.ffe.adapt(error < 0, self.adapt_enable, self.loop.restart)

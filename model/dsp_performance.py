@@ -14,6 +14,40 @@ import dsp_line
 NOISE_LSB = 1.0
 PHASES = 16
 MU_BINS = 8
+MU_STEPS = 64
+OFFSETS_PPM = [0.0, 100.0, -100.0, 200.0, -200.0]
+SETTLE = 3000
+DECISION = 8                # decision distance in 1/8 level
+
+
+class SincInterpolator:
+    """Kaiser-windowed sinc in floating point, result in 1/2 LSB like the cubic."""
+
+    def __init__(self, half=32, beta=8.0):
+        self.first = 1 - half
+        self.last = half
+        self.half = half
+        self.beta = beta
+        self.cache = {}
+
+    def taps(self, mu):
+        if mu not in self.cache:
+            x = np.arange(self.first, self.last + 1) - mu / 256.0
+            edge = np.sqrt(np.clip(1.0 - (x / self.half) ** 2, 0.0, 1.0))
+            self.cache[mu] = np.sinc(x) * np.i0(self.beta * edge) / np.i0(self.beta)
+        return self.cache[mu]
+
+    def __call__(self, window, mu):
+        value = 2.0 * np.dot(self.taps(mu), window)
+        return int(max(-512, min(511, np.floor(value + 0.5))))
+
+
+def interpolator_for(name, half):
+    return SincInterpolator(half) if name == "sinc" else dsp.CubicInterpolator()
+
+
+def interpolator_name(name, half):
+    return "sinc of %d samples" % (2 * half) if name == "sinc" else name
 
 
 def levels_for(count, start=0):
@@ -112,17 +146,137 @@ def equalizer_bound(taps):
         print("%6d  %16.3f" % (j * 256 // PHASES, table[:, j].min()))
 
 
+def sent_error(equalized, levels, guess, window=64):
+    """Error of each equalized sample against the sent 1 + D level, aligned window by window."""
+    equalized = np.asarray(equalized)
+    error = np.full(len(equalized), 10 ** 6)
+    offset = None
+    for start in range(0, len(equalized), window):
+        stop = min(start + window, len(equalized))
+        candidates = range(guess - 16, guess + 17) if offset is None else range(offset - 3, offset + 4)
+        best = None
+        for candidate in candidates:
+            index = np.arange(start, stop) + candidate
+            if index[0] < 1 or index[-1] >= len(levels):
+                continue
+            wrong = np.abs(equalized[start:stop] - 8 * (levels[index] + levels[index - 1]))
+            if best is None or wrong.max() < best[0].max():
+                best = (wrong, candidate)
+        if best is not None:
+            error[start:stop] = best[0]
+            offset = best[1]
+    return error
+
+
+def sweep(name, half, taps):
+    """Closed loop at each far-end offset: worst error by mu / 64 over the locked symbols."""
+    print("%s, %d taps: worst error against the sent level in 1/8 level, by mu / 64, locked symbols after %d" % (
+        interpolator_name(name, half), taps, SETTLE))
+    for ppm in OFFSETS_PPM:
+        if ppm == 0.0:
+            runs = [(k / MU_STEPS, 4000) for k in range(0, MU_STEPS, 4)]
+        else:
+            runs = [(k / 4.0, SETTLE + int(1.05e6 / abs(ppm))) for k in range(4)]
+        worst = np.zeros(MU_STEPS, dtype=int)
+        count = np.zeros(MU_STEPS, dtype=int)
+        symbols = 0
+        locked = 0
+        for number, (phase, length) in enumerate(runs):
+            seed = 300 + number
+            levels, _ = levels_for(length + 2 * half + 72, start=seed % 3000)
+            channel = dsp_channel.Channel(dsp_channel.pulse_table(), NOISE_LSB, ppm, phase, seed)
+            receiver = dsp.Receiver(taps, True, interpolator_for(name, half))
+            guess = receiver.base
+            trace = receiver.run(channel.samples(levels, length + 2 * half + 8), length)
+            error = sent_error([r["y"] for r in trace], np.array(levels), guess)
+            for record, value in zip(trace[SETTLE:], error[SETTLE:]):
+                symbols += 1
+                if not record["locked"]:
+                    continue
+                locked += 1
+                step = record["mu"] * MU_STEPS // 256
+                worst[step] = max(worst[step], value)
+                count[step] += 1
+        held = count > 0
+        print("%+4d ppm: locked %.2f of symbols, in %d of %d mu steps; worst %d, %d steps at %d or more" % (
+            ppm, locked / symbols, held.sum(), MU_STEPS, worst[held].max() if held.any() else -1,
+            (worst[held] >= DECISION).sum(), DECISION))
+        print("    " + " ".join("%d" % w if c else "-" for w, c in zip(worst, count)))
+
+
+def eye(name, half, taps, noise):
+    """Best least-squares equalizer at each mu / 64 at one timing, the best common one."""
+    rng = np.random.default_rng(1)
+    count = 3000
+    mapper = dsp.Pam8Map()
+    levels = np.array([mapper.step(int(u)) for u in rng.integers(0, 8, count)])
+    pulse = dsp_channel.pulse_table()
+    interpolator = interpolator_for(name, half)
+    reach = (interpolator.first, interpolator.last)
+    table = np.zeros((PHASES, MU_STEPS, 2))
+    for t in range(PHASES):
+        for m in range(MU_STEPS):
+            mu = m * 256 // MU_STEPS
+            # direct sampling at the timing stands for a front end that follows the far end
+            start = t / PHASES if name == "direct" else (t / PHASES - m / MU_STEPS) % 1.0
+            samples = dsp_channel.Channel(pulse, noise, 0.0, start, 5).samples(levels, count - 80)
+            bases = range(64, len(samples) - 64)
+            if name == "direct":
+                taken = np.array([2 * int(samples[b]) for b in bases], float)
+            else:
+                taken = np.array([interpolator([int(v) for v in samples[b + reach[0]:b + reach[1] + 1]], mu)
+                                  for b in bases], float)
+            n = np.arange(20, len(taken) - 20)
+            rows = np.stack([taken[n - k] for k in range(taps)], 1)
+            best = None
+            for delay in range(58, 70):
+                target = 8.0 * (levels[n + delay] + levels[n + delay - 1])
+                weights = np.linalg.lstsq(rows, target, rcond=None)[0]
+                error = rows @ weights - target
+                value = (np.abs(error).max(), np.sqrt(np.mean(error ** 2)))
+                if best is None or value[1] < best[1]:
+                    best = value
+            table[t, m] = best
+    chosen = np.argmin(table[:, :, 0].max(1))
+    print("%s, %d taps, noise %.1f LSB: best common timing %.3f, worst peak %.1f and rms %.2f in 1/8 level" % (
+        interpolator_name(name, half), taps, noise, chosen / PHASES, table[chosen, :, 0].max(), table[chosen, :, 1].max()))
+    print("peak by mu / 64: " + " ".join("%.0f" % v for v in table[chosen, :, 0]))
+
+
+def alias():
+    """Pulse spectrum against the symbol rate, and the share folded by one sample a symbol."""
+    shape = dsp_channel.analog_pulse(16)
+    step_s = dsp_channel.SYMBOL_PERIOD_S / (dsp_channel.PULSE_STEPS * 16)
+    spectrum = np.abs(np.fft.rfft(shape, 1 << 18))
+    frequency = np.fft.rfftfreq(1 << 18, step_s)
+    print("MHz   gain_db")
+    for mhz in (5, 10, 15, 20, 25, 30, 35):
+        gain = np.interp(mhz * 1e6, frequency, spectrum) / spectrum[0]
+        print("%3d  %7.1f" % (mhz, 20 * np.log10(gain)))
+    power = spectrum ** 2
+    print("pulse energy above 20 MHz: %.1f%%" % (100 * power[frequency > 20e6].sum() / power.sum()))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=["acquisition", "mu", "bound"])
+    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias"])
     parser.add_argument("--ppm", type=float, default=0.0)
     parser.add_argument("--symbols", type=int, default=6000)
     parser.add_argument("--taps", type=int, default=6)
+    parser.add_argument("--interp", choices=["cubic", "sinc", "direct"], default="cubic")
+    parser.add_argument("--half", type=int, default=32)
+    parser.add_argument("--noise", type=float, default=NOISE_LSB)
     args = parser.parse_args()
     if args.study == "acquisition":
         acquisition(args.ppm, args.symbols, args.taps)
     elif args.study == "mu":
         by_mu(args.ppm, args.symbols, args.taps)
+    elif args.study == "sweep":
+        sweep(args.interp, args.half, args.taps)
+    elif args.study == "eye":
+        eye(args.interp, args.half, args.taps, args.noise)
+    elif args.study == "alias":
+        alias()
     else:
         equalizer_bound(args.taps)
 
