@@ -204,13 +204,20 @@ def sweep(name, half, taps):
         print("    " + " ".join("%d" % w if c else "-" for w, c in zip(worst, count)))
 
 
-def eye(name, half, taps, noise):
+def duobinary_table(centre=3.0):
+    """Pulse band-limited to 20 MHz, sinc(t) + sinc(t - 1), at the gain of the channel."""
+    t = np.arange(dsp_channel.PULSE_STEPS * dsp_channel.PULSE_SPAN) / dsp_channel.PULSE_STEPS
+    shape = np.sinc(t - centre) + np.sinc(t - centre - 1.0)
+    return np.round(shape * dsp_channel.LEVEL_GAIN_LSB * dsp_channel.PULSE_SCALE).astype(int)
+
+
+def eye(name, half, taps, noise, pulse_name):
     """Best least-squares equalizer at each mu / 64 at one timing, the best common one."""
     rng = np.random.default_rng(1)
     count = 3000
     mapper = dsp.Pam8Map()
     levels = np.array([mapper.step(int(u)) for u in rng.integers(0, 8, count)])
-    pulse = dsp_channel.pulse_table()
+    pulse = duobinary_table() if pulse_name == "duobinary" else dsp_channel.pulse_table()
     interpolator = interpolator_for(name, half)
     reach = (interpolator.first, interpolator.last)
     table = np.zeros((PHASES, MU_STEPS, 2))
@@ -238,8 +245,8 @@ def eye(name, half, taps, noise):
                     best = value
             table[t, m] = best
     chosen = np.argmin(table[:, :, 0].max(1))
-    print("%s, %d taps, noise %.1f LSB: best common timing %.3f, worst peak %.1f and rms %.2f in 1/8 level" % (
-        interpolator_name(name, half), taps, noise, chosen / PHASES, table[chosen, :, 0].max(), table[chosen, :, 1].max()))
+    print("%s pulse, %s, %d taps, noise %.1f LSB: best common timing %.3f, worst peak %.1f and rms %.2f in 1/8 level" % (
+        pulse_name, interpolator_name(name, half), taps, noise, chosen / PHASES, table[chosen, :, 0].max(), table[chosen, :, 1].max()))
     print("peak by mu / 64: " + " ".join("%.0f" % v for v in table[chosen, :, 0]))
 
 
@@ -266,6 +273,7 @@ def main():
     parser.add_argument("--interp", choices=["cubic", "sinc", "direct"], default="cubic")
     parser.add_argument("--half", type=int, default=32)
     parser.add_argument("--noise", type=float, default=NOISE_LSB)
+    parser.add_argument("--pulse", choices=["channel", "duobinary"], default="channel")
     args = parser.parse_args()
     if args.study == "acquisition":
         acquisition(args.ppm, args.symbols, args.taps)
@@ -274,7 +282,7 @@ def main():
     elif args.study == "sweep":
         sweep(args.interp, args.half, args.taps)
     elif args.study == "eye":
-        eye(args.interp, args.half, args.taps, args.noise)
+        eye(args.interp, args.half, args.taps, args.noise, args.pulse)
     elif args.study == "alias":
         alias()
     else:
