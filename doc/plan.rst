@@ -272,8 +272,16 @@ and 0.7 of a sample (0.5 itself excepted), whatever the channel's band limit.
 The link therefore holds lock only where the far end and the front end keep
 ``mu`` outside that range, which at a relative clock offset of 200 ppm they do
 not. The 1 + D target removes the failure at ``mu`` = 0.5 that a single-cursor
-target has, but not the one on either side of it. This is open; the review
-table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
+target has, but not the one on either side of it. A longer interpolator
+does not remove it either. With an ideal interpolator (a windowed sinc of
+64 or 256 samples) in place of the cubic, the loop still loses lock for
+``mu`` between 0.2 and 0.4 at every offset. The channel's content above
+20 MHz folds at one sample per symbol, and no interpolator between those
+samples restores the channel at other timings, so a 6-tap or 8-tap Farrow
+interpolator was not built. Clearing the limitation needs less content
+above 20 MHz ahead of the sampler, more than one sample per symbol, or a
+front-end clock that follows the far end. This is open; the review table
+lists it as C1. The figures are in ``plan/receive_dsp.rst``.
 
 Timing loop
 ~~~~~~~~~~~

@@ -412,16 +412,116 @@ symbols:
      - 0.368
      - 0.309
 
-Limit of the interpolator
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Limit of one sample per symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cause is the cubic interpolator at one sample per symbol, not the loop.
-For ``0 < mu < 0.5`` the Catmull-Rom kernel has a zero at
-``-(1 - mu) / mu`` outside the unit circle, and for ``mu > 0.5`` one inside it
-but close. Only at ``mu`` = 0.5 does that zero fall on the zero of the 1 + D
-target. A causal equalizer cannot undo the first and needs many taps for the
-second. The noise-free error of the best causal equalizer, over every
-timing, shows it (``dsp_performance.py bound``):
+The cause is the sampling rate, not the interpolator and not the loop. The
+pulse of the channel is only 8.3 dB down at 20 MHz and 13.2 dB down at
+25 MHz, and 4.7% of its energy lies above 20 MHz (``dsp_performance.py
+alias``). At one sample per symbol that content folds onto the band, and how
+it folds depends on the sampling phase. An interpolator shifts each folded
+component by the phase of the frequency it folded to, not of its own, so
+the discrete channel that the equalizer sees at ``mu`` differs from the
+channel sampled at that timing. Only at ``mu`` = 0 do the samples pass
+unchanged.
+
+We ran the closed loop with the cubic replaced by a Kaiser-windowed sinc
+(beta 8, floating point) of 64 and of 256 samples, at 0, +/-100 and
++/-200 ppm, with 1.0 LSB of noise (``dsp_performance.py sweep``). At 0 ppm
+there are 16 runs with start phases 1/16 apart, at an offset four runs that
+each sweep ``mu`` over at least one full sample. The table gives the number
+of the 64 steps of ``mu`` in which the loop held lock after symbol 3000 and
+the worst error against the sent level in those symbols, in 1/8 level. The
+decision distance is 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - cubic, 6 taps
+     - sinc 64, 6 taps
+     - sinc 256, 6 taps
+     - sinc 64, 8 taps
+   * - 0 ppm
+     - 18 steps, 8
+     - 8 steps, 6
+     - 19 steps, 25
+     - 10 steps, 6
+   * - +100 ppm
+     - 37 steps, 18
+     - 43 steps, 13
+     - 43 steps, 56
+     - 43 steps, 29
+   * - -100 ppm
+     - 26 steps, 12
+     - 27 steps, 49
+     - 20 steps, 18
+     - 22 steps, 19
+   * - +200 ppm
+     - 34 steps, 12
+     - 41 steps, 51
+     - 40 steps, 14
+     - 41 steps, 15
+   * - -200 ppm
+     - 22 steps, 38
+     - 17 steps, 13
+     - 16 steps, 13
+     - 20 steps, 14
+
+With the 64-sample sinc the loop never holds lock for ``mu`` between 0.2 and
+0.4 at any offset, and with the 256-sample sinc it does so in 3 of those
+steps at one offset, with errors of 19 to 21. Where the loop holds lock at
+an offset, the error still exceeds the decision distance in some steps. The
+ideal interpolator is no better than the cubic.
+
+The best least-squares equalizer shows the same without the loop
+(``dsp_performance.py eye``). At each ``mu`` it is fitted over 2,900
+random symbols with 1.0 LSB of noise, any decision delay allowed, at the one
+timing that is best over all ``mu``. Direct sampling at that timing stands for a front end
+whose clock follows the far end. Worst error over all ``mu``, in 1/8 level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - samples
+     - 6 taps
+     - 8 taps
+     - 16 taps
+   * - direct, no interpolator
+     - 3.0
+     - not run
+     - not run
+   * - cubic
+     - 8.4
+     - 6.4
+     - not run
+   * - sinc 64
+     - 8.9
+     - 6.7
+     - 5.2
+   * - direct, band-limited 1 + D pulse
+     - 3.6
+     - not run
+     - not run
+   * - sinc 64, band-limited 1 + D pulse
+     - 5.6
+     - not run
+     - not run
+
+The band-limited pulse is ``sinc(t) + sinc(t - 1)`` at the same gain
+(``--pulse duobinary``), which has no content above 20 MHz. On it the sinc
+comes within 2 of direct sampling at every ``mu``, while on the channel it
+stays 6 above, which places the loss in the folding. The delays that give
+these figures include pre-cursor taps, which the loop cannot afford, so the
+receiver's own equalizer does worse. A longer interpolator therefore cannot
+clear C1, and no Farrow interpolator of 6 or 8 taps was built. Error-free decisions at every ``mu`` need less
+content above 20 MHz ahead of the sampler, more than one sample per symbol,
+or a front-end clock that follows the far end.
+
+The cubic kernel adds its own loss on top. For ``0 < mu < 0.5`` it has a
+zero at ``-(1 - mu) / mu`` outside the unit circle, and for ``mu > 0.5`` one
+inside it but close. The noise-free error of the best causal equalizer, over
+every timing (``dsp_performance.py bound``):
 
 .. list-table::
    :header-rows: 1
@@ -463,14 +563,8 @@ timing, shows it (``dsp_performance.py bound``):
      - 0.040
      - 0.036
 
-The decision distance is one level, so an rms error above about 0.15 gives
-errors at any noise. We found the same with an ideal band-limited 1 + D
-pulse, with one or two pre-cursor taps (0.18 and 0.11 at ``mu`` = 96 and one
-timing) and
-with a 12-tap windowed-sinc interpolator (0.1 to 0.35 across ``mu``, because
-the baud-rate samples of this channel alias). Error-free decisions at every
-``mu`` need more than one sample per symbol or a front-end clock that follows
-the far end.
+One or two pre-cursor taps with the cubic left 0.18 and 0.11 level rms at
+``mu`` = 96 and one timing.
 
 Verification
 ------------
