@@ -42,12 +42,42 @@ class SincInterpolator:
         return int(max(-512, min(511, np.floor(value + 0.5))))
 
 
-def interpolator_for(name, half):
+class FittedInterpolator:
+    """Least-squares filter per mu / 64 from the samples to those at one timing of the channel."""
+
+    def __init__(self, half, timing):
+        self.first = 1 - half
+        self.last = half
+        rng = np.random.default_rng(11)
+        mapper = dsp.Pam8Map()
+        count = 3000
+        levels = np.array([mapper.step(int(u)) for u in rng.integers(0, 8, count)])
+        pulse = dsp_channel.pulse_table()
+        wanted = dsp_channel.Channel(pulse, 0.0, 0.0, timing, 5).samples(levels, count - 80).astype(float)
+        bases = np.arange(64, count - 144)
+        self.table = []
+        for step in range(MU_STEPS):
+            start = timing - (step + 0.5) / MU_STEPS
+            shift = 1 if start < 0 else 0
+            clean = dsp_channel.Channel(pulse, 0.0, 0.0, start + shift, 5).samples(levels, count - 80).astype(float)
+            rows = np.stack([clean[bases + j] for j in range(self.first, self.last + 1)], 1)
+            self.table.append(np.linalg.lstsq(rows, wanted[bases + shift], rcond=None)[0])
+
+    def __call__(self, window, mu):
+        value = 2.0 * np.dot(self.table[mu * MU_STEPS // 256], window)
+        return int(max(-512, min(511, np.floor(value + 0.5))))
+
+
+def interpolator_for(name, half, timing=0.0):
+    if name == "fitted":
+        return FittedInterpolator(half, timing)
     return SincInterpolator(half) if name == "sinc" else dsp.CubicInterpolator()
 
 
 def interpolator_name(name, half):
-    return "sinc of %d samples" % (2 * half) if name == "sinc" else name
+    if name in ("sinc", "fitted"):
+        return "%s of %d samples" % (name, 2 * half)
+    return name
 
 
 def levels_for(count, start=0):
@@ -168,10 +198,13 @@ def sent_error(equalized, levels, guess, window=64):
     return error
 
 
-def sweep(name, half, taps):
+def sweep(name, half, taps, timing):
     """Closed loop at each far-end offset: worst error by mu / 64 over the locked symbols."""
     print("%s, %d taps: worst error against the sent level in 1/8 level, by mu / 64, locked symbols after %d" % (
         interpolator_name(name, half), taps, SETTLE))
+    if name == "fitted":
+        print("fitted to the channel at timing %.4f" % timing)
+    interpolator = interpolator_for(name, half, timing)
     for ppm in OFFSETS_PPM:
         if ppm == 0.0:
             runs = [(k / MU_STEPS, 4000) for k in range(0, MU_STEPS, 4)]
@@ -185,7 +218,7 @@ def sweep(name, half, taps):
             seed = 300 + number
             levels, _ = levels_for(length + 2 * half + 72, start=seed % 3000)
             channel = dsp_channel.Channel(dsp_channel.pulse_table(), NOISE_LSB, ppm, phase, seed)
-            receiver = dsp.Receiver(taps, True, interpolator_for(name, half))
+            receiver = dsp.Receiver(taps, True, interpolator)
             guess = receiver.base
             trace = receiver.run(channel.samples(levels, length + 2 * half + 8), length)
             error = sent_error([r["y"] for r in trace], np.array(levels), guess)
@@ -211,6 +244,20 @@ def duobinary_table(centre=3.0):
     return np.round(shape * dsp_channel.LEVEL_GAIN_LSB * dsp_channel.PULSE_SCALE).astype(int)
 
 
+def fitted_samples(pulse, levels, count, timing, step, length, noise):
+    """Samples at the timing, estimated from samples taken step / 64 earlier by a filter fitted without noise."""
+    start = timing - step / MU_STEPS
+    shift = 1 if start < 0 else 0
+    start += shift
+    clean = dsp_channel.Channel(pulse, 0.0, 0.0, start, 5).samples(levels, count - 80).astype(float)
+    wanted = dsp_channel.Channel(pulse, 0.0, 0.0, timing, 5).samples(levels, count - 80).astype(float)
+    noisy = dsp_channel.Channel(pulse, noise, 0.0, start, 5).samples(levels, count - 80).astype(float)
+    reach = range(1 - length // 2, length // 2 + 1)
+    bases = np.arange(64, len(clean) - 64)
+    fit = np.linalg.lstsq(np.stack([clean[bases + j] for j in reach], 1), wanted[bases + shift], rcond=None)[0]
+    return 2.0 * np.stack([noisy[bases + j] for j in reach], 1) @ fit
+
+
 def eye(name, half, taps, noise, pulse_name):
     """Best least-squares equalizer at each mu / 64 at one timing, the best common one."""
     rng = np.random.default_rng(1)
@@ -218,7 +265,7 @@ def eye(name, half, taps, noise, pulse_name):
     mapper = dsp.Pam8Map()
     levels = np.array([mapper.step(int(u)) for u in rng.integers(0, 8, count)])
     pulse = duobinary_table() if pulse_name == "duobinary" else dsp_channel.pulse_table()
-    interpolator = interpolator_for(name, half)
+    interpolator = dsp.CubicInterpolator() if name in ("direct", "fitted") else interpolator_for(name, half)
     reach = (interpolator.first, interpolator.last)
     table = np.zeros((PHASES, MU_STEPS, 2))
     for t in range(PHASES):
@@ -230,6 +277,8 @@ def eye(name, half, taps, noise, pulse_name):
             bases = range(64, len(samples) - 64)
             if name == "direct":
                 taken = np.array([2 * int(samples[b]) for b in bases], float)
+            elif name == "fitted":
+                taken = fitted_samples(pulse, levels, count, t / PHASES, m, 2 * half, noise)
             else:
                 taken = np.array([interpolator([int(v) for v in samples[b + reach[0]:b + reach[1] + 1]], mu)
                                   for b in bases], float)
@@ -248,6 +297,7 @@ def eye(name, half, taps, noise, pulse_name):
     print("%s pulse, %s, %d taps, noise %.1f LSB: best common timing %.3f, worst peak %.1f and rms %.2f in 1/8 level" % (
         pulse_name, interpolator_name(name, half), taps, noise, chosen / PHASES, table[chosen, :, 0].max(), table[chosen, :, 1].max()))
     print("peak by mu / 64: " + " ".join("%.0f" % v for v in table[chosen, :, 0]))
+    print("worst peak by timing / 16: " + " ".join("%.0f" % v for v in table[:, :, 0].max(1)))
 
 
 def alias():
@@ -270,17 +320,18 @@ def main():
     parser.add_argument("--ppm", type=float, default=0.0)
     parser.add_argument("--symbols", type=int, default=6000)
     parser.add_argument("--taps", type=int, default=6)
-    parser.add_argument("--interp", choices=["cubic", "sinc", "direct"], default="cubic")
+    parser.add_argument("--interp", choices=["cubic", "sinc", "direct", "fitted"], default="cubic")
     parser.add_argument("--half", type=int, default=32)
     parser.add_argument("--noise", type=float, default=NOISE_LSB)
     parser.add_argument("--pulse", choices=["channel", "duobinary"], default="channel")
+    parser.add_argument("--timing", type=float, default=0.5625)
     args = parser.parse_args()
     if args.study == "acquisition":
         acquisition(args.ppm, args.symbols, args.taps)
     elif args.study == "mu":
         by_mu(args.ppm, args.symbols, args.taps)
     elif args.study == "sweep":
-        sweep(args.interp, args.half, args.taps)
+        sweep(args.interp, args.half, args.taps, args.timing)
     elif args.study == "eye":
         eye(args.interp, args.half, args.taps, args.noise, args.pulse)
     elif args.study == "alias":
