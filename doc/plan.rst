@@ -276,12 +276,14 @@ target has, but not the one on either side of it. A longer interpolator
 does not remove it either. With an ideal interpolator (a windowed sinc of
 64 or 256 samples) in place of the cubic, the loop still loses lock for
 ``mu`` between 0.2 and 0.4 at every offset. The channel's content above
-20 MHz folds at one sample per symbol, and no interpolator between those
-samples restores the channel at other timings, so a 6-tap or 8-tap Farrow
-interpolator was not built. Clearing the limitation needs less content
-above 20 MHz ahead of the sampler, more than one sample per symbol, or a
-front-end clock that follows the far end. This is open; the review table
-lists it as C1. The figures are in ``plan/receive_dsp.rst``.
+20 MHz folds at one sample per symbol, so samples between them cannot be
+found by a delay filter. A filter fitted to the channel does better, but at
+sampling timings where the folded components nearly cancel, the samples
+lack part of the band, and every clock offset sweeps through those timings.
+A 6-tap or 8-tap Farrow interpolator was therefore not built. Clearing the
+limitation needs less content above 20 MHz ahead of the sampler, more than
+one sample per symbol, or a front-end clock that follows the far end. This
+is open; the review table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
 
 Timing loop
 ~~~~~~~~~~~

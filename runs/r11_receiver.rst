@@ -1,7 +1,7 @@
 Run r11: receiver at clock offsets, model study
 ===============================================
 
-Model only, ``model/`` of commit 8591470, Python with numpy. The RTL, the
+Model only, ``model/`` of commit c6a05b7, Python with numpy. The RTL, the
 benches and the netlist were not changed. The run was to check the cause of
 limitation C1 before a longer Farrow interpolator went into ``rx_interp``,
 and the check failed, so nothing further was built.
@@ -98,6 +98,14 @@ Best least-squares equalizer, any decision delay, best common timing,
      - 8.9
      - 6.7
      - 5.2
+   * - fitted, 8 samples
+     - 7.8
+     - not run
+     - not run
+   * - fitted, 16 samples
+     - 5.7
+     - not run
+     - not run
    * - direct, band-limited 1 + D pulse
      - 3.6
      - not run
@@ -107,7 +115,24 @@ Best least-squares equalizer, any decision delay, best common timing,
      - not run
      - not run
 
-The ideal interpolator is no better than the cubic in either study. On a
+A filter fitted per step of ``mu`` from the samples to those at one timing
+of the channel (``--interp fitted --half 8``, 16 samples) holds lock far
+more often but still fails in one band of ``mu``:
+
+.. code-block:: text
+
+    $ python3 model/dsp_performance.py sweep --interp fitted --half 8 --taps 6 --timing 0.5625
+    +100 ppm: locked 0.85 of symbols, in 64 of 64 mu steps; worst 16, 11 steps at 8 or more
+    -100 ppm: locked 0.89 of symbols, in 57 of 64 mu steps; worst 21, 14 steps at 8 or more
+    +200 ppm: locked 0.90 of symbols, in 64 of 64 mu steps; worst 45, 11 steps at 8 or more
+    -200 ppm: locked 0.88 of symbols, in 58 of 64 mu steps; worst 24, 16 steps at 8 or more
+    $ python3 model/dsp_performance.py eye --interp direct --taps 6
+    worst peak by timing / 16: 7 4 6 5 4 4 3 3 3 3 3 3 3 3 4 5
+
+The failing band, ``mu`` from about 0.35 to 0.55, is where the samples are
+taken at timings 0 to 0.2, the timings at which direct sampling is also
+worst. Fitted at timing 0.0625 the loop holds lock in only 9% to 25% of the
+symbols. The ideal interpolator is no better than the cubic in either study. On a
 pulse without content above 20 MHz (``--pulse duobinary``, ``sinc(t) +
 sinc(t - 1)``) the sinc comes within 2 of direct sampling, against 6 on the
 channel. The
@@ -147,7 +172,11 @@ What failed or was not checked
   run r09 (72,837 logic cells).
 - The specification has one channel, so only it was swept. The sinc uses
   a Kaiser window with beta 8, which loses some content close to 20 MHz,
-  where the 1 + D target has little.
+  where the 1 + D target has little. The fitted interpolator is fitted to
+  that one channel and would need refitting for any other.
+- The eye figures use a least-squares equalizer with any decision delay,
+  not the receiver's adaptive one, and 2,900 random symbols, so their
+  worst peaks are samples of a tail, not bounds.
 - The remedies named in ``plan.rst`` (less content above 20 MHz at the
   sampler, more than one sample per symbol, a front-end clock that follows
   the far end) were not modelled.

@@ -499,6 +499,14 @@ whose clock follows the far end. Worst error over all ``mu``, in 1/8 level:
      - 8.9
      - 6.7
      - 5.2
+   * - fitted, 8 samples
+     - 7.8
+     - not run
+     - not run
+   * - fitted, 16 samples
+     - 5.7
+     - not run
+     - not run
    * - direct, band-limited 1 + D pulse
      - 3.6
      - not run
@@ -513,8 +521,27 @@ The band-limited pulse is ``sinc(t) + sinc(t - 1)`` at the same gain
 comes within 2 of direct sampling at every ``mu``, while on the channel it
 stays 6 above, which places the loss in the folding. The delays that give
 these figures include pre-cursor taps, which the loop cannot afford, so the
-receiver's own equalizer does worse. A longer interpolator therefore cannot
-clear C1, and no Farrow interpolator of 6 or 8 taps was built. Error-free decisions at every ``mu`` need less
+receiver's own equalizer does worse.
+
+An interpolator fitted to the channel, rather than to a delay, does better
+but still not well enough. For each step of ``mu`` a 16-sample filter was
+fitted, by least squares without noise, from the samples to those that the
+channel gives at timing 0.5625 (``--interp fitted --half 8 --timing
+0.5625``). In the closed loop it holds lock in 85% to 90% of the symbols at
+every offset, but the error exceeds the decision distance in 11 to 16
+steps, for ``mu`` between about 0.35 and 0.55 (worst 16 to 45). There the
+samples are taken at timings between 0 and 0.2, where direct sampling is
+also worst (peaks of 4 to 7 against 3 with 6 taps). At those timings the
+folded components nearly cancel over part of the band, and no filter after
+the sampler restores what the samples lack. Every clock offset sweeps the
+sampling timing through that range. Fitted at timing 0.0625 instead, where
+the eye study gives 5.7 with 16 samples (7.8 with 8), the loop holds lock in
+only 9% to 25% of the symbols, because its detector does not settle at that
+timing. A fitted interpolator would also hold
+only for the one channel that it was fitted to.
+
+A longer interpolator therefore cannot clear C1, and no Farrow interpolator
+of 6 or 8 taps was built. Error-free decisions at every ``mu`` need less
 content above 20 MHz ahead of the sampler, more than one sample per symbol,
 or a front-end clock that follows the far end.
 
