@@ -313,6 +313,16 @@ def alias():
     power = spectrum ** 2
     print("pulse energy above 20 MHz: %.1f%%" % (100 * power[frequency > 20e6].sum() / power.sum()))
 
+    # folded response of the sampled channel at 18 MHz, by sampling timing
+    table = dsp_channel.pulse_table() / dsp_channel.PULSE_SCALE
+    rotation = np.exp(-0.9j * np.pi * np.arange(dsp_channel.PULSE_SPAN))
+    folded = []
+    for t in range(PHASES):
+        index = [int(np.floor(dsp_channel.PULSE_STEPS * (k + t / PHASES))) for k in range(dsp_channel.PULSE_SPAN)]
+        taps = np.array([table[i] if i < len(table) else 0.0 for i in index])
+        folded.append(abs(np.dot(rotation, taps)))
+    print("sampled response at 18 MHz by timing / 16, LSB per level: " + " ".join("%.1f" % v for v in folded))
+
 
 def main():
     parser = argparse.ArgumentParser()
