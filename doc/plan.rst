@@ -277,13 +277,13 @@ does not remove it either. With an ideal interpolator (a windowed sinc of
 64 or 256 samples) in place of the cubic, the loop still loses lock for
 ``mu`` between 0.2 and 0.4 at every offset. The channel's content above
 20 MHz folds at one sample per symbol, so samples between them cannot be
-found by a delay filter. A filter fitted to the channel does better, but at
-sampling timings where the folded components nearly cancel, the samples
-lack part of the band, and every clock offset sweeps through those timings.
-A 6-tap or 8-tap Farrow interpolator was therefore not built. Clearing the
-limitation needs less content above 20 MHz ahead of the sampler, more than
-one sample per symbol, or a front-end clock that follows the far end. This
-is open; the review table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
+found by a delay filter. A 6-tap or 8-tap Farrow interpolator was therefore
+not built. A filter fitted to the channel does better in the model but still
+fails in one band of ``mu``, and it would hold only for that channel.
+Clearing the limitation needs less content above 20 MHz ahead of the
+sampler, more than one sample per symbol, a front-end clock that follows the
+far end, or a fitted interpolator that the model shows to hold at every
+``mu``. This is open; the review table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
 
 Timing loop
 ~~~~~~~~~~~
@@ -618,7 +618,8 @@ gives that reason. Changes since the freeze:
 - ``mbist`` clears its march registers while no test runs. Synthesis had
   gated their clock with an enable that test mode holds at 0 in func mode,
   which left 26 endpoints unconstrained in the placement timing report.
- The bench passes 9 of its 12 runs on the frozen RTL. The
+
+The bench passes 9 of its 12 runs on the frozen RTL. The
 three runs with a far-end clock offset fail for the receiver limitation
 described above and stand in ``signoff/pending``.
 

@@ -1,7 +1,7 @@
 Run r11: receiver at clock offsets, model study
 ===============================================
 
-Model only, ``model/`` of commit c6a05b7, Python with numpy. The RTL, the
+Model only, ``model/`` of commit 6db863a, Python with numpy. The RTL, the
 benches and the netlist were not changed. The run was to check the cause of
 limitation C1 before a longer Farrow interpolator went into ``rx_interp``,
 and the check failed, so nothing further was built.
@@ -130,9 +130,20 @@ more often but still fails in one band of ``mu``:
     worst peak by timing / 16: 7 4 6 5 4 4 3 3 3 3 3 3 3 3 4 5
 
 The failing band, ``mu`` from about 0.35 to 0.55, is where the samples are
-taken at timings 0 to 0.2, the timings at which direct sampling is also
-worst. Fitted at timing 0.0625 the loop holds lock in only 9% to 25% of the
-symbols. The ideal interpolator is no better than the cubic in either study. On a
+taken at timings 0 to 0.2. There the sampled response at 18 MHz is 2.1 to
+4.4 LSB per level against 10.9 at timing 0.5625, so the filter needs up to
+five times the gain near the band edge, and its noise-free fit ignores the
+noise that this raises:
+
+.. code-block:: text
+
+    $ python3 model/dsp_performance.py alias
+    sampled response at 18 MHz by timing / 16, LSB per level: 3.0 2.1 2.9 4.4 5.9 7.2 8.4 9.5 10.3 10.9 11.1 10.8 9.9 8.6 6.8 4.8
+
+Fitted at timing 0.0625, where the eye study gives 5.7 at every ``mu``, the
+loop holds lock in only 9% to 25% of the symbols, so it does not settle at
+the timing that the fit assumes. A filter fitted with the noise and to the
+loop's own lock point was not studied. The ideal interpolator is no better than the cubic in either study. On a
 pulse without content above 20 MHz (``--pulse duobinary``, ``sinc(t) +
 sinc(t - 1)``) the sinc comes within 2 of direct sampling, against 6 on the
 channel. The

@@ -477,8 +477,8 @@ ideal interpolator is no better than the cubic.
 The best least-squares equalizer shows the same without the loop
 (``dsp_performance.py eye``). At each ``mu`` it is fitted over 2,900
 random symbols with 1.0 LSB of noise, any decision delay allowed, at the one
-timing that is best over all ``mu``. Direct sampling at that timing stands for a front end
-whose clock follows the far end. Worst error over all ``mu``, in 1/8 level:
+timing that is best over all ``mu``. Direct sampling at that timing stands
+for a front end whose clock follows the far end. Worst error over all ``mu``, in 1/8 level:
 
 .. list-table::
    :header-rows: 1
@@ -524,26 +524,28 @@ these figures include pre-cursor taps, which the loop cannot afford, so the
 receiver's own equalizer does worse.
 
 An interpolator fitted to the channel, rather than to a delay, does better
-but still not well enough. For each step of ``mu`` a 16-sample filter was
-fitted, by least squares without noise, from the samples to those that the
-channel gives at timing 0.5625 (``--interp fitted --half 8 --timing
-0.5625``). In the closed loop it holds lock in 85% to 90% of the symbols at
-every offset, but the error exceeds the decision distance in 11 to 16
-steps, for ``mu`` between about 0.35 and 0.55 (worst 16 to 45). There the
-samples are taken at timings between 0 and 0.2, where direct sampling is
-also worst (peaks of 4 to 7 against 3 with 6 taps). At those timings the
-folded components nearly cancel over part of the band, and no filter after
-the sampler restores what the samples lack. Every clock offset sweeps the
-sampling timing through that range. Fitted at timing 0.0625 instead, where
-the eye study gives 5.7 with 16 samples (7.8 with 8), the loop holds lock in
-only 9% to 25% of the symbols, because its detector does not settle at that
-timing. A fitted interpolator would also hold
-only for the one channel that it was fitted to.
+but was not made to work at every ``mu``. For each step of ``mu`` a
+16-sample filter was fitted, by least squares without noise, from the
+samples to those that the channel gives at timing 0.5625 (``--interp fitted
+--half 8 --timing 0.5625``). In the closed loop it holds lock in 85% to 90%
+of the symbols at every offset, but the error exceeds the decision distance
+in 11 to 16 steps, for ``mu`` between about 0.35 and 0.55 (worst 16 to 45).
+There the samples are taken at timings between 0 and 0.2, where the sampled
+response at 18 MHz is 2.1 to 4.4 LSB per level against 10.9 at timing
+0.5625 (``dsp_performance.py alias``). The filter then needs up to five
+times the gain near the band edge, and its fit ignores the noise that this
+gain raises. Fitted at timing 0.0625 instead, where the eye study gives 5.7
+with 16 samples (7.8 with 8), the loop holds lock in only 9% to 25% of the
+symbols, so the loop does not settle at the timing that the fit assumes. A
+filter fitted with the noise and to the loop's own lock point was not
+studied. Any fitted filter would hold only for the channel that it was
+fitted to.
 
 A longer interpolator therefore cannot clear C1, and no Farrow interpolator
 of 6 or 8 taps was built. Error-free decisions at every ``mu`` need less
 content above 20 MHz ahead of the sampler, more than one sample per symbol,
-or a front-end clock that follows the far end.
+a front-end clock that follows the far end, or an interpolator fitted to the
+channel that the model shows to hold at every ``mu``.
 
 The cubic kernel adds its own loss on top. For ``0 < mu < 0.5`` it has a
 zero at ``-(1 - mu) / mu`` outside the unit circle, and for ``mu > 0.5`` one
