@@ -43,9 +43,9 @@ class SincInterpolator:
 
 
 class FittedInterpolator:
-    """Least-squares filter per mu / 64 from the samples to those at one timing of the channel."""
+    """Least-squares filter per mu / 64 from the samples to those at one timing of the noise-free channel."""
 
-    def __init__(self, half, timing):
+    def __init__(self, half, timing, noise):
         self.first = 1 - half
         self.last = half
         rng = np.random.default_rng(11)
@@ -59,8 +59,8 @@ class FittedInterpolator:
         for step in range(MU_STEPS):
             start = timing - (step + 0.5) / MU_STEPS
             shift = 1 if start < 0 else 0
-            clean = dsp_channel.Channel(pulse, 0.0, 0.0, start + shift, 5).samples(levels, count - 80).astype(float)
-            rows = np.stack([clean[bases + j] for j in range(self.first, self.last + 1)], 1)
+            taken = dsp_channel.Channel(pulse, noise, 0.0, start + shift, 5).samples(levels, count - 80).astype(float)
+            rows = np.stack([taken[bases + j] for j in range(self.first, self.last + 1)], 1)
             self.table.append(np.linalg.lstsq(rows, wanted[bases + shift], rcond=None)[0])
 
     def __call__(self, window, mu):
@@ -68,9 +68,9 @@ class FittedInterpolator:
         return int(max(-512, min(511, np.floor(value + 0.5))))
 
 
-def interpolator_for(name, half, timing=0.0):
+def interpolator_for(name, half, timing=0.0, fit_noise=0.0):
     if name == "fitted":
-        return FittedInterpolator(half, timing)
+        return FittedInterpolator(half, timing, fit_noise)
     return SincInterpolator(half) if name == "sinc" else dsp.CubicInterpolator()
 
 
@@ -198,13 +198,13 @@ def sent_error(equalized, levels, guess, window=64):
     return error
 
 
-def sweep(name, half, taps, timing):
+def sweep(name, half, taps, timing, fit_noise):
     """Closed loop at each far-end offset: worst error by mu / 64 over the locked symbols."""
     print("%s, %d taps: worst error against the sent level in 1/8 level, by mu / 64, locked symbols after %d" % (
         interpolator_name(name, half), taps, SETTLE))
     if name == "fitted":
-        print("fitted to the channel at timing %.4f" % timing)
-    interpolator = interpolator_for(name, half, timing)
+        print("fitted to the channel at timing %.4f with %.1f LSB of noise" % (timing, fit_noise))
+    interpolator = interpolator_for(name, half, timing, fit_noise)
     for ppm in OFFSETS_PPM:
         if ppm == 0.0:
             runs = [(k / MU_STEPS, 4000) for k in range(0, MU_STEPS, 4)]
@@ -335,13 +335,14 @@ def main():
     parser.add_argument("--noise", type=float, default=NOISE_LSB)
     parser.add_argument("--pulse", choices=["channel", "duobinary"], default="channel")
     parser.add_argument("--timing", type=float, default=0.5625)
+    parser.add_argument("--fit-noise", type=float, default=0.0)
     args = parser.parse_args()
     if args.study == "acquisition":
         acquisition(args.ppm, args.symbols, args.taps)
     elif args.study == "mu":
         by_mu(args.ppm, args.symbols, args.taps)
     elif args.study == "sweep":
-        sweep(args.interp, args.half, args.taps, args.timing)
+        sweep(args.interp, args.half, args.taps, args.timing, args.fit_noise)
     elif args.study == "eye":
         eye(args.interp, args.half, args.taps, args.noise, args.pulse)
     elif args.study == "alias":
