@@ -1,7 +1,7 @@
 Run r11: receiver at clock offsets, model study
 ===============================================
 
-Model only, ``model/`` of commit 6db863a, Python with numpy. The RTL, the
+Model only, ``model/`` of commit b163d5a, Python with numpy. The RTL, the
 benches and the netlist were not changed. The run was to check the cause of
 limitation C1 before a longer Farrow interpolator went into ``rx_interp``,
 and the check failed, so nothing further was built.
@@ -142,8 +142,20 @@ noise that this raises:
 
 Fitted at timing 0.0625, where the eye study gives 5.7 at every ``mu``, the
 loop holds lock in only 9% to 25% of the symbols, so it does not settle at
-the timing that the fit assumes. A filter fitted with the noise and to the
-loop's own lock point was not studied. The ideal interpolator is no better than the cubic in either study. On a
+the timing that the fit assumes. Fitting with 1.0 LSB of noise in the
+samples does not clear it at any of six timings from 0.1875 to 0.8125. The
+best is timing 0.3125:
+
+.. code-block:: text
+
+    $ python3 model/dsp_performance.py sweep --interp fitted --half 8 --taps 6 --timing 0.3125 --fit-noise 1.0
+    +100 ppm: locked 0.79 of symbols, in 64 of 64 mu steps; worst 17, 9 steps at 8 or more
+    -100 ppm: locked 0.93 of symbols, in 64 of 64 mu steps; worst 14, 9 steps at 8 or more
+    +200 ppm: locked 0.62 of symbols, in 64 of 64 mu steps; worst 14, 7 steps at 8 or more
+    -200 ppm: locked 0.94 of symbols, in 64 of 64 mu steps; worst 13, 8 steps at 8 or more
+
+At the other five timings 6 to 21 steps reach 8 or more at each nonzero
+offset. The ideal interpolator is no better than the cubic in either study. On a
 pulse without content above 20 MHz (``--pulse duobinary``, ``sinc(t) +
 sinc(t - 1)``) the sinc comes within 2 of direct sampling, against 6 on the
 channel. The

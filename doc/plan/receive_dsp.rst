@@ -536,10 +536,16 @@ response at 18 MHz is 2.1 to 4.4 LSB per level against 10.9 at timing
 times the gain near the band edge, and its fit ignores the noise that this
 gain raises. Fitted at timing 0.0625 instead, where the eye study gives 5.7
 with 16 samples (7.8 with 8), the loop holds lock in only 9% to 25% of the
-symbols, so the loop does not settle at the timing that the fit assumes. A
-filter fitted with the noise and to the loop's own lock point was not
-studied. Any fitted filter would hold only for the channel that it was
-fitted to.
+symbols, so the loop does not settle at the timing that the fit assumes.
+
+Fitted with 1.0 LSB of noise in the samples (``--fit-noise 1.0``), at six
+timings 1/8 apart from 0.1875 to 0.8125, the filter still leaves errors of
+8 or more in 6 to 21 steps at every nonzero offset. The best, timing
+0.3125, holds lock in 62% to 94% of the symbols and in every step at
++/-100 and +/-200 ppm, with errors of 8 or more in 7 to 9 steps (worst 13
+to 17). In each case the failing steps lie mostly where the samples fall
+within about 0.2 sample after timing 0. Any fitted filter would also hold
+only for the channel that it was fitted to.
 
 A longer interpolator therefore cannot clear C1, and no Farrow interpolator
 of 6 or 8 taps was built. Error-free decisions at every ``mu`` need less
