@@ -62,20 +62,38 @@ foreach region [$block getRegions] {
 }
 step_done remove_region
 
+# WIRE ESTIMATES ON GLOBAL ROUTES
+# Against extraction of run r10 the placement values read the delay of the worst 20 paths 14% short
+# on average, and the capacitance of nets over 200 fF 30% short, where the detailed routes detour.
+# Layer capacitance is raised by 30% at the slow corner and vias take the kit's 20 ohm a cut, which
+# brought those paths within 3% on average and 14% at most. Hold paths run through short nets, which
+# the global routes overstate, so the fast corner takes 0.88 of the placement values, as extraction
+# does from nominal.
+foreach {corner scale} {slow 1.3 fast 0.88} {
+    set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519e-03 -capacitance [expr {1.69121e-04 * $scale}]
+    set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329e-03 -capacitance [expr {1.82832e-04 * $scale}]
+    set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424e-04 -capacitance [expr {1.66454e-04 * $scale}]
+    set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051e-04 -capacitance [expr {8.57431e-05 * $scale}]
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -corner $corner -via $via -resistance 2.0e-02
+    }
+}
+
 # REPAIR ON ROUTED LENGTHS
 # Routes around the SRAMs and the keep-out run far beyond the placement estimate: a net of 268 um
 # spread read 0.22 pF, and the worst slew after routing was 5 ns. Slew, capacitance and setup are
-# repaired again on the global routes, and the nets that the repair touched are routed again.
-# Detailed routes came out longer still (run r09: 64 pins over the capacitance limit, the worst at
-# 480 fF), so slew and capacitance are repaired here with a fifth in reserve.
+# repaired again on the global routes, and the nets that the repair touched are routed again. Nets
+# over 200 fF still read 9% less than extracted with the estimate above, so slew and capacitance keep
+# a tenth in reserve. The worst paths read up to 0.5 ns of slack apart, most of it in their clock
+# paths, and setup keeps 0.3 ns.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 600}
 global_route -end_incremental -congestion_report_file $out_dir/5_congestion_repair.rpt
 step_done repair_design
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_gate_cloning
 # Setup repair on the global routes undid hold that the clock-tree stage had met, and nothing repaired
 # it again (run r09: -0.153 ns at fast on 94 endpoints, cfg reset_bits to soft_rmii).
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
