@@ -18,15 +18,14 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_splash -exit
 FLOW_ENV := TOP=$(TOP) OUT_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: ci synth floorplan place cts route eco final gds signoff project-checks handoff ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route final gds signoff project-checks handoff ci-flow check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png $(BUILD)/timing.rpt
 cts: $(BUILD)/4_hold.odb
-route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_2_eco.odb
+route: $(BUILD)/5_2_post_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -117,28 +116,23 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call timed,detail_route,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl > $(BUILD)/5_route.log 2>&1 \
 		|| { tail -20 $(BUILD)/5_route.log; exit 1; })
 
-# ECO ON THE ROUTED DATABASE
-# Antenna repair on the detailed routes, and the nets that it touches routed again.
-$(BUILD)/5_2_eco.hash: $(BUILD)/5_route.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_route.odb flow/setup.tcl flow/legalize.tcl flow/spef.tcl flow/eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+# REPAIR ON THE ROUTED WIRES
+# Extraction, then slew, capacitance, setup and hold repair in rounds, with the changed nets routed again.
+$(BUILD)/5_2_post_route.hash: $(BUILD)/5_route.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_route.odb flow/setup.tcl flow/rc.tcl flow/legalize.tcl flow/spef.tcl flow/post_route.tcl \
+		constraints/func.sdc constraints/board.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.hash
-	$(call timed,eco,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_2_eco.log 2>&1 \
-		|| { tail -20 $(BUILD)/5_2_eco.log; exit 1; })
+$(BUILD)/5_2_post_route.odb: $(BUILD)/5_2_post_route.hash
+	$(call timed,post_route,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/post_route.tcl > $(BUILD)/5_2_post_route.log 2>&1 \
+		|| { tail -20 $(BUILD)/5_2_post_route.log; exit 1; })
+	@cat $(BUILD)/5_2_post_route.rpt
 
 # FINAL DATABASE, DEF AND NETLIST
-# The ECO stage is left out unless ECO=1: its detailed routing did not converge in run r09 (24,785
-# violations after the first round, none fewer after three), so the final database comes from
-# detailed routing.
-ECO ?= 0
-ifeq ($(ECO),1)
-FINAL_INPUT := $(BUILD)/5_2_eco.odb
-else
-FINAL_INPUT := $(BUILD)/5_route.odb
-endif
+$(BUILD)/6_final.hash: $(BUILD)/5_2_post_route.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_2_post_route.odb flow/setup.tcl flow/final.tcl,)
 
-$(BUILD)/6_final.odb: $(FINAL_INPUT) flow/final.tcl
-	$(call timed,final,$(FLOW_ENV) DB_IN=$(FINAL_INPUT) $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+$(BUILD)/6_final.odb: $(BUILD)/6_final.hash
+	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_2_post_route.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
 		|| { tail -20 $(BUILD)/6_final.log; exit 1; })
 
 # GDS

@@ -1,0 +1,190 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
+set_thread_count $threads
+
+read_db $out_dir/5_route.odb
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_sdc constraints/func.sdc
+source [file join [file dirname [info script]] rc.tcl]
+set_dont_use $dont_use
+# The forwarded-clock outputs are judged at sign-off with one corner loaded. With two corners in one
+# session their generated clocks mix the corners' latencies, so repair here would chase false misses.
+set_false_path -to [get_ports {fe*_txd[*]}]
+set_propagated_clock [all_clocks]
+set started [clock seconds]
+set block [ord::get_db_block]
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set report [open $out_dir/5_2_post_route.rpt w]
+
+# GLOBAL ROUTING SETTINGS
+# The same layers and adjustments as the global routing stage, so that the nets routed again get
+# guides of the same kind.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set spef_script [file join [file dirname [info script]] spef.tcl]
+proc extract {db name} {
+    global out_dir spef_script
+    exec env DB_IN=$db SPEF=$out_dir/$name.spef openroad -no_splash -exit $spef_script > $out_dir/${name}_spef.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/${name}_$corner.spef
+    }
+}
+
+proc measure {label} {
+    global report started
+    # A new path search frees the paths of the one before, so each slack is read at once.
+    set setup [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set setup_count [llength $setup]
+    set setup_wns [expr {$setup_count ? [get_property [lindex $setup 0] slack] : 0.0}]
+    set hold [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set hold_count [llength $hold]
+    set hold_wns [expr {$hold_count ? [get_property [lindex $hold 0] slack] : 0.0}]
+    set line [format "%-22s setup slow %7.3f ns %4d endpoints  hold fast %7.3f ns %4d endpoints  slew %3d  cap %3d  %5d s" \
+        $label $setup_wns $setup_count $hold_wns $hold_count \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [expr {[clock seconds] - $started}]]
+    puts $line
+    puts $report $line
+    flush $report
+    return [list $setup_wns $setup_count $hold_wns $hold_count]
+}
+
+# Pins of every signal net, so that a net whose pins change can be found after the repair.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc inst_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# ROUNDS
+# Each round extracts the routed wires, repairs slew, capacitance, setup at the slow corner and hold
+# at the fast corner, legalizes the new and resized cells around the others, and routes the nets
+# whose pins changed. Rounds stop when one gains less than 20 ps of setup and clears no endpoint. In
+# a new session the router redoes pin access for the whole design (25 minutes at four threads on
+# r10), so two rounds are the limit.
+set max_rounds 2
+set previous {}
+set routed $out_dir/5_route.odb
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    extract $routed 5_2_round$round
+    set figures [measure "round $round extracted"]
+    if {$previous ne ""} {
+        lassign $previous setup_before count_before
+        lassign $figures setup_after count_after
+        if {$setup_after - $setup_before < 0.02 && $count_after >= $count_before} {
+            puts $report "round $round gained too little, stopping"
+            break
+        }
+    }
+    set previous $figures
+    if {[lindex $figures 0] >= 0 && [lindex $figures 2] >= 0 \
+        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+        break
+    }
+
+    # REPAIR
+    set pins_before [net_pins]
+    set masters_before [inst_masters]
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+    repair_design -slew_margin 10 -cap_margin 10
+    # Pin swaps and buffer removal change nets without a new cell, so only sizing and new buffers
+    # are allowed, and every changed net is found from its pins.
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 0.03
+    set_dont_use $delay_cells
+    measure "round $round repaired"
+
+    # LEGALIZATION OF THE CHANGED CELLS
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # NETS ROUTED AGAIN
+    # A net keeps its wires only if its pins and their cells are unchanged. A cut net keeps pieces of
+    # its old route otherwise (DRT-1010, non-orthogonal wires).
+    set pins_after [net_pins]
+    set dirty {}
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set dirty $name 1
+        }
+    }
+    foreach inst [dict values $changed] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set dirty [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $dirty] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_2_congestion.rpt
+    puts $report "round $round: [dict size $changed] cells new or resized, [dict size $dirty] nets routed again"
+
+    # DETAILED ROUTING
+    filler_placement $fillers
+    global_connect
+    set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+    detailed_route -output_drc $out_dir/5_2_round${round}_drc.rpt -droute_end_iter 12 -verbose 1
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    set violations [llength [lsearch -all [split [exec cat $out_dir/5_2_round${round}_drc.rpt] \n] "violation type*"]]
+    puts $report "round $round routed: $violations violations, [check_antennas -report_file $out_dir/5_2_antenna.rpt] antenna nets, [expr {[clock seconds] - $started}] s"
+    flush $report
+    set routed $out_dir/5_2_round$round.odb
+    write_db $routed
+}
+if {$round > $max_rounds} {
+    extract $routed 5_2_final
+    measure "after round $max_rounds"
+}
+close $report
+
+write_db $out_dir/5_2_post_route.odb
