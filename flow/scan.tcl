@@ -111,21 +111,6 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine order through one clock branch: bands of the given height, left to right and back.
-proc serpentine {insts band} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [centre $inst] x y
-        set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-    }
-    set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
-    }
-    return $ordered
-}
-
 proc q_net {inst} {
     set block [ord::get_db_block]
     set iterm [$inst findITerm Q]
@@ -171,53 +156,167 @@ proc is_falling {clock} {
     return [string match sg13g2_inv_* [driver_master $clock]]
 }
 
-# One domain's flops: falling-edge branches first, each branch in serpentine order with the first
-# stages of its synchronizers ahead of the rest, so that no first stage ends a branch.
-proc domain_order {insts} {
-    set branches [dict create]
-    foreach inst $insts {
-        dict lappend branches [[$inst findITerm CLK] getNet] $inst
-    }
-    set falling {}
-    set rising {}
-    dict for {clock members} $branches {
-        if {[is_falling $clock]} {
-            lappend falling $clock
-        } else {
-            lappend rising $clock
+# The clock-tree branch of a flop is the net at its clock pin before the trees are built: a clock
+# gate's output, a clock mux or pad net, or a front-end inverter. Repair buffers on it are looked through.
+proc branch_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[string match sg13g2_buf_* [driver_master $net]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [[[$iterm getInst] findITerm A] getNet]
+                break
+            }
         }
     }
-    set order {}
-    foreach clock [concat $falling $rising] {
+    return $net
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# NEAREST-NEIGHBOUR WALKS
+# Greedy walk through a group of flops from a point; returns the flops in order.
+proc walk_flops {insts from} {
+    set left {}
+    foreach inst $insts {
+        lappend left [list {*}[centre $inst] $inst]
+    }
+    lassign $from x y
+    set ordered {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach item $left {
+            set d [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+            if {$d < $best_distance} {
+                set best_distance $d
+                set best $index
+            }
+            incr index
+        }
+        lassign [lindex $left $best] x y inst
+        lappend ordered $inst
+        set left [lreplace $left $best $best]
+    }
+    return $ordered
+}
+
+# Walk through groups of flops, each a branch's flops in one tile of the placement. The next group is
+# the one with a flop nearest to the current end, a group of another branch counting as farther by
+# the given step, and each group is walked whole. The first stages of synchronizers lead their group,
+# so that each is followed by a flop of its own branch.
+proc walk_groups {groups from branch_step} {
+    set ordered {}
+    set branch ""
+    while {[llength $groups]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach group $groups {
+            set step [expr {[lindex $group 0] eq $branch ? 0 : $branch_step}]
+            foreach inst [lindex $group 1] {
+                set d [expr {[distance [centre $inst] $from] + $step}]
+                if {$d < $best_distance} {
+                    set best_distance $d
+                    set best $index
+                }
+            }
+            incr index
+        }
         set first_stages {}
         set others {}
-        foreach inst [serpentine [dict get $branches $clock] [um 60]] {
+        foreach inst [walk_flops [lindex $groups $best 1] $from] {
             if {[is_synchronizer_input $inst]} {
                 lappend first_stages $inst
             } else {
                 lappend others $inst
             }
         }
-        lappend order {*}$first_stages {*}$others
+        set walked [concat $first_stages $others]
+        lappend ordered {*}$walked
+        set from [centre [lindex $walked end]]
+        set branch [lindex $groups $best 0]
+        set groups [lreplace $groups $best $best]
     }
-    return $order
+    return $ordered
 }
 
-# A flop whose successor in the chain sits on another clock branch drives a lockup latch or a long wire
-# as well, which a synchronizer's first stage must never do. Such a first stage changes places with the
-# nearest earlier flop of its own branch that is no first stage.
+# Groups of a walk: flops of one branch in one tile, a first stage in the tile of its companion.
+proc tile_groups {insts tile companion_of} {
+    set groups [dict create]
+    foreach inst $insts {
+        set anchor [expr {[dict exists $companion_of $inst] ? [dict get $companion_of $inst] : $inst}]
+        lassign [centre $anchor] x y
+        dict lappend groups [list [branch_of $inst] [expr {$x / $tile}] [expr {$y / $tile}]] $inst
+    }
+    set found {}
+    dict for {key members} $groups {
+        lappend found [list [lindex $key 0] $members]
+    }
+    return $found
+}
+
+# REGIONS
+# Recursive bisection, alternately in x and y, into regions of given flop counts. An item is
+# {x y weight flops}; an item of more than one flop (a front-end domain) stays whole.
+proc bisect {items counts axis} {
+    if {[llength $counts] == 1} {
+        set flops {}
+        foreach item $items {
+            lappend flops {*}[lindex $item 3]
+        }
+        return [list $flops]
+    }
+    set half [expr {[llength $counts] / 2}]
+    set target [tcl::mathop::+ {*}[lrange $counts 0 $half-1]]
+    set left {}
+    set right {}
+    set filled 0
+    foreach item [lsort -integer -index $axis $items] {
+        if {$filled + [lindex $item 2] <= $target} {
+            lappend left $item
+            incr filled [lindex $item 2]
+        } else {
+            lappend right $item
+        }
+    }
+    if {$filled != $target} {
+        error "scan regions: $filled flops on one side of a cut, not $target"
+    }
+    return [concat [bisect $left [lrange $counts 0 $half-1] [expr {1 - $axis}]] \
+        [bisect $right [lrange $counts $half end] [expr {1 - $axis}]]]
+}
+
+proc centroid {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# A synchronizer's first stage never drives a lockup latch, a step to another branch or the scan
+# output. Such a first stage changes places with the nearest earlier flop of its own branch that is no
+# first stage; the chain's head stays in place.
 proc keep_synchronizers_inside {chain} {
-    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+    set last [expr {[llength $chain] - 1}]
+    for {set index 1} {$index <= $last} {incr index} {
         set inst [lindex $chain $index]
-        set clock [[$inst findITerm CLK] getNet]
-        if {![is_synchronizer_input $inst] || [[[lindex $chain $index+1] findITerm CLK] getNet] eq $clock} continue
+        set branch [branch_of $inst]
+        if {![is_synchronizer_input $inst]} continue
+        if {$index < $last && [branch_of [lindex $chain $index+1]] eq $branch} continue
         set other [expr {$index - 1}]
-        while {$other >= 0 && [[[lindex $chain $other] findITerm CLK] getNet] eq $clock
+        while {$other >= 1 && [branch_of [lindex $chain $other]] eq $branch
                 && [is_synchronizer_input [lindex $chain $other]]} {
             incr other -1
         }
-        if {$other < 0 || [[[lindex $chain $other] findITerm CLK] getNet] ne $clock} {
-            error "no flop of its own branch can take the place of [$inst getName] before a branch change"
+        if {$other < 1 || [branch_of [lindex $chain $other]] ne $branch} {
+            error "no flop of its own branch can take the place of [$inst getName]"
         }
         set moved [lindex $chain $other]
         set chain [lreplace $chain $other $other $inst]
@@ -226,90 +325,245 @@ proc keep_synchronizers_inside {chain} {
     return $chain
 }
 
-# Chains are cut from one list ordered by clock domain, then branch, then place. Every chain starts on
-# an RMII flop, since its scan input is an RMII pad, and steps between domains only to or from
-# clk_core, whose crossings the functional constraints bound. A front-end domain therefore sits
-# inside one chain, away from its ends. A lockup latch, open while the launching clock is low, goes
-# wherever a chain moves between rising-edge branches.
+# CHAIN ORDER
+# The scan flops are cut into eight regions of equal count, each region goes to the chain whose scan
+# input pad is nearest, and a chain walks its region branch by branch from an RMII flop near that pad.
+# A front-end domain stays whole inside one chain, between two clk_core flops, because the functional
+# constraints bound only crossings to and from clk_core. Its falling-edge branch takes its bit in the
+# same shift cycle as the rising-edge flop before it, so the chains that hold a front-end domain get
+# the spare flops first and the chains then agree within one flop both in flops and in shift cycles.
+proc order_scan_chains {} {
+    global scan_chain_count
+    set flops [scan_flops]
+    set total [llength $flops]
+
+    set domain_of [dict create]
+    set front_end [dict create fe_e {} fe_n {}]
+    set branches [dict create]
+    foreach inst $flops {
+        set domain [clock_domain $inst]
+        dict set domain_of $inst $domain
+        if {[dict exists $front_end $domain]} {
+            dict lappend front_end $domain $inst
+        } else {
+            dict lappend branches [branch_of $inst] $inst
+        }
+    }
+
+    # A first stage stays in one region with the nearest flop of its own branch that is no first stage.
+    set companions [dict create]
+    set companion_of [dict create]
+    set items {}
+    dict for {branch insts} $branches {
+        set first_stages {}
+        set others {}
+        foreach inst $insts {
+            if {[is_synchronizer_input $inst]} {
+                lappend first_stages $inst
+            } else {
+                lappend others $inst
+            }
+        }
+        if {[llength $first_stages] && ![llength $others]} {
+            error "branch [$branch getName] holds only first stages of synchronizers"
+        }
+        set bound [dict create]
+        foreach inst $first_stages {
+            set nearest [lindex [walk_flops $others [centre $inst]] 0]
+            dict lappend bound $nearest $inst
+            dict set companion_of $inst $nearest
+        }
+        foreach inst $others {
+            set group [list $inst]
+            if {[dict exists $bound $inst]} {
+                lappend group {*}[dict get $bound $inst]
+                dict set companions $inst 1
+            }
+            lappend items [list {*}[centre $inst] [llength $group] $group]
+        }
+    }
+    dict for {domain insts} $front_end {
+        lappend items [list {*}[centroid $insts] [llength $insts] $insts]
+    }
+
+    # Region counts, first even and then with the spares moved to the front-end regions.
+    set base [expr {$total / $scan_chain_count}]
+    set spare [expr {$total % $scan_chain_count}]
+    set counts {}
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        lappend counts [expr {$base + ($k < $spare)}]
+    }
+    for {set round 0} {$round < 2} {incr round} {
+        set regions [bisect $items $counts 0]
+        set front_end_regions {}
+        for {set k 0} {$k < $scan_chain_count} {incr k} {
+            foreach domain {fe_e fe_n} {
+                if {[lindex [dict get $front_end $domain] 0] in [lindex $regions $k]} {
+                    lappend front_end_regions $k
+                }
+            }
+        }
+        set spare_order [lsort -unique $front_end_regions]
+        for {set k 0} {$k < $scan_chain_count} {incr k} {
+            if {$k ni $spare_order} {
+                lappend spare_order $k
+            }
+        }
+        set counts {}
+        for {set k 0} {$k < $scan_chain_count} {incr k} {
+            lappend counts [expr {$base + ([lsearch $spare_order $k] < $spare)}]
+        }
+    }
+    set regions [bisect $items $counts 0]
+    set check {}
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        foreach domain {fe_e fe_n} {
+            if {[lindex [dict get $front_end $domain] 0] in [lindex $regions $k]} {
+                lappend check $k
+            }
+        }
+    }
+    if {[lsort -unique $check] ne [lsort -unique $front_end_regions]} {
+        error "scan regions: the front-end domains moved when the spare flops were given out"
+    }
+
+    # Regions to chains, nearest scan input pad first.
+    set pairs {}
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        set pad [centre [[ord::get_db_block] findInst u_pad_rmii[expr {$k / 2}]_txd[expr {$k % 2}]]]
+        for {set r 0} {$r < $scan_chain_count} {incr r} {
+            lappend pairs [list [distance $pad [centroid [lindex $regions $r]]] $k $r]
+        }
+    }
+    set region_of [dict create]
+    set taken {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair d k r
+        if {[dict exists $region_of $k] || $r in $taken} continue
+        dict set region_of $k $r
+        lappend taken $r
+    }
+
+    # Heads: the RMII flop of the region nearest its chain's input pad. A region without one takes the
+    # nearest from a region that has two or more and gives back its own flop nearest to that region.
+    set members {}
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        lappend members [lindex $regions [dict get $region_of $k]]
+    }
+    set heads {}
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        set pad [centre [[ord::get_db_block] findInst u_pad_rmii[expr {$k / 2}]_txd[expr {$k % 2}]]]
+        set best ""
+        set best_distance Inf
+        set owner -1
+        for {set other 0} {$other < $scan_chain_count} {incr other} {
+            set candidates {}
+            foreach inst [lindex $members $other] {
+                if {[dict get $domain_of $inst] eq "rmii" && ![is_synchronizer_input $inst]
+                        && ![dict exists $companions $inst] && $inst ni $heads} {
+                    lappend candidates $inst
+                }
+            }
+            if {$other != $k && [llength $candidates] < 2} continue
+            foreach inst $candidates {
+                set d [distance $pad [centre $inst]]
+                if {$other != $k} {
+                    set d [expr {$d + 1e12}]
+                }
+                if {$d < $best_distance} {
+                    set best_distance $d
+                    set best $inst
+                    set owner $other
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no RMII flop can head scan chain $k"
+        }
+        if {$owner != $k} {
+            set target [centroid [lindex $members $owner]]
+            set given ""
+            set given_distance Inf
+            foreach inst [lindex $members $k] {
+                if {[dict get $domain_of $inst] ne "core" || [is_synchronizer_input $inst]
+                        || [dict exists $companions $inst]} continue
+                set d [distance $target [centre $inst]]
+                if {$d < $given_distance} {
+                    set given_distance $d
+                    set given $inst
+                }
+            }
+            set owner_members [lindex $members $owner]
+            set own_members [lindex $members $k]
+            set at [lsearch -exact $owner_members $best]
+            lset members $owner [lreplace $owner_members $at $at $given]
+            set at [lsearch -exact $own_members $given]
+            lset members $k [lreplace $own_members $at $at $best]
+        }
+        lappend heads $best
+    }
+
+    # Walks run through tiles of 200 um, and a step to another branch, which costs a lockup latch,
+    # counts as 150 um of wire.
+    set tile [um 200]
+    set branch_step [um 150]
+    set chains {}
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        set head [lindex $heads $k]
+        set members_left {}
+        set inserts {}
+        foreach inst [lindex $members $k] {
+            if {$inst eq $head} continue
+            set domain [dict get $domain_of $inst]
+            if {[dict exists $front_end $domain]} {
+                if {$domain ni $inserts} {
+                    lappend inserts $domain
+                }
+            } else {
+                lappend members_left $inst
+            }
+        }
+        set chain [concat [list $head] [walk_groups [tile_groups $members_left $tile $companion_of] [centre $head] $branch_step]]
+
+        # Each front-end domain goes between the two clk_core flops where it adds the least wire.
+        foreach domain $inserts {
+            set domain_flops [dict get $front_end $domain]
+            set walked [walk_groups [tile_groups $domain_flops $tile {}] [centroid $domain_flops] $branch_step]
+            set first [centre [lindex $walked 0]]
+            set last [centre [lindex $walked end]]
+            set best -1
+            set best_cost Inf
+            for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+                set before [lindex $chain $index]
+                set after [lindex $chain $index+1]
+                if {[dict get $domain_of $before] ne "core" || [dict get $domain_of $after] ne "core"} continue
+                set cost [expr {[distance [centre $before] $first] + [distance $last [centre $after]]
+                    - [distance [centre $before] [centre $after]]}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $index
+                }
+            }
+            if {$best < 0} {
+                error "no pair of clk_core flops in scan chain $k can take the $domain domain"
+            }
+            set chain [linsert $chain $best+1 {*}$walked]
+        }
+        lappend chains [keep_synchronizers_inside $chain]
+    }
+    return $chains
+}
+
 proc stitch_scan_chains {report} {
     global scan_chain_count scan_lockup_master scan_out_master
     set block [ord::get_db_block]
     set scan_en [$block findNet scan_en]
     set test_mode [pad_net u_pad_test_mode p2c]
-
-    set domains [dict create core {} rmii {} fe_e {} fe_n {}]
-    set domain_of [dict create]
-    foreach inst [scan_flops] {
-        set domain [clock_domain $inst]
-        dict set domain_of $inst $domain
-        dict lappend domains $domain $inst
-    }
-    dict for {domain insts} $domains {
-        dict set domains $domain [domain_order $insts]
-    }
-    set rmii [dict get $domains rmii]
-    set core [dict get $domains core]
-    set heads {}
-    set rmii_rest {}
-    foreach inst $rmii {
-        if {[llength $heads] < $scan_chain_count && ![is_synchronizer_input $inst]} {
-            lappend heads $inst
-        } else {
-            lappend rmii_rest $inst
-        }
-    }
-    if {[llength $heads] < $scan_chain_count} {
-        error "fewer RMII flops than scan chains"
-    }
-
-    # A falling-edge branch right after a rising-edge flop takes its bit in the same shift cycle. Chains
-    # 1 and 3 hold the front-end domains and one such step each, so they take the spare flops first,
-    # and the chains then agree within one flop both in flops and in shift cycles.
     set total [llength [scan_flops]]
-    set spare_order {1 3}
-    for {set k 0} {$k < $scan_chain_count} {incr k} {
-        if {$k ni $spare_order} {
-            lappend spare_order $k
-        }
-    }
-    set starts {}
-    set lengths {}
-    set start 0
-    for {set k 0} {$k < $scan_chain_count} {incr k} {
-        set length [expr {$total / $scan_chain_count + ([lsearch $spare_order $k] < $total % $scan_chain_count)}]
-        lappend starts $start
-        lappend lengths [expr {$length - 1}]
-        incr start [expr {$length - 1}]
-    }
-    set order $rmii_rest
-    foreach {domain chain} {fe_e 1 fe_n 3} {
-        set flops [dict get $domains $domain]
-        set at [expr {max([lindex $starts $chain] + 1, [llength $order])}]
-        if {$at + [llength $flops] > [lindex $starts [expr {$chain + 1}]] || $at - [llength $order] > [llength $core]} {
-            error "the $domain domain does not fit inside scan chain $chain"
-        }
-        set fill [expr {$at - [llength $order]}]
-        lappend order {*}[lrange $core 0 [expr {$fill - 1}]] {*}$flops
-        set core [lrange $core $fill end]
-    }
-    lappend order {*}$core
-
-    set chains {}
-    for {set k 0} {$k < $scan_chain_count} {incr k} {
-        set from [lindex $starts $k]
-        set chain [concat [list [lindex $heads $k]] [lrange $order $from [expr {$from + [lindex $lengths $k] - 1}]]]
-        set last [expr {[llength $chain] - 1}]
-        set swap $last
-        while {$swap > 0 && ([is_synchronizer_input [lindex $chain $swap]]
-                || [dict get $domain_of [lindex $chain $swap]] ne [dict get $domain_of [lindex $chain $last]])} {
-            incr swap -1
-        }
-        if {$swap != $last} {
-            set moved [lindex $chain $swap]
-            set chain [lreplace $chain $swap $swap [lindex $chain $last]]
-            set chain [lreplace $chain $last $last $moved]
-        }
-        lappend chains [keep_synchronizers_inside $chain]
+    set chains [order_scan_chains]
+    set heads {}
+    foreach chain $chains {
+        lappend heads [lindex $chain 0]
     }
 
     set tie [add_cell sg13g2_tiehi scan_lockup_tie [lindex $heads 0]]
