@@ -74,3 +74,16 @@ foreach inst [dict values $srams] {
         }
     }
 }
+
+# METAL4 OVER THE SRAMS
+# Signals cross the SRAMs on Metal5 between the grid's stripes. The SRAM's obstructions leave its
+# supply bars open on Metal4 for the grid's vias, and those bars run out to the edges, so a signal
+# that drops to Metal4 inside the SRAM or at its edge lands on a supply pin (two shorts to VDD at the
+# top edge of port 1's receive SRAM in run r10). Signals are kept off Metal4 over every SRAM and 1 um
+# around it. The SRAM's signal pins are on Metal2 and need none of it.
+set tech_metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [concat {*}[dict values $srams]] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $tech_metal4 [expr {[$box xMin] - [um 1.0]}] \
+        [expr {[$box yMin] - [um 1.0]}] [expr {[$box xMax] + [um 1.0]}] [expr {[$box yMax] + [um 1.0]}]
+}
