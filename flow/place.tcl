@@ -26,37 +26,41 @@ step_done global_placement
 # The flops wired straight to one SRAM's pins (address, control, data in and A_DOUT) move into the pin
 # channel in front of it, level with their pin; legalization then packs them there. Tie nets and the
 # BIST lines that all SRAMs share are left out.
-set block [ord::get_db_block]
-set channel_flops {}
-foreach sram [$block getInsts] {
-    if {![[$sram getMaster] isBlock]} continue
-    set box [$sram getBBox]
-    set channel_y [expr {[$sram getOrient] eq "MX" ? [$box yMax] + [um 20] : [$box yMin] - [um 20]}]
-    foreach iterm [$sram getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm isSpecial] || [string match *CLK [[$iterm getMTerm] getName]]} continue
-        set shared 0
-        foreach other [$net getITerms] {
-            set master [[$other getInst] getMaster]
-            if {[$other isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
-                set shared 1
+proc move_channel_flops {} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        set box [$sram getBBox]
+        set channel_y [expr {[$sram getOrient] eq "MX" ? [$box yMax] + [um 20] : [$box yMin] - [um 20]}]
+        foreach iterm [$sram getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isSpecial] || [string match *CLK [[$iterm getMTerm] getName]]} continue
+            set shared 0
+            foreach other [$net getITerms] {
+                set master [[$other getInst] getMaster]
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+                    set shared 1
+                }
+                if {[$master isBlock] && [$other getInst] ne $sram} {
+                    set shared 1
+                }
             }
-            if {[$master isBlock] && [$other getInst] ne $sram} {
-                set shared 1
-            }
-        }
-        if {$shared} continue
-        lassign [$iterm getAvgXY] found pin_x
-        foreach other [$net getITerms] {
-            set flop [$other getInst]
-            if {[[$other getMTerm] getName] in {D Q} && [string match sg13g2_*df* [[$flop getMaster] getName]]} {
+            if {$shared} continue
+            lassign [$iterm getAvgXY] found pin_x
+            foreach other [$net getITerms] {
+                set flop [$other getInst]
+                if {[[$other getMTerm] getName] ni {D Q} || ![string match sg13g2_*df* [[$flop getMaster] getName]]
+                        || [$flop getPlacementStatus] eq "LOCKED"} continue
                 set width [[$flop getMaster] getWidth]
                 $flop setLocation [expr {max([$box xMin], min($pin_x, [$box xMax] - $width - [um 5]))}] $channel_y
-                lappend channel_flops $flop
+                lappend moved $flop
             }
         }
     }
+    return $moved
 }
+set channel_flops [move_channel_flops]
 step_done channel_flops
 
 # SCAN CHAINS
@@ -85,6 +89,18 @@ foreach flop [lsort -unique $channel_flops] {
 # from repair_design, so the case analysis is lifted while it runs. The lockup latches' tie-high net
 # gets one tie cell per load.
 estimate_parasitics -placement
+
+# SCAN ENABLE TREE
+# scan_en is held in every mode and changes only between shift and capture, with a 50 ns cycle to
+# spare, so its delay does not count and its fanout tree may use the smallest buffers. In run r10 that
+# tree took 3,080 x4 buffers (44,700 um2). Every other net is held while it is built.
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+unset_dont_touch [get_nets *]
+step_done scan_enable_tree
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # CLOCK ROOTS
@@ -102,6 +118,18 @@ set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 step_done repair_design
+
+# Repair splits the BIST lines that all SRAMs share, and a flop on such a line (read_pending in run
+# r10) can then be wired straight to one SRAM's pin. Those flops go into that SRAM's channel as well.
+set late_flops [move_channel_flops]
+puts "channel flops after repair: [llength $late_flops] [lmap flop $late_flops {$flop getName}]"
+if {[llength $late_flops]} {
+    legalize
+    foreach flop $late_flops {
+        $flop setPlacementStatus LOCKED
+    }
+    estimate_parasitics -placement
+}
 
 # SETUP REPAIR
 # Legalizing the repaired cells costs up to half a nanosecond on the worst paths, so the first round
