@@ -593,6 +593,29 @@ length (within one flop) cover every flop but the TAP's. Lockup latches go
 where a chain crosses between clock-tree branches, and no chain ends on a
 synchronizer's first stage.
 
+Chains are stitched after global placement, before the trees exist, so a
+clock-tree branch is the net at a flop's clock pin at that point: the output
+of a clock gate, a front-end clock inverter, a test clock mux or a clock pad.
+The rules that the stitched chains must meet:
+
+- A lockup latch (``sg13g2_dllrq_1``, open while its clock is low, clocked
+  by the launching flop's branch) sits between two consecutive flops of a
+  chain exactly when their branches differ and both take the rising edge. A
+  step into or out of a falling-edge branch needs none.
+- A front-end domain lies whole in one chain, with a ``clk_core`` flop on
+  either side of it. Each chain starts on an RMII flop.
+- The first stage of a synchronizer is followed by a flop of its own branch,
+  so it never drives a lockup latch, another branch or a scan output.
+- The chains agree within one flop both in flops and in shift cycles. A
+  falling-edge branch takes its bit in the same cycle as the rising-edge flop
+  before it, so a chain that holds one shifts one cycle fewer than it has
+  flops.
+
+The order follows placement. The scan flops are cut into eight regions of
+equal count, each region goes to the chain with the nearest scan input pad,
+and the chain walks its region from an RMII flop near that pad, always to the
+nearest flop, one branch at a time within tiles of 200 um.
+
 The TAP has the instructions BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS.
 MBIST_CTRL starts a March C- test on all eight SRAMs at once through their
 BIST ports, at ``clk_core`` speed. Each SRAM has its own checker with a
