@@ -527,8 +527,24 @@ proc order_scan_chains {} {
 
         # Each front-end domain goes between the two clk_core flops where it adds the least wire.
         foreach domain $inserts {
+            # The falling-edge branch is walked first and whole, so that the chain enters it once.
             set domain_flops [dict get $front_end $domain]
-            set walked [walk_groups [tile_groups $domain_flops $tile {}] [centroid $domain_flops] $branch_step]
+            set falling {}
+            set rising {}
+            foreach inst $domain_flops {
+                if {[is_falling [branch_of $inst]]} {
+                    lappend falling $inst
+                } else {
+                    lappend rising $inst
+                }
+            }
+            set walked {}
+            set from [centroid $domain_flops]
+            if {[llength $falling]} {
+                set walked [walk_groups [list [list falling $falling]] $from $branch_step]
+                set from [centre [lindex $walked end]]
+            }
+            lappend walked {*}[walk_groups [tile_groups $rising $tile {}] $from $branch_step]
             set first [centre [lindex $walked 0]]
             set last [centre [lindex $walked end]]
             set best -1
