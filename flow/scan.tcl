@@ -176,7 +176,7 @@ proc distance {a b} {
 }
 
 # NEAREST-NEIGHBOUR WALKS
-# Greedy walk through a group of flops from a point; returns the flops in order.
+# Greedy walk through a group of flops, starting from a point
 proc walk_flops {insts from} {
     set left {}
     foreach inst $insts {
@@ -259,8 +259,8 @@ proc tile_groups {insts tile companion_of} {
 }
 
 # REGIONS
-# Recursive bisection, alternately in x and y, into regions of given flop counts. An item is
-# {x y weight flops}; an item of more than one flop (a front-end domain) stays whole.
+# Recursive bisection, alternately in x and y, into regions of given flop counts. An item is a list
+# of x, y, weight and flops, and an item of more than one flop stays whole.
 proc bisect {items counts axis} {
     if {[llength $counts] == 1} {
         set flops {}
@@ -302,7 +302,7 @@ proc centroid {insts} {
 
 # A synchronizer's first stage never drives a lockup latch, a step to another branch or the scan
 # output. Such a first stage changes places with the nearest earlier flop of its own branch that is no
-# first stage; the chain's head stays in place.
+# first stage, and the chain's head stays in place.
 proc keep_synchronizers_inside {chain} {
     set last [expr {[llength $chain] - 1}]
     for {set index 1} {$index <= $last} {incr index} {
@@ -444,8 +444,8 @@ proc order_scan_chains {} {
         lappend taken $r
     }
 
-    # Heads: the RMII flop of the region nearest its chain's input pad. A region without one takes the
-    # nearest from a region that has two or more and gives back its own flop nearest to that region.
+    # A chain starts on the RMII flop of its region nearest its input pad. A region without one takes
+    # the nearest from a region that has two or more and gives back its own flop nearest to that region.
     set members {}
     for {set k 0} {$k < $scan_chain_count} {incr k} {
         lappend members [lindex $regions [dict get $region_of $k]]
