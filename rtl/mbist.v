@@ -3,6 +3,7 @@ module mbist (
     input  wire        clk_core,
     input  wire        rst_core_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        mbist_request,    // tck level
     output reg         mbist_run,
     output reg         mbist_done,
@@ -38,6 +39,28 @@ module mbist (
 
     wire go = request_sync & test_mode;
 
+    // ROOT GATE
+    // The controller is clocked from a request until its read pipeline has emptied. The enable lags
+    // go by one cycle, so the registers see go fall once and clear before the gate closes.
+    wire    clk_march;
+    reg     root_enable_mbist;
+    reg     read_pending;
+    wire    busy;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            root_enable_mbist <= 1'b0;
+        else
+            root_enable_mbist <= go | busy;
+    end
+
+    clock_gate u_root_gate_mbist (
+        .clk     (clk_core),
+        .enable  (root_enable_mbist),
+        .scan_en (scan_en),
+        .gclk    (clk_march)
+    );
+
     // MARCH SEQUENCE
     reg  [2:0] state;
     reg  [3:0] wait_count;
@@ -56,7 +79,7 @@ module mbist (
     wire       write_inverted = element == 3'd1 || element == 3'd3;
     wire       op_data = background ^ (op_write ? write_inverted : read_inverted);
 
-    always @(posedge clk_core or negedge rst_core_n) begin
+    always @(posedge clk_march or negedge rst_core_n) begin
         if (!rst_core_n) begin
             state      <= IDLE;
             wait_count <= 4'd0;
@@ -135,13 +158,14 @@ module mbist (
     // SRAM OPERATIONS AND CHECK TIMING
     // A read on the bus in cycle k is compared by the checkers in cycle k+2.
     reg data_bit;
-    reg read_pending;
     reg expect_pending;
     reg expect_bit;
 
     wire marching = go && state == MARCH;
 
-    always @(posedge clk_core or negedge rst_core_n) begin
+    assign busy = bist_men | read_pending | bist_check;
+
+    always @(posedge clk_march or negedge rst_core_n) begin
         if (!rst_core_n) begin
             bist_men       <= 1'b0;
             bist_wen       <= 1'b0;

@@ -78,26 +78,26 @@ module phy_port #(
     output wire         bist_fail_tx
 );
 
-    // LINK CONTROL AND CLOCK GATES
+    // LINK CONTROL AND ROOT CLOCK GATES
     wire        smp_valid;
     wire [7:0]  smp_data;
     wire [31:0] smp_count;
     wire        smp_pop;
     wire        smp_pop_dsp;
-    wire        smp_pop_idle;
     wire        dsp_run;
     wire [1:0]  tx_mode;
     wire        ctl_locked;
     wire        ctl_up;
     wire        line_down;
     wire        link_up;
-    wire        en_rx;
-    wire        en_tx;
-    wire        en_sram_rx;
-    wire        en_sram_tx;
-    wire        en_rmii;
+    wire        energy_fe;
+    wire        root_enable_core;
+    wire        root_enable_buffer;
+    wire        en_fe_rmii;
+    wire        burst_enable;
 
-    assign smp_pop = dsp_run ? smp_pop_dsp : smp_pop_idle;
+    // Samples that arrive while the receiver does not run are dropped.
+    assign smp_pop = dsp_run ? smp_pop_dsp : smp_valid;
 
     // RESET STATUS
     // Registered again on its way to the status register in the configuration unit.
@@ -122,92 +122,115 @@ module phy_port #(
             mbist_run_port <= mbist_run;
     end
 
-    link_ctrl #(
-        .PORT (PORT)
-    ) u_link_ctrl (
-        .clk           (clk_core),
-        .rst_n         (rst_core_n),
-        .soft_reset    (soft_reset),
-        .fifo_in_reset (~port_rst_fifo_core_n),
-        .smp_valid     (smp_valid),
-        .smp_data      (smp_data),
-        .smp_pop       (smp_pop),
-        .smp_pop_idle  (smp_pop_idle),
-        .sync_lock     (sync_lock),
-        .port_enable   (port_enable),
-        .ed_threshold  (ed_threshold),
-        .mbist_run     (mbist_run_port),
-        .link_state    (link_state),
-        .energy        (energy),
-        .dsp_run       (dsp_run),
-        .tx_mode       (tx_mode),
-        .ctl_locked    (ctl_locked),
-        .ctl_up        (ctl_up),
-        .line_down     (line_down),
-        .link_clear    (link_clear),
-        .in_reset      (in_reset_link),
-        .link_up       (link_up),
-        .en_rx         (en_rx),
-        .en_tx         (en_tx),
-        .en_sram_rx    (en_sram_rx),
-        .en_sram_tx    (en_sram_tx),
-        .en_rmii       (en_rmii)
+    link_ctrl u_link_ctrl (
+        .clk                (clk_core),
+        .rst_n              (rst_core_n),
+        .soft_reset         (soft_reset),
+        .fifo_in_reset      (~port_rst_fifo_core_n),
+        .energy_fe          (energy_fe),
+        .sync_lock          (sync_lock),
+        .port_enable        (port_enable),
+        .mbist_run          (mbist_run_port),
+        .link_state         (link_state),
+        .energy             (energy),
+        .dsp_run            (dsp_run),
+        .tx_mode            (tx_mode),
+        .ctl_locked         (ctl_locked),
+        .ctl_up             (ctl_up),
+        .line_down          (line_down),
+        .link_clear         (link_clear),
+        .in_reset           (in_reset_link),
+        .link_up            (link_up),
+        .root_enable_core   (root_enable_core),
+        .root_enable_buffer (root_enable_buffer),
+        .en_fe_rmii         (en_fe_rmii),
+        .burst_enable       (burst_enable)
     );
 
-    wire clk_rx;
-    wire clk_tx;
-    wire clk_rx_buffer;
-    wire clk_tx_buffer;
+    // CORE GATES
+    // Receive and transmit processing share the port's logic gate, and both buffers share the gate
+    // that the march test opens.
+    wire clk_port;
+    wire clk_buffer;
+    wire clk_rx = clk_port;
+    wire clk_tx = clk_port;
+
+    clock_gate u_root_gate_core (
+        .clk     (clk_core),
+        .enable  (root_enable_core),
+        .scan_en (scan_en),
+        .gclk    (clk_port)
+    );
+
+    clock_gate u_root_gate_buffer (
+        .clk     (clk_core),
+        .enable  (root_enable_buffer),
+        .scan_en (scan_en),
+        .gclk    (clk_buffer)
+    );
+
+    // FRONT-END GATE
+    // The pad flops, energy detect and the wake-up burst stay on the ungated clock.
+    wire clk_fe_port;
+    wire en_fe_synced;
+    reg  root_enable_fe;
+
+    sync_2ff u_sync_root_fe (
+        .clk   (clk_fe),
+        .rst_n (port_rst_fe_n),
+        .d     (en_fe_rmii),
+        .q     (en_fe_synced)
+    );
+
+    always @(posedge clk_fe or negedge port_rst_fe_n) begin
+        if (!port_rst_fe_n)
+            root_enable_fe <= 1'b0;
+        else
+            root_enable_fe <= en_fe_synced;
+    end
+
+    clock_gate u_root_gate_fe (
+        .clk     (clk_fe),
+        .enable  (root_enable_fe),
+        .scan_en (scan_en),
+        .gclk    (clk_fe_port)
+    );
+
+    // RMII GATE
+    // Port 0 keeps its RMII side and its core side clocked for configuration frames.
     wire clk_rmii_port;
+    wire clk_rmii_core;
 
-    clock_gate u_gate_rx (
-        .clk     (clk_core),
-        .enable  (en_rx),
-        .scan_en (scan_en),
-        .gclk    (clk_rx)
-    );
-
-    clock_gate u_gate_tx (
-        .clk     (clk_core),
-        .enable  (en_tx),
-        .scan_en (scan_en),
-        .gclk    (clk_tx)
-    );
-
-    clock_gate u_gate_rx_buffer (
-        .clk     (clk_core),
-        .enable  (en_sram_rx),
-        .scan_en (scan_en),
-        .gclk    (clk_rx_buffer)
-    );
-
-    clock_gate u_gate_tx_buffer (
-        .clk     (clk_core),
-        .enable  (en_sram_tx),
-        .scan_en (scan_en),
-        .gclk    (clk_tx_buffer)
-    );
-
-    // Port 0 keeps its RMII side clocked for configuration frames.
     generate
         if (PORT == 0) begin : g_rmii_on
             assign clk_rmii_port = clk_rmii;
+            assign clk_rmii_core = clk_core;
         end else begin : g_rmii_gated
-            wire en_rmii_sync;
+            wire en_rmii_synced;
+            reg  root_enable_rmii;
 
-            sync_2ff u_sync_en_rmii (
+            sync_2ff u_sync_root_rmii (
                 .clk   (clk_rmii),
                 .rst_n (port_rst_rmii_n),
-                .d     (en_rmii),
-                .q     (en_rmii_sync)
+                .d     (en_fe_rmii),
+                .q     (en_rmii_synced)
             );
 
-            clock_gate u_gate_rmii (
+            always @(posedge clk_rmii or negedge port_rst_rmii_n) begin
+                if (!port_rst_rmii_n)
+                    root_enable_rmii <= 1'b0;
+                else
+                    root_enable_rmii <= en_rmii_synced;
+            end
+
+            clock_gate u_root_gate_rmii (
                 .clk     (clk_rmii),
-                .enable  (en_rmii_sync),
+                .enable  (root_enable_rmii),
                 .scan_en (scan_en),
                 .gclk    (clk_rmii_port)
             );
+
+            assign clk_rmii_core = clk_port;
         end
     endgenerate
 
@@ -222,11 +245,19 @@ module phy_port #(
         .fe_sample (fe_sample)
     );
 
+    energy_detect u_energy_detect (
+        .clk       (clk_fe),
+        .rst_n     (port_rst_fe_n),
+        .fe_sample (fe_sample),
+        .threshold (ed_threshold),
+        .energy    (energy_fe)
+    );
+
     rx_sample_fifo u_rx_sample_fifo (
-        .clk_fe          (clk_fe),
+        .clk_fe          (clk_fe_port),
         .rst_fe_n        (port_rst_fe_n),
         .fe_sample       (fe_sample),
-        .clk_core        (clk_core),
+        .clk_core        (clk_rx),
         .rst_core_n      (port_rst_fifo_core_n),
         .smp_valid       (smp_valid),
         .smp_data        (smp_data),
@@ -441,7 +472,7 @@ module phy_port #(
     rx_buffer #(
         .QUEUE_DEPTH (16)
     ) u_rx_buffer (
-        .clk         (clk_rx_buffer),
+        .clk         (clk_buffer),
         .rst_n       (port_rst_core_n),
         .link_up     (link_up),
         .rxb_valid   (rxb_valid),
@@ -484,7 +515,7 @@ module phy_port #(
         .DEPTH (4),
         .ROOM  (1)
     ) u_rx_rmii_fifo (
-        .clk_wr   (clk_core),
+        .clk_wr   (clk_rmii_core),
         .rst_wr_n (port_rst_rmii_core_n),
         .wr_en    (mac_valid & mac_ready),
         .wr_data  ({mac_abort, mac_last, mac_data}),
@@ -511,7 +542,7 @@ module phy_port #(
         .line_down     (line_down),
         .rmii_rxd      (rmii_rxd),
         .rmii_crs_dv   (rmii_crs_dv),
-        .clk_core      (clk_core),
+        .clk_core      (clk_rmii_core),
         .rst_core_n    (port_rst_rmii_core_n),
         .rmii_underrun (rmii_underrun),
         .mac_idle      (mac_idle)
@@ -555,7 +586,7 @@ module phy_port #(
         .wr_data  ({rmii_tx_bad, rmii_tx_last, rmii_tx_first, rmii_tx_data}),
         .wr_full  (tx_fifo_full),
         .wr_room  (tx_fifo_room),
-        .clk_rd   (clk_core),
+        .clk_rd   (clk_rmii_core),
         .rst_rd_n (port_rst_rmii_core_n),
         .rd_en    (1'b1),
         .rd_valid (fifo_byte_valid),
@@ -566,7 +597,7 @@ module phy_port #(
     reg        mac_byte_valid_q;
     reg [10:0] mac_byte_word_q;
 
-    always @(posedge clk_core or negedge port_rst_rmii_core_n) begin
+    always @(posedge clk_rmii_core or negedge port_rst_rmii_core_n) begin
         if (!port_rst_rmii_core_n) begin
             mac_byte_valid_q <= 1'b0;
             mac_byte_word_q  <= 11'd0;
@@ -594,7 +625,7 @@ module phy_port #(
     wire       tx_overflow;
 
     tx_buffer u_tx_buffer (
-        .clk            (clk_tx_buffer),
+        .clk            (clk_buffer),
         .rst_n          (port_rst_core_n),
         .link_up        (link_up),
         .line_down      (line_down),
@@ -721,11 +752,27 @@ module phy_port #(
         .dac_room     (dac_room),
         .tx_running   (tx_mode[1]),
         .dac_underrun (dac_underrun),
-        .clk_fe       (clk_fe),
+        .clk_fe       (clk_fe_port),
         .rst_fe_n     (port_rst_fe_n),
         .fe_code      (fe_code),
         .fe_sof       (fe_sof),
         .fe_count     (fe_count)
+    );
+
+    // WAKE-UP BURST
+    // Made beside the pad flops, so a down port sends its bursts with every other gate closed. The
+    // DAC FIFO sends code 0 while the port is down, and the burst stops before the port's first code.
+    wire       burst_active;
+    wire [5:0] burst_code;
+    wire [5:0] line_code = burst_active ? burst_code : fe_code;
+
+    tx_wake_burst u_tx_wake_burst (
+        .clk          (clk_fe),
+        .rst_n        (port_rst_fe_n),
+        .burst_enable (burst_enable),
+        .preemph      (preemph),
+        .burst_active (burst_active),
+        .burst_code   (burst_code)
     );
 
     fe_tx_ddr #(
@@ -733,7 +780,7 @@ module phy_port #(
     ) u_fe_tx_ddr (
         .clk      (clk_fe),
         .rst_n    (port_rst_fe_n),
-        .fe_code  (fe_code),
+        .fe_code  (line_code),
         .fe_txd   (fe_txd),
         .fe_clk_o (fe_clk_o)
     );
@@ -744,9 +791,9 @@ module phy_port #(
 
     // The front-end reset restarts the sample index, so the queues follow the FIFO reset.
     timestamp u_timestamp (
-        .clk_core       (clk_core),
+        .clk_core       (clk_rx),
         .rst_core_n     (port_rst_fifo_core_n),
-        .clk_fe         (clk_fe),
+        .clk_fe         (clk_fe_port),
         .rst_fe_n       (port_rst_fe_n),
         .smp_count      (smp_count),
         .dfr_valid      (dfr_valid),

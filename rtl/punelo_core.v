@@ -315,6 +315,7 @@ module punelo_core #(
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_n),
         .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .mbist_request (mbist_request),
         .mbist_run     (mbist_run),
         .mbist_done    (mbist_done),

@@ -1,0 +1,114 @@
+// Wake-up burst of a down port, made in the front-end clock beside the transmit pad flops.
+module tx_wake_burst (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       burst_enable,     // clk_core level from link_ctrl
+    input  wire [2:0] preemph,          // PORT_CTRL.preemph, static while the port is down
+    output reg        burst_active,
+    output reg  [5:0] burst_code
+);
+
+    localparam [47:0] SYNC_WORD = 48'hE53C_960F_A17B;
+    localparam [17:0] GENERATOR = 18'h095C9;    // g(x) less x^18
+    localparam [15:0] SYMBOLS   = 16'd126;
+
+    // SYNC CODEWORD OF A DOWN PORT
+    // Control byte zero, scrambled zero field and BCH parity, Gray mapped and precoded from p = 0.
+    // Symbol n holds its precoded index p[n] in bits 3n+2 to 3n.
+    function [377:0] precoded_codeword;
+        input integer control;
+        reg   [377:0] bits;
+        reg   [14:0]  scrambler;
+        reg   [17:0]  remainder;
+        reg           feedback;
+        reg   [2:0]   data;
+        reg   [2:0]   index;
+        reg   [2:0]   precoded;
+        integer       i;
+        begin
+            bits = 378'd0;
+            for (i = 0; i < 48; i = i + 1)
+                bits[i] = SYNC_WORD[i];
+            for (i = 0; i < 8; i = i + 1)
+                bits[48 + i] = control[i];
+
+            scrambler = 15'h7FFF;
+            for (i = 56; i < 360; i = i + 1) begin
+                bits[i]   = scrambler[14] ^ scrambler[13];
+                scrambler = {scrambler[13:0], bits[i]};
+            end
+
+            remainder = 18'd0;
+            for (i = 0; i < 360; i = i + 1) begin
+                feedback  = remainder[17] ^ bits[i];
+                remainder = {remainder[16:0], 1'b0} ^ (feedback ? GENERATOR : 18'd0);
+            end
+            for (i = 0; i < 18; i = i + 1)
+                bits[360 + i] = remainder[17 - i];
+
+            precoded = 3'd0;
+            for (i = 0; i < 126; i = i + 1) begin
+                data     = bits[3 * i +: 3];
+                index    = {data[2], data[2] ^ data[1], data[2] ^ data[1] ^ data[0]};
+                precoded = index - precoded;
+                precoded_codeword[3 * i +: 3] = precoded;
+            end
+        end
+    endfunction
+
+    localparam [377:0] PRECODED = precoded_codeword(0);
+
+    // ENABLE FROM LINK CONTROL
+    wire enabled;
+
+    sync_2ff u_sync_enable (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (burst_enable),
+        .q     (enabled)
+    );
+
+    // SYMBOL COUNT
+    // The count wraps at 65,536 symbols, and the first 126 of each period carry the codeword.
+    reg  [15:0] symbol_count;
+    wire        in_burst = enabled && symbol_count < SYMBOLS;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            symbol_count <= 16'd0;
+        else if (!enabled)
+            symbol_count <= 16'd0;
+        else
+            symbol_count <= symbol_count + 16'd1;
+    end
+
+    // LEVEL AND PRE-EMPHASIS
+    reg  signed [3:0] previous;
+    wire        [2:0] precoded = PRECODED[3 * symbol_count[6:0] +: 3];
+    wire        [3:0] level_bits = {precoded, 1'b1} - 4'd8;
+    wire signed [3:0] level = level_bits;
+    wire signed [4:0] weight = {2'b00, preemph};
+    wire signed [7:0] wide = {{4{level[3]}}, level};
+    wire signed [7:0] tilt = previous * weight;
+    // verilator lint_off UNUSEDSIGNAL
+    wire signed [7:0] code = (wide <<< 1) + wide - (tilt >>> 3);
+    // verilator lint_on UNUSEDSIGNAL
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous     <= 4'sd0;
+            burst_active <= 1'b0;
+            burst_code   <= 6'd0;
+        end else begin
+            burst_active <= in_burst;
+            if (in_burst) begin
+                previous   <= level;
+                burst_code <= code[5:0];
+            end else begin
+                previous   <= 4'sd0;
+                burst_code <= 6'd0;
+            end
+        end
+    end
+
+endmodule
