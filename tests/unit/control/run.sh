@@ -15,11 +15,13 @@ fail() {
 # BENCH SOURCES
 declare -A bench_files=(
     [tb_cfg]="rtl/cfg.v rtl/crc32.v"
-    [tb_link_ctrl]="rtl/link_ctrl.v"
+    [tb_link_ctrl]="rtl/link_ctrl.v rtl/sync_2ff.v"
+    [tb_energy_detect]="rtl/energy_detect.v"
+    [tb_wake_burst]="rtl/tx_wake_burst.v rtl/sync_2ff.v"
     [tb_timestamp]="rtl/timestamp.v rtl/sync_2ff.v"
-    [tb_tap_mbist]="rtl/tap.v rtl/mbist.v rtl/sync_2ff.v tests/unit/control/bist_sram_model.v"
+    [tb_tap_mbist]="rtl/tap.v rtl/mbist.v rtl/sync_2ff.v rtl/clock_gate.v tests/gate/sg13g2_slgcp_1.v tests/unit/control/bist_sram_model.v"
 )
-benches="tb_cfg tb_link_ctrl tb_timestamp tb_tap_mbist"
+benches="tb_cfg tb_link_ctrl tb_energy_detect tb_wake_burst tb_timestamp tb_tap_mbist"
 
 # Builds and runs one bench; $2 is a directory whose files replace those of the same name.
 run_bench() {
@@ -38,13 +40,15 @@ run_bench() {
 }
 
 # LINT AND READERS
-rtl="cfg link_ctrl timestamp tap mbist"
+# The clock gate's cell is read from its model.
+rtl="cfg link_ctrl energy_detect tx_wake_burst timestamp tap mbist"
+common="rtl/sync_2ff.v rtl/crc32.v rtl/clock_gate.v tests/gate/sg13g2_slgcp_1.v"
 for unit in $rtl; do
-    verilator --lint-only -Wall rtl/sync_2ff.v rtl/crc32.v rtl/$unit.v --top-module $unit \
+    verilator --lint-only -Wall $common rtl/$unit.v --top-module $unit \
         >"$build/lint_$unit.log" 2>&1 || fail "verilator lint of $unit"
-    yosys -q -p "read_verilog rtl/sync_2ff.v rtl/crc32.v rtl/$unit.v; hierarchy -check -top $unit; proc; check -assert" \
+    yosys -q -p "read_verilog -sv $common rtl/$unit.v; hierarchy -check -top $unit; proc; check -assert" \
         >"$build/read_verilog_$unit.log" 2>&1 || fail "yosys read_verilog of $unit"
-    yosys -q -p "read_slang rtl/sync_2ff.v rtl/crc32.v rtl/$unit.v --top $unit; proc; check -assert" \
+    yosys -q -p "read_slang $common rtl/$unit.v --top $unit; proc; check -assert" \
         >"$build/read_slang_$unit.log" 2>&1 || fail "yosys read_slang of $unit"
 done
 

@@ -42,6 +42,7 @@ module tb_tap_mbist;
         .clk_core      (clk),
         .rst_core_n    (rst_n),
         .test_mode     (test_mode),
+        .scan_en       (1'b0),
         .mbist_request (mbist_request),
         .mbist_run     (mbist_run),
         .mbist_done    (mbist_done),
@@ -321,6 +322,18 @@ module tb_tap_mbist;
         check("mbist_restart", status == 9'h001, "fail bits cleared by the next start");
         shift_ir(4'b1000, ir_out);
         shift_dr(1, 64'd0, dr_out);
+        repeat (10) @(posedge clk);
+
+        // A stop inside the march empties the read pipeline before the controller's clock stops
+        shift_ir(4'b1000, ir_out);
+        shift_dr(1, 64'd1, dr_out);
+        wait (bist_men);
+        repeat (1000) @(posedge clk);
+        shift_dr(1, 64'd0, dr_out);
+        repeat (20) @(posedge clk);
+        #1;
+        check("mbist_stop", !bist_en && !mbist_run && !bist_men && !bist_check && !u_mbist.read_pending,
+              "stop inside the march leaves every flag idle");
 
         // The controller needs test mode
         test_mode = 1'b0;

@@ -1,0 +1,153 @@
+`timescale 1ns/1ps
+module tb_wake_burst;
+
+    reg clk = 1'b0;
+    reg rst_n = 1'b0;
+    always #12.5 clk = ~clk;
+
+    // DUT
+    reg        burst_enable = 1'b0;
+    reg  [2:0] preemph = 3'd2;
+    wire       burst_active;
+    wire [5:0] burst_code;
+
+    tx_wake_burst dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .burst_enable (burst_enable),
+        .preemph      (preemph),
+        .burst_active (burst_active),
+        .burst_code   (burst_code)
+    );
+
+    // CHECK BOOKKEEPING
+    integer errors = 0;
+    integer checks = 0;
+    integer cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    task check(input [8*24-1:0] name, input condition, input [8*80-1:0] message);
+        begin
+            checks = checks + 1;
+            if (!condition) begin
+                errors = errors + 1;
+                $display("FAIL %0s: %0s (cycle %0d)", name, message, cycle);
+            end
+        end
+    endtask
+
+    // MODEL CODES
+    // Two bursts of 126 codes each, for preemph 2 and 7.
+    reg [5:0] expected [0:251];
+
+    initial $readmemh("tests/cases/control_burst_codes.hex", expected);
+
+    // MONITOR
+    // Records the start cycle and length of every burst, and compares its codes with the model's.
+    integer starts [0:7];
+    integer lengths [0:7];
+    integer bursts = 0;
+    integer code_faults = 0;
+    integer idle_faults = 0;
+    integer model_offset = 0;
+    integer position = 0;
+    reg     last_active = 1'b0;
+
+    always @(posedge clk) begin
+        #1;
+        if (burst_active) begin
+            if (!last_active) begin
+                if (bursts < 8)
+                    starts[bursts] = cycle;
+                position = 0;
+                bursts = bursts + 1;
+            end
+            if (bursts <= 8)
+                lengths[bursts - 1] = position + 1;
+            if (position < 126 && burst_code !== expected[model_offset + position])
+                code_faults = code_faults + 1;
+            position = position + 1;
+        end else if (burst_code !== 6'd0) begin
+            idle_faults = idle_faults + 1;
+        end
+        last_active = burst_active;
+    end
+
+    // TEST SEQUENCE
+    integer first;
+
+    initial begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+
+        // Nothing while disabled
+        repeat (2000) @(posedge clk);
+        check("burst_off", bursts == 0 && idle_faults == 0, "no burst while disabled");
+
+        // First burst at the enable, then one every 65,536 symbols
+        @(negedge clk);
+        burst_enable = 1'b1;
+        first = cycle;
+        repeat (65536 + 500) @(posedge clk);
+        #2;
+        check("burst_start", bursts >= 1 && starts[0] - first >= 2 && starts[0] - first <= 4,
+              "first burst within four cycles of the enable");
+        check("burst_period", bursts == 2 && starts[1] - starts[0] == 65536, "bursts 65,536 symbols apart");
+        check("burst_length", lengths[0] == 126 && lengths[1] == 126, "each burst is one codeword");
+        check("burst_codes", code_faults == 0, "burst codes equal the model's for preemph 2");
+        check("burst_idle", idle_faults == 0, "code 0 between bursts");
+
+        // Pre-emphasis 7, set while disabled
+        @(negedge clk);
+        burst_enable = 1'b0;
+        repeat (10) @(posedge clk);
+        preemph = 3'd7;
+        model_offset = 126;
+        bursts = 0;
+        @(negedge clk);
+        burst_enable = 1'b1;
+        repeat (300) @(posedge clk);
+        #2;
+        check("burst_codes", bursts == 1 && lengths[0] == 126 && code_faults == 0,
+              "burst codes equal the model's for preemph 7");
+
+        // A disable inside a burst ends it within four cycles
+        @(negedge clk);
+        burst_enable = 1'b0;
+        repeat (10) @(posedge clk);
+        bursts = 0;
+        @(negedge clk);
+        burst_enable = 1'b1;
+        repeat (40) @(posedge clk);
+        @(negedge clk);
+        burst_enable = 1'b0;
+        repeat (4) @(posedge clk);
+        #2;
+        check("burst_stop", !burst_active && burst_code == 6'd0 && bursts == 1, "burst ends after a disable");
+        repeat (70000) @(posedge clk);
+        check("burst_stop", bursts == 1 && idle_faults == 0, "no burst after a disable");
+
+        // A reset inside a burst ends it at once
+        @(negedge clk);
+        burst_enable = 1'b1;
+        repeat (40) @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        #1;
+        check("burst_reset", !burst_active && burst_code == 6'd0, "reset clears the burst");
+
+        if (errors == 0)
+            $display("PASS tb_wake_burst: %0d checks", checks);
+        else
+            $display("FAIL tb_wake_burst: %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #10_000_000;
+        $display("FAIL watchdog: tb_wake_burst timed out");
+        $finish;
+    end
+
+endmodule
