@@ -69,15 +69,19 @@ module tx_wake_burst (
     );
 
     // SYMBOL COUNT
-    // The count wraps at 65,536 symbols, and the first 126 of each period carry the codeword.
+    // The count runs from the front-end reset and wraps at 65,536 symbols, so the bursts keep their
+    // period while the port is disabled for a time. The first 126 symbols of a period carry the
+    // codeword, which starts only at symbol 0, so an enable inside that slot sends no partial burst.
+    // The count starts 16 symbols short of a period, so that the enable, which leaves link_ctrl
+    // as the port enters DOWN, has crossed before the first burst.
+    localparam [15:0] FIRST_BURST = 16'd16;
+
     reg  [15:0] symbol_count;
-    wire        in_burst = enabled && symbol_count < SYMBOLS;
+    wire        in_burst = enabled && symbol_count < SYMBOLS && (symbol_count == 16'd0 || burst_active);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            symbol_count <= 16'd0;
-        else if (!enabled)
-            symbol_count <= 16'd0;
+            symbol_count <= 16'd0 - FIRST_BURST;
         else
             symbol_count <= symbol_count + 16'd1;
     end

@@ -74,25 +74,37 @@ module tb_wake_burst;
     end
 
     // TEST SEQUENCE
-    integer first;
+    integer release_cycle;
+    integer limit;
+
+    task wait_bursts(input integer count);
+        begin
+            limit = 0;
+            while (bursts < count && limit < 140000) begin
+                @(posedge clk);
+                limit = limit + 1;
+            end
+            repeat (200) @(posedge clk);
+            #2;
+        end
+    endtask
 
     initial begin
         repeat (3) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        release_cycle = cycle;
 
         // Nothing while disabled
         repeat (2000) @(posedge clk);
         check("burst_off", bursts == 0 && idle_faults == 0, "no burst while disabled");
 
-        // First burst at the enable, then one every 65,536 symbols
+        // The enable waits for the next period, which counts from the reset
         @(negedge clk);
         burst_enable = 1'b1;
-        first = cycle;
-        repeat (65536 + 500) @(posedge clk);
-        #2;
-        check("burst_start", bursts >= 1 && starts[0] - first >= 2 && starts[0] - first <= 4,
-              "first burst within four cycles of the enable");
+        wait_bursts(2);
+        check("burst_start", bursts >= 1 && starts[0] - release_cycle >= 65552 && starts[0] - release_cycle <= 65555,
+              "first burst with the enable at the second period after the reset");
         check("burst_period", bursts == 2 && starts[1] - starts[0] == 65536, "bursts 65,536 symbols apart");
         check("burst_length", lengths[0] == 126 && lengths[1] == 126, "each burst is one codeword");
         check("burst_codes", code_faults == 0, "burst codes equal the model's for preemph 2");
@@ -107,35 +119,43 @@ module tb_wake_burst;
         bursts = 0;
         @(negedge clk);
         burst_enable = 1'b1;
-        repeat (300) @(posedge clk);
-        #2;
+        wait_bursts(1);
         check("burst_codes", bursts == 1 && lengths[0] == 126 && code_faults == 0,
               "burst codes equal the model's for preemph 7");
 
-        // A disable inside a burst ends it within four cycles
-        @(negedge clk);
-        burst_enable = 1'b0;
-        repeat (10) @(posedge clk);
+        // A disable inside a burst ends it within four cycles, and an enable inside the slot sends nothing
         bursts = 0;
-        @(negedge clk);
-        burst_enable = 1'b1;
+        wait (burst_active);
         repeat (40) @(posedge clk);
         @(negedge clk);
         burst_enable = 1'b0;
         repeat (4) @(posedge clk);
         #2;
         check("burst_stop", !burst_active && burst_code == 6'd0 && bursts == 1, "burst ends after a disable");
-        repeat (70000) @(posedge clk);
-        check("burst_stop", bursts == 1 && idle_faults == 0, "no burst after a disable");
-
-        // A reset inside a burst ends it at once
+        repeat (20) @(posedge clk);
         @(negedge clk);
         burst_enable = 1'b1;
+        repeat (200) @(posedge clk);
+        check("burst_whole", bursts == 1 && idle_faults == 0, "no partial burst after an enable inside the slot");
+
+        // A reset inside a burst ends it at once
+        wait (burst_active);
         repeat (40) @(posedge clk);
         #1;
         rst_n = 1'b0;
         #1;
         check("burst_reset", !burst_active && burst_code == 6'd0, "reset clears the burst");
+
+        // With the enable set through a reset, the first burst comes 16 symbols after the release
+        repeat (3) @(posedge clk);
+        bursts = 0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        repeat (200) @(posedge clk);
+        #2;
+        check("burst_first", bursts == 1 && starts[0] - release_cycle >= 16 && starts[0] - release_cycle <= 19,
+              "first burst 16 symbols after the reset");
 
         if (errors == 0)
             $display("PASS tb_wake_burst: %0d checks", checks);
@@ -145,7 +165,7 @@ module tb_wake_burst;
     end
 
     initial begin
-        #10_000_000;
+        #20_000_000;
         $display("FAIL watchdog: tb_wake_burst timed out");
         $finish;
     end
