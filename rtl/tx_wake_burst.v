@@ -13,17 +13,15 @@ module tx_wake_burst (
     localparam [15:0] SYMBOLS   = 16'd126;
 
     // SYNC CODEWORD OF A DOWN PORT
-    // Control byte zero, scrambled zero field and BCH parity, Gray mapped and precoded from p = 0.
-    // Symbol n holds its precoded index p[n] in bits 3n+2 to 3n.
-    function [377:0] precoded_codeword;
+    // Control byte zero, scrambled zero field and BCH parity, Gray mapped to level indices.
+    // Symbol n holds its index a[n] in bits 3n+2 to 3n.
+    function [377:0] codeword_indices;
         input integer control;
         reg   [377:0] bits;
         reg   [14:0]  scrambler;
         reg   [17:0]  remainder;
         reg           feedback;
         reg   [2:0]   data;
-        reg   [2:0]   index;
-        reg   [2:0]   precoded;
         integer       i;
         begin
             bits = 378'd0;
@@ -46,17 +44,14 @@ module tx_wake_burst (
             for (i = 0; i < 18; i = i + 1)
                 bits[360 + i] = remainder[17 - i];
 
-            precoded = 3'd0;
             for (i = 0; i < 126; i = i + 1) begin
-                data     = bits[3 * i +: 3];
-                index    = {data[2], data[2] ^ data[1], data[2] ^ data[1] ^ data[0]};
-                precoded = index - precoded;
-                precoded_codeword[3 * i +: 3] = precoded;
+                data = bits[3 * i +: 3];
+                codeword_indices[3 * i +: 3] = {data[2], data[2] ^ data[1], data[2] ^ data[1] ^ data[0]};
             end
         end
     endfunction
 
-    localparam [377:0] PRECODED = precoded_codeword(0);
+    localparam [377:0] INDICES = codeword_indices(0);
 
     // ENABLE FROM LINK CONTROL
     wire enabled;
@@ -86,10 +81,14 @@ module tx_wake_burst (
             symbol_count <= symbol_count + 16'd1;
     end
 
-    // LEVEL AND PRE-EMPHASIS
+    // PRECODER, LEVEL AND PRE-EMPHASIS
+    // The precoder keeps its state from one burst to the next, as the far end's decoder does through
+    // the idle codes between bursts. The pre-emphasis memory starts each burst from level 0.
+    reg         [2:0] precoded;
     reg  signed [3:0] previous;
-    wire        [2:0] precoded = PRECODED[3 * symbol_count[6:0] +: 3];
-    wire        [3:0] level_bits = {precoded, 1'b1} - 4'd8;
+    wire        [2:0] index = INDICES[3 * symbol_count[6:0] +: 3];
+    wire        [2:0] precoded_next = index - precoded;
+    wire        [3:0] level_bits = {precoded_next, 1'b1} - 4'd8;
     wire signed [3:0] level = level_bits;
     wire signed [4:0] weight = {2'b00, preemph};
     wire signed [7:0] wide = {{4{level[3]}}, level};
@@ -100,12 +99,14 @@ module tx_wake_burst (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            precoded     <= 3'd0;
             previous     <= 4'sd0;
             burst_active <= 1'b0;
             burst_code   <= 6'd0;
         end else begin
             burst_active <= in_burst;
             if (in_burst) begin
+                precoded   <= precoded_next;
                 previous   <= level;
                 burst_code <= code[5:0];
             end else begin

@@ -37,19 +37,20 @@ module tb_wake_burst;
     endtask
 
     // MODEL CODES
-    // Two bursts of 126 codes each, for preemph 2 and 7.
-    reg [5:0] expected [0:251];
+    // The first three bursts after a reset, 126 codes each, for preemph 2, 2 and 7.
+    reg [5:0] expected [0:377];
 
     initial $readmemh("tests/cases/control_burst_codes.hex", expected);
 
     // MONITOR
-    // Records the start cycle and length of every burst, and compares its codes with the model's.
+    // Records the start cycle and length of every burst, and compares the codes of the first three
+    // bursts after a reset with the model's.
     integer starts [0:7];
     integer lengths [0:7];
     integer bursts = 0;
     integer code_faults = 0;
     integer idle_faults = 0;
-    integer model_offset = 0;
+    integer sent = 0;
     integer position = 0;
     reg     last_active = 1'b0;
 
@@ -61,10 +62,11 @@ module tb_wake_burst;
                     starts[bursts] = cycle;
                 position = 0;
                 bursts = bursts + 1;
+                sent = sent + 1;
             end
             if (bursts <= 8)
                 lengths[bursts - 1] = position + 1;
-            if (position < 126 && burst_code !== expected[model_offset + position])
+            if (sent <= 3 && position < 126 && burst_code !== expected[126 * (sent - 1) + position])
                 code_faults = code_faults + 1;
             position = position + 1;
         end else if (burst_code !== 6'd0) begin
@@ -107,7 +109,7 @@ module tb_wake_burst;
               "first burst with the enable at the second period after the reset");
         check("burst_period", bursts == 2 && starts[1] - starts[0] == 65536, "bursts 65,536 symbols apart");
         check("burst_length", lengths[0] == 126 && lengths[1] == 126, "each burst is one codeword");
-        check("burst_codes", code_faults == 0, "burst codes equal the model's for preemph 2");
+        check("burst_codes", code_faults == 0, "two bursts equal the model's for preemph 2");
         check("burst_idle", idle_faults == 0, "code 0 between bursts");
 
         // Pre-emphasis 7, set while disabled
@@ -115,7 +117,6 @@ module tb_wake_burst;
         burst_enable = 1'b0;
         repeat (10) @(posedge clk);
         preemph = 3'd7;
-        model_offset = 126;
         bursts = 0;
         @(negedge clk);
         burst_enable = 1'b1;
