@@ -285,8 +285,8 @@ module cfg #(
             if (port_write) begin
                 port_enable[port_index]          <= response_data[0];
                 adapt_enable[port_index]         <= response_data[5];
-                preemph[3*port_index +: 3]       <= response_data[10:8];
-                ed_threshold[8*port_index +: 8]  <= response_data[23:16];
+                preemph      <= (preemph & ~(12'h7 << (3 * port_index))) | ({9'd0, response_data[10:8]} << (3 * port_index));
+                ed_threshold <= (ed_threshold & ~(32'hFF << (8 * port_index))) | ({24'd0, response_data[23:16]} << (8 * port_index));
             end
         end
     end

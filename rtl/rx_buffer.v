@@ -216,7 +216,7 @@ module rx_buffer #(
             short_gap  <= (words_used > ROOM_USED);
 
             if (frame_byte)
-                write_word[8 * lane +: 8] <= rxb_data;
+                write_word <= (write_word & ~(32'hFF << (8 * lane))) | ({24'd0, rxb_data} << (8 * lane));
 
             if (admit) begin
                 write_word[7:0] <= rxb_data;

@@ -252,7 +252,7 @@ module tx_buffer #(
             tx_overflow <= overflow;
 
             if (frame_byte)
-                write_word[8 * lane +: 8] <= mac_byte;
+                write_word <= (write_word & ~(32'hFF << (8 * lane))) | ({24'd0, mac_byte} << (8 * lane));
 
             if (begin_frame) begin
                 write_word[7:0] <= mac_byte;
