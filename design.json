@@ -97,8 +97,7 @@
       "+test=sync_offsets",
       "+test=line_errors",
       "+test=timestamps",
-      "+test=mbist",
-      "+test=resets +rmii_reset_in_frame"
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1064,14 +1064,12 @@ module punelo_tb;
 
     // every soft reset alone in mid-traffic; pulses on different ports overlap their relinks
     bring_up(4'b1111, 600000.0);
-    // With +rmii_reset_in_frame the MACs of ports 1 to 3 start another frame as the request
-    // goes out, so the RMII reset falls inside it. The chip then passes the tail of that frame
-    // to the line, so the option stays out of the regular runs.
+    // The MACs of ports 1 to 3 queue another frame as the request goes out, so a frame starts on
+    // RMII while the RMII reset runs.
     line_rate(4'b1111, 1);
     wait_ns(20000.0 + real'($urandom % 20000));
-    if ($test$plusargs("rmii_reset_in_frame"))
-      for (int p = 1; p < 4; p++)
-        void'(mac_frame(p, 200 * p + 200, -1));
+    for (int p = 1; p < 4; p++)
+      void'(mac_frame(p, 200 * p + 200, -1));
     soft_reset(32'h0000_0004, 4'b1111);
     wait_ns(20000.0);
     for (int p = 0; p < 4; p++) begin
