@@ -90,6 +90,7 @@
       "+test=full_load",
       "+test=throughput",
       "+test=idle",
+      "+test=facing",
       "+test=one_port",
       "+test=config_load",
       "+test=resets",

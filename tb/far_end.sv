@@ -267,7 +267,7 @@ module far_end #(
   function automatic logic [7:0] sample_at(real t);
     longint acc = 0;
     int value;
-    if (!started) begin
+    if (!started && c.facing < 0) begin
       symbol_time = c.symbol_period();
       next_symbol_time = t - c.phase * symbol_time;
       started = 1;
@@ -282,8 +282,11 @@ module far_end #(
         value = -128;
       return 8'(value);
     end
-    while (next_symbol_time <= t)
-      void'(next_level());
+    if (c.facing >= 0)
+      take_line_levels(t);
+    else
+      while (next_symbol_time <= t)
+        void'(next_level());
     for (int i = 0; i < 16; i++) begin
       real age = t - ring_time[i];
       if (age >= 0.0 && age < 8.0 * symbol_time) begin
@@ -301,6 +304,19 @@ module far_end #(
     if (value < -128)
       value = -128;
     return 8'(value);
+  endfunction
+
+  // LINE FROM A FACING PORT
+  // Its DAC codes, with the pre-emphasis taken off, enter our channel as levels, as our own
+  // transmitter's would. Both ports run on one front-end clock, so the delay alone sets the phase.
+  function automatic void take_line_levels(real t);
+    FarEnd source = far_ends[c.facing];
+    symbol_time = c.symbol_period();
+    while (source.line_time.size() > 0 && source.line_time[0] + c.line_delay <= t) begin
+      ring_head = (ring_head + 1) % 16;
+      ring_level[ring_head] = source.line_level.pop_front();
+      ring_time[ring_head] = source.line_time.pop_front() + c.line_delay;
+    end
   endfunction
 
   // RECEIVE PADS OF THE CHIP
@@ -391,6 +407,10 @@ module far_end #(
       u = index_to_gray(a);
     end
     receive_symbol(u, t, valid);
+    if (c.feeding) begin
+      c.line_level.push_back(valid ? x : 0);
+      c.line_time.push_back(t);
+    end
 
     // a run of idle codes means our transmitter stopped, as a real receiver sees from lost energy
     if (c.rx_locked && rx_bad_run >= 16)

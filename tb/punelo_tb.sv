@@ -556,6 +556,7 @@ module punelo_tb;
       "full_load":   run_full_load();
       "throughput":  run_throughput();
       "idle":        run_idle();
+      "facing":      run_facing();
       "one_port":    run_one_port();
       "config_load": run_config_load();
       "resets":      run_resets();
@@ -851,6 +852,46 @@ module punelo_tb;
         fail($sformatf("port %0d: wake-up bursts %0.3f us apart, expected %0.3f us", p, spacing / 1000.0,
                        period / 1000.0));
     end
+  endtask
+
+  // FACING PORTS
+  // Ports 0 and 1 face each other over the line model from power-up, ports 2 and 3 are dark, and
+  // no far-end transmitter runs. The slowest wake-up allowed is one burst interval, two energy
+  // windows and eight superframes without lock.
+  task automatic run_facing();
+    real released;
+    real limit_ns;
+    real deadline;
+    Frame f;
+    watchdog_ns = 4.0e6;
+    limit_ns = (65536.0 + 2.0 * 256.0 + 8.0 * SUPERFRAME_SYMBOLS) * fe_e_period;
+    far_ends[0].facing = 1;
+    far_ends[1].facing = 0;
+    for (int p = 0; p < 2; p++)
+      far_ends[p].feeding = 1;
+    for (int p = 2; p < 4; p++)
+      far_ends[p].signal_on = 0;
+    power_on(300.0);
+    released = $realtime;
+    bring_up(4'b0011, limit_ns);
+    note($sformatf("links 0011 up %0.1f us after reset, limit %0.1f us", ($realtime - released) / 1000.0,
+                   limit_ns / 1000.0));
+
+    // one frame each way, from MAC to MAC
+    sb_rx[1] = new("port 0 MAC to port 1 MAC", 0, 2);
+    sb_rx[0] = new("port 1 MAC to port 0 MAC", 1, 2);
+    f = mac_frame(0, 600, -1);
+    sb_rx[1].push(f);
+    f = mac_frame(1, 600, -1);
+    sb_rx[0].push(f);
+    drain(4'b0011, 200000.0);
+
+    // each control byte reports its receiver from the first sync codeword after lock
+    deadline = released + limit_ns + real'(SUPERFRAME_SYMBOLS) * fe_e_period;
+    while (!(far_ends[0].remote_up && far_ends[1].remote_up) && $realtime < deadline)
+      wait_ns(1000.0);
+    check_counters(4'b0011);
+    expect_links(4'b0011);
   endtask
 
   task automatic check_unknown(input logic [15:0] address);

@@ -517,6 +517,11 @@ package punelo_tb_pkg;
     int    start_cw = 30;          // superframe position of the first symbol
     real   phase = 0.55;           // where our first sample falls in a symbol
     bit    pace_frames = 1;        // release frames at the rate of a 100 Mb/s MAC
+    int    facing = -1;            // port whose transmit pads feed our receiver, -1 for our own transmitter
+    real   line_delay = 136.25;    // fiber between facing ports, 27 m
+    bit    feeding = 0;            // keep our transmit levels for a facing port
+    int    line_level[$];
+    real   line_time[$];
     Frame  pending[$];
     real   next_release;
     injection_t injections[$];
