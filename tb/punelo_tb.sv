@@ -831,6 +831,13 @@ module punelo_tb;
       if (macs[p].rx_frames != 0)
         fail($sformatf("port %0d passed %0d frames toward the MAC with its link down", p, macs[p].rx_frames));
     check_bursts();
+
+    // the bursts leave every port down, with no energy and no sticky bit
+    expect_links(4'b0000);
+    for (int p = 0; p < 4; p++) begin
+      read(port_reg(p, PORT_STATUS), value);
+      expect_equal($sformatf("port %0d PORT_STATUS after the bursts", p), value, 0);
+    end
   endtask
 
   // Each far end locks briefly to every wake-up burst, one sync codeword each 65,536 symbols.

@@ -9,6 +9,7 @@ module power_window (
     int    load_ports = 0;         // ports whose frames must flow through the window
     real   settle_us = 20.0;
     real   length_us = 20.0;
+    real   burst_interval_us = 65536 * 25.0 / 1000.0;
 
     // Frames wait in both directions of every loaded port. The MAC's own queue is read, since its busy
     // count also holds the host's configuration requests on port 0.
@@ -44,9 +45,13 @@ module power_window (
                      4'(load_ports));
 
             // WINDOW
+            // With every link down the window is stretched to one wake-up burst interval, so that it holds
+            // one burst of every port and the burst counts at its own duty. The idle run lasts past it.
+            if (load_ports == 0 && length_us < burst_interval_us)
+                length_us = burst_interval_us;
             #(settle_us * 1000.0);
             check_load("start");
-            $display("POWER WINDOW START %0.3f us", $realtime / 1000.0);
+            $display("POWER WINDOW START %0.3f us, %0.1f us long", $realtime / 1000.0, length_us);
             $dumpfile(dump_file);
             $dumpvars(0, punelo_tb.dut);
             #(length_us * 1000.0);
