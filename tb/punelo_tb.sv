@@ -571,7 +571,8 @@ module punelo_tb;
   end
 
   // FULL LOAD
-  int full_load_frames = 3;
+  int full_load_frames = 2;
+  int throughput_frames = 3;                // the window spans all but the first frame
 
   task automatic line_rate(input logic [3:0] ports, input int frames);
     for (int i = 0; i < frames; i++)
@@ -646,7 +647,7 @@ module punelo_tb;
       far_ends[p].ppm = 100.0;
     power_on(300.0);
     bring_up(4'b1111, 600000.0);
-    line_rate(4'b1111, full_load_frames);
+    line_rate(4'b1111, throughput_frames);
 
     // window while both directions of every port carry frames
     wait_ns(30000.0);
@@ -655,7 +656,7 @@ module punelo_tb;
     fe_n_start = fe_n_cycles;
     for (int p = 0; p < 4; p++)
       tx_start[p] = far_ends[p].rx_valid_symbols;
-    wait_ns(120000.0 * (full_load_frames - 1));
+    wait_ns(120000.0 * (throughput_frames - 1));
     core_window = core_cycles - core_start;
     slowest = fe_e_cycles - fe_e_start;
     if (fe_n_cycles - fe_n_start < slowest)
@@ -666,7 +667,7 @@ module punelo_tb;
         slowest = count;
     end
 
-    drain(4'b1111, 300000.0 * full_load_frames);
+    drain(4'b1111, 300000.0 * throughput_frames);
     check_counters(4'b1111);
     if (slowest <= 0)
       fail("no symbols in the throughput window");
@@ -996,6 +997,9 @@ module punelo_tb;
     drain(4'b1111, 1000000.0);
     read_port(0, RX_DROPPED, dropped);
     note($sformatf("port 0 RX_DROPPED %0d, frames missing at the MAC %0d", dropped, sb_rx[0].dropped));
+    check_count++;
+    if (dropped == 0)
+      fail("port 0: the requests above the stated rate dropped no line frame");
     expect_equal("port 0 RX_DROPPED against frames missing at the MAC", dropped[15:0], 16'(sb_rx[0].dropped));
     read_port(0, PORT_STATUS, value);
     expect_equal("port 0 PORT_STATUS frame-dropped bit", value[ST_RX_DROPPED], dropped != 0);
