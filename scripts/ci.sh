@@ -32,7 +32,8 @@ signoff_step() {
 }
 
 step lock signoff lock
-step signoff_function signoff_step function signoff/punelo.toml --only lock,design,bench
+# Mutants fail while runs of the bench fail; their row in signoff/pending keeps the verdict OPEN.
+step signoff_function signoff_step function signoff/punelo.toml --only lock,design,bench,mutants
 # Coverage over the runs that pass; the runs in signoff/pending stop the coverage check of the full bench.
 step signoff_coverage signoff_step coverage signoff/coverage_passing.toml --only coverage
 for unit in tests/unit/*/run.sh; do

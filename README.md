@@ -102,10 +102,16 @@ its checks.
 
 This runs, and ends with a line `N passed, N failed`:
 
-1. `signoff lock`, and `signoff run signoff/punelo.toml --only lock,design,bench`
-   (a verdict of SIGNOFF PARTIAL or OPEN passes; the runs in `signoff/pending`
-   are still run and printed). Mutants are not in CI, since the bench does not
-   pass every run.
+1. `signoff lock`, and `signoff run signoff/punelo.toml --only
+   lock,design,bench,mutants` (a verdict of SIGNOFF PARTIAL or OPEN passes;
+   the runs in `signoff/pending` are still run and printed). The mutants check
+   needs every run to pass with no mutant on, so it fails while the three
+   receiver runs fail, and its row in `signoff/pending` keeps the step
+   passing. With Verilator 5.046 and Yosys 0.69 the check had also failed
+   full_load with no mutant on, because Yosys wrote the variable part-select
+   writes of `cfg`, `rx_buffer` and `tx_buffer` as negative-position selects
+   that Verilator simulated wrongly (SELRANGE). Those writes are now a mask
+   and a shift.
 2. `signoff run signoff/coverage_passing.toml --only coverage`. The coverage
    check of the full configuration gives no figure while runs fail, so this
    configuration holds the nine passing runs (`designs/punelo_passing.json`);
