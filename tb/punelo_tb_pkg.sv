@@ -518,7 +518,7 @@ package punelo_tb_pkg;
     real   phase = 0.55;           // where our first sample falls in a symbol
     bit    pace_frames = 1;        // release frames at the rate of a 100 Mb/s MAC
     int    facing = -1;            // port whose transmit pads feed our receiver, -1 for our own transmitter
-    real   line_delay = 136.25;    // fiber between facing ports, 27 m
+    real   line_delay = 136.25;    // fiber between facing ports, 5.45 symbols for a sample phase of 0.55
     bit    feeding = 0;            // keep our transmit levels for a facing port
     int    line_level[$];
     real   line_time[$];
