@@ -92,6 +92,7 @@
       "+test=full_load",
       "+test=throughput",
       "+test=idle",
+      "+test=facing",
       "+test=one_port",
       "+test=config_load",
       "+test=resets",
@@ -99,8 +100,7 @@
       "+test=sync_offsets",
       "+test=line_errors",
       "+test=timestamps",
-      "+test=mbist",
-      "+test=resets +rmii_reset_in_frame"
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

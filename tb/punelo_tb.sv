@@ -556,6 +556,7 @@ module punelo_tb;
       "full_load":   run_full_load();
       "throughput":  run_throughput();
       "idle":        run_idle();
+      "facing":      run_facing();
       "one_port":    run_one_port();
       "config_load": run_config_load();
       "resets":      run_resets();
@@ -570,7 +571,8 @@ module punelo_tb;
   end
 
   // FULL LOAD
-  int full_load_frames = 3;
+  int full_load_frames = 2;
+  int throughput_frames = 3;                // the window spans all but the first frame
 
   task automatic line_rate(input logic [3:0] ports, input int frames);
     for (int i = 0; i < frames; i++)
@@ -645,7 +647,7 @@ module punelo_tb;
       far_ends[p].ppm = 100.0;
     power_on(300.0);
     bring_up(4'b1111, 600000.0);
-    line_rate(4'b1111, full_load_frames);
+    line_rate(4'b1111, throughput_frames);
 
     // window while both directions of every port carry frames
     wait_ns(30000.0);
@@ -654,7 +656,7 @@ module punelo_tb;
     fe_n_start = fe_n_cycles;
     for (int p = 0; p < 4; p++)
       tx_start[p] = far_ends[p].rx_valid_symbols;
-    wait_ns(120000.0 * (full_load_frames - 1));
+    wait_ns(120000.0 * (throughput_frames - 1));
     core_window = core_cycles - core_start;
     slowest = fe_e_cycles - fe_e_start;
     if (fe_n_cycles - fe_n_start < slowest)
@@ -665,7 +667,7 @@ module punelo_tb;
         slowest = count;
     end
 
-    drain(4'b1111, 300000.0 * full_load_frames);
+    drain(4'b1111, 300000.0 * throughput_frames);
     check_counters(4'b1111);
     if (slowest <= 0)
       fail("no symbols in the throughput window");
@@ -830,6 +832,13 @@ module punelo_tb;
       if (macs[p].rx_frames != 0)
         fail($sformatf("port %0d passed %0d frames toward the MAC with its link down", p, macs[p].rx_frames));
     check_bursts();
+
+    // the bursts leave every port down, with no energy and no sticky bit
+    expect_links(4'b0000);
+    for (int p = 0; p < 4; p++) begin
+      read(port_reg(p, PORT_STATUS), value);
+      expect_equal($sformatf("port %0d PORT_STATUS after the bursts", p), value, 0);
+    end
   endtask
 
   // Each far end locks briefly to every wake-up burst, one sync codeword each 65,536 symbols.
@@ -851,6 +860,46 @@ module punelo_tb;
         fail($sformatf("port %0d: wake-up bursts %0.3f us apart, expected %0.3f us", p, spacing / 1000.0,
                        period / 1000.0));
     end
+  endtask
+
+  // FACING PORTS
+  // Ports 0 and 1 face each other over the line model from power-up, ports 2 and 3 are dark, and
+  // no far-end transmitter runs. The slowest wake-up allowed is one burst interval, two energy
+  // windows and eight superframes without lock.
+  task automatic run_facing();
+    real released;
+    real limit_ns;
+    real deadline;
+    Frame f;
+    watchdog_ns = 4.0e6;
+    limit_ns = (65536.0 + 2.0 * 256.0 + 8.0 * SUPERFRAME_SYMBOLS) * fe_e_period;
+    far_ends[0].facing = 1;
+    far_ends[1].facing = 0;
+    for (int p = 0; p < 2; p++)
+      far_ends[p].feeding = 1;
+    for (int p = 2; p < 4; p++)
+      far_ends[p].signal_on = 0;
+    power_on(300.0);
+    released = $realtime;
+    bring_up(4'b0011, limit_ns);
+    note($sformatf("links 0011 up %0.1f us after reset, limit %0.1f us", ($realtime - released) / 1000.0,
+                   limit_ns / 1000.0));
+
+    // one frame each way, from MAC to MAC
+    sb_rx[1] = new("port 0 MAC to port 1 MAC", 0, 2);
+    sb_rx[0] = new("port 1 MAC to port 0 MAC", 1, 2);
+    f = mac_frame(0, 600, -1);
+    sb_rx[1].push(f);
+    f = mac_frame(1, 600, -1);
+    sb_rx[0].push(f);
+    drain(4'b0011, 200000.0);
+
+    // each control byte reports its receiver from the first sync codeword after lock
+    deadline = released + limit_ns + real'(SUPERFRAME_SYMBOLS) * fe_e_period;
+    while (!(far_ends[0].remote_up && far_ends[1].remote_up) && $realtime < deadline)
+      wait_ns(1000.0);
+    check_counters(4'b0011);
+    expect_links(4'b0011);
   endtask
 
   task automatic check_unknown(input logic [15:0] address);
@@ -948,6 +997,9 @@ module punelo_tb;
     drain(4'b1111, 1000000.0);
     read_port(0, RX_DROPPED, dropped);
     note($sformatf("port 0 RX_DROPPED %0d, frames missing at the MAC %0d", dropped, sb_rx[0].dropped));
+    check_count++;
+    if (dropped == 0)
+      fail("port 0: the requests above the stated rate dropped no line frame");
     expect_equal("port 0 RX_DROPPED against frames missing at the MAC", dropped[15:0], 16'(sb_rx[0].dropped));
     read_port(0, PORT_STATUS, value);
     expect_equal("port 0 PORT_STATUS frame-dropped bit", value[ST_RX_DROPPED], dropped != 0);
@@ -1064,14 +1116,12 @@ module punelo_tb;
 
     // every soft reset alone in mid-traffic; pulses on different ports overlap their relinks
     bring_up(4'b1111, 600000.0);
-    // With +rmii_reset_in_frame the MACs of ports 1 to 3 start another frame as the request
-    // goes out, so the RMII reset falls inside it. The chip then passes the tail of that frame
-    // to the line, so the option stays out of the regular runs.
+    // The MACs of ports 1 to 3 queue another frame as the request goes out, so a frame starts on
+    // RMII while the RMII reset runs.
     line_rate(4'b1111, 1);
     wait_ns(20000.0 + real'($urandom % 20000));
-    if ($test$plusargs("rmii_reset_in_frame"))
-      for (int p = 1; p < 4; p++)
-        void'(mac_frame(p, 200 * p + 200, -1));
+    for (int p = 1; p < 4; p++)
+      void'(mac_frame(p, 200 * p + 200, -1));
     soft_reset(32'h0000_0004, 4'b1111);
     wait_ns(20000.0);
     for (int p = 0; p < 4; p++) begin
