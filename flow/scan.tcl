@@ -544,7 +544,26 @@ proc order_scan_chains {} {
                 set walked [walk_groups [list [list falling $falling]] $from $branch_step]
                 set from [centre [lindex $walked end]]
             }
-            lappend walked {*}[walk_groups [tile_groups $rising $tile {}] $from $branch_step]
+            # A first stage walks with the nearest flop of its own branch, as in the core regions.
+            set fe_companion_of [dict create]
+            foreach inst $rising {
+                if {![is_synchronizer_input $inst]} continue
+                set nearest ""
+                set nearest_distance Inf
+                foreach other $rising {
+                    if {[is_synchronizer_input $other] || [branch_of $other] ne [branch_of $inst]} continue
+                    set d [distance [centre $inst] [centre $other]]
+                    if {$d < $nearest_distance} {
+                        set nearest_distance $d
+                        set nearest $other
+                    }
+                }
+                if {$nearest eq ""} {
+                    error "front-end branch of [$inst getName] holds only first stages of synchronizers"
+                }
+                dict set fe_companion_of $inst $nearest
+            }
+            lappend walked {*}[walk_groups [tile_groups $rising $tile $fe_companion_of] $from $branch_step]
             set first [centre [lindex $walked 0]]
             set last [centre [lindex $walked end]]
             set best -1
