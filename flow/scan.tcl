@@ -571,7 +571,8 @@ proc order_scan_chains {} {
             for {set index 0} {$index < [llength $chain] - 1} {incr index} {
                 set before [lindex $chain $index]
                 set after [lindex $chain $index+1]
-                if {[dict get $domain_of $before] ne "core" || [dict get $domain_of $after] ne "core"} continue
+                if {[dict get $domain_of $before] ne "core" || [dict get $domain_of $after] ne "core"
+                        || [is_synchronizer_input $before]} continue
                 set cost [expr {[distance [centre $before] $first] + [distance $last [centre $after]]
                     - [distance [centre $before] [centre $after]]}]
                 if {$cost < $best_cost} {
