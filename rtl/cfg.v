@@ -272,6 +272,7 @@ module cfg #(
     reg  [31:0] scratch;
     wire        port_write = write_strobe && port_page && offset == 8'h00;
 
+    integer port_lane;
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             scratch      <= 32'd0;
@@ -285,8 +286,12 @@ module cfg #(
             if (port_write) begin
                 port_enable[port_index]          <= response_data[0];
                 adapt_enable[port_index]         <= response_data[5];
-                preemph      <= (preemph & ~(12'h7 << (3 * port_index))) | ({9'd0, response_data[10:8]} << (3 * port_index));
-                ed_threshold <= (ed_threshold & ~(32'hFF << (8 * port_index))) | ({24'd0, response_data[23:16]} << (8 * port_index));
+                for (port_lane = 0; port_lane < 4; port_lane = port_lane + 1) begin
+                    if (port_index == port_lane) begin
+                        preemph[3 * port_lane +: 3]      <= response_data[10:8];
+                        ed_threshold[8 * port_lane +: 8] <= response_data[23:16];
+                    end
+                end
             end
         end
     end

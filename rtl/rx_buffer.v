@@ -155,6 +155,7 @@ module rx_buffer #(
 
     // SEQUENTIAL
     integer entry;
+    integer byte_lane;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -215,8 +216,9 @@ module rx_buffer #(
             rx_dropped <= begin_frame & ~room;
             short_gap  <= (words_used > ROOM_USED);
 
-            if (frame_byte)
-                write_word <= (write_word & ~(32'hFF << (8 * lane))) | ({24'd0, rxb_data} << (8 * lane));
+            for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1)
+                if (frame_byte && lane == byte_lane)
+                    write_word[8 * byte_lane +: 8] <= rxb_data;
 
             if (admit) begin
                 write_word[7:0] <= rxb_data;

@@ -185,6 +185,7 @@ module tx_buffer #(
 
     // SEQUENTIAL
     integer entry;
+    integer byte_lane;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -251,8 +252,9 @@ module tx_buffer #(
             // Frame writing
             tx_overflow <= overflow;
 
-            if (frame_byte)
-                write_word <= (write_word & ~(32'hFF << (8 * lane))) | ({24'd0, mac_byte} << (8 * lane));
+            for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1)
+                if (frame_byte && lane == byte_lane)
+                    write_word[8 * byte_lane +: 8] <= mac_byte;
 
             if (begin_frame) begin
                 write_word[7:0] <= mac_byte;
