@@ -48,6 +48,76 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# ROOT CLOCK GATES
+# Every port gate stands at the root of its clock, with its enable register and enable synchronizer,
+# beside the driver of the clock net (the pad's core side for clk_core, the test clock mux otherwise).
+proc pad_side_point {pad core} {
+    set box [$pad getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    return [list $x $y]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set core [$block getCoreArea]
+set root_gates {}
+set root_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *u_root_gate_* $name] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        lappend root_gates $inst
+    } elseif {[string match *root_enable_* $name] || [string match *u_sync_root_* $name]} {
+        lappend root_cells $inst
+    }
+}
+if {[llength $root_gates] == 0} {
+    error "no root clock gate (*u_root_gate_*) in the netlist"
+}
+set root_nets {}
+set root_gate_net {}
+foreach gate $root_gates {
+    set net [[$gate findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        error "root gate [$gate getName] has no clock"
+    }
+    dict set root_gate_net [$gate getName] $net
+    if {[lsearch -exact $root_nets $net] < 0} {
+        lappend root_nets $net
+    }
+}
+set root_points {}
+foreach net $root_nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        error "clock net [$net getName] of a root gate has no driver"
+    }
+    if {[[$driver getMaster] isPad]} {
+        dict set root_points $net [pad_side_point $driver $core]
+    } else {
+        dict set root_points $net [$driver getLocation]
+    }
+}
+# Enable registers and synchronizers sit with the gates of their own clock.
+foreach inst [concat $root_gates $root_cells] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        error "root cell [$inst getName] has no clock pin on a net"
+    }
+    set net [$clock_pin getNet]
+    if {![dict exists $root_points $net]} {
+        error "root cell [$inst getName] is clocked by [$net getName], which clocks no root gate"
+    }
+    $inst setLocation {*}[dict get $root_points $net]
+    $inst setPlacementStatus PLACED
+}
+puts "[llength $root_gates] root gates and [llength $root_cells] enable and synchronizer cells at their clock roots"
+
 # FALLING-EDGE PAD FLOPS
 # Synthesis gives the falling-edge pad flops of both ports on one front-end clock a single inverter,
 # which the tree builder takes as one sink. Its output then ran to both ports through repair buffers,
@@ -94,13 +164,175 @@ foreach inst [$block getInsts] {
     }
 }
 
+# FRONT-END PAD REGISTERS
+# The transmit muxes go to their pads and the transmit DDR flops beside them. The DDR flops, the
+# fall-edge inverters and the mux selects leave the clock net while the trees are built, and get a
+# shallow tree of their own along the pad row afterwards, out of the balancing of the gated branches.
+
+# The front-end test clock muxes leave the region of the clock and reset logic for their clock input
+# pads. In the region, the select path and the forwarded clock shared a detour of about 3 mm, and the
+# derates on a shared path count in full against the pad timing (0.23 ns at fast, run r11).
+foreach edge {e n} {
+    set mux [$block findInst u_core.u_clk_rst.u_mux_fe_$edge.u_mux]
+    set pad [$block findInst u_pad_fe_${edge}_clk_i]
+    if {$mux eq "NULL" || $pad eq "NULL"} {
+        error "no clock mux or clock pad for fe_${edge}_clk"
+    }
+    if {[$mux getGroup] ne "NULL"} {
+        [$mux getGroup] removeInst $mux
+    }
+    $mux setLocation {*}[pad_side_point $pad $core]
+    $mux setPlacementStatus PLACED
+}
+
+set pad_groups {}
+set pad_roots {}
+set muxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^fe(\d)_(rx|tx)_clock_fall_inverter$} $name -> port direction]} {
+        set pin [$inst findITerm A]
+        set group fe${port}_${direction}
+    } elseif {![regexp {^u_core\.g_port\\?\[(\d)\\?\]\.u_port\.u_fe_(rx|tx)_ddr\.(.*)$} $name -> port direction rest]} {
+        continue
+    } elseif {[regexp {^g_txd\\?\[(\d)\\?\]\.u_mux$} $rest -> bit]} {
+        set pin [$inst findITerm S]
+        set group select
+        set pad [$block findInst u_pad_fe${port}_txd$bit]
+        dict set muxes $port $bit $inst
+    } elseif {$rest eq "g_clock.u_mux"} {
+        set pin [$inst findITerm S]
+        set group select
+        set pad [$block findInst [expr {$port < 2 ? "u_pad_fe_e_clk_o" : "u_pad_fe_n_clk_o"}]]
+    } else {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        if {[string match sg13g2_inv_* [[[net_driver [$pin getNet]] getMaster] getName]]} continue
+        set group fe${port}_${direction}
+    }
+    if {$group eq "select"} {
+        if {$pad eq "NULL"} {
+            error "no pad for $name"
+        }
+        $inst setLocation {*}[pad_side_point $pad $core]
+        $inst setPlacementStatus PLACED
+    }
+    set edge [expr {$port < 2 ? "fe_e" : "fe_n"}]
+    set net [$pin getNet]
+    if {$net eq "NULL" || ([dict exists $pad_roots $edge] && [dict get $pad_roots $edge] ne $net)} {
+        error "$name is not on the clock net of the other $edge pad registers"
+    }
+    dict set pad_roots $edge $net
+    dict lappend pad_groups $edge $group $pin
+    $pin disconnect
+}
+# Transmit DDR flops beside their own mux
+foreach inst [$block getInsts] {
+    if {![regexp {^u_core\.g_port\\?\[(\d)\\?\]\.u_port\.u_fe_tx_ddr\.(high|low)_phase_bits\\?\[(\d)\\?\]} [$inst getName] -> port phase bit]} continue
+    if {![dict exists $muxes $port $bit]} {
+        error "no transmit mux for [$inst getName]"
+    }
+    $inst setLocation {*}[[dict get $muxes $port $bit] getLocation]
+    $inst setPlacementStatus PLACED
+}
+foreach edge [dict keys $pad_groups] {
+    set counts {}
+    foreach {group pin} [dict get $pad_groups $edge] {
+        dict incr counts $group
+    }
+    puts "$edge pad registers: $counts"
+}
+legalize
+# Later legalization moved a test clock mux 1.5 mm away from its pad, so both stay fixed until the
+# end of the stage.
+foreach edge {e n} {
+    [$block findInst u_core.u_clk_rst.u_mux_fe_$edge.u_mux] setPlacementStatus FIRM
+}
+
 # CLOCK TREES
-# Fanout is limited to 8 on every net, clock nets too, so leaf clusters hold at most 8 sinks.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# Fanout is limited to 8 on every net, clock nets too, so leaf clusters hold at most 8 sinks. Buffers
+# of one size every 300 um took a quarter off the clock-network power at equal skew (run r10 placement).
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -dont_use_dummy_load
+    -distance_between_buffers 300 -dont_use_dummy_load
 foreach {iterm net} [concat $sram_clocks $test_clocks] {
     $iterm connect $net
+}
+
+# ROOT GATES ON THE ROOT NET
+# The tree builder takes the root gates as sinks of the root tree and clocks them a whole tree
+# insertion late. Each gate goes back onto the net of its clock source, and the buffers left without
+# loads are removed.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[regexp {^clone_\d+_(.*)$} $name -> original] && [dict exists $root_gate_net $original]} {
+        dict set root_gate_net $name [dict get $root_gate_net $original]
+        lappend root_gates $inst
+    }
+    if {![dict exists $root_gate_net $name]} continue
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [dict get $root_gate_net $name]
+}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+
+# PAD-REGISTER TREES
+# One buffer an edge on the root net, and under it one buffer for each group of a port (receive DDR
+# flops with their fall inverter, transmit DDR flops with theirs) and one for the mux selects. The select buffer drives the data and forwarded-clock muxes of both ports of the edge, so
+# that their clock path is common up to it.
+proc place_at_centroid {inst iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $inst setPlacementStatus PLACED
+}
+proc clock_buffer {block master name iterms} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    place_at_centroid $buffer $iterms
+    return $buffer
+}
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set group_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {edge pins} $pad_groups {
+    set groups {}
+    foreach {group pin} $pins {
+        dict lappend groups $group $pin
+    }
+    set inputs {}
+    dict for {group iterms} $groups {
+        if {[llength $iterms] > 8} {
+            error "$edge $group has [llength $iterms] loads"
+        }
+        set master [expr {$group eq "select" ? $strong_buffer : $group_buffer}]
+        set buffer [clock_buffer $block $master ${edge}_${group}_clock $iterms]
+        lappend inputs [$buffer findITerm A]
+    }
+    set edge_buffer [clock_buffer $block $strong_buffer ${edge}_pad_clock $inputs]
+    [$edge_buffer findITerm A] connect [dict get $pad_roots $edge]
+    puts "$edge pad-register tree: [dict size $groups] groups under [$edge_buffer getName]"
 }
 
 # CLONED CLOCK GATES
@@ -168,14 +400,157 @@ foreach inst [$block getInsts] {
     puts [format "%-60s buffered, loads up to %6.1f um away" $name [expr {$reach / double($dbu)}]]
 }
 
+# SRAM CLOCK BUFFERS
+# With the gates at the root, the subtree root that an SRAM clock pin returns to lies by its gate, up
+# to 1.5 mm away (754 ps of slew at typical on A_CLK). Each SRAM clock pin gets a buffer beside it.
+foreach {iterm net} $sram_clocks {
+    set inst [$iterm getInst]
+    set name [$inst getName]_clock
+    set drive_net [odb::dbNet_create $block $name]
+    $drive_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $strong_buffer ${name}_buffer]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $drive_net
+    [$buffer findITerm X] connect $drive_net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # The constraints are read again on the built trees, before any repair.
 read_sdc constraints/func.sdc
 set_false_path -to [get_ports {fe*_txd[*]}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+# Without a limit, a tree buffer drove six timestamp flops of port 3 over a long wire (296 ps of
+# clock-pin slew at typical, run r10).
+repair_clock_nets -max_wire_length 300
 legalize
 step_done legalization
+
+# BRANCH BALANCE AT THE ROOT GATES
+# Each root gate and the ungated tree beside it form the branches of one clock root. A branch that
+# reaches its registers earlier than the latest one gets buffers ahead of it, counted from the slow
+# corner, in three rounds. The pad-register trees and the test clock inputs stay out.
+proc branch_walk {net} {
+    set pins {}
+    set gated 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *u_root_gate_* [$inst getName]] && [string match sg13g2_*lgcp_* $master]} {
+            set gated 1
+            continue
+        }
+        if {[string match *_pad_clock_buffer [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_*lgcp_* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lassign [branch_walk [$output getNet]] below below_gated
+                    lappend pins {*}$below
+                    set gated [expr {$gated || $below_gated}]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N GATE}} {
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return [list $pins $gated]
+}
+proc mean_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach name $pins {
+        set pin [get_pins $name]
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {![string is double -strict $rise] || ![string is double -strict $fall]} continue
+        set total [expr {$total + min($rise, $fall)}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : "none"}]
+}
+# The entries of the ungated branch are the highest pins below the root net that lead to no root gate.
+proc ungated_entries {net} {
+    set entries {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[string match *_pad_clock_buffer $name] || [string match sg13g2_mux2_* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+        if {[string match *u_root_gate_* $name] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                set output [$term getNet]
+            }
+        }
+        if {$output eq ""} continue
+        lassign [branch_walk $output] pins gated
+        if {$gated} {
+            lappend entries {*}[ungated_entries $output]
+        } else {
+            lappend entries $name/[[$iterm getMTerm] getName] $pins
+        }
+    }
+    return $entries
+}
+set balance_step 0.12
+estimate_parasitics -placement
+foreach round {1 2 3} {
+    foreach net $root_nets {
+        set branches {}
+        set entries {}
+        foreach gate $root_gates {
+            if {[dict get $root_gate_net [$gate getName]] ne $net} continue
+            lassign [branch_walk [[$gate findITerm GCLK] getNet]] pins
+            dict set branches [$gate getName] $pins
+            dict set entries [$gate getName] [list [$gate getName]/CLK]
+        }
+        foreach {entry pins} [ungated_entries $net] {
+            dict lappend branches ungated {*}$pins
+            dict lappend entries ungated $entry
+        }
+        set arrivals {}
+        dict for {branch pins} $branches {
+            set mean [mean_arrival $pins]
+            if {$mean ne "none"} {
+                dict set arrivals $branch $mean
+            }
+        }
+        if {[dict size $arrivals] < 2} continue
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        dict for {branch mean} $arrivals {
+            # Three rounds each take up most of what is left, so that no branch overshoots.
+            set count [expr {int(0.8 * ($latest - $mean) / $balance_step)}]
+            puts [format "round %d %-60s %5d registers  mean %6.3f ns  %2d buffers ahead" $round $branch \
+                [llength [dict get $branches $branch]] $mean $count]
+            if {$count == 0} continue
+            set load_pins {}
+            foreach name [dict get $entries $branch] {
+                set pin [get_pins $name]
+                if {[llength $pin] != 1} {
+                    error "entry pin $name of branch $branch not found"
+                }
+                dict lappend load_pins [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+            dict for {net_name pins} $load_pins {
+                for {set index 0} {$index < $count} {incr index} {
+                    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name balance
+                }
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+legalize
+estimate_parasitics -placement
+step_done branch_balance
 
 # FORWARDED-CLOCK OUTPUTS
 # Each transmit pad takes its code from a DDR mux that the front-end clock selects, and the forwarded
@@ -186,13 +561,6 @@ step_done legalization
 # of delay cells behind it, as long as the fast-corner hold slack asks and the slow-corner setup slack
 # allows. Both slacks come from sessions with one corner loaded. A cell adds about 0.26 ns at fast and
 # 0.64 ns at slow (five cells on the r10 placement).
-set core [$block getCoreArea]
-proc pad_side_point {pad core} {
-    set box [$pad getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-    return [list $x $y]
-}
 # insert_buffer appends a number to the name that it is given, so each new buffer is found again as
 # the driver of its pad's input.
 proc pad_input_driver {pad} {
@@ -223,35 +591,48 @@ foreach corner {fast slow} {
     set log $out_dir/4_cts_forward_$corner.log
     exec env DB_IN=$out_dir/4_cts_forward.odb CORNER=$corner openroad -no_splash -exit \
         [file join [file dirname [info script]] forward.tcl] > $log 2>@1
+    set check [expr {$corner eq "fast" ? "hold" : "setup"}]
     foreach line [split [exec cat $log] "\n"] {
-        if {[regexp {^txd fe(\d) (hold|setup) (\S+)$} $line -> port check slack]} {
+        if {[regexp "^txd fe(\\d) $check (\\S+)\$" $line -> port slack]} {
             dict set forward_slack $port $check $slack
         }
     }
 }
-set fast_delay 0.26
-set slow_delay 0.64
+# Long cells make up most of the delay and short ones the rest, so that a pin is not short of hold by
+# most of a long cell. Delays are with the derates of each check (run r11 path reports).
+set delays {sg13g2_dlygate4sd3_1 {0.24 0.64} sg13g2_dlygate4sd1_1 {0.09 0.26}}
+lassign [dict get $delays sg13g2_dlygate4sd3_1] long_fast long_slow
+lassign [dict get $delays sg13g2_dlygate4sd1_1] short_fast short_slow
 foreach port {0 1 2 3} {
     if {![dict exists $forward_slack $port hold] || ![dict exists $forward_slack $port setup]} {
         error "no output slack of fe${port}_txd"
     }
     set hold_slack [dict get $forward_slack $port hold]
     set setup_slack [dict get $forward_slack $port setup]
-    set count [expr {max(0, int(ceil((0.15 - $hold_slack) / $fast_delay)))}]
-    while {$count > 0 && $setup_slack - $count * $slow_delay < 0.3} {
-        incr count -1
+    set need [expr {max(0.0, 0.1 - $hold_slack)}]
+    set long [expr {int($need / $long_fast)}]
+    set short [expr {int(ceil(($need - $long * $long_fast) / $short_fast))}]
+    while {$long + $short > 0 && $setup_slack - $long * $long_slow - $short * $short_slow < 0.3} {
+        if {$short > 0} {
+            incr short -1
+        } else {
+            incr long -1
+        }
     }
-    puts [format "fe%d_txd: hold %.3f ns at fast, setup %.3f ns at slow, %d delay cells" $port $hold_slack $setup_slack $count]
+    puts [format "fe%d_txd: hold %.3f ns at fast, setup %.3f ns at slow, %d long and %d short delay cells" \
+        $port $hold_slack $setup_slack $long $short]
     foreach {name buffer} $drive_buffers {
         if {![string match fe${port}_txd* $name]} continue
         set input [get_pins $buffer/A]
         if {[llength $input] != 1} {
             error "no input pin on $buffer"
         }
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input -buffer_name ${name}_delay
+        foreach {master count} [list sg13g2_dlygate4sd3_1 $long sg13g2_dlygate4sd1_1 $short] {
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $master -load_pins $input -buffer_name ${name}_delay
+            }
         }
-        set chain 0
+        set chain {}
         set inst [$block findInst $buffer]
         while {1} {
             set driver ""
@@ -260,12 +641,15 @@ foreach port {0 1 2 3} {
                     set driver [$iterm getInst]
                 }
             }
-            if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_dlygate4sd3_1"} break
-            incr chain
+            if {$driver eq "" || ![dict exists $delays [[$driver getMaster] getName]]} break
+            dict incr chain [[$driver getMaster] getName]
             set inst $driver
         }
-        if {$chain != $count} {
-            error "$name has $chain delay cells, not $count"
+        foreach {master count} [list sg13g2_dlygate4sd3_1 $long sg13g2_dlygate4sd1_1 $short] {
+            set found [expr {[dict exists $chain $master] ? [dict get $chain $master] : 0}]
+            if {$found != $count} {
+                error "$name has $found cells $master, not $count"
+            }
         }
     }
 }
@@ -313,4 +697,7 @@ check_placement -verbose
 global_connect
 step_done detailed_placement
 
+foreach edge {e n} {
+    [$block findInst u_core.u_clk_rst.u_mux_fe_$edge.u_mux] setPlacementStatus PLACED
+}
 write_db $out_dir/4_cts.odb
