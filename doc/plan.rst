@@ -95,17 +95,111 @@ the test modes have ``clk_core`` and ``tck`` only. The front-end clocks reach
 the DDR flops through a shallow tree with no clock gate. There is no divided
 clock.
 
+Clock trees
+~~~~~~~~~~~
+
+Every port clock gate (``u_root_gate_*``) stands at the root of its clock,
+beside the driver of the clock net, with its enable register
+(``root_enable_*``) and enable synchronizer (``u_sync_root_*``). The flow
+finds them by name and stops if there is none. The tree builder takes the
+gates as sinks of the root tree, so after the trees are built each gate goes
+back onto the root net and the buffers left without loads are removed. Each
+gated branch has its own tree under its gate, and the ungated registers form
+one more branch. The branches of a root are then balanced at the slow corner
+by buffers ahead of the earlier ones, in three rounds.
+
+The front-end pad registers are left out of that balancing. The receive DDR
+flops, the transmit DDR flops and the selects of the transmit muxes come off
+the clock net before the trees are built and get a tree of two levels along
+their pad row:
+
+- one ``buf_16`` an edge, amid its groups, on the net of the test clock mux,
+  which stands at the clock input pad
+- one ``buf_8`` for each group of a port (receive DDR flops with their fall
+  inverter, transmit DDR flops with theirs)
+- one ``buf_16`` for the selects of all seven transmit muxes of the edge
+
+Each transmit mux stands at its pad and its transmit DDR flops beside it.
+Every SRAM clock pin has a ``buf_16`` beside it, on the root of the subtree
+under its gate. Tree buffers are ``buf_8`` every 300 um, which took a quarter
+off the clock-network power at equal skew on the r10 placement. Limits at
+sign-off are a port skew of 3% of the period (0.75 ns on the front-end clocks,
+0.6 ns on ``rmii_clk``) and 150 ps of clock-pin slew at typical.
+
+Transmit window
+~~~~~~~~~~~~~~~
+
 Each forwarded clock ``fe_*_clk_o`` leaves through the same kind of output
 mux as the transmit data, with constant inputs and the front-end clock on its
-select. A transmit code changes when the select switches, so without more it
-would leave edge-aligned with the clock, while the output delays ask for it
-at least 1.0 ns after the clock edge. The flow puts a strong buffer beside
-every transmit and forwarded-clock pad, so that both see the same input slew,
-and a chain of delay cells behind each transmit mux, as long as the hold
-slack at the fast corner asks and the setup slack at the slow corner allows.
-A mux data input changes only while the other input is shown, and an
+select. A mux data input changes only while the other input is shown, and an
 assertion in ``fe_tx_ddr`` checks it, so the paths through the data inputs to
-the pads are false and the select path alone sets the pad timing.
+the pads are false and the select path alone sets the pad timing. A transmit
+code therefore leaves edge-aligned with its clock, while the receiver needs
+it to change 1.0 to 7.5 ns after each forwarded edge (output delays -1.0 and
+5.0 ns on a half period of 12.5 ns).
+
+The clock is the data here, so sign-off gives no credit for the shared part
+of the two paths, and every loss counts in full. From the fast-corner hold
+path of ``fe0_txd[0]`` (no delay cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - r10 sign-off
+     - r11 tree stage
+   * - output delay (hold)
+     - 1.000 ns
+     - 1.000 ns
+   * - hold uncertainty
+     - 0.050 ns
+     - 0.050 ns
+   * - pad rise against fall (cells)
+     - 0.364 ns
+     - 0.363 ns
+   * - pad rise against fall (derates)
+     - 0.163 ns
+     - 0.163 ns
+   * - derates on the shared path
+     - 0.090 ns
+     - 0.130 ns
+   * - derates on the rest
+     - 0.037 ns
+     - 0.021 ns
+   * - data path longer than clock path
+     - -0.145 ns
+     - -0.140 ns
+   * - hold slack
+     - -1.559 ns
+     - -1.587 ns
+
+The clock pad rises in 1.81 ns at fast and 10 pF, and a data pad falls in
+1.45 ns, so a falling code reaches the pin 0.36 ns early whatever is done in
+the core. The 16 mA pad has nearly the same split (1.81 and 1.48 ns), so the
+pad type stays. We cut the rest:
+
+- the data and clock muxes of an edge share one select buffer, and each mux
+  and its ``buf_8`` pre-driver stand at the pad
+- the front-end test clock mux stands at the clock input pad, which took
+  0.05 ns of derates out of the shared path at fast and 0.15 ns at slow
+- nothing else is placed between a mux and its pad
+
+The r11 column is from the placed database of the tree stage, the r10 column
+from extracted parasitics at sign-off. The losses at fast are no smaller than
+in r10, because r10 had up to 0.9 mm of wire between a data mux and its pad,
+which delayed the data by about as much as the shared derates cost. Removing
+it gained 0.8 to 0.9 ns of setup at slow instead (4.92 to 5.08 ns before
+delay, against about 4.0 to 4.4 ns on the r10 placement), and that is what
+lets delay cells close the window.
+
+What is left is closed by delay on the data path. A ``dlygate4sd3_1`` adds
+0.24 ns at fast and 0.64 ns at slow with the derates of each check, and a
+``dlygate4sd1_1`` 0.09 and 0.26 ns. A pin with hold slack h at fast (before
+delay) and setup slack S at slow closes when the chain that brings h to
++0.1 ns leaves S at 0.3 ns or more, that is roughly S >= 2.7 (0.1 - h) + 0.3.
+The flow takes h and S from one-corner sessions, builds the chain from long
+cells and up to two short ones, and stops if a chain is not as long as
+counted.
 
 Line format
 -----------
