@@ -135,7 +135,27 @@ The sample flops of ``fe_rx_ddr`` were not found under the expected name and
 stay in the front-end tree. The SRAM lead fell by up to 0.39 ns with the new
 buffer.
 
-The test-mode hold stage, routing, extraction and sign-off were not run, so
-no figure here is a sign-off figure, and the receive input hold and the
-test-mode crossings with the moved test clock muxes were not judged. Power
+The test-mode hold stage (``hold.tcl``, shift, capture and mbist in turn)
+ran on the r11 tree database and needed more repair than in r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - r10 hold buffers
+     - r11 hold buffers
+   * - shift
+     - 21
+     - 150
+   * - capture
+     - 282
+     - 726
+   * - mbist
+     - 53
+     - 64
+
+Its mbist setup repair ended at -1.592 ns (``dout[19]`` of port 1's
+``rx_buffer``), against -0.670 ns in r10. Routing, extraction and sign-off
+were not run, so no figure here is a sign-off figure, and the receive input
+hold and the crossings with the moved test clock muxes were not judged. Power
 at idle was not estimated; the clock-network figure is default activity.
