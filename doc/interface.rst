@@ -244,12 +244,12 @@ Port registers, at 0x0100 * (p + 1) plus:
      - PORT_CTRL
      - RW
      - 0x00180221
-     - bit 0 enable; bit 5 adapt (LMS on); bits 10:8 preemph ``c``; bits 23:16 ed_threshold
+     - bit 0 enable; bit 5 adapt (LMS on); bits 10:8 preemph ``c``; bits 23:16 ed_threshold. Energy detect and the wake-up burst read ed_threshold and preemph in the front-end clock without a synchronizer, so a write during a window or a burst can count one sample, or shape one code, with a mix of old and new bits.
    * - 0x01
      - PORT_STATUS
      - RO, W1C
      - 0
-     - bits 1:0 state (0 DOWN, 1 ACQUIRE, 2 UP, 3 CLEAR); bit 2 energy; bit 3 sync lock; bit 4 remote receiver locked; bit 5 in reset; sticky W1C: bit 8 sample FIFO overflow, bit 9 DAC FIFO underrun, bit 10 receive frame dropped, bit 11 RMII underrun, bit 12 transmit underrun, bit 13 receive timestamp overflow, bit 14 transmit timestamp overflow
+     - bits 1:0 state (0 DOWN, 1 ACQUIRE, 2 UP, 3 CLEAR); bit 2 energy (set by one window with energy, cleared by two in a row without, and read as 0 while the sample FIFO's core side is in reset); bit 3 sync lock; bit 4 remote receiver locked; bit 5 in reset; sticky W1C: bit 8 sample FIFO overflow, bit 9 DAC FIFO underrun, bit 10 receive frame dropped, bit 11 RMII underrun, bit 12 transmit underrun, bit 13 receive timestamp overflow, bit 14 transmit timestamp overflow
    * - 0x02
      - RX_FRAMES
      - RO

@@ -36,8 +36,9 @@ Transmit, RMII to line:
    tx_rmii -> tx_buffer -> tx_framer -> tx_bch_enc -> tx_pam8_map -> tx_preemph
            -> tx_dac_fifo -> fe_tx_ddr
 
-Each port also holds ``link_ctrl`` (energy detect, link state, clock-gate
-enables, link-down clearing) and ``timestamp``. Shared units are ``cfg``
+Each port also holds ``link_ctrl`` (link state, root clock-gate enables,
+link-down clearing), ``energy_detect`` and ``tx_wake_burst`` (both in the
+front-end clock beside the pad flops) and ``timestamp``. Shared units are ``cfg``
 (configuration frames on port 0 and the register file), ``tap`` (IEEE
 1149.1), ``mbist`` (march controller) and ``clk_rst`` (test clock muxes and
 reset synchronizers). SRAMs, clock gates, clock muxes and synchronizers are
@@ -94,6 +95,43 @@ All clocks are asynchronous to each other and have a tolerance of
 the test modes have ``clk_core`` and ``tck`` only. The front-end clocks reach
 the DDR flops through a shallow tree with no clock gate. There is no divided
 clock.
+
+Every branch that can stop has one clock gate at its root, named
+``u_root_gate_<branch>``, which the flow places beside the clock's source
+buffer and builds as its own tree. Its enable is a flop ``root_enable_<branch>``
+on the ungated root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - clocks
+     - open while
+   * - ``u_root_gate_core`` (each port)
+     - ``clk_core``
+     - receive and transmit processing, the sample FIFO's core side, timestamps, and on ports 1-3 the core side of the RMII FIFOs
+     - the port is awake (ACQUIRE, UP, CLEAR)
+   * - ``u_root_gate_buffer`` (each port)
+     - ``clk_core``
+     - ``rx_buffer`` and ``tx_buffer`` with their SRAMs, A_DOUT flops and checkers
+     - the port is awake, or ``mbist_run``
+   * - ``u_root_gate_fe`` (each port)
+     - ``fe_e_clk`` or ``fe_n_clk``
+     - the front-end side of the sample FIFO, the DAC FIFO and the timestamps
+     - the port is awake, through ``u_sync_root_fe``
+   * - ``u_root_gate_rmii`` (ports 1-3)
+     - ``rmii_clk``
+     - ``tx_rmii``, ``rx_rmii`` and the RMII side of their FIFOs
+     - the port is awake, through ``u_sync_root_rmii``
+   * - ``u_root_gate_mbist``
+     - ``clk_core``
+     - the march controller
+     - from the start request until the read pipeline is empty
+
+The front-end and RMII enables leave ``link_ctrl`` on ``clk_core`` and pass a
+``sync_2ff`` beside the gate before the root enable flop. Inside each gated
+branch synthesis infers finer gates.
 
 Each forwarded clock ``fe_*_clk_o`` leaves through the same kind of output
 mux as the transmit data, with constant inputs and the front-end clock on its
@@ -433,7 +471,7 @@ Link control
      - running
      - leaves when
    * - DOWN
-     - front-end capture, energy detect, wake-up burst
+     - front-end capture, energy detect, wake-up burst; every gate of the port closed
      - energy is detected and PORT_CTRL.enable is set: ACQUIRE
    * - ACQUIRE
      - whole port; the transmitter sends superframes with idle data
@@ -445,14 +483,25 @@ Link control
      - link-down sequence
      - done: DOWN
 
-Energy detect counts samples with an absolute value of at least
-PORT_CTRL.ed_threshold (reset 24) in windows of 256 samples. A window with 64
-or more such samples has energy. One window with energy leaves DOWN, and two
-windows in a row without energy are energy lost, as is any cycle in which
-the sample FIFO's core side is in reset.
+Energy detect runs in the front-end clock on the output of the receive pad
+flops, one sample a cycle. It counts samples with an absolute value of at
+least PORT_CTRL.ed_threshold (reset 24) in windows of 256 samples. A window
+with 64 or more such samples has energy. One window with energy sets the
+energy flag, and two windows in a row without energy clear it. Only the flag
+crosses into ``clk_core``, through a ``sync_2ff`` in ``link_ctrl``. The flag
+set and PORT_CTRL.enable leave DOWN. In ACQUIRE and UP a clear flag is
+energy lost, as is any cycle in which the sample FIFO's core side is in
+reset.
 
-While DOWN, the transmitter sends one sync codeword every 65,536 symbols as a
-wake-up burst and code 0 otherwise.
+While DOWN with PORT_CTRL.enable set, ``tx_wake_burst`` sends one sync
+codeword every 65,536 symbols as a wake-up burst and the pads send code 0
+otherwise. The generator sits beside the transmit pad flops on the ungated
+front-end clock. It holds the codeword of a down port (control byte 0) as
+precoded levels from p = 0, and applies PORT_CTRL.preemph with
+x[-1] = 0 at the start of each burst. Its period counts from the port's
+front-end reset, the first burst starts 16 symbols after that reset, and a
+burst starts only at the first symbol of a period, so a disable ends a burst
+and an enable inside one sends nothing until the next period.
 
 Link-down sequence (CLEAR), in this order:
 
@@ -463,7 +512,12 @@ Link-down sequence (CLEAR), in this order:
 3. The port's pipelines, buffer pointers and both sides of its FIFOs are
    cleared for 64 ``clk_core`` cycles. On port 0 the RMII FIFOs and ``cfg``
    are excluded, and only line frames are ended or discarded.
-4. The port's clock gates close, and the state becomes DOWN.
+4. The port's clock gates close, and the state becomes DOWN. The front-end
+   and RMII enables fall 16 cycles before the clear ends. Their path is two
+   synchronizer stages, the root enable flop and the gate's latch, at most
+   four 25 ns cycles or 12 core cycles, so those gates are closed before the
+   front-end and RMII resets release. The ``clk_core`` gates close as the
+   clear ends, three cycles before the core-side resets release.
 
 Link-up starts from that cleared state. A down port's SRAMs never see
 ``A_MEN`` in func mode.
@@ -544,20 +598,69 @@ Standard-cell power is total power less macro and pad power. With every
 link down it must be at most 15% of full load (all four ports at line rate in
 both directions), and with port 0 alone at line rate at most 38%.
 
-- Port-level clock gates (``clock_gate``) sit near the root with enables
-  straight from flops in ``link_ctrl``: receive processing, transmit
-  processing, each SRAM with its A_DOUT flops, and on ports 1-3 the RMII
-  side. Finer gates are inferred by synthesis on every group of at least
-  three flops that share an enable.
-- Registers that hold state load only when they change, so that synthesis
-  finds their enables. FIFO pointers load only on a transfer, and the link
-  timer holds while the link is up.
-- Always on: clock roots and trees up to the port gates, port 0's RMII side
-  and ``cfg``, energy detect, front-end capture and the sample FIFOs.
+- The root gates of the Clocks section stop every branch of a down port, so
+  in ``idle`` the ``clk_core`` network runs only from the pad to the root
+  gates and through the always-on subtree.
+- Finer gates are inferred by synthesis on every group of at least three
+  flops that share an enable. Registers that hold state load only when they
+  change, so that synthesis finds their enables. FIFO pointers load only on
+  a transfer, and the link timer holds in UP and DOWN.
 - While ``mbist_run`` is set, every gate that feeds an SRAM, its A_DOUT flops
-  or its checker is forced open.
+  or its checker is forced open (``u_root_gate_buffer``).
 - At least 90% of flops are behind a clock gate, counted on the final
-  netlist.
+  netlist by ``tests/power/gated_share.sh``.
+
+Always-on set
+~~~~~~~~~~~~~
+
+These flops are on ungated roots and run in ``idle``. The counts are from
+the synthesized netlist of the root-gate change (``make synth``, 16,777 flops
+in all), found by tracing each flop's clock back to a root gate or to its
+source. The always-on ``clk_core`` subtree (``link_ctrl``, the root enable
+flops and the energy synchronizers) is placed beside the root gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - flops
+   * - ``cfg`` and its register outputs
+     - ``clk_core``
+     - 940
+   * - port 0 RMII side and its crossings
+     - ``rmii_clk``, ``clk_core``
+     - 225
+   * - ``link_ctrl`` state, four ports
+     - ``clk_core``
+     - 126
+   * - root enable flops and their synchronizers
+     - all
+     - 36
+   * - reset synchronizers and soft-reset holds
+     - all
+     - 55
+   * - energy detect and its synchronizers, four ports
+     - front-end
+     - 72
+   * - receive DDR capture, four ports
+     - front-end
+     - 64
+   * - wake-up burst generators and DDR launch, four ports
+     - front-end
+     - 152
+   * - TAP (held in reset while ``test_mode`` is low)
+     - ``tck``
+     - 76
+   * - total
+     -
+     - 1,746
+
+The burst path of a port is its ``tx_wake_burst`` (32 flops) and the six
+DDR launch flops. Its symbol counter runs on every front-end cycle, and it
+sends codes for 126 of every 65,536 symbols, a duty of 0.19%. Everything
+else of a down port, 15,031 flops over the four ports, ``mbist`` and ports
+1-3's RMII sides, is behind a closed root gate in ``idle``.
 
 Test
 ----
@@ -608,9 +711,18 @@ gives that reason. Changes since the freeze:
 - ``mbist`` clears its march registers while no test runs. Synthesis had
   gated their clock with an enable that test mode holds at 0 in func mode,
   which left 26 endpoints unconstrained in the placement timing report.
- The bench passes 9 of its 12 runs on the frozen RTL. The
+- Root clock gates, energy detect in the front-end clock and the wake-up
+  burst generator at the pads. Idle standard-cell power was 20.4% of full
+  load and one_port 39.6% in run r10, and 15.9 mW of the 22.1 mW idle in
+  run r09 was the ``clk_core`` network up to the port gates (review
+  findings F2, F3, F6 and F7, ``runs/r11_root_gates.rst``).
+
+The bench passed 9 of its 12 runs on the frozen RTL. The
 three runs with a far-end clock offset fail for the receiver limitation
-described above and stand in ``signoff/pending``.
+described above and stand in ``signoff/pending``. With the root-gate change
+it passes 7: ``test=resets`` and ``test=resets +rmii_reset_in_frame`` fail
+as well, since ports 0 and 1 do not relink after the front-end clock stop
+(``runs/r11_root_gates.rst``).
 
 Unit notes
 ----------

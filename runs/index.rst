@@ -98,3 +98,12 @@ did not reach.
      - 2 router violations (Metal4 shorts); 1 antenna net
      - core 2,086.6 um, utilization 64.1% final
      - r10_pad_timing.rst
+   * - r11
+     - synthesis only: root clock gates, energy detect at the pads, wake-up burst generator (RTL change)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 73,931 logic cells, 96.67% of flops clock-gated
+     - r11_root_gates.rst

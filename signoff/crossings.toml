@@ -146,10 +146,26 @@ scheme = "synchroniser"
 from = ["u_core.g_port[*].u_port.u_rx_rmii.idle"]
 reason = "idle level of port 0's RMII receive side into clk_core, which cfg waits for before it starts a soft reset"
 
+# ROOT GATES, ENERGY AND WAKE-UP BURST
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.g_port[*].u_port.en_rmii"]
-reason = "clock-gate enable of the RMII side of ports 1 to 3, from link_ctrl into rmii_clk"
+from = ["u_core.g_port[*].u_port.en_fe_rmii"]
+reason = "root-gate enable of a port's front-end branch and of the RMII side of ports 1 to 3, from link_ctrl through u_sync_root_fe and u_sync_root_rmii to the root enable flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_port.energy_fe"]
+reason = "energy flag of energy_detect from the front-end clock into link_ctrl through u_sync_energy, a level that changes at most once a window of 256 samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_port.burst_enable"]
+reason = "burst enable level from link_ctrl into the front-end clock of tx_wake_burst"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.ed_threshold", "u_core.g_port[*].u_port.preemph"]
+reason = "PORT_CTRL.ed_threshold and PORT_CTRL.preemph, read by energy_detect and tx_wake_burst in the front-end clock. They change only on a register write, and a write during a window or a burst can affect one sample count or one code, as doc/interface.rst states"
 
 # TAP AND MARCH TEST
 [[crossing]]

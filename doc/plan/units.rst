@@ -15,12 +15,15 @@ Receive
    * - from -> to
      - signals
      - meaning
-   * - ``fe_rx_ddr`` -> ``rx_sample_fifo`` (front-end clock)
+   * - ``fe_rx_ddr`` -> ``rx_sample_fifo``, ``energy_detect`` (front-end clock)
      - ``fe_sample[7:0]``
-     - one sample every front-end cycle, written every cycle
-   * - ``rx_sample_fifo`` -> ``rx_interp``, ``link_ctrl``
+     - one sample every front-end cycle; the FIFO writes it every cycle that its root gate is open
+   * - ``energy_detect`` -> ``link_ctrl`` (front-end clock)
+     - ``energy_fe``
+     - level, set by a window with energy and cleared by two without; synchronized in ``link_ctrl``
+   * - ``rx_sample_fifo`` -> ``rx_interp``
      - ``smp_valid``, ``smp_data[7:0]``, ``smp_count[31:0]``, ``smp_pop``
-     - ``smp_valid`` is FIFO not empty; ``smp_pop`` takes the head; ``smp_count`` is the index of the head sample, which is the front-end cycle in which it was written, counted from the release of the port's front-end reset. ``rx_interp`` drives ``smp_pop`` while ``dsp_run`` is high, otherwise ``link_ctrl`` pops every sample for energy detect.
+     - ``smp_valid`` is FIFO not empty; ``smp_pop`` takes the head; ``smp_count`` is the index of the head sample, which is the front-end cycle in which it was written, counted from the release of the port's front-end reset while the front-end root gate is open. ``rx_interp`` drives ``smp_pop`` while ``dsp_run`` is high; otherwise every sample is popped and dropped.
    * - ``rx_slicer`` -> ``rx_deframer``
      - ``sym_valid``, ``sym_bits[2:0]``, ``sym_mu[5:0]``, ``sym_index[15:0]``
      - one decided symbol; ``sym_index`` is the low 16 bits of the count of samples popped by ``rx_interp`` at its cursor sample, ``sym_mu`` the interpolator phase in 1/64 sample
@@ -88,9 +91,12 @@ Transmit
    * - ``tx_dac_fifo`` -> ``fe_tx_ddr`` (front-end clock)
      - ``fe_code[5:0]``, ``fe_sof``
      - one code a front-end cycle, 0 when empty; an empty FIFO sets the DAC underrun flag only while ``tx_running`` (``tx_mode`` 2 or 3) is high and a code has left since it rose
+   * - ``tx_wake_burst`` -> ``fe_tx_ddr`` (front-end clock)
+     - ``burst_active``, ``burst_code[5:0]``
+     - while ``burst_active`` is high its code goes to the pads in place of ``fe_code``
    * - ``link_ctrl`` -> ``tx_framer``
      - ``tx_mode[1:0]``, ``ctl_locked``, ``ctl_up``
-     - 0 silent; 1 send one sync codeword as a wake-up burst, then silent until ``tx_mode`` leaves 1; 2 superframes with idle; 3 superframes with frames. The framer leaves 2 or 3 only through a reset.
+     - 0 silent; 2 superframes with idle; 3 superframes with frames. The framer leaves 2 or 3 only through a reset. ``link_ctrl`` no longer drives 1, the framer's own wake-up burst, since the burst comes from ``tx_wake_burst``.
 
 Control
 -------
@@ -103,10 +109,13 @@ Control
      - meaning
    * - ``clk_rst`` -> ``link_ctrl``
      - ``fifo_in_reset`` (``port_rst_fifo_core_n`` inverted)
-     - level: the core side of the port's sample FIFO is in reset; energy detect reads energy lost at once, so a front-end reset, which is shorter than a window, still takes the link down
-   * - ``link_ctrl`` -> clock gates
-     - ``en_rx``, ``en_tx``, ``en_sram_rx``, ``en_sram_tx``, ``en_rmii``
-     - enables straight from flops; ``en_rmii`` is synchronized into ``rmii_clk`` before its gate (ports 1 to 3)
+     - level: the core side of the port's sample FIFO is in reset; ``link_ctrl`` reads energy lost at once, so a front-end reset, which is shorter than a window, still takes the link down
+   * - ``link_ctrl`` -> root clock gates
+     - ``root_enable_core``, ``root_enable_buffer``, ``en_fe_rmii``
+     - the first two are the root enable flops of the ``clk_core`` gates; ``en_fe_rmii`` passes ``u_sync_root_fe`` into the front-end clock and ``u_sync_root_rmii`` into ``rmii_clk`` (ports 1 to 3), each followed by its root enable flop
+   * - ``link_ctrl`` -> ``tx_wake_burst``
+     - ``burst_enable``
+     - level: DOWN and PORT_CTRL.enable; synchronized in ``tx_wake_burst``
    * - ``link_ctrl`` -> ``rx_interp``
      - ``dsp_run``
      - the DSP owns ``smp_pop``
