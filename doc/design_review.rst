@@ -101,11 +101,51 @@ eased.
      - change
      - Pin channels of 30 rows, the west column 60.48 um off the core edge, 120 um between the south pairs and a 151.2 um street around the corner region. Overflow 998 at placement. This change has not had a review of its own.
      - runs/r04 (global routing before and after)
+   * - R7 (amended)
+     - The cursor on the newest tap holds the loop at 9 cycles, but with the 4-tap interpolator the pre-cursor part of the interpolation error cannot be equalized, which is case C1.
+     - serious
+     - The cursor stays on the newest tap; the interpolator is lengthened instead (change A3), so the loop keeps 9 cycles.
+     - ``FIGURE loop_latency_cycles`` from ``test=full_load``; C1's bench runs
+   * - R10 (regraded)
+     - The forwarded transmit clock leaves through the same mux as its data, so the pads need data to change 1.0 to 7.5 ns after each edge; measured hold was short by 1.5 to 1.8 ns at fast with 3.9 to 4.3 ns of setup at slow, more than a delay chain can take (see F1).
+     - serious
+     - Losses cut first, then a delay chosen per pin (change A5, F1).
+     - sign-off output setup at slow and hold at fast on all 12 transmit pins
+   * - F1
+     - A pin 1.8 ns short of hold at fast needs 7 delay cells, which add 4.48 ns at slow against 4.3 ns of setup slack; with 5% derates a cell spreads 2.72 times, and the measured pins allow only 2.17 to 2.87.
+     - serious
+     - At least 0.3 ns of loss is cut at fast before any delay (same pad and pre-driver, one ungated buffer for the data and clock muxes of an edge); the closure condition is stated per pin in ``plan.rst``.
+     - sign-off output setup at slow and hold at fast on all 12 transmit pins
+   * - F4
+     - Balancing the ungated receive DDR branch with the gated front-end branches would grow its insertion by the gate and branch depth, which comes off the receive hold window.
+     - minor
+     - The receive DDR branch is left out of balancing and stays shallow; DDR-to-FIFO hold is repaired inside the front-end domain.
+     - sign-off input hold at fast and port skew on the receive pads
    * - F5
      - Change planned after the first full pass: an 8-tap Farrow interpolator for C1 would cost 2,000 to 3,000 cells a port, 8,000 to 12,000 in all, on a design already over its cell estimate.
      - minor
      - 6 taps were to be modelled first, in the symmetric Farrow form that halves the constant products. Not built, because the ideal interpolator does not clear C1 (row above), so no cells were added.
      - ``model/dsp_performance.py sweep`` and ``eye`` (runs/r11_receiver.rst); no synthesis was run
+   * - F2
+     - Changes after the first full pass: a down port sends a sync codeword every 65,536 symbols. With one root gate a port and only the always-on set running, either no burst leaves, so two facing ports never come up, or each burst opens the whole port, which no idle figure contains.
+     - serious
+     - ``tx_wake_burst`` makes the burst beside the transmit pad flops on the ungated front-end clock, from the precoded codeword of a down port and PORT_CTRL.preemph, so a down port opens no gate for it. It is in the always-on set with 32 flops a port, and it sends for 126 of every 65,536 symbols (``plan.rst``, Power).
+     - ``tests/unit/control`` (``tb_wake_burst``: codes equal to the model's for two preemph values, period, whole bursts only); bench ``test=idle`` counts two bursts a period apart and fails on this branch with one seen (``runs/r11_root_gates.rst``); no bench run has two facing ports start down, and ``idle`` power with bursts waits for the next routed run
+   * - F3
+     - Changes after the first full pass: ``link_ctrl`` is on ``clk_core``, and a single enable flop on the ``fe_e_clk`` root samples it asynchronously and drives a clock gate.
+     - minor
+     - ``en_fe_rmii`` passes ``u_sync_root_fe`` or ``u_sync_root_rmii`` beside its gate, then the root enable flop. ``link_ctrl`` drops it 16 cycles before the clear ends, which covers the two stages, the flop and the gate's latch at 25 ns (12 core cycles).
+     - ``signoff/crossings.toml``; ``tb_link_ctrl`` (``far_gate_lead``); bench ``test=link_pull`` passes, ``test=resets`` fails on this branch (``runs/r11_root_gates.rst``); the crossings check has not run on a final netlist of this RTL
+   * - F6
+     - Changes after the first full pass: ``clk_core`` enters on the west edge while each port's always-on ``link_ctrl`` and energy detect sit by the east and north pads, so the always-on tree keeps a trunk across the die.
+     - minor
+     - ``energy_detect`` runs in the front-end clock beside the receive pad flops and sends one bit to ``link_ctrl`` through ``u_sync_energy``. ``link_ctrl``, the root enable flops and the synchronizers form the always-on ``clk_core`` subtree beside the root gates.
+     - ``tb_energy_detect``, ``tb_link_ctrl``; power per group on ``idle`` before (``runs/r11_root_gates.rst``), after from the next routed run
+   * - F7
+     - Changes after the first full pass: the always-on list left out the root-gate enable flops, the reset synchronizers, the energy synchronizers and the RMII side of ports 1 to 3, which had no root gate.
+     - minor
+     - ``plan.rst`` lists the always-on set with the flop count of each group (1,746 of 16,777 flops, counted on the synthesized netlist), and ports 1 to 3 get ``u_root_gate_rmii``.
+     - count in ``runs/r11_root_gates.rst``; the activity listing of the ``idle`` run against that set was not made
 
 Defects found by tests
 ----------------------
