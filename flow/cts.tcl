@@ -546,6 +546,9 @@ foreach round {1 2 3} {
             }
         }
     }
+    # The timing graph is built again after each round. Updated in place, it kept an old level on a
+    # lockup latch's data pin and OpenSTA stopped with STA-2300 in the next round.
+    sta::network_changed
     estimate_parasitics -placement
 }
 legalize
