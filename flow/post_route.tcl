@@ -36,6 +36,11 @@ set spef_script [file join [file dirname [info script]] spef.tcl]
 proc extract {db name} {
     global out_dir spef_script
     exec env DB_IN=$db SPEF=$out_dir/$name.spef openroad -no_splash -exit $spef_script > $out_dir/${name}_spef.log 2>@1
+    # Nets that the repair creates or changes have no extracted values until the next round. They
+    # take placement estimates, since without any the repair sized a buf_1 for 338 fF of routed
+    # wire. The fillers go first, because an edit after the estimate stops the repair (EST-0104).
+    remove_fillers
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $out_dir/${name}_$corner.spef
     }
@@ -90,12 +95,16 @@ proc inst_masters {} {
 set max_rounds 2
 set previous {}
 set routed $out_dir/5_route.odb
+set best $routed
 for {set round 1} {$round <= $max_rounds} {incr round} {
     extract $routed 5_2_round$round
     set figures [measure "round $round extracted"]
     if {$previous ne ""} {
         lassign $previous setup_before count_before
         lassign $figures setup_after count_after
+        if {$setup_after > $setup_before} {
+            set best $routed
+        }
         if {$setup_after - $setup_before < 0.02 && $count_after >= $count_before} {
             puts $report "round $round gained too little, stopping"
             break
@@ -110,7 +119,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # REPAIR
     set pins_before [net_pins]
     set masters_before [inst_masters]
-    remove_fillers
     global_route -start_incremental -allow_congestion
     repair_design -slew_margin 10 -cap_margin 10
     # Pin swaps and buffer removal change nets without a new cell, so only sizing and new buffers
@@ -183,8 +191,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 if {$round > $max_rounds} {
     extract $routed 5_2_final
-    measure "after round $max_rounds"
+    set figures [measure "after round $max_rounds"]
+    if {[lindex $figures 0] > [lindex $previous 0]} {
+        set best $routed
+    }
 }
-close $report
 
-write_db $out_dir/5_2_post_route.odb
+# A round whose routes lost setup is dropped, and the database before it is kept.
+puts $report "kept [file tail $best]"
+close $report
+file copy -force $best $out_dir/5_2_post_route.odb
