@@ -172,11 +172,18 @@ in the other stages.
      - -
    * - 2
      - routed and extracted
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - -0.694 ns, 29 endpoints
+     - -0.025 ns, 1 endpoint
+     - 37, 35
+     - 0
+     - 22
+   * - 2, round 2
+     - repaired, before routing
+     - -0.509 ns, 11 endpoints
+     - met
+     - 37, 33
+     - -
+     - -
 
 In the first trial 180 cells were new or resized and 392 nets were routed
 again. The router converged in four rounds at four threads (25 min of pin
@@ -196,15 +203,25 @@ new antenna violations. A round now gives new nets placement estimates
 before the repair (the extracted values stay on every other net), and drops
 a round that loses setup.
 
-In the second trial (five threads) the repair inserted 124 buffers for
-slew and capacitance and left setup at -0.396 ns on 11 endpoints before
-routing, as the new nets were estimated. 246 cells were legalized, moving at
-most 109 um. Detailed routing had not finished when this record was
-written: pin access took 20 min, and the first round stood at 471
-violations at half way after 12 min (trial 1: 1,214 at 30%). Its routed and
-extracted figures, the second round and the stage's own choice of database
-are therefore not known, and the stage has not been shown to gain setup
-after routing.
+In the second trial (five threads) 246 cells were new or resized, moving at
+most 109 um, and 494 nets were routed again. Pin access took 20 min and the
+router's first round ended with no violation, 44 min for the round in all.
+From the stage's report:
+
+.. code-block:: text
+
+    round 1 extracted  setup slow -1.521 ns  164 endpoints  hold fast -0.091 ns  4 endpoints  slew 67  cap 84
+    round 1 repaired   setup slow -0.396 ns   11 endpoints  hold fast  0.000 ns  0 endpoints  slew 37  cap 33
+    round 1: 246 cells new or resized, 494 nets routed again
+    round 1 routed: 0 violations, 22 antenna nets, 2632 s
+    round 2 extracted  setup slow -0.694 ns   29 endpoints  hold fast -0.025 ns  1 endpoints  slew 37  cap 35
+
+One round took setup from -1.521 ns to -0.694 ns and hold from -0.091 ns to
+-0.025 ns, with a clean route. The rerouted nets brought 21 new antenna
+violations, which the stage does not repair yet. The second round's routing
+was stopped unfinished at the end of this run, so the stage wrote no
+``5_2_post_route.odb``. The round-1 database is ``5_2_round1.odb`` in the
+build folder.
 
 Worst 20 setup paths
 --------------------
@@ -272,8 +289,10 @@ What failed or was not checked
 - No sign-off run on any result of this run, and no whole flow from
   synthesis. The new global-route settings were not taken through detailed
   routing: the post-route trials started from r10's own ``5_route.odb``.
-- The second post-route trial was stopped during its first detailed-routing
-  round. The choice of the database to keep and the second round never ran.
+- The second post-route trial was stopped during the detailed routing of
+  its second round. The choice of the database to keep was never exercised.
+- Antenna repair is not part of the post-route stage. Its one round added
+  21 antenna nets (22 in all).
 - The post-route stage was run only through ``openroad`` on copies of the
   r10 databases, not through ``make route``. The Makefile rules and hashes
   were not exercised.
