@@ -174,7 +174,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_2_congestion.rpt
+    # No congestion report here: in r11 it came out later, under a corrupt file name in the working
+    # folder.
+    global_route -end_incremental -allow_congestion
     puts $report "round $round: [dict size $changed] cells new or resized, [dict size $dirty] nets routed again"
 
     # DETAILED ROUTING
