@@ -942,6 +942,18 @@ module punelo_tb;
       end
     faulty_mac_frames(1);
 
+    // one and two bit errors inside the frames of ports 1 to 3, and PTP event frames on port 3
+    for (int p = 1; p < 4; p++) begin
+      far_ends[p].inject(1, 60 + 40 * p, 0, 0, 1);
+      far_ends[p].inject(2, 20 + 3 * p, 290 - 7 * p, 0, 1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      far_ends[3].send(make_ptp(3, 1, seq_rx[3], 2 * i, 16'h7300 + i));
+      seq_rx[3]++;
+      macs[3].send(make_ptp(3, 2, seq_tx[3], 1 + 2 * i, 16'h7400 + i));
+      seq_tx[3]++;
+    end
+
     // within the stated rate: one request, and no frame may be dropped
     wait_ns(20000.0);
     read_check(REG_CHIP_ID, CHIP_ID_VALUE);
@@ -1011,6 +1023,16 @@ module punelo_tb;
                  16'(far_ends[1].rx_aborts));
     read_port(1, PORT_STATUS, value);
     expect_equal("port 1 PORT_STATUS transmit underrun bit", value[ST_TX_UNDERRUN], 1);
+    for (int p = 1; p < 4; p++) begin
+      if (far_ends[p].injections.size() != 0)
+        fail($sformatf("port %0d: %0d error injections not applied", p, far_ends[p].injections.size()));
+      read_port(p, CW_CORRECTED, value);
+      expect_equal($sformatf("port %0d CW_CORRECTED", p), value[15:0], 16'(far_ends[p].injected_corrected));
+      read_port(p, CW_UNCORRECTABLE, value);
+      expect_equal($sformatf("port %0d CW_UNCORRECTABLE", p), value[15:0], 0);
+    end
+    check_timestamps(3, 0, 32'h0, 1);
+    check_timestamps(3, 1, 32'h0, 1);
     disable_in_flight();
   endtask
 
