@@ -200,6 +200,8 @@ module far_end #(
         carried.must_cut = 1;
         if (first_frame_byte < carried.first_bad_byte)
           carried.first_bad_byte = first_frame_byte;
+        if (e.aligned && carried.cut_length < 0)
+          carried.cut_length = first_frame_byte;
       end
     end
   endfunction

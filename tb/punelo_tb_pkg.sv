@@ -269,6 +269,7 @@ package punelo_tb_pkg;
     bit may_cut;         // may end early with a bad FCS
     bit must_cut;        // must end early (abort or uncorrectable codeword)
     int first_bad_byte;  // bytes from here on may be corrupt in a cut frame
+    int cut_length;      // exact bytes of a cut frame, -1 unknown
     real release_time;   // far end: ready on the line from this time
     int start_cw;        // far end: forced start codeword, -1 any
     int start_offset;    // far end: forced start byte offset
@@ -285,6 +286,7 @@ package punelo_tb_pkg;
       id = -1;
       port = 0;
       first_bad_byte = 1 << 30;
+      cut_length = -1;
       start_cw = -1;
       start_offset = 2;
       abort_after = 0;
@@ -445,6 +447,10 @@ package punelo_tb_pkg;
             fail($sformatf("%s: frame %0d cut by the MAC after %0d whole bytes carries %0d bytes before its abort",
                            name, id, f.tx_dibits / 4, d.size()));
         end
+
+        if (f.cut_length >= 0 && !f.may_cut && d.size() != f.cut_length)
+          fail($sformatf("%s: frame %0d cut at a word boundary carries %0d bytes, expected %0d", name, id, d.size(),
+                         f.cut_length));
 
         foreach (d[i]) begin
           if (i >= f.data.size() || i >= f.first_bad_byte)
