@@ -843,6 +843,14 @@ gives that reason. Changes since the freeze:
   load and one_port 39.6% in run r10, and 15.9 mW of the 22.1 mW idle in
   run r09 was the ``clk_core`` network up to the port gates (review
   findings F2, F3, F6 and F7, ``runs/r11_root_gates.rst``).
+- The byte-lane writes of ``rx_buffer`` and ``tx_buffer`` and the per-port
+  writes of PORT_CTRL in ``cfg`` loop over the lanes with a constant select.
+  Yosys wrote the variable part-selects as negative-position selects, which
+  Verilator 5.046 simulates wrongly, so the mutants check failed with no
+  mutant on. The function is unchanged, and synthesis keeps the per-lane
+  enables (72,769 logic cells against 72,951 with variable selects).
+- An assertion in ``fe_tx_ddr`` checks that each DDR mux input holds while
+  it is shown, which the false path through the mux data inputs rests on.
 
 The bench passed 9 of its 12 runs on the frozen RTL. The
 three runs with a far-end clock offset fail for the receiver limitation
