@@ -165,3 +165,88 @@ What was not checked
   alone; the bench's far end does not wait for bursts.
 - Power, timing, clock trees and the placement of the root gates beside the
   source buffers wait for the flow.
+
+Cause of the resets failure
+---------------------------
+
+The root-gate RTL is not the cause. The testbench holds ``fe_e_clk_i`` low
+for 1 us by skipping the edges that fall inside the hold, on the same
+grid of half periods. When the hold starts with the clock high, the clock
+falls at once and next rises on a slot that was a falling edge, so every
+``fe_e`` edge after the hold is 12.5 ns (half a sample) off its old grid.
+When the hold starts with the clock low, the grid is kept. In this test
+the far end and ``fe_e_clk_i`` run at the same rate, so ports 0 and 1 then
+sample each symbol half a symbol away from where they locked before. They had tracked with ``mu``
+at 248 to 251 of 256, and now need about 0.47 of a sample, inside the band
+of about 0.25 to 0.7 where the receiver cannot hold lock (limitation C1,
+``r11_receiver.rst``). After the clear, each 5 us of ACQUIRE on ports 0 and
+1 shows 50 to 73 bad symbols of 200, the loop filter never declares lock
+and the NCO phase wraps through every value until the lock timeout. Port 2
+locks its loop 15 us into ACQUIRE, at ``mu`` near 248.
+
+Whether the hold starts in the high or low half of the clock depends on
+the time the test reaches it, which moves with every change of link-up
+timing. The root-gate change moved it from 974.675 us to 1241.906 us with
+seed 1, and that start fell in the high half.
+
+The earlier probe reading of ``mu`` at 128 does not show a held NCO.
+``nco_mu`` is the head of the phase queue and reads 128 while the queue is
+empty, which is about half the cycles on a tracking port, port 2 included.
+LOOP_FREQ stays 0 because the integral path moves only while the loop
+filter is locked.
+
+We built the bench with Verilator from the bench section of
+``design.json``, on ``main`` (a8e9922) and on this change (675a047), with
+one print in a copy of the testbench that gives the clock level at the
+start of the hold and the offset of the first rising edge after it. The
+print was not committed. ``test=resets`` with ``+seed=N``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - seed
+     - ``fe_e_clk_i`` at the hold
+     - grid offset after it
+     - result
+   * - main
+     - 1, 2, 3, 5, 6, 7
+     - low
+     - 0 ns
+     - pass
+   * - main
+     - 4
+     - high
+     - 12.5 ns
+     - fail, ports 0 and 1 in ACQUIRE
+   * - root gates
+     - 3, 5
+     - low
+     - 0 ns
+     - pass
+   * - root gates
+     - 1, 2, 4, 6, 7
+     - high
+     - 12.5 ns
+     - fail, ports 0 and 1 in ACQUIRE
+
+``+rmii_reset_in_frame`` gives the same on this change: it fails with seed
+1 and passes with seed 3. On ``main`` with seed 4 the failure has the same
+lines as here::
+
+    HOLDPROBE start 981932.955 clk=1
+    HOLDPROBE first rise 982941.200 grid offset 12.500
+    ERROR 1910.446 us: links 1111 not up after 800.0 us: CHIP_STATUS 0000000c, far-end lock 1111
+
+No RTL was changed for this. The two runs stay failed on this change with
+the seed of the sign-off run, and belong with the receiver limitation in
+``signoff/pending``. A hold that keeps the clock's grid, or a far end with
+a clock offset that moves ``mu`` out of the band, would let the runs test
+the resets again. Neither was tried, and the full sign-off bench was not
+run again.
+
+The planted rows 22, 79 and 82 of ``tests/unit/control`` (checks
+``ts_pop``, ``tx_filter`` and ``pop_with_push``) are older than this change.
+Their lines are no longer found in ``cfg.v`` and ``timestamp.v``, which
+56b1b18 rewrote, and ``run.sh planted`` on ``main`` (a8e9922) reports the
+same three rows (22, 57 and 60 there) and the same three checks.
