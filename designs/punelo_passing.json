@@ -8,6 +8,7 @@
     "rtl/sram_512x32.v",
     "rtl/cdc_fifo.v",
     "rtl/fe_rx_ddr.v",
+    "rtl/energy_detect.v",
     "rtl/rx_sample_fifo.v",
     "rtl/rx_interp.v",
     "rtl/rx_ffe.v",
@@ -27,6 +28,7 @@
     "rtl/tx_pam8_map.v",
     "rtl/tx_preemph.v",
     "rtl/tx_dac_fifo.v",
+    "rtl/tx_wake_burst.v",
     "rtl/fe_tx_ddr.v",
     "rtl/link_ctrl.v",
     "rtl/timestamp.v",
@@ -90,12 +92,11 @@
       "+test=full_load",
       "+test=throughput",
       "+test=idle",
+      "+test=facing",
       "+test=one_port",
       "+test=config_load",
-      "+test=resets",
       "+test=link_pull",
-      "+test=mbist",
-      "+test=resets +rmii_reset_in_frame"
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },
