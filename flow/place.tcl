@@ -25,7 +25,8 @@ step_done global_placement
 # PIN CHANNEL FLOPS
 # The flops wired straight to one SRAM's pins (address, control, data in and A_DOUT) move into the pin
 # channel in front of it, level with their pin; legalization then packs them there. Tie nets and the
-# BIST lines that all SRAMs share are left out.
+# BIST lines that all SRAMs share are left out. A flop starts 10 um inside the macro's ends, because
+# legalization shifted one at the end of a full channel past the end in run r11.
 proc move_channel_flops {} {
     set block [ord::get_db_block]
     set moved {}
@@ -53,7 +54,7 @@ proc move_channel_flops {} {
                 if {[[$other getMTerm] getName] ni {D Q} || ![string match sg13g2_*df* [[$flop getMaster] getName]]
                         || [$flop getPlacementStatus] eq "LOCKED"} continue
                 set width [[$flop getMaster] getWidth]
-                $flop setLocation [expr {max([$box xMin], min($pin_x, [$box xMax] - $width - [um 5]))}] $channel_y
+                $flop setLocation [expr {max([$box xMin] + [um 10], min($pin_x, [$box xMax] - $width - [um 10]))}] $channel_y
                 lappend moved $flop
             }
         }
