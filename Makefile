@@ -142,21 +142,21 @@ $(BUILD)/6_final.odb: $(FINAL_INPUT) flow/final.tcl
 		|| { tail -20 $(BUILD)/6_final.log; exit 1; })
 
 # GDS
-# Cell layouts merged into the routed DEF with a bond pad on every pad, then the kit's seal ring and
-# metal fill. The bond pads are the kit's PCell, so gds.py runs with the kit's KLayout setup. The die
-# is square.
+# Cell layouts merged into the routed DEF with a bond pad on every pad, then the kit's seal ring, then
+# the project's own fill on every fill layer. The bond pads are the kit's PCell, so gds.py runs with the
+# kit's KLayout setup. The die is square.
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/fill.py
 	$(call timed,gds,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/gds.py \
 		-rd def_file=$(BUILD)/6_final.def -rd output=$(BUILD)/6_merged.gds \
 		> $(BUILD)/6_gds.log 2>&1 \
 		&& die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(BUILD)/6_final.def) \
 		&& $(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 			-rd input=$(BUILD)/6_merged.gds -rd output=$(BUILD)/6_sealed.gds >> $(BUILD)/6_gds.log 2>&1 \
-		&& $(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
-			$(BUILD)/6_sealed.gds >> $(BUILD)/6_gds.log 2>&1 \
+		&& klayout -zz -r flow/fill.py -rd input_file=$(BUILD)/6_sealed.gds -rd def_file=$(BUILD)/6_final.def \
+			-rd output=$@ -rd threads=$(NUM_THREADS) >> $(BUILD)/6_gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/6_gds.log; exit 1; })
 
 # SIGN-OFF

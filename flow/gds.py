@@ -34,37 +34,54 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # BOND PADS
-# A 70 um square bond pad of the kit on the pad pin of every pad cell. The pin is the TopMetal2 pin
-# shape on the outer edge of the cell, because the supply pads label it with their net name. The bond
-# pad reaches 1.5 um into the 3 um pin. Beyond 1.57 um its TopVia2 ring comes closer than 1.06 um to
-# the TopVia2 row of the pin. The kit's seal ring ends 36.4 um inside the die edge and Pad.d asks
-# 7.5 um from it, so a bond pad nearer than 43.9 um to the die edge fails DRC.
-bond_size = 70.0
-bond_overlap = 1.5
+# A 49 um square bond pad of the kit outside the pad pin of every pad cell, with 7.5 um of exit metal
+# on Metal3 to TopMetal2 from its inner edge across the pin. The pin is the TopMetal2 pin shape on the
+# outer edge of the cell, because the supply pads label it with their net name. The pad's passivation
+# opening must stay 25 um from the seal ring (Pad.dR), whose Activ ends 36.4 um inside the die edge,
+# and 11.2 um from the pad cell's Activ 6 um inside its outer edge (Pad.d1R). The exit metal stops
+# 4 um inside the cell, 2.2 um short of the cell's own Metal3 to TopMetal1 buses.
+bond_size = 49.0
+exit_outside = 3.5
+exit_inside = 4.0
+seal_inner = 36.4
+opening_to_seal = 25.0
+passiv_enclosure = 2.1
 pin_layer = layout.layer(134, 2)
+exit_layers = [layout.layer(number, 0) for number in (30, 50, 67, 126, 134)]
 bond_pad = layout.create_cell("bondpad", "SG13_dev", {"shape": "square", "diameter": f"{bond_size}u"})
 if bond_pad is None:
     raise RuntimeError("no bondpad PCell in SG13_dev, run with the kit's KLayout setup")
+
 pads = [inst for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
 die = top.bbox()
-centres = {}
+pad_cells = {}
 edge_space = []
 for inst in pads:
     cell = inst.cell
-    if cell.name not in centres:
+    if cell.name not in pad_cells:
         pins = [shape.box for shape in cell.shapes(pin_layer).each()
                 if shape.is_box() and shape.box.bottom == cell.bbox().bottom]
         if len(pins) != 1:
             raise RuntimeError(f"{cell.name}: {len(pins)} pins on the outer edge")
-        offset = round((bond_size / 2 - bond_overlap) / layout.dbu)
-        centres[cell.name] = pya.Vector(pins[0].center().x, pins[0].bottom - offset)
-    trans = inst.trans * pya.Trans(centres[cell.name])
-    top.insert(pya.CellInstArray(bond_pad.cell_index(), trans))
-    box = trans * bond_pad.bbox()
+        pin = pins[0]
+        wrapper = layout.create_cell(f"bond_{cell.name}")
+        centre = pya.Vector(pin.center().x, pin.bottom - round((exit_outside + bond_size / 2) / layout.dbu))
+        wrapper.insert(pya.CellInstArray(bond_pad.cell_index(), pya.Trans(centre)))
+        strip = pya.Box(pin.left, pin.bottom - round(exit_outside / layout.dbu),
+                        pin.right, pin.bottom + round(exit_inside / layout.dbu))
+        for layer in exit_layers:
+            wrapper.shapes(layer).insert(strip)
+        pad_cells[cell.name] = wrapper
+    wrapper = pad_cells[cell.name]
+    top.insert(pya.CellInstArray(wrapper.cell_index(), inst.trans))
+    box = inst.trans * wrapper.bbox()
     edge_space.append(min(box.left - die.left, box.bottom - die.bottom, die.right - box.right, die.top - box.top))
-    print(f"bond pad {inst.property(config.instance_property_name)} {cell.name} {trans}")
-print(f"{len(pads)} bond pads, at least {min(edge_space) * layout.dbu:.2f} um from the die edge")
-if min(edge_space) * layout.dbu < 43.9:
-    raise RuntimeError("a bond pad lies within 43.9 um of the die edge")
+    print(f"bond pad {inst.property(config.instance_property_name)} {cell.name} {inst.trans}")
+
+opening_space = min(edge_space) * layout.dbu + passiv_enclosure - seal_inner
+print(f"{len(pads)} bond pads, at least {min(edge_space) * layout.dbu:.2f} um from the die edge, "
+      f"opening {opening_space:.2f} um from the seal ring")
+if opening_space < opening_to_seal:
+    raise RuntimeError(f"a bond pad opening lies within {opening_to_seal} um of the seal ring")
 print(f"top cell {top.name}, {layout.cells()} cells, bbox {top.dbbox()}")
 layout.write(output)
