@@ -94,8 +94,10 @@ print(f"{cell_boxes.count()} cell outlines, {srams.count()} SRAMs, {bond_pads.co
       f"keep-out {keep_out.bbox().to_dtype(dbu)}")
 
 # ACTIV AND GATPOLY
+# Every fill pattern starts at the die origin. The kit's fill_region otherwise shifts it for each area,
+# off the 5 nm grid.
 # Activ and GatPoly fill lie outside every cell outline, because no device layer may be drawn over a
-# cell. The keep-out is left empty too.
+# cell. The keep-out stays empty, since GatPoly meets its 15% without it.
 feol_cell = layout.create_cell("fill_activ_gatpoly")
 feol_cell.shapes(layout.layer(1, 22)).insert(pya.DBox(0.3, 0.3, 3.7, 4.7))
 feol_cell.shapes(layout.layer(5, 22)).insert(pya.DBox(4.5, 0.45, 9.4, 4.55))
@@ -105,17 +107,16 @@ feol_blocked += shapes((1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0), (31, 0
                        cell=seal).sized(um(1.2))
 feol_region = interior.sized(-um(1.2)) - feol_blocked
 top.fill_region(feol_region, feol_cell.cell_index(), feol_box, pya.Vector(um(10.0), 0), pya.Vector(0, um(5.0)),
-                None)
+                pya.Point())
 print(f"Activ and GatPoly fill done ({time.time() - start:.0f} s)")
 
 # METAL1 TO METAL5
-# Metal1 and Metal5 take 3.5 um squares on a 5 um grid, clipped to the free area. On Metal2 to Metal4
-# only open areas, those that hold a 4.9 um square, take the squares. The channels between their routes
-# take the free area itself, cut every 10 um, because the grid misses most of them and the core windows
-# then stay under 25%. Channels are left alone on Metal5 to hold it well under its 60% global limit.
-# Opening the free area to 1 um can still leave a step narrower than 1 um across its corners, or two
-# shapes 0.3 um apart where a diagonal gap between routes closed, and such shapes are dropped. Tiles are
-# multiples of both grids and their edges run through the gaps, so no fill shape is cut at a tile edge.
+# Metal1 and Metal5 take 3.5 um squares on a 5 um grid. On Metal2 to Metal4 the channels between routes
+# take the free area itself in pieces of at most 4.5 um, because the grid misses them and the core
+# windows then stay under 25%. The kit measures a filler's width by its bounding box (MFil.a2).
+# Opening to 1 um can leave steps and gaps under the limits, and it squares off corners cut by the
+# slanted buses of the corner pads, so such shapes are dropped. Tile edges run through the gaps of both
+# grids.
 def boxes(pitch, size):
     region = pya.Region()
     count = int(top.dbbox().right / pitch) + 1
@@ -129,18 +130,18 @@ def boxes(pitch, size):
 
 
 squares = boxes(5.0, 3.5)
-cuts = boxes(10.0, 9.5)
+cuts = boxes(5.0, 4.5)
 metal_script = f"""
 var blocked = metal.sized({um(0.43)}, {um(0.43)}, 5) + pin.sized({um(0.43)}, {um(0.43)}, 5)
   + trans.sized({um(1.05)}, {um(1.05)}, 5) + nofill + slit + nometal + block;
 var free = (_tile.sized({um(6.0)}) & interior) - blocked;
-var open = (free & reach).sized({-um(2.45)}, {-um(2.45)}, 5).sized({um(2.45)}, {um(2.45)}, 5);
-var channels = (free & reach) - open.sized({um(0.5)}, {um(0.5)}, 5);
-var loose = squares - reach;
+var open = (free & channel_area).sized({-um(2.45)}, {-um(2.45)}, 5).sized({um(2.45)}, {um(2.45)}, 5);
+var channels = (free & channel_area) - open.sized({um(0.5)}, {um(0.5)}, 5);
+var loose = squares - channel_area;
 var fill = ((open & squares) + (channels & cuts) + (free & loose)).sized({-um(0.5)}, {-um(0.5)}, 5)
-  .sized({um(0.5)}, {um(0.5)}, 5);
+  .sized({um(0.5)}, {um(0.5)}, 5) & free;
 var narrow = fill.width_check({um(1.01)}).polygons(1) + fill.space_check({um(0.43)}).polygons(1);
-_output(result, fill.not_interacting(narrow) & _tile)
+_output(result, fill.rectilinear.not_interacting(narrow) & _tile)
 """
 everywhere = pya.Region(top.bbox())
 for name, number, over_srams, in_channels in [("Metal1", 8, False, False), ("Metal2", 10, False, True),
@@ -151,7 +152,7 @@ for name, number, over_srams, in_channels in [("Metal1", 8, False, False), ("Met
         block += srams
     processor_inputs = {"metal": (number, 0), "pin": (number, 2), "nofill": (number, 23), "slit": (number, 24),
                         "trans": (26, 0), "nometal": (160, 0), "interior": interior, "squares": squares,
-                        "cuts": cuts, "block": block, "reach": everywhere if in_channels else pya.Region()}
+                        "cuts": cuts, "block": block, "channel_area": everywhere if in_channels else pya.Region()}
     fill = tiled(metal_script, processor_inputs, border=8.0)
     top.shapes(layout.layer(number, 22)).insert(fill)
     print(f"{name} fill {fill.count()} shapes, {fill.area() * dbu * dbu:.0f} um2 ({time.time() - start:.0f} s)")
@@ -159,19 +160,19 @@ for name, number, over_srams, in_channels in [("Metal1", 8, False, False), ("Met
 # TOPMETAL1 AND TOPMETAL2
 # The kit's 5 x 10 um squares at 3.05 um spacing, since exactly 3.0 um gives false TM1Fil.b markers.
 for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
-    top_cell = layout.create_cell(f"fill_{name.lower()}")
-    top_cell.shapes(layout.layer(number, 22)).insert(pya.DBox(0, 0, 5.0, 10.0))
-    script = """
-var blocked = metal.sized(space, space, 5) + pin.sized(space, space, 5) + trans.sized(trans_space, trans_space, 5)
-  + nofill + slit + nometal + block;
+    pattern = layout.create_cell(f"fill_{name.lower()}")
+    pattern.shapes(layout.layer(number, 22)).insert(pya.DBox(0, 0, 5.0, 10.0))
+    script = f"""
+var blocked = metal.sized({um(3.05)}, {um(3.05)}, 5) + pin.sized({um(3.05)}, {um(3.05)}, 5)
+  + trans.sized({um(4.95)}, {um(4.95)}, 5) + nofill + slit + nometal + block;
 _output(result, (_tile & interior) - blocked)
-""".replace("trans_space", str(um(4.95))).replace("space", str(um(3.05)))
+"""
     processor_inputs = {"metal": (number, 0), "pin": (number, 2), "nofill": (number, 23), "slit": (number, 24),
                         "trans": (26, 0), "nometal": (160, 0), "interior": interior,
                         "block": bond_pads.sized(um(3.05))}
     region = tiled(script, processor_inputs, border=6.0).merged()
-    top.fill_region(region, top_cell.cell_index(), pya.DBox(0, 0, 5.0, 10.0).to_itype(dbu),
-                    pya.Vector(um(8.05), 0), pya.Vector(0, um(13.05)), None)
+    top.fill_region(region, pattern.cell_index(), pya.DBox(0, 0, 5.0, 10.0).to_itype(dbu),
+                    pya.Vector(um(8.05), 0), pya.Vector(0, um(13.05)), pya.Point())
     print(f"{name} fill done ({time.time() - start:.0f} s)")
 
 layout.write(output)
