@@ -146,6 +146,10 @@ the seven pad cells used.
      - 44.8 um
      - 30 um
 
+``gds.py`` stops when an opening comes within 25 um of the seal ring. With
+70 um pads in its place it stopped (``a bond pad opening lies within 25.0 um
+of the seal ring``), and ``fill.py`` stops on a GDS without the seal ring.
+
 A 70 um pad would need the pad cells 133 um inside the die edge, 20.5 um
 deeper than today. The core ring then no longer fits between pads and core
 (19.5 um left for its 28 um), and the die cannot grow by 41 um within its
