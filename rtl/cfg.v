@@ -287,7 +287,7 @@ module cfg #(
                 port_enable[port_index]          <= response_data[0];
                 adapt_enable[port_index]         <= response_data[5];
                 for (port_lane = 0; port_lane < 4; port_lane = port_lane + 1) begin
-                    if (port_index == port_lane) begin
+                    if (port_index == port_lane[1:0]) begin
                         preemph[3 * port_lane +: 3]      <= response_data[10:8];
                         ed_threshold[8 * port_lane +: 8] <= response_data[23:16];
                     end

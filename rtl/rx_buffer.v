@@ -217,7 +217,7 @@ module rx_buffer #(
             short_gap  <= (words_used > ROOM_USED);
 
             for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1)
-                if (frame_byte && lane == byte_lane)
+                if (frame_byte && lane == byte_lane[1:0])
                     write_word[8 * byte_lane +: 8] <= rxb_data;
 
             if (admit) begin

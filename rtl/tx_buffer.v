@@ -253,7 +253,7 @@ module tx_buffer #(
             tx_overflow <= overflow;
 
             for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1)
-                if (frame_byte && lane == byte_lane)
+                if (frame_byte && lane == byte_lane[1:0])
                     write_word[8 * byte_lane +: 8] <= mac_byte;
 
             if (begin_frame) begin
