@@ -99,11 +99,20 @@ did not reach.
      - core 2,086.6 um, utilization 64.1% final
      - r10_pad_timing.rst
    * - r11
-     - synthesis only: root clock gates, energy detect at the pads, wake-up burst generator (RTL change)
+     - every change of the closure work together, stopped in the repair step of global routing (build ``punelo-r11``, commit 83ba90f)
+     - -4.806 at global route before repair (hold cells of capture mode on functional paths); RMII outputs -1.61
+     - -371.4
+     - transmit pins +0.07 to +0.15 at fast after the trees; 3,049 hold buffers in capture mode
+     - 0
+     - -
+     - 73,705 logic cells, core 2,086.6 um, utilization 53.0% at the floorplan and 56.9% placed
+     - r11_integrated.rst
+   * - r11 trials
+     - studies on the r10 and r09 databases: receiver model (C1), root-gated trees, post-route repair, scan order and area, fill and bond pads, hand-off views
+     - -0.694 after one post-route round on r10 (flow view)
      - -
      - -
      - -
+     - kit density and pad rules clean on the r09 GDS with the new fill
      - -
-     - -
-     - 73,931 logic cells, 96.67% of flops clock-gated
-     - r11_root_gates.rst
+     - r11_receiver.rst, r11_root_gates.rst, r11_clocks.rst, r11_post_route.rst, r11_area.rst, r11_drc.rst, r11_handoff.rst
