@@ -101,6 +101,21 @@ eased.
      - change
      - Pin channels of 30 rows, the west column 60.48 um off the core edge, 120 um between the south pairs and a 151.2 um street around the corner region. Overflow 998 at placement. This change has not had a review of its own.
      - runs/r04 (global routing before and after)
+   * - A3
+     - Change after the first full pass: idle standard-cell power was 20.4% of full load (r10), and 15.9 mW of 22.1 mW idle (r09) was the ``clk_core`` network up to port gates near the leaves.
+     - change
+     - Root clock gates beside each clock's source, enables from flops on the ungated root, front-end and RMII enables through ``sync_2ff``, energy detect in the front-end clock, an always-on burst generator at the transmit pads (rows F2, F3, F6, F7).
+     - bench (8 of 12 runs, the four failures are C1); ``tests/unit/control``; run r11 to global routing, where the balanced front-end and RMII branches still fail (``runs/r11_integrated.rst``)
+   * - A4
+     - Change after the first full pass: the transmit pads missed hold by 1.5 to 1.8 ns at fast, more than delay cells alone can take (row F1).
+     - change
+     - Transmit muxes at their pads with their DDR flops beside them, one buffer for the selects of an edge, pad-register trees along the pad rows, a delay chain per port counted at each corner.
+     - run r11 after the trees: hold +0.07 to +0.15 ns at fast and setup +0.56 to +0.79 ns at slow on all 12 pins (placement parasitics); no sign-off run yet
+   * - A5
+     - Change after the first full pass: an 8-tap (or 6-tap) Farrow interpolator was planned for C1.
+     - change
+     - Not built: the model shows that no interpolator clears C1 (row C1, F5).
+     - ``model/dsp_performance.py sweep`` and ``eye`` (``runs/r11_receiver.rst``)
    * - R7 (amended)
      - The cursor on the newest tap holds the loop at 9 cycles, but with the 4-tap interpolator the pre-cursor part of the interpolation error cannot be equalized, which is case C1.
      - serious

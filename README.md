@@ -6,68 +6,73 @@ optical front-end die (8-bit samples at 40 MS/s in, 6-bit DAC codes out) and
 one RMII port of a switch. The line carries eight levels at 40 MBd with
 modulo-8 precoding toward a 1 + D receiver target, a scrambler, and a
 shortened BCH (378,360) code in superframes of 50 codewords. The chip is one
-flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, signed off
-at 120 MHz at slow_1p08V_125C in the modes func, shift, capture and mbist.
+flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
+signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
+and mbist.
 
-![Routed chip, run r10](runs/r10_final.png)
+<img src="runs/r09_final.png" width="480" alt="Routed chip, run r09">
 
-The design is **not signed off**. The RTL is frozen (doc/plan.rst); since
-the freeze it has changed only by an assertion in `fe_tx_ddr` on which a
-timing exception rests (commits 57bed6e and d4cded4). The whole sign-off
-run on run r09 (build `punelo`, flow of commit 89599cd, run from commit
-d693a8a) is recorded in `runs/signoff.csv`. It ended SIGNOFF FAIL on drc
-(fill density and the recommended bond-pad rules, no spacing or width
-error), with antenna, slack, clocks, electrical, bench, coverage, mutants and
-gatesim open; every miss stands in `signoff/pending`. Run r10 (build
-`punelo-r10`, flow and RTL of commit 57bed6e) then took up the port skew,
-hold and antenna misses and was judged with `signoff run --only` on every
-check but drc, lvs, routing, rtl, size and the RTL-only checks
-(runs/r10_pad_timing.rst). The integration view of the chip is in
-doc/integration.rst.
+The design is **not signed off**. The last whole sign-off run is the one on
+run r09 (build `punelo`, flow of commit 89599cd, run from commit d693a8a,
+`runs/signoff.csv`); it ended SIGNOFF FAIL on drc and record, with the other
+misses in `signoff/pending`. Since then the RTL has changed for the root
+clock gates (with energy detect and the wake-up burst in the front-end clock)
+and for lane loops that let the mutants check simulate; the flow has new
+trees, scan order, post-route repair, fill and bond pads. Run r11 took all of
+it to global routing and was stopped there (`runs/r11_integrated.rst`); the
+other r11 records are trials on the r10 and r09 databases. No `make signoff`
+from a clean checkout has run on the present commit.
 
-| target | limit | measured | run |
+| target | limit | measured | run and commit |
 |---|---|---|---|
-| timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | whole sign-off run on r09 (bench `test=full_load`) |
-| cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | whole sign-off run on r09 (bench `test=throughput`) |
-| bench runs passing on the RTL | all | 9 of 12 runs (three receiver runs in `signoff/pending`) | `signoff run --only bench`, commit d4cded4 |
-| line and branch coverage | at least 90% | 99.26% of lines, 98.45% of branches over the 9 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (in CI) |
-| cells | about 32,000 planned, 64,000 ceiling | 72,837 logic cells; sign-off `size` passes | whole sign-off run on r09 |
-| clock-gated flops | at least 90% | 93.17% (15,508 of 16,645) | `tests/power/gated_share.sh`, r09 and r10 |
-| idle and one-port power over full load | at most 15% and 38% | r09: 20.6% and 39.5% (standard cells: idle 22.1 mW, one_port 42.5 mW, full_load 107.6 mW; the clock network is 15.9 mW of idle); r10: 20.4% and 39.6%. SRAM power is an estimate from its behavioral model | `tests/power/power_ratio.sh --extract`, typical corner |
-| detailed routing violations | none | r09: 0; r10: 2 Metal4 shorts between one signal net and an SRAM's VDD pin | r09, r10 |
-| setup, every mode, slow corner | no negative slack | r09: func and mbist -0.963 ns; r10: func -1.365 ns, mbist -1.406 ns | whole run on r09; `--only` on r10 |
-| hold, every mode, fast corner | no negative slack | r09: func -0.153 ns (94 endpoints), capture -0.153 ns; r10: func -0.052 ns (2 endpoints), capture -0.061 ns | whole run on r09; `--only` on r10 |
-| forwarded-clock output hold | no negative slack | r09: -1.71 ns; r10: -1.59 ns (the delay chains were not inserted, see below) | whole run on r09; `--only` on r10 |
-| front-end port skew at slow | 0.75 ns | r09: 2.26 ns; r10: 0.94 ns | whole run on r09; `--only` on r10 |
+| timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load` on the RTL, commit of this README |
+| cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` on the RTL, commit of this README |
+| bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
+| line and branch coverage | at least 90% | coverage check passes over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
+| mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
+| cells | about 32,000 planned | 73,705 logic cells (r09: 72,837) | synthesis of r11 |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r11 |
+| clock-gated flops | at least 90% | 96.67% of 16,777 flops (r09 and r10: 93.17%) | `tests/power/gated_share.sh` on the root-gate RTL's synthesis |
+| idle and one-port power over full load | at most 15% and 38% | r10: 20.4% and 39.6% (idle 21.10 mW, one_port 40.88 mW, full_load 103.35 mW); POWER_R11 | `tests/power/power_ratio.sh`, typical corner |
+| setup, every mode, slow corner | no negative slack | r09: -0.963 ns; r10: -1.365 ns (func), -1.406 ns (mbist); r11: -4.806 ns at global route, from capture-mode hold cells | whole run on r09; `--only` on r10; flow view on r11 |
+| hold, every mode, fast corner | no negative slack | r09: -0.153 ns; r10: -0.052 ns (func), -0.061 ns (capture) | whole run on r09; `--only` on r10 |
+| transmit pad window (output setup and hold) | no negative slack | r10: hold -1.59 ns; r11 after the trees: hold +0.07 to +0.15 ns at fast and setup +0.56 to +0.79 ns at slow on all 12 pins | `--only` on r10; flow view on r11 (placement parasitics) |
+| port skew at the pad registers | 3% of the period | r10: fe_e 0.94 ns, fe_n 0.86 ns (0.75), rmii 0.69 ns (0.6) | `--only` on r10 |
 | antennas | clean | r09: 36 nets; r10: 1 net | whole run on r09; `--only` on r10 |
 | slew and capacitance | within Liberty's limits | r09: 65 and 64 pins; r10: 40 and 55 pins | whole run on r09; `--only` on r10 |
-| utilization | 53% | 52.6% at the floorplan, 64.6% (r09) and 64.1% (r10) final | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| static IR drop | at most 1.6% at full load | VDD 0.50%, VSS 0.42%, fed at the pads' supply bars; ir passes on r10 too | whole sign-off run on r09 |
+| detailed routing violations | none | r09: 0; r10: 2 Metal4 shorts at an SRAM edge (signals now kept 1 um off the SRAMs on Metal4, not yet routed) | r09, r10 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.62%, VSS 0.53% (0.498% and 0.421% at full load) | whole sign-off run on r09 |
 | LVS | clean | pass (23 of 23 items) | whole sign-off run on r09 |
-| DRC | clean | 3 of 15 items pass: fill density (GFil.g, M2.j, M2Fil.h to M5Fil.h) and recommended pad rules (Pad.dR, Pad.fR_*) fail | whole sign-off run on r09 |
-| clock skew, project check | a tenth of each period | clk_core 1.81 ns (r09), 1.49 ns (r10); the other clocks pass | `scripts/check_clocks.tcl` |
-| gate-level bench runs (sign-off gatesim) | all | 18 of 24 items on r10: only the three receiver runs fail, on both netlists | `--only` on r10 |
-| gate-level scan, reset and BIST | pass | scan shift through all 8 chains, reset X check and BIST with a stuck SRAM pass | `tests/gate/*.sh` on the r09 and r10 netlists |
+| DRC | clean | r09: fill density and recommended pad rules fail; with the new fill and 49 um bond pads the kit's density, fill and pad rules pass on the r09 database | whole run on r09; kit decks on the r09 database (`runs/r11_drc.rst`) |
+| gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists) | `--only` on r10 |
+| gate-level scan, reset and BIST | pass | scan shift through 8 chains, reset X check, BIST with a stuck SRAM pass on r10 | `tests/gate/*.sh` |
 
-Open items that bind:
+Open items, each with its best figure and cause:
 
-- The receiver holds lock only where the interpolator phase stays outside
-  about 0.25 to 0.7 of a sample, so any clock offset between the far end and
-  the front end breaks the link (doc/plan.rst, Known limitation; review case
-  C1). Three bench runs fail for this reason, and mutants cannot run.
-- Nothing repairs timing after detailed routing: the ECO stage (`make
-  ECO=1`) did not converge in a new session. Antenna repair now runs in the
-  routing session, where it converges.
-- In r10 `flow/cts.tcl` looked up the new pad buffers by the name that it
-  had given them, `insert_buffer` had appended a number, and the delay
-  chains of the transmit pads were never inserted. The lookup is fixed and
-  checked; on the r10 placement its chains leave hold at fast 0.25 to 0.49 ns
-  short with under 1.2 ns of setup at slow, so delay cells alone cannot
-  close the transmit pads.
-- Idle and one-port power miss their budgets; the clock network carries
-  most of the idle figure (runs/r10_pad_timing.rst compares tree settings).
-- DRC needs a fill of its own (GatPoly and metal density) and bond pads
-  placed for the recommended pad rules.
+- **Receiver limitation C1.** The receiver loses lock where the interpolator
+  phase lies between about 0.2 and 0.7 of a sample, so any far-end clock
+  offset breaks the link. The model shows that an ideal interpolator (a
+  windowed sinc of 64 or 256 samples) and an interpolator fitted to the
+  channel fail the same way, because the channel's content above 20 MHz
+  folds at one sample per symbol (`doc/plan/receive_dsp.rst`,
+  `runs/r11_receiver.rst`). Clearing it needs less content above 20 MHz
+  ahead of the sampler, more than one sample per symbol, or a front-end clock
+  that follows the far end, which is a change to the specification of the
+  front-end interface. Four bench runs, coverage of the full configuration
+  and mutants stay open for this reason.
+- **Trees with root gates.** The root gates are in, but balancing raises the
+  front-end branches to about 9 ns and the RMII branches to 5.5 ns, against
+  5 ns for `clk_core`. Capture-mode hold repair then adds 3,049 buffers whose
+  delay breaks functional setup (-4.8 ns at global route), and RMII outputs
+  miss by up to 1.61 ns (`runs/r11_integrated.rst`).
+- **Timing after routing.** The post-route stage gained 0.83 ns of setup in
+  one round on r10 but raised antenna nets from 1 to 22, and no run has taken
+  it to the end (`runs/r11_post_route.rst`).
+- **Power.** Idle and one-port power miss their budgets in every routed run;
+  the root-gate figures have no routed run yet.
+- **Hand-off.** The views, pinout, scan description and integration notes
+  are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`); there
+  is no database of record for a release.
 
 ## Layout of the repository
 
@@ -105,16 +110,16 @@ This runs, and ends with a line `N passed, N failed`:
 1. `signoff lock`, and `signoff run signoff/punelo.toml --only
    lock,design,bench,mutants` (a verdict of SIGNOFF PARTIAL or OPEN passes;
    the runs in `signoff/pending` are still run and printed). The mutants check
-   needs every run to pass with no mutant on, so it fails while the three
-   receiver runs fail, and its row in `signoff/pending` keeps the step
-   passing. With Verilator 5.046 and Yosys 0.69 the check had also failed
+   needs every run to pass with no mutant on, so it fails while the four
+   runs of receiver limitation C1 fail, and its row in `signoff/pending`
+   keeps the step passing. With Verilator 5.046 and Yosys 0.69 the check had also failed
    full_load with no mutant on, because Yosys wrote the variable part-select
    writes of `cfg`, `rx_buffer` and `tx_buffer` as negative-position selects
-   that Verilator simulated wrongly (SELRANGE). Those writes are now a mask
-   and a shift.
+   that Verilator simulated wrongly (SELRANGE). Those writes now loop over the
+   lanes with a constant select each.
 2. `signoff run signoff/coverage_passing.toml --only coverage`. The coverage
    check of the full configuration gives no figure while runs fail, so this
-   configuration holds the nine passing runs (`designs/punelo_passing.json`);
+   configuration holds the eight passing runs (`designs/punelo_passing.json`);
    the figure is then a lower bound for the whole bench.
 3. Each unit bench, `tests/unit/*/run.sh`.
 4. `make ci-flow`: synthesis through placement with scan stitched and setup
@@ -131,11 +136,11 @@ This runs, and ends with a line `N passed, N failed`:
     make floorplan        # pads, SRAMs, keep-out, power grid, scan flops
     make place            # placement, scan chains, repair, timing reports, picture
     make cts              # clock trees, setup and hold repair, hold in the test modes
-    make route            # global routing with repair and antenna repair, detailed routing
-    make eco              # hold and antenna repair on the routed database (used by the final stage only with ECO=1)
+    make route            # global routing with repair, detailed routing with antenna rounds, post-route repair
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run and the project's checks
-    make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC in build/punelo/views
+    make handoff          # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/punelo/views
+    make handoff-checks   # the views read back: LEF pins, Liberty arcs, netlist, constraints
     make FFE_TAPS=6 synth # another equalizer length, in build/punelo-taps6
 
 `make signoff` runs `signoff run signoff/punelo.toml` on the final database
