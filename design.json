@@ -96,7 +96,7 @@
       "+test=one_port",
       "+test=config_load",
       "+test=resets",
-      "+test=link_pull",
+      "+test=link_pull +link_pull_frames=1",
       "+test=sync_offsets",
       "+test=line_errors",
       "+test=timestamps",

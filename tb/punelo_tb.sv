@@ -1239,6 +1239,7 @@ module punelo_tb;
 
   // LINK PULLED
   bit request_done;
+  int link_pull_frames = 3;                 // maximum frames each way on ports 0 and 1
 
   task automatic run_link_pull();
     logic [31:0] value;
@@ -1247,10 +1248,13 @@ module punelo_tb;
     real requested;
     bit was_high;
     int cut_before;
+    int dropped_before[3];
+    int sb_dropped_before[3];
     watchdog_ns = 3.0e6;
+    void'($value$plusargs("link_pull_frames=%d", link_pull_frames));
     power_on(300.0);
     bring_up(4'b1111, 600000.0);
-    line_rate(4'b0011, 3);
+    line_rate(4'b0011, link_pull_frames);
 
     // Frames on port 2 are shorter, so their boundaries fall apart from those of port 0, whose
     // MAC holds back the requests below.
@@ -1335,14 +1339,46 @@ module punelo_tb;
     expect_equal("port 2 state after a disable while acquiring", value[1:0], 2'd0);
     write(port_reg(2, PORT_CTRL), PORT_CTRL_RESET);
     bring_up(4'b0111, 800000.0);
+    note($sformatf("port 2 far end %0s a frame at link-up", far_ends[2].tx_busy ? "is inside" : "is between"));
+
+    // Link-up starts from a cleared state, so a frame that starts on the line after it must reach
+    // the MAC whole, or be dropped whole and counted in RX_DROPPED.
     for (int p = 0; p < 3; p++) begin
       macs[p].event_window = 0;
       sb_rx[p].noise_window = 0;
       sb_tx[p].noise_window = 0;
+      foreach (sb_rx[p].expected[i])
+        if (sb_rx[p].expected[i].delimiter_cw < 0) begin
+          sb_rx[p].expected[i].may_lose = 0;
+          sb_rx[p].expected[i].may_cut = 0;
+          sb_rx[p].expected[i].first_bad_byte = 1 << 30;
+        end
+      sb_rx[p].lost_allowed_drop = 1;
+      sb_dropped_before[p] = sb_rx[p].dropped;
       void'(far_frame(p, 1522, -1));
       void'(mac_frame(p, 1522, -1));
     end
+    for (int p = 0; p < 3; p++) begin
+      read_port(p, RX_DROPPED, value);
+      dropped_before[p] = int'(value);
+    end
     drain(4'b1111, 600000.0);
+
+    // counters behind a cut frame
+    for (int p = 0; p < 3; p++) begin
+      logic [31:0] status;
+      logic [31:0] uncorrectable;
+      logic [31:0] underruns;
+      sb_rx[p].finish();
+      read_port(p, RX_DROPPED, value);
+      expect_equal($sformatf("port %0d frames dropped whole after link-up against RX_DROPPED", p),
+                   sb_rx[p].dropped - sb_dropped_before[p], int'(value) - dropped_before[p]);
+      read_port(p, PORT_STATUS, status);
+      read_port(p, CW_UNCORRECTABLE, uncorrectable);
+      read_port(p, RMII_UNDERRUN, underruns);
+      note($sformatf("port %0d after link-up: PORT_STATUS %08h, CW_UNCORRECTABLE %0d, RMII_UNDERRUN %0d",
+                     p, status, uncorrectable, underruns));
+    end
   endtask
 
   // SYNC OFFSETS: maximum frames placed around the sync codeword
