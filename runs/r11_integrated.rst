@@ -64,15 +64,24 @@ wires yet, so the figures are low) gives ``clk_core`` insertion from 2.37 to
 Causes
 ------
 
-The branch balancing in ``cts.tcl`` raises every gated branch of a root to
-its latest one. The front-end gated branches reach about 9 ns at slow and the
-``clk_core`` branches about 5 ns:
+The branch balancing in ``cts.tcl`` raises the branches of a root to its
+latest one. On ``clk_core`` that works (gated branches 4.8 to 5.0 ns after
+three rounds). On the front-end and RMII roots the gated branches grew from
+round to round although no buffer went ahead of them, so a buffer put ahead
+of the ungated branch also delays the gated ones there (we have not traced
+how). The front-end gated branches ended at about 9 ns:
 
 .. code-block:: text
 
-    round 3 u_core.g_port\[0\].u_port.u_root_gate_core.u_icg   2860 registers  mean  4.891 ns
-    round 3 u_core.g_port\[0\].u_port.u_root_gate_fe.u_icg      284 registers  mean  9.072 ns
-    round 3 u_core.g_port\[1\].u_port.g_rmii_gated.u_root_gate_rmii.u_icg   157 registers  mean  7.540 ns
+    round 1 u_core.g_port\[0\].u_port.u_root_gate_fe.u_icg      284 registers  mean  4.594 ns   0 buffers ahead
+    round 1 ungated                                             130 registers  mean  3.489 ns   7 buffers ahead
+    round 3 u_core.g_port\[0\].u_port.u_root_gate_fe.u_icg      284 registers  mean  9.072 ns   0 buffers ahead
+    round 1 u_core.g_port\[1\].u_port.g_rmii_gated.u_root_gate_rmii.u_icg   157 registers  mean  5.894 ns   0 buffers ahead
+    round 3 u_core.g_port\[1\].u_port.g_rmii_gated.u_root_gate_rmii.u_icg   157 registers  mean  7.540 ns   0 buffers ahead
+
+The RMII root gates also sit behind a repair buffer (``max_length11476``),
+and a gate output slew of 0.73 ns shows that one ``slgcp_1`` drives the
+first level of its branch.
 
 In capture mode both domains run on ``clk_core`` through the test clock
 muxes, so every path between a front-end flop and a core flop sees about
