@@ -107,12 +107,13 @@ ahead of the test clock mux tree, and their input setup at slow is -0.24 to
 What follows
 ------------
 
-- Bound the front-end and RMII gated branches instead of raising them to the
-  latest branch: the front-end and RMII trees have no core branch to meet in
-  func mode, and in capture mode the crossing paths need only their own hold.
-  Balance each clock's gated branches among themselves, and keep the
-  front-end branches near the ``clk_core`` branches' insertion, so that
-  capture-mode hold falls back toward r10's 282 buffers.
+- Find why the front-end and RMII gated branches follow the buffers put
+  ahead of their ungated branch, and stop the balancing there once the
+  branches agree. Keep the front-end branches near the ``clk_core``
+  branches' insertion, so that capture-mode hold falls back toward r10's 282
+  buffers.
+- Put the RMII root gates straight on the root net, and give each root gate
+  a buffer of its own to drive its branch.
 - Drive the RMII output flops from a shallow branch of their own, as the pad
   registers of the front end already are.
 - If the ``preemph`` crossing still misses its maximum delay once the hold
