@@ -79,9 +79,12 @@ how). The front-end gated branches ended at about 9 ns:
     round 1 u_core.g_port\[1\].u_port.g_rmii_gated.u_root_gate_rmii.u_icg   157 registers  mean  5.894 ns   0 buffers ahead
     round 3 u_core.g_port\[1\].u_port.g_rmii_gated.u_root_gate_rmii.u_icg   157 registers  mean  7.540 ns   0 buffers ahead
 
-The RMII root gates also sit behind a repair buffer (``max_length11476``),
-and a gate output slew of 0.73 ns shows that one ``slgcp_1`` drives the
-first level of its branch.
+The gates are not beside their clock's source in ``4_cts.odb``. Between the
+drive buffer of the front-end test clock mux and the two ``fe_e`` root gates
+stand seven wire-repair buffers (``wire11491`` to ``wire12143``), and the
+RMII gates sit six such buffers past their mux, which itself stands six
+buffers from the ``rmii_ref_clk`` pad. A gate output slew of 0.73 ns shows
+that one ``slgcp_1`` drives the first level of its branch.
 
 In capture mode both domains run on ``clk_core`` through the test clock
 muxes, so every path between a front-end flop and a core flop sees about
@@ -112,8 +115,9 @@ What follows
   branches agree. Keep the front-end branches near the ``clk_core``
   branches' insertion, so that capture-mode hold falls back toward r10's 282
   buffers.
-- Put the RMII root gates straight on the root net, and give each root gate
-  a buffer of its own to drive its branch.
+- Place the test clock muxes, their drive buffers and the root gates
+  together at the clock pad, so that no wire-repair buffer separates them,
+  and give each root gate a buffer of its own to drive its branch.
 - Drive the RMII output flops from a shallow branch of their own, as the pad
   registers of the front end already are.
 - If the ``preemph`` crossing still misses its maximum delay once the hold
