@@ -62,9 +62,12 @@ module rx_deframer (
     wire       window_match = errors <= 5'd2;
 
     // LOCK
+    // A far end can restart its superframe after a relink and keep its codeword boundaries. A sync word
+    // that ends on our codeword boundary while locked makes that codeword 0, so it is never parsed as data.
     wire       acquire = !sync_lock && window_match;
+    wire       restart = sync_lock && window_match && position == CHECK_POS && codeword != 6'd0;
     wire [6:0] pos_now = acquire ? CHECK_POS : position;
-    wire [5:0] cw_now = acquire ? 6'd0 : codeword;
+    wire [5:0] cw_now = (acquire || restart) ? 6'd0 : codeword;
     wire       check = sync_lock && cw_now == 6'd0 && pos_now == CHECK_POS;
     wire       miss = check && !window_match;
     wire       lose = miss && misses == 2'd2;
