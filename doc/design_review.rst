@@ -183,3 +183,8 @@ that shows them.
      - fixed
      - ``tx_buffer`` does not store the byte of a bad last word, so the frame ends with the bytes that the MAC sent whole and then the abort.
      - bench ``test=config_load``. The far-end model requires a frame that the MAC cuts inside a byte to end with abort right after its whole bytes.
+   * - D5
+     - A far end restarts its superframe at a codeword boundary shortly after our port relinks. The deframer ignored the moved sync word, so the decoder parsed that sync codeword as data. Its bytes 0x7B and 0xA1 read as headers with a frame start, which cut the open frame toward the MAC and sent its tail as a new frame. At the old codeword-0 slot a data codeword was taken for the sync codeword and its 43 bytes were lost without a count.
+     - fixed
+     - While locked, a sync word that ends on one of our codeword boundaries makes that codeword 0 and clears the miss count (``rx_deframer``). Positions run on, so the decoder drops nothing in flight. A data codeword that reaches the old codeword-0 slot before the moved sync word still loses its payload, and the plan's deframer rules and ``model/line_code.py`` still describe sync words away from codeword 0 as ignored.
+     - bench ``test=link_pull`` with one frame in place of three on ports 0 and 1, which is not in the committed bench. Port 2's first frame after the relink arrived as 731 and 760 bytes before the fix and whole after it.
