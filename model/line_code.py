@@ -377,8 +377,10 @@ class Deframer:
                 self.misses = 0
                 codeword = 0
                 position = SYNC_SYMBOLS
-        elif codeword == 0 and position == SYNC_SYMBOLS:
+        elif position == SYNC_SYMBOLS and (codeword == 0 or self.window_match):
+            # A sync word on a codeword boundary restarts the superframe count
             if self.window_match:
+                codeword = 0
                 self.misses = 0
             else:
                 self.misses += 1

@@ -140,7 +140,10 @@ bit errors is acted on at the symbol after the sync word, position 16.
 - Unlocked, the first match gives lock, codeword 0 and position 16.
 - Locked, each sync word is checked 6,300 symbols after the previous one,
   whether that one matched or not. A match clears the miss count, and the
-  third miss in a row drops lock. Matches elsewhere are ignored.
+  third miss in a row drops lock. A match at position 16 of any other
+  codeword makes that codeword 0 and clears the miss count, because a far
+  end that restarts its superframe after a relink keeps its codeword
+  boundaries. Matches elsewhere are ignored.
 - A symbol is passed only if lock holds both before and after it. The first
   symbol passed after lock is position 17 of the sync codeword, and after the
   third miss the last one passed is position 15. Every loss of lock therefore
