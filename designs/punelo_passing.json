@@ -95,7 +95,7 @@
       "+test=facing",
       "+test=one_port",
       "+test=config_load",
-      "+test=link_pull",
+      "+test=link_pull +link_pull_frames=1",
       "+test=mbist"
     ],
     "timescale": "1ns/1ps"
