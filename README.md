@@ -27,7 +27,7 @@ from a clean checkout has run on the present commit.
 |---|---|---|---|
 | timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load` on the RTL, commit of this README |
 | cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` on the RTL, commit of this README |
-| bench runs passing on the RTL | all | 7 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1; `link_pull` with one frame cuts a frame after a relink) | `signoff run --only lock,design,bench`, commit of this README |
+| bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
 | cells | about 32,000 planned | 73,705 logic cells (r09: 72,837) | synthesis of r11 |
