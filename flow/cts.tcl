@@ -91,6 +91,25 @@ foreach gate $root_gates {
         lappend root_nets $net
     }
 }
+# The test clock muxes leave the region of the clock and reset logic for their clock input pads,
+# before the root gates are placed beside them. In the region, the front-end select path and the
+# forwarded clock shared a detour of about 3 mm, and the derates on a shared path count in full against
+# the pad timing (0.23 ns at fast). Gates placed beside a mux that moved afterwards sat behind up to
+# seven wire-repair buffers in run r11.
+set test_muxes {fe_e u_pad_fe_e_clk_i fe_n u_pad_fe_n_clk_i rmii u_pad_rmii_ref_clk}
+foreach {clock pad_name} $test_muxes {
+    set mux [$block findInst u_core.u_clk_rst.u_mux_$clock.u_mux]
+    set pad [$block findInst $pad_name]
+    if {$mux eq "NULL" || $pad eq "NULL"} {
+        error "no clock mux or clock pad for $clock"
+    }
+    if {[$mux getGroup] ne "NULL"} {
+        [$mux getGroup] removeInst $mux
+    }
+    $mux setLocation {*}[pad_side_point $pad $core]
+    $mux setPlacementStatus PLACED
+}
+
 set root_points {}
 foreach net $root_nets {
     set driver [net_driver $net]
@@ -115,6 +134,9 @@ foreach inst [concat $root_gates $root_cells] {
     }
     $inst setLocation {*}[dict get $root_points $net]
     $inst setPlacementStatus PLACED
+}
+dict for {net point} $root_points {
+    puts "root point of [$net getName] at [lmap value $point {expr {$value / 1000.0}}] um"
 }
 puts "[llength $root_gates] root gates and [llength $root_cells] enable and synchronizer cells at their clock roots"
 
@@ -169,21 +191,6 @@ foreach inst [$block getInsts] {
 # fall-edge inverters and the mux selects leave the clock net while the trees are built, and get a
 # shallow tree of their own along the pad row afterwards, out of the balancing of the gated branches.
 
-# The front-end test clock muxes leave the region of the clock and reset logic for their clock input
-# pads. In the region, the select path and the forwarded clock shared a detour of about 3 mm, and the
-# derates on a shared path count in full against the pad timing (0.23 ns at fast, run r11).
-foreach edge {e n} {
-    set mux [$block findInst u_core.u_clk_rst.u_mux_fe_$edge.u_mux]
-    set pad [$block findInst u_pad_fe_${edge}_clk_i]
-    if {$mux eq "NULL" || $pad eq "NULL"} {
-        error "no clock mux or clock pad for fe_${edge}_clk"
-    }
-    if {[$mux getGroup] ne "NULL"} {
-        [$mux getGroup] removeInst $mux
-    }
-    $mux setLocation {*}[pad_side_point $pad $core]
-    $mux setPlacementStatus PLACED
-}
 
 set pad_groups {}
 set pad_roots {}
@@ -245,8 +252,8 @@ foreach edge [dict keys $pad_groups] {
 legalize
 # Later legalization moved a test clock mux 1.5 mm away from its pad, so both stay fixed until the
 # end of the stage.
-foreach edge {e n} {
-    [$block findInst u_core.u_clk_rst.u_mux_fe_$edge.u_mux] setPlacementStatus FIRM
+foreach {clock pad_name} $test_muxes {
+    [$block findInst u_core.u_clk_rst.u_mux_$clock.u_mux] setPlacementStatus FIRM
 }
 
 # CLOCK TREES
@@ -700,7 +707,7 @@ check_placement -verbose
 global_connect
 step_done detailed_placement
 
-foreach edge {e n} {
-    [$block findInst u_core.u_clk_rst.u_mux_fe_$edge.u_mux] setPlacementStatus PLACED
+foreach {clock pad_name} $test_muxes {
+    [$block findInst u_core.u_clk_rst.u_mux_$clock.u_mux] setPlacementStatus PLACED
 }
 write_db $out_dir/4_cts.odb
