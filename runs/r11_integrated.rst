@@ -107,6 +107,22 @@ The RMII side of ports 1 to 3 now sits 5.5 ns deep. With the output pad's
 ahead of the test clock mux tree, and their input setup at slow is -0.24 to
 -0.76 ns on several pins.
 
+Trial r11b
+----------
+
+``cts.tcl`` of commit 4a05635 on a copy of r11's ``3_place.odb`` (tree
+stage only, ``NUM_THREADS=8``): the three test clock muxes now go to their
+clock pads before the root gates are placed beside them, and the stage
+prints each root point (``u_core.clk_fe_e`` at 2419.2, 1149.5 um;
+``u_core.clk_rmii`` at 332.64, 473.5 um). Right after placement and a first
+legalization every gate stands there. The ``clk_core`` branches then
+balance at 4.0 to 4.5 ns (r11: 4.8 to 5.0 ns), but the front-end gated
+branches still end at 7.0 to 7.8 ns and the RMII branches at 6.8 to 6.9 ns,
+again without buffers ahead of them, and in the written database the gates
+stand far from their roots again (port 0's ``u_root_gate_fe`` at 1139.0,
+1500.7 um). Which step of the stage moves them was not found in this
+session. The test-mode hold stage and routing were not run on r11b.
+
 What follows
 ------------
 
