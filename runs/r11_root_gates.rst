@@ -117,8 +117,45 @@ Power per group before the change, from the power reports of r10 (build
      - 0.033
      - 103.347
 
-The same split for r09 is 15.862, 5.408 and 0.868 mW on idle. The after
-figures wait for a routed run of this RTL.
+The same split for r09 is 15.862, 5.408 and 0.868 mW on idle.
+
+After the change there is no routed run yet. The figures below come from
+run r11 after the trees and the test-mode hold stage (``4_hold.odb``, commit
+83ba90f), with parasitics estimated from placement, at the typical corner
+(``tests/power/power_ratio.sh 4_hold.v --estimate 4_hold.odb``). They are
+estimates: routed wires will add to every group, most to the clock network.
+The idle window now spans one wake-up burst interval (1,638.4 us), so the
+bursts are in it, against 40 us before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock network
+     - sequential
+     - combinational
+     - standard cells
+     - share of full load
+   * - idle
+     - 7.569
+     - 2.144
+     - 0.471
+     - 10.184
+     - 11.7% (at most 15%)
+   * - one_port
+     - 14.813
+     - 9.566
+     - 4.045
+     - 28.424
+     - 32.6% (at most 38%)
+   * - full_load
+     - 39.052
+     - 32.953
+     - 15.064
+     - 87.068
+     -
+
+The three bench runs passed on that netlist to their ends.
 
 Bench
 -----

@@ -33,7 +33,7 @@ from a clean checkout has run on the present commit.
 | cells | about 32,000 planned | 73,705 logic cells (r09: 72,837) | synthesis of r11 |
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r11 |
 | clock-gated flops | at least 90% | 96.67% of 16,777 flops (r09 and r10: 93.17%) | `tests/power/gated_share.sh` on the root-gate RTL's synthesis |
-| idle and one-port power over full load | at most 15% and 38% | r10: 20.4% and 39.6% (idle 21.10 mW, one_port 40.88 mW, full_load 103.35 mW); POWER_R11 | `tests/power/power_ratio.sh`, typical corner |
+| idle and one-port power over full load | at most 15% and 38% | r10 (routed, extracted): 20.4% and 39.6% (idle 21.10 mW, one_port 40.88 mW, full_load 103.35 mW); r11 with root gates, after the trees with placement parasitics (an estimate): 11.7% and 32.6% (10.18, 28.42 and 87.07 mW) | `tests/power/power_ratio.sh`, typical corner |
 | setup, every mode, slow corner | no negative slack | r09: -0.963 ns; r10: -1.365 ns (func), -1.406 ns (mbist); r11: -4.806 ns at global route, from capture-mode hold cells | whole run on r09; `--only` on r10; flow view on r11 |
 | hold, every mode, fast corner | no negative slack | r09: -0.153 ns; r10: -0.052 ns (func), -0.061 ns (capture) | whole run on r09; `--only` on r10 |
 | transmit pad window (output setup and hold) | no negative slack | r10: hold -1.59 ns; r11 after the trees: hold +0.07 to +0.15 ns at fast and setup +0.56 to +0.79 ns at slow on all 12 pins | `--only` on r10; flow view on r11 (placement parasitics) |
@@ -68,8 +68,10 @@ Open items, each with its best figure and cause:
 - **Timing after routing.** The post-route stage gained 0.83 ns of setup in
   one round on r10 but raised antenna nets from 1 to 22, and no run has taken
   it to the end (`runs/r11_post_route.rst`).
-- **Power.** Idle and one-port power miss their budgets in every routed run;
-  the root-gate figures have no routed run yet.
+- **Power.** Idle and one-port power miss their budgets in every routed run.
+  With the root gates the estimate after the trees meets both (idle 11.7%,
+  one_port 32.6%), but no routed run has confirmed it
+  (`runs/r11_root_gates.rst`).
 - **Hand-off.** The views, pinout, scan description and integration notes
   are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`); there
   is no database of record for a release.
