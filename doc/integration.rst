@@ -30,17 +30,18 @@ Die and pad ring
    * - corner cells
      - 180 x 180 um
    * - bond pads
-     - 70 um square, the kit's bond-pad cell, 1.5 um on each pad's outer pin
+     - 49 um square, the kit's bond-pad cell, 3.5 um outside each pad cell, joined to the pad's outer pin by a 70 um wide strip on Metal3 to TopMetal2
    * - seal ring
      - the kit's, drawn by its own script in the GDS
    * - keep-out
      - 300 um square at the core's north-east corner (see below)
 
-The sizes are derived in ``plan/floorplan.rst``. In run r10 every bond pad is
-centred on the middle of its pad's outer edge and reaches 44.0 um from the die
-edge. The bond pads are being moved for the kit's recommended pad rules, so
-their positions must be taken from the pinout below, which reads them from the
-GDS, and not from this rule.
+The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
+bond-pad positions from the GDS. Its present table comes from run r10, whose
+70 um bond pads sat 1.5 um on each pad's pin and broke the kit's recommended
+pad rules. The 49 um bond pads of ``flow/gds.py`` meet them (opening 25.7 um
+from the seal ring against 25, exit metal 7.5 um against 7.0), and their
+table follows from the next GDS.
 
 Pinout
 ------

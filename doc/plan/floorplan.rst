@@ -56,9 +56,11 @@ Die and pad ring
 From the die edge inwards:
 
 - 112.5 um for the seal ring and the bond pads. The kit's seal ring ends
-  36.4 um inside the die edge, its rules ask 7.5 um from it to a bond pad,
-  and a 70 um bond pad reaches 68.5 um beyond the pad that it sits on
-  (1.5 um of it on the pad's pin).
+  36.4 um inside the die edge. A 49 um bond pad stands 3.5 um outside its
+  pad and is joined to the pad's pin by exit metal, which keeps its opening
+  25.7 um from the seal ring (Pad.dR asks 25 um) and gives 7.5 um of exit
+  metal (Pad.fR asks 7.0 um). A 70 um bond pad would need the pads 20.5 um
+  deeper, which the core ring and the outline do not allow.
 - 180 um of pads. Corners are 180 x 180 um and pads 80 um wide.
 - At least 40 um between the pads and the core for the core ring, which
   takes 28 um. The core origin is rounded up from 332.5 um to the same
