@@ -56,10 +56,10 @@ foreach inst [$block getInsts] {
 set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization + $keepout_side ** 2) / $grid_step) * $grid_step}]
 
 # DIE SIZE
-# The outer 112.5 um hold the seal ring, which ends 36.4 um inside the die edge, the 7.5 um that
-# Pad.d asks between it and a bond pad, and the 68.5 um by which a 70 um bond pad reaches beyond its
-# pad. Pads take the next 180 um, and the core ring lies at least 40 um inside them. The core origin
-# sits on the same 30.24 um grid.
+# The outer 112.5 um hold the seal ring, which ends 36.4 um inside the die edge, and the bond pads
+# with their exit metal (flow/gds.py), whose openings must keep 25 um from it. Pads take the next
+# 180 um, and the core ring lies at least 40 um inside them. The core origin sits on the same 30.24 um
+# grid.
 set pad_offset 112.5
 set pad_depth 180.0
 set ring_margin 40.0
