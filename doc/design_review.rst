@@ -187,7 +187,7 @@ that shows them.
      - An RMII-domain reset in the middle of MAC frames: ``tx_rmii``'s ``tx_en`` pad flop restarts at 0, its sequencer hunts for a delimiter inside the frame, and the frame's tail goes to the line.
      - fixed
      - After a reset the sequencer hunts only once it has seen ``tx_en`` low. The ``tx_en`` pad flop and the new ``idle_seen`` flop have no reset, so an idle inside the reset counts and a request that starts as ``rst_n`` is released is still taken.
-     - bench ``test=resets +rmii_reset_in_frame``; bench ``test=resets`` (requests at the ``rst_n`` release)
+     - bench ``test=resets`` (an RMII reset inside a frame, and requests at the ``rst_n`` release)
    * - D3
      - A MAC frame whose ``tx_en`` falls mid-byte ends with abort on the line but is not counted in TX_UNDERRUN, which counts every frame ended with abort.
      - fixed

@@ -852,12 +852,19 @@ gives that reason. Changes since the freeze:
 - An assertion in ``fe_tx_ddr`` checks that each DDR mux input holds while
   it is shown, which the false path through the mux data inputs rests on.
 
-The bench passed 9 of its 12 runs on the frozen RTL. The
-three runs with a far-end clock offset fail for the receiver limitation
-described above and stand in ``signoff/pending``. With the root-gate change
-it passes 7: ``test=resets`` and ``test=resets +rmii_reset_in_frame`` fail
-as well, since ports 0 and 1 do not relink after the front-end clock stop
-(``runs/r11_root_gates.rst``).
+- ``rx_deframer`` takes a sync word on a codeword boundary while locked as
+  the start of a new superframe. A far end that restarted its superframe
+  after a relink had its sync codeword parsed as data, which cut a frame
+  toward the MAC (review table, D5).
+
+The bench passed 9 of its 12 runs on the frozen RTL. The three runs with a
+far-end clock offset fail for the receiver limitation described above and
+stand in ``signoff/pending``. It now passes 8. ``test=resets`` fails as well,
+because the bench's hold of the front-end clock now starts in the clock's
+high phase at the sign-off seed, which steps the sampling phase by half a
+sample into the same limitation (``runs/r11_root_gates.rst``). The variant
+``+rmii_reset_in_frame`` is part of ``test=resets`` now, and
+``test=link_pull`` runs with one frame on ports 0 and 1.
 
 Unit notes
 ----------
