@@ -259,6 +259,11 @@ foreach {clock pad_name} $test_muxes {
 # CLOCK TREES
 # Fanout is limited to 8 on every net, clock nets too, so leaf clusters hold at most 8 sinks. Buffers
 # of one size every 300 um took a quarter off the clock-network power at equal skew (run r10 placement).
+# The tree builder moved each root gate toward its loads (port 0's front-end gate from its clock pad
+# to the middle of the die in run r11), so the gates stay fixed until the end of the stage.
+foreach gate $root_gates {
+    $gate setPlacementStatus FIRM
+}
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 -dont_use_dummy_load
@@ -709,5 +714,8 @@ step_done detailed_placement
 
 foreach {clock pad_name} $test_muxes {
     [$block findInst u_core.u_clk_rst.u_mux_$clock.u_mux] setPlacementStatus PLACED
+}
+foreach gate $root_gates {
+    $gate setPlacementStatus PLACED
 }
 write_db $out_dir/4_cts.odb
