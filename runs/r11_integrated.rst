@@ -120,8 +120,44 @@ balance at 4.0 to 4.5 ns (r11: 4.8 to 5.0 ns), but the front-end gated
 branches still end at 7.0 to 7.8 ns and the RMII branches at 6.8 to 6.9 ns,
 again without buffers ahead of them, and in the written database the gates
 stand far from their roots again (port 0's ``u_root_gate_fe`` at 1139.0,
-1500.7 um). Which step of the stage moves them was not found in this
-session. The test-mode hold stage and routing were not run on r11b.
+1500.7 um). The tree builder moves them: printed right after ``clock_tree_synthesis``,
+port 0's front-end gate stands at 1139.2, 1496.9 um. Held ``FIRM`` through
+the stage (commit of this record), the gates stay at their roots, and the
+same trial gives, at slow with placement parasitics, before the test-mode
+hold stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11
+     - r11b, gates held
+   * - ``clk_core`` gated branches after balancing
+     - 4.8 to 5.0 ns
+     - 3.1 to 3.4 ns
+   * - front-end gated branches
+     - 8.5 to 9.1 ns
+     - 6.4 to 6.6 ns
+   * - RMII gated branches
+     - 7.3 to 7.6 ns
+     - 5.2 to 5.3 ns
+   * - RMII output setup (worst)
+     - -1.61 ns
+     - +1.37 ns
+   * - receive DDR input setup (worst)
+     - -0.76 ns
+     - +6.34 ns
+   * - transmit output setup (worst)
+     - +0.56 ns
+     - +0.49 ns
+   * - ``clk_core`` setup (worst)
+     - -0.76 ns
+     - -0.83 ns (a clock-gate enable)
+
+The front-end and RMII branches still grow over the rounds without buffers
+ahead of them (front end 3.4 ns after round 1, 6.5 ns after round 3), so
+capture mode will still see about 3 ns between the front-end and core
+branches. The test-mode hold stage and routing were not run on r11b.
 
 What follows
 ------------
