@@ -60,11 +60,14 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration
   and mutants stay open for this reason.
-- **Trees with root gates.** The root gates are in, but balancing raises the
-  front-end branches to about 9 ns and the RMII branches to 5.5 ns, against
-  5 ns for `clk_core`. Capture-mode hold repair then adds 3,049 buffers whose
-  delay breaks functional setup (-4.8 ns at global route), and RMII outputs
-  miss by up to 1.61 ns (`runs/r11_integrated.rst`).
+- **Trees with root gates.** In r11 the tree builder moved the root gates
+  toward their loads, and balancing raised the front-end branches to about
+  9 ns against 5 ns for `clk_core`. Capture-mode hold repair then added 3,049
+  buffers whose delay broke functional setup (-4.8 ns at global route), and
+  RMII outputs missed by 1.61 ns. With the gates held at their roots (trial
+  r11b, tree stage) `clk_core` balances at 3.1 to 3.4 ns and RMII outputs
+  pass (+1.37 ns), but the front-end branches still grow to 6.5 ns over the
+  balancing rounds for a cause not yet found (`runs/r11_integrated.rst`).
 - **Timing after routing.** The post-route stage gained 0.83 ns of setup in
   one round on r10 but raised antenna nets from 1 to 22, and no run has taken
   it to the end (`runs/r11_post_route.rst`).
