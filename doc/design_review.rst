@@ -145,12 +145,12 @@ eased.
      - Changes after the first full pass: a down port sends a sync codeword every 65,536 symbols. With one root gate a port and only the always-on set running, either no burst leaves, so two facing ports never come up, or each burst opens the whole port, which no idle figure contains.
      - serious
      - ``tx_wake_burst`` makes the burst beside the transmit pad flops on the ungated front-end clock, from the precoded codeword of a down port and PORT_CTRL.preemph, so a down port opens no gate for it. It is in the always-on set with 32 flops a port, and it sends for 126 of every 65,536 symbols (``plan.rst``, Power).
-     - ``tests/unit/control`` (``tb_wake_burst``: codes equal to the model's for two preemph values, period, whole bursts only); bench ``test=idle`` counts two bursts a period apart and fails on this branch with one seen (``runs/r11_root_gates.rst``); no bench run has two facing ports start down, and ``idle`` power with bursts waits for the next routed run
+     - ``tests/unit/control`` (``tb_wake_burst``: codes equal to the model's for two preemph values, period, whole bursts only); bench ``test=facing`` (two ports facing each other from power-up link from bursts alone); ``test=idle`` checks the ports after the bursts, and its power window spans one burst interval (estimate after the trees of r11 in ``runs/r11_root_gates.rst``)
    * - F3
      - Changes after the first full pass: ``link_ctrl`` is on ``clk_core``, and a single enable flop on the ``fe_e_clk`` root samples it asynchronously and drives a clock gate.
      - minor
      - ``en_fe_rmii`` passes ``u_sync_root_fe`` or ``u_sync_root_rmii`` beside its gate, then the root enable flop. ``link_ctrl`` drops it 16 cycles before the clear ends, which covers the two stages, the flop and the gate's latch at 25 ns (12 core cycles).
-     - ``signoff/crossings.toml``; ``tb_link_ctrl`` (``far_gate_lead``); bench ``test=link_pull`` passes, ``test=resets`` fails on this branch (``runs/r11_root_gates.rst``); the crossings check has not run on a final netlist of this RTL
+     - ``signoff/crossings.toml``; ``tb_link_ctrl`` (``far_gate_lead``); bench ``test=link_pull`` passes, ``test=resets`` fails through C1 (``runs/r11_root_gates.rst``); the crossings check has not run on a final netlist of this RTL
    * - F6
      - Changes after the first full pass: ``clk_core`` enters on the west edge while each port's always-on ``link_ctrl`` and energy detect sit by the east and north pads, so the always-on tree keeps a trunk across the die.
      - minor

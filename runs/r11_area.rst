@@ -1,7 +1,7 @@
 Run r11: scan order, SRAM channels, Metal4 over the SRAMs and cell area
 ========================================================================
 
-Build ``build-scan``, flow of this branch, ``NUM_THREADS=2`` and
+Build ``build-scan``, flow of commit 0a70250, ``NUM_THREADS=2`` and
 ``ROUTE_THREADS=2``, from the r10 netlist (the one RTL change since then is
 an assertion in ``fe_tx_ddr``) to global routing. Floorplan and placement
 were run a second time with the final ``scan.tcl`` in ``build-scan/fix``,

@@ -3,7 +3,7 @@ Run r11: wire estimates at global route and repair after detailed routing
 
 Build ``build-route``, started from copies of run r10's ``4_hold.odb`` and
 ``5_route.odb`` (flow and RTL of commit 57bed6e up to detailed routing),
-with the global-route and post-route stages of this branch. Timing here is
+with the global-route and post-route stages of commit 50688ad. Timing here is
 the flow's own, with the kit's Liberty files from ``$PDK_ROOT``. Sign-off
 reads the same r10 database 0.16 ns better at slow (func -1.365 ns against
 -1.521 ns here), since its standard-cell Liberty is another copy of the
