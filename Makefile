@@ -77,7 +77,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 # CLOCK TREES, SETUP AND FUNCTIONAL HOLD REPAIR
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
 	$(call inputs_hash,$(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl flow/rc.tcl flow/legalize.tcl flow/cts.tcl \
-		flow/forward.tcl constraints/func.sdc constraints/board.sdc,)
+		flow/forward.tcl constraints/func.sdc constraints/capture.sdc constraints/board.sdc,)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call timed,cts,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \

@@ -267,7 +267,7 @@ foreach gate $root_gates {
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 -dont_use_dummy_load
-foreach {iterm net} [concat $sram_clocks $test_clocks] {
+foreach {iterm net} $sram_clocks {
     $iterm connect $net
 }
 
@@ -433,11 +433,21 @@ foreach {iterm net} $sram_clocks {
     $buffer setPlacementStatus PLACED
 }
 
-# The constraints are read again on the built trees, before any repair.
-read_sdc constraints/func.sdc
-set_false_path -to [get_ports {fe*_txd[*]}]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The constraints are read again on the built trees, before any repair. OpenSTA's network_changed,
+# needed after buffers are inserted (below), also drops the case analysis and the port settings, so
+# the test clock muxes then passed clk_core as well and the front-end branches read 3 ns late.
+proc read_constraints {mode} {
+    sta::network_changed
+    read_sdc constraints/$mode.sdc
+    # Inside a proc, OpenSTA parses the calling line as a list, which a braced pattern breaks.
+    if {$mode eq "func"} {
+        set outputs [get_ports {fe*_txd[*]}]
+        set_false_path -to $outputs
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+read_constraints func
 # Without a limit, a tree buffer drove six timestamp flops of port 3 over a long wire (296 ps of
 # clock-pin slew at typical, run r10).
 repair_clock_nets -max_wire_length 300
@@ -560,12 +570,85 @@ foreach round {1 2 3} {
     }
     # The timing graph is built again after each round. Updated in place, it kept an old level on a
     # lockup latch's data pin and OpenSTA stopped with STA-2300 in the next round.
-    sta::network_changed
-    estimate_parasitics -placement
+    read_constraints func
+}
+step_done branch_balance
+
+# TEST CLOCK FEEDS
+# In the test modes the front-end and RMII trees take clk_core at their muxes, which stand at their
+# clock pads up to 2.9 mm from the clk_core root. Fed through the ungated core branch and its balance
+# buffers, the front-end registers saw clk_core 2.4 ns after the core registers in capture mode (run
+# r11b). Each test input gets its own feed from the root, a strong buffer every 500 um on the straight
+# line to its mux, and then buffers ahead of the mux until the mean arrival of its registers in
+# capture mode comes within a step of the mean over the clk_core registers. At 300 um the front-end
+# registers were still 0.9 to 1.1 ns late (run r12, ten buffers a feed).
+proc clock_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || ([string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[clock_sinks [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N GATE}} {
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $pins
+}
+set feed_step [expr {500 * $dbu}]
+set test_feeds {}
+foreach {iterm net} $test_clocks {
+    set mux [$iterm getInst]
+    if {![dict exists $root_points $net]} {
+        error "test clock input of [$mux getName] came from [$net getName], which is no clock root"
+    }
+    lassign [dict get $root_points $net] root_x root_y
+    lassign [$mux getLocation] mux_x mux_y
+    set count [expr {max(1, int(ceil((abs($mux_x - $root_x) + abs($mux_y - $root_y)) / double($feed_step))))}]
+    set name [regsub {^u_core\.u_clk_rst\.u_mux_(\w+)\.u_mux$} [$mux getName] {\1}]_test_feed
+    set feed_net $net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $strong_buffer ${name}_${index}]
+        [$buffer findITerm A] connect $feed_net
+        set feed_net [odb::dbNet_create $block ${name}_${index}]
+        $feed_net setSigType CLOCK
+        [$buffer findITerm X] connect $feed_net
+        $buffer setLocation [expr {$root_x + ($mux_x - $root_x) * $index / $count}] \
+            [expr {$root_y + ($mux_y - $root_y) * $index / $count}]
+        $buffer setPlacementStatus PLACED
+    }
+    $iterm connect $feed_net
+    dict set test_feeds [$mux getName] $count
 }
 legalize
-estimate_parasitics -placement
-step_done branch_balance
+# All three test inputs came from the clk_core root net.
+set core_root [lindex $test_clocks 1]
+foreach round {1 2} {
+    read_constraints capture
+    set core_mean [mean_arrival [clock_sinks $core_root]]
+    foreach {iterm net} $test_clocks {
+        set mux [$iterm getInst]
+        set mean [mean_arrival [clock_sinks [[$mux findITerm X] getNet]]]
+        if {$core_mean eq "none" || $mean eq "none"} {
+            error "no capture-mode arrival below [$mux getName] or at the clk_core registers"
+        }
+        set count [expr {max(0, int(0.8 * ($core_mean - $mean) / $balance_step))}]
+        puts [format "test feed round %d %-36s %2d feed buffers  mean %6.3f ns  clk_core %6.3f ns  %2d buffers ahead" \
+            $round [$mux getName] [dict get $test_feeds [$mux getName]] $mean $core_mean $count]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$mux getName]/A1] -buffer_name test_balance
+        }
+    }
+}
+legalize
+read_constraints func
+step_done test_clock_feeds
 
 # FORWARDED-CLOCK OUTPUTS
 # Each transmit pad takes its code from a DDR mux that the front-end clock selects, and the forwarded

@@ -86,6 +86,18 @@ proc inst_masters {} {
     return $masters
 }
 
+# Cells that may move are named in free; the others stay where they are while new ones are legalized.
+proc lock_placed {free} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
 # ROUNDS
 # Each round extracts the routed wires, repairs slew, capacitance, setup at the slow corner and hold
 # at the fast corner, legalizes the new and resized cells around the others, and routes the nets
@@ -138,13 +150,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             dict set changed $name $inst
         }
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_placed $changed]
     legalize
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -187,6 +193,27 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
     set violations [llength [lsearch -all [split [exec cat $out_dir/5_2_round${round}_drc.rpt] \n] "violation type*"]]
     puts $report "round $round routed: $violations violations, [check_antennas -report_file $out_dir/5_2_antenna.rpt] antenna nets, [expr {[clock seconds] - $started}] s"
+
+    # ANTENNAS
+    # Rerouted nets broke the ratio again (1 net before and 22 after one round on r10). Diodes go in
+    # beside the gates, and the router mends the touched nets in this session.
+    for {set pass 1} {$pass <= 2 && [check_antennas -report_file $out_dir/5_2_antenna.rpt] > 0} {incr pass} {
+        remove_fillers
+        set locked [lock_placed {}]
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        legalize
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        filler_placement $fillers
+        global_connect
+        set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+        detailed_route -output_drc $out_dir/5_2_round${round}_drc.rpt -droute_end_iter 12 -verbose 1
+        set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+        set violations [llength [lsearch -all [split [exec cat $out_dir/5_2_round${round}_drc.rpt] \n] "violation type*"]]
+        puts $report "round $round antenna pass $pass: $violations violations, [check_antennas -report_file $out_dir/5_2_antenna.rpt] antenna nets, [expr {[clock seconds] - $started}] s"
+        flush $report
+    }
     flush $report
     set routed $out_dir/5_2_round$round.odb
     write_db $routed
