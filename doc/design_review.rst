@@ -203,3 +203,8 @@ that shows them.
      - fixed
      - While locked, a sync word that ends on one of our codeword boundaries makes that codeword 0 and clears the miss count (``rx_deframer``). Positions run on, so the decoder drops nothing in flight. A data codeword that reaches the old codeword-0 slot before the moved sync word still loses its payload, and the plan's deframer rules and ``model/line_code.py`` still describe sync words away from codeword 0 as ignored.
      - bench ``test=link_pull`` with one frame in place of three on ports 0 and 1, which is not in the committed bench. Port 2's first frame after the relink arrived as 731 and 760 bytes before the fix and whole after it.
+   * - D6
+     - Setup at global route in run r12b: -2.640 ns at ``queue_count[3]`` of port 0's ``rx_buffer``, from ``mbist_run_port`` through the buffer's accept term into every state register (1,585 endpoints failing before repair). Run r10's worst 20 paths after routing were ``ctl_up`` into the same term, and run r09's ``mbist_run_port`` to ``rx_fifo_full``.
+     - fixed
+     - ``rx_buffer`` registers its accept term (link up and no march test), so its state follows the two flags a cycle late. The SRAM enable still takes both flags directly, so a down port's SRAM never sees A_MEN. The BIST controller waits eight cycles before the march, which covers the added cycle.
+     - ``tests/unit/datapath`` (all planted errors caught) and the bench (the 15 runs that passed before pass), run r13 for timing

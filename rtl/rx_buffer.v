@@ -50,9 +50,19 @@ module rx_buffer #(
 
     localparam INDEX = index_bits(QUEUE_DEPTH);
 
-    // The functional side runs only while the link is up and no march test is on.
-    wire accept = link_up & ~mbist_run;
+    // The functional side runs only while the link is up and no march test is on. Both flags come
+    // across the die and reached every state register in the same cycle (setup -2.64 ns at global
+    // route, run r12b), so the buffer takes them a cycle late. The SRAM enable still takes them at
+    // once, which keeps A_MEN low on a port that is down.
+    reg  accept;
     wire flush = ~accept;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            accept <= 1'b0;
+        else
+            accept <= link_up & ~mbist_run;
+    end
 
     // STATE
     reg         storing;                          // a frame from the line is being written
@@ -295,7 +305,7 @@ module rx_buffer #(
     end
 
     // SRAM
-    wire sram_men = (write_request | read_request) & accept;
+    wire sram_men = (write_request | read_request) & accept & link_up & ~mbist_run;
 
     sram_512x32 u_sram (
         .clk       (clk),
