@@ -29,5 +29,10 @@ expect_failure gated_share_bypassed_gate "^FAIL gated share 42.86% .*target at l
 expect_failure power_ratio_over_limits "^FAIL standard-cell power .*idle 20.0% .*one_port 45.0%" \
     tests/power/power_ratio.sh --figures tests/cases/power_ratio_over.txt
 
+# The core root gate of port 1 is held open, so a receive FFE flop of that port toggles in the window.
+expect_failure idle_activity_open_gate "^FAIL idle activity: 1 flop and 0 latches outside the always-on set toggle" \
+    tests/power/idle_activity.sh tests/cases/idle_activity_open_gate.v tests/cases/idle_activity_open_gate.vcd \
+    --set tests/cases/idle_activity_open_gate.set
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
