@@ -9,6 +9,8 @@ FLOP = re.compile(r"sg13g2_s?df\w+$")
 LATCH = re.compile(r"sg13g2_dl[hl]\w*$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp\w*$")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)\w*$")
+CLOCK_MUX = re.compile(r"sg13g2_mux2\w*$")
+PAD = re.compile(r"sg13g2_IOPad\w*$")
 OUTPUT_PINS = ("Q", "Q_N")
 
 STATEMENT = re.compile(r"^(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
@@ -108,6 +110,34 @@ def latch_source(cells, drivers, net):
             return None
         net = pins.get("A", "")
     return None
+
+
+# ROOT OF EACH CLOCK
+# A register is gated at the root when the walk back from its clock pin meets a root gate on any
+# branch. Inferred gates and clock muxes are walked through, and the walk ends at a pad.
+def behind_root_gate(cells, drivers, net, memo, walking=()):
+    if net in memo:
+        return memo[net]
+    if net in walking:
+        raise CheckError(f"netlist: clock net {net} is driven through a loop")
+    if net not in drivers:
+        raise CheckError(f"netlist: clock net {net} has no driver")
+    name = drivers[net]
+    cell, pins = cells[name]
+    if CLOCK_GATE.match(cell) and ".u_root_gate_" in name:
+        result = True
+    elif CLOCK_GATE.match(cell):
+        result = behind_root_gate(cells, drivers, pins.get("CLK", ""), memo, walking + (net,))
+    elif PASS_THROUGH.match(cell):
+        result = behind_root_gate(cells, drivers, pins.get("A", ""), memo, walking + (net,))
+    elif CLOCK_MUX.match(cell):
+        result = any([behind_root_gate(cells, drivers, pins.get(pin, ""), memo, walking + (net,)) for pin in ("A0", "A1")])
+    elif PAD.match(cell):
+        result = False
+    else:
+        raise CheckError(f"netlist: clock net {net} is driven by {cell} {name}")
+    memo[net] = result
+    return result
 
 
 # VCD
@@ -221,9 +251,21 @@ def main():
 
     drivers = {}
     for name, (cell, pins) in cells.items():
-        for pin in ("X", "Y", "Q", "Q_N", "GCLK"):
+        for pin in ("X", "Y", "Q", "Q_N", "GCLK", "p2c"):
             if pins.get(pin):
                 drivers[pins[pin]] = name
+    memo = {}
+    ungated = {flop for flop in flops if not behind_root_gate(cells, drivers, cells[flop][1].get("CLK", ""), memo)}
+    named_gated = sorted(set(group_of) - ungated)
+    left_out = sorted(ungated - set(group_of))
+    problems = []
+    if named_gated:
+        problems.append(f"names {plural(len(named_gated), 'flop')} behind a root gate, such as {named_gated[0]}")
+    if left_out:
+        problems.append(f"leaves out {plural(len(left_out), 'flop')} on an ungated root, such as {left_out[0]}")
+    if problems:
+        raise CheckError("the set file " + " and ".join(problems))
+    print(f"always-on set: {len(ungated)} flops on ungated roots, the same as the set file names")
     source_of = {latch: latch_source(cells, drivers, cells[latch][1].get("D", "")) for latch in latches}
 
     # ACTIVITY
