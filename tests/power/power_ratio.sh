@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/power/power_ratio.sh [NETLIST] (--spef SPEF | --extract ODB | --estimate ODB)
+# Usage: tests/power/power_ratio.sh [NETLIST] (--spef SPEF | --extract ODB | --estimate ODB) [--out DIR]
 #        tests/power/power_ratio.sh --figures FIGURES
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,12 +9,14 @@ spef=""
 odb=""
 routed_odb=""
 figures=""
+out_dir=build/power
 while [ $# -gt 0 ]; do
     case $1 in
         --spef) spef=$(realpath -m "$2"); shift 2 ;;
         --extract) routed_odb=$(realpath -m "$2"); shift 2 ;;
         --estimate) odb=$(realpath -m "$2"); shift 2 ;;
         --figures) figures=$(realpath -m "$2"); shift 2 ;;
+        --out) out_dir=$(realpath -m "$2"); shift 2 ;;
         -*) echo "FAIL unknown option $1"; exit 1 ;;
         *) netlist=$1; shift ;;
     esac
@@ -44,7 +46,6 @@ length_us=40
 threads=2
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-out_dir=build/power
 mkdir -p "$out_dir"
 export TMPDIR=/tmp
 
