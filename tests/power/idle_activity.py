@@ -249,6 +249,7 @@ def main():
     if wrong:
         raise CheckError(f"the set file does not fit the netlist: {', '.join(wrong)}")
 
+    # SET AGAINST THE CLOCK ROOTS
     drivers = {}
     for name, (cell, pins) in cells.items():
         for pin in ("X", "Y", "Q", "Q_N", "GCLK", "p2c"):
@@ -266,6 +267,7 @@ def main():
     if problems:
         raise CheckError("the set file " + " and ".join(problems))
     print(f"always-on set: {len(ungated)} flops on ungated roots, the same as the set file names")
+
     source_of = {latch: latch_source(cells, drivers, cells[latch][1].get("D", "")) for latch in latches}
 
     # ACTIVITY
@@ -277,11 +279,12 @@ def main():
             if not scopes:
                 raise CheckError(f"VCD: no cell scopes under {arguments.scope}")
             outputs = {}
+            gate_set = set(gates)
             for name in flops + latches + gates:
                 pins = scopes.get(name)
                 if pins is None:
                     raise CheckError(f"VCD: {name} is not in the dump")
-                wanted = ("GCLK",) if name in gates else OUTPUT_PINS
+                wanted = ("GCLK",) if name in gate_set else OUTPUT_PINS
                 outputs[name] = [pins[pin] for pin in wanted if pin in pins and pin in cells[name][1]]
                 if not outputs[name]:
                     raise CheckError(f"VCD: no output pin of {name} in the dump")
