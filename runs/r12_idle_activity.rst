@@ -2,19 +2,21 @@ Run r12: idle activity against the always-on set
 ================================================
 
 The plan says that in ``idle`` only the always-on set runs: 1,746 flops on
-clock roots that no root gate stops. We checked that claim on the idle dump
-of the r11 power estimate, made on the r11 netlist after the trees and the
-test-mode hold stage (``4_hold.v``, flow of commit 83ba90f, recorded in
-``runs/r11_root_gates.rst``). That dump is the bench run ``idle`` with
-``+power_dump``, seed 1, from 20.428 to 1,658.828 us, which is one wake-up
-burst interval. The same simulator ran ``idle`` to ``BENCH PASS`` with no
-error. Parasitics do not change which registers toggle, so the placement
-estimate of that run has no bearing here.
+clock roots that no root gate stops. We checked that claim on the r11
+netlist after the trees and the test-mode hold stage (``4_hold.v``, flow of
+commit 83ba90f, recorded in ``runs/r11_root_gates.rst``). The power runs
+were repeated on a copy of it with the bench of commit 565866a, in a folder
+of their own::
 
-The check is ``tests/power/idle_activity.sh``, on copies of the netlist and
-the dump::
+    tests/power/power_ratio.sh 4_hold.v --estimate 4_hold.odb --out power-r11
+    tests/power/idle_activity.sh 4_hold.v power-r11/idle/activity.vcd
 
-    tests/power/idle_activity.sh 4_hold.v activity.vcd
+The idle dump is the bench run ``idle`` with ``+power_dump``, seed 1, from
+20.428 to 1,658.828 us, which is one wake-up burst interval, and the run
+without the dump ended in ``BENCH PASS``. It is identical byte for byte to
+the dump of the r11 power estimate, and the power figures repeat (idle
+10.184 mW, 11.7% of full load, an estimate). Parasitics do not change which
+registers toggle, so the placement estimate has no bearing on the listing.
 
 It walks the clock pin of every flop back to a root gate or a pad, and
 fails unless ``tests/power/idle_activity.set`` names exactly the flops that
@@ -147,10 +149,9 @@ The plan's table was left as it stands.
 What was not run
 ----------------
 
-- No new simulation was made for this record. The dump comes from the r11
-  power estimate, with the bench as it stood for that run.
-- The final netlist does not exist yet for a netlist with root gates, so
-  the check has not run on ``6_final.v``.
+- No final netlist with root gates exists yet, so the check has not run on
+  ``6_final.v``. The flow of run r12 stopped in the tree stage, so its
+  netlist was not checked either.
 - One seed and one window were checked. Activity before the window (reset
   and the first register accesses) is not covered.
 - A flop whose clock runs while its data is constant shows no output edge.
