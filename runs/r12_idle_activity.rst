@@ -150,8 +150,7 @@ What was not run
 ----------------
 
 - No final netlist with root gates exists yet, so the check has not run on
-  ``6_final.v``. The flow of run r12 stopped in the tree stage, so its
-  netlist was not checked either.
+  ``6_final.v``, and no netlist of a later flow run was available.
 - One seed and one window were checked. Activity before the window (reset
   and the first register accesses) is not covered.
 - A flop whose clock runs while its data is constant shows no output edge.
