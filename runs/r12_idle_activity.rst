@@ -18,10 +18,10 @@ the dump of the r11 power estimate, and the power figures repeat (idle
 10.184 mW, 11.7% of full load, an estimate). Parasitics do not change which
 registers toggle, so the placement estimate has no bearing on the listing.
 
-It walks the clock pin of every flop back to a root gate or a pad, and
-fails unless ``tests/power/idle_activity.set`` names exactly the flops that
-meet no root gate. It then counts the output edges of every flop, lockup
-latch and clock gate over the dump.
+The idle activity check walks the clock pin of every flop back to a root
+gate or a pad, and fails unless ``tests/power/idle_activity.set`` names
+exactly the flops that meet no root gate. It then counts the output edges
+of every flop, lockup latch and clock gate over the dump.
 
 Result
 ------
