@@ -157,7 +157,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/fill.py
 # The whole sign-off run on the final database and GDS, then the project's own checks on the final
 # netlist and database. Every step runs even after a failure; the summary lists each with its verdict.
 SIGNOFF_OUT := build/signoff/punelo
-PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio final_floorplan clocks
+PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio idle_activity final_floorplan clocks
 
 SIGNOFF_FLAGS ?=
 
@@ -174,6 +174,7 @@ project-checks: $(BUILD)/6_final.gds
 			scan_shift|reset_xcheck|bist) command="bash tests/gate/$$check.sh $(BUILD)/6_final.v" ;; \
 			gated_share) command="bash tests/power/gated_share.sh $(BUILD)/6_final.v" ;; \
 			power_ratio) command="bash tests/power/power_ratio.sh $(BUILD)/6_final.v --extract $(BUILD)/6_final.odb" ;; \
+			idle_activity) command="bash tests/power/idle_activity.sh $(BUILD)/6_final.v build/power/idle/activity.vcd" ;; \
 			final_floorplan) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl" ;; \
 			clocks) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl" ;; \
 		esac; \

@@ -766,7 +766,7 @@ sends codes for 126 of every 65,536 symbols, a duty of 0.19%. Everything
 else of a down port, 15,031 flops over the four ports, ``mbist`` and ports
 1-3's RMII sides, is behind a closed root gate in ``idle``. Over the idle
 window on the r11 netlist after the trees, 756 flops of the set toggle and
-no flop or latch outside it does (run r12, ``runs/r12_idle_activity.rst``).
+no flop or latch outside it does (``runs/r11_idle_activity.rst``).
 
 Test
 ----

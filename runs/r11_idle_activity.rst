@@ -1,4 +1,4 @@
-Run r12: idle activity against the always-on set
+Run r11: idle activity against the always-on set
 ================================================
 
 The plan says that in ``idle`` only the always-on set runs: 1,746 flops on
