@@ -43,7 +43,8 @@ runs="full_load one_port idle"
 declare -A load=([full_load]=1111 [one_port]=0001 [idle]=0000)
 settle_us=20
 length_us=40
-threads=2
+# Simulator build and runs; the result does not depend on the count.
+threads=${POWER_THREADS:-2}
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out_dir"
