@@ -614,7 +614,8 @@ foreach {iterm net} $test_clocks {
     set name [regsub {^u_core\.u_clk_rst\.u_mux_(\w+)\.u_mux$} [$mux getName] {\1}]_test_feed
     set feed_net $net
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $strong_buffer ${name}_${index}]
+        # Verilator refuses an instance named like a net, so buffer and net names differ.
+        set buffer [odb::dbInst_create $block $strong_buffer ${name}_buffer_${index}]
         [$buffer findITerm A] connect $feed_net
         set feed_net [odb::dbNet_create $block ${name}_${index}]
         $feed_net setSigType CLOCK
