@@ -61,7 +61,21 @@ proc measure {label} {
     puts $line
     puts $report $line
     flush $report
-    return [list $setup_wns $setup_count $hold_wns $hold_count]
+    return [list $setup_wns $setup_count $hold_wns $hold_count \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# A database is better with more setup slack, or with setup within 10 ps and fewer misses of any kind.
+# Judged on setup alone, run r12b kept its routed database and dropped a round that had cleared the
+# hold miss and 21 slew and capacitance pins.
+proc better {after before} {
+    lassign $after setup_after setup_count_after hold_after hold_count_after slew_after cap_after
+    lassign $before setup_before setup_count_before hold_before hold_count_before slew_before cap_before
+    if {abs($setup_after - $setup_before) > 0.01} {
+        return [expr {$setup_after > $setup_before}]
+    }
+    return [expr {$setup_count_after + $hold_count_after + $slew_after + $cap_after \
+        < $setup_count_before + $hold_count_before + $slew_before + $cap_before}]
 }
 
 # Pins of every signal net, so that a net whose pins change can be found after the repair.
@@ -101,26 +115,26 @@ proc lock_placed {free} {
 # ROUNDS
 # Each round extracts the routed wires, repairs slew, capacitance, setup at the slow corner and hold
 # at the fast corner, legalizes the new and resized cells around the others, and routes the nets
-# whose pins changed. Rounds stop when one gains less than 20 ps of setup and clears no endpoint. In
-# a new session the router redoes pin access for the whole design (25 minutes at four threads on
-# r10), so two rounds are the limit.
+# whose pins changed. Rounds stop when one is no better than the one before. In a new session the
+# router redoes pin access for the whole design (25 minutes at four threads on r10), so two rounds
+# are the limit.
 set max_rounds 2
 set previous {}
 set routed $out_dir/5_route.odb
 set best $routed
+set best_figures {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
     extract $routed 5_2_round$round
     set figures [measure "round $round extracted"]
-    if {$previous ne ""} {
-        lassign $previous setup_before count_before
-        lassign $figures setup_after count_after
-        if {$setup_after > $setup_before} {
-            set best $routed
-        }
-        if {$setup_after - $setup_before < 0.02 && $count_after >= $count_before} {
-            puts $report "round $round gained too little, stopping"
-            break
-        }
+    if {$best_figures eq ""} {
+        set best_figures $figures
+    } elseif {[better $figures $best_figures]} {
+        set best $routed
+        set best_figures $figures
+    }
+    if {$previous ne "" && ![better $figures $previous]} {
+        puts $report "round $round gained nothing, stopping"
+        break
     }
     set previous $figures
     if {[lindex $figures 0] >= 0 && [lindex $figures 2] >= 0 \
@@ -221,12 +235,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 if {$round > $max_rounds} {
     extract $routed 5_2_final
     set figures [measure "after round $max_rounds"]
-    if {[lindex $figures 0] > [lindex $previous 0]} {
+    if {[better $figures $best_figures]} {
         set best $routed
     }
 }
 
-# A round whose routes lost setup is dropped, and the database before it is kept.
+# A round that made the database worse is dropped, and the best one before it is kept.
 puts $report "kept [file tail $best]"
 close $report
 file copy -force $best $out_dir/5_2_post_route.odb
