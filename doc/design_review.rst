@@ -125,12 +125,12 @@ eased.
      - The forwarded transmit clock leaves through the same mux as its data, so the pads need data to change 1.0 to 7.5 ns after each edge; measured hold was short by 1.5 to 1.8 ns at fast with 3.9 to 4.3 ns of setup at slow, more than a delay chain can take (see F1).
      - serious
      - Losses cut first, then a delay chosen per pin (change A5, F1).
-     - sign-off output setup at slow and hold at fast on all 12 transmit pins
+     - sign-off output setup at slow and hold at fast on all 12 transmit pins: run r12b, hold +0.035 ns at fast and setup +0.588 ns at slow (``--only`` on the final database, ``runs/r12_routed.rst``)
    * - F1
      - A pin 1.8 ns short of hold at fast needs 7 delay cells, which add 4.48 ns at slow against 4.3 ns of setup slack; with 5% derates a cell spreads 2.72 times, and the measured pins allow only 2.17 to 2.87.
      - serious
      - At least 0.3 ns of loss is cut at fast before any delay (same pad and pre-driver, one ungated buffer for the data and clock muxes of an edge); the closure condition is stated per pin in ``plan.rst``.
-     - sign-off output setup at slow and hold at fast on all 12 transmit pins
+     - sign-off output setup at slow and hold at fast on all 12 transmit pins: run r12b passes with seven delay cells a pin (hold +0.035 ns, setup +0.588 ns). The 0.3 ns loss cut was not reached, and the chain puts the pins 2.174 ns past the tester strobe in shift and capture (``runs/r12_routed.rst``)
    * - F4
      - Balancing the ungated receive DDR branch with the gated front-end branches would grow its insertion by the gate and branch depth, which comes off the receive hold window.
      - minor

@@ -115,4 +115,31 @@ did not reach.
      - -
      - kit density and pad rules clean on the r09 GDS with the new fill
      - -
-     - r11_receiver.rst, r11_root_gates.rst, r11_clocks.rst, r11_post_route.rst, r11_area.rst, r11_drc.rst, r11_handoff.rst
+     - r11_receiver.rst, r11_root_gates.rst, r11_clocks.rst, r11_post_route.rst, r11_area.rst, r11_drc.rst, r11_handoff.rst, r11_idle_activity.rst
+   * - r12
+     - test clock feeds and constraints read again in the tree stage; stopped in the tree stage by an edit of ``cts.tcl`` during the run (build ``punelo-r12``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 73,615 logic cells
+     - r12_clocks.rst
+   * - r12b
+     - routed, post-route stage, GDS (build ``punelo-r12b``, flow and RTL of commit 616e5de); sign-off ``--only`` on the final database
+     - +0.258 (func); capture hold -0.395, mbist setup -0.336, test-mode output setup of the transmit pins -2.174
+     - 0 (func)
+     - +0.022 at fast (func); transmit pins +0.035 at fast
+     - 0 at global route (7.96 m)
+     - 0 router violations; 0 antenna nets; DRC deck not run
+     - utilization 61.8% final; idle 9.8% and one_port 31.6% of full-load power
+     - r12_clocks.rst, r12_routed.rst
+   * - r13
+     - as r12b with review row D6 (commit 00a14dc), ``NUM_THREADS=6``; reached detailed routing in this record
+     - -4.029 at global route before repair, -1.019 after
+     - -84.69 after repair
+     - +0.007 at fast after repair
+     - 0 at global route
+     - -
+     - 73,656 logic cells
+     - r12_routed.rst

@@ -10,18 +10,18 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r09_final.png" width="480" alt="Routed chip, run r09">
+<img src="runs/r12b_final.png" width="480" alt="Routed chip, run r12b">
 
 The design is **not signed off**. The last whole sign-off run is the one on
 run r09 (build `punelo`, flow of commit 89599cd, run from commit d693a8a,
-`runs/signoff.csv`); it ended SIGNOFF FAIL on drc and record, with the other
-misses in `signoff/pending`. Since then the RTL has changed for the root
-clock gates (with energy detect and the wake-up burst in the front-end clock)
-and for lane loops that let the mutants check simulate; the flow has new
-trees, scan order, post-route repair, fill and bond pads. Run r11 took all of
-it to global routing and was stopped there (`runs/r11_integrated.rst`); the
-other r11 records are trials on the r10 and r09 databases. No `make signoff`
-from a clean checkout has run on the present commit.
+`runs/signoff.csv`); it ended SIGNOFF FAIL on drc and record. The newest
+routed chip is run r12b (flow and RTL of commit 616e5de, `runs/r12_routed.rst`),
+the first with the root clock gates, judged by `signoff run --only` on its
+final database: functional setup and hold and the transmit pad window pass
+at every corner there, and idle and one-port power meet their budgets. Its
+RTL lacks one later change (review row D6), which run r13 carries. No
+`make signoff` from a clean checkout has run on the present commit, so there
+is no database of record and no release.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -30,22 +30,25 @@ from a clean checkout has run on the present commit.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,705 logic cells (r09: 72,837) | synthesis of r11 |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r11 |
-| clock-gated flops | at least 90% | 96.67% of 16,777 flops (r09 and r10: 93.17%) | `tests/power/gated_share.sh` on the root-gate RTL's synthesis |
-| idle and one-port power over full load | at most 15% and 38% | r10 (routed, extracted): 20.4% and 39.6% (idle 21.10 mW, one_port 40.88 mW, full_load 103.35 mW); r11 with root gates, after the trees with placement parasitics (an estimate): 11.7% and 32.6% (10.18, 28.42 and 87.07 mW) | `tests/power/power_ratio.sh`, typical corner |
-| setup, every mode, slow corner | no negative slack | r09: -0.963 ns; r10: -1.365 ns (func), -1.406 ns (mbist); r11: -4.806 ns at global route, from capture-mode hold cells | whole run on r09; `--only` on r10; flow view on r11 |
-| hold, every mode, fast corner | no negative slack | r09: -0.153 ns; r10: -0.052 ns (func), -0.061 ns (capture) | whole run on r09; `--only` on r10 |
-| transmit pad window (output setup and hold) | no negative slack | r10: hold -1.59 ns; r11 after the trees: hold +0.07 to +0.15 ns at fast and setup +0.56 to +0.79 ns at slow on all 12 pins | `--only` on r10; flow view on r11 (placement parasitics) |
-| port skew at the pad registers | 3% of the period | r10: fe_e 0.94 ns, fe_n 0.86 ns (0.75), rmii 0.69 ns (0.6) | `--only` on r10 |
-| antennas | clean | r09: 36 nets; r10: 1 net | whole run on r09; `--only` on r10 |
-| slew and capacitance | within Liberty's limits | r09: 65 and 64 pins; r10: 40 and 55 pins | whole run on r09; `--only` on r10 |
-| detailed routing violations | none | r09: 0; r10: 2 Metal4 shorts at an SRAM edge (signals now kept 1 um off the SRAMs on Metal4, not yet routed) | r09, r10 |
+| cells | about 32,000 planned | 73,656 logic cells (r09: 72,837) | synthesis of r13, commit 00a14dc |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r12b and r13 |
+| clock-gated flops | at least 90% | 96.67% of 16,777 flops | `tests/power/gated_share.sh` on the final netlist of r12b |
+| idle and one-port power over full load | at most 15% and 38% | 9.8% and 31.6% (idle 8.57 mW, one_port 27.61 mW, full_load 87.33 mW; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r12b, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the r11 netlist (`runs/r11_idle_activity.rst`) |
+| setup, every mode, slow corner | no negative slack | r12b: func +0.258 ns; mbist -0.336 ns (2 endpoints); transmit pins in shift and capture -2.174 ns (r10 func -1.365 ns) | `--only` on r12b |
+| hold, every mode, fast corner | no negative slack | r12b: func +0.022 ns; capture and mbist -0.160 ns at fast, -0.395 ns at slow (19 to 21 endpoints) | `--only` on r12b |
+| transmit pad window (output setup and hold) | no negative slack | r12b: hold +0.035 ns at fast, setup +0.588 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r12b |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r12b: fe_e 0.756 ns, fe_n 0.840 ns, rmii 0.427 ns at slow | `--only` on r12b |
+| clock-pin slew | 150 ps at typical | r12b: 167 ps on 3 pins (r10: 296 ps on 18) | `--only` on r12b |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r12b: 1.588 ns (2.386 to 3.974 ns) | `scripts/check_clocks.tcl` on r12b |
+| antennas | clean | r12b: 0 nets (r09: 36, r10: 1) | `--only` on r12b |
+| slew, capacitance and fanout | within Liberty's limits | r12b: 57, 13 and 19 pins (r10: 40, 55 and 0) | `--only` on r12b |
+| detailed routing violations | none | r12b: 0 | r12b |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.62%, VSS 0.53% (0.498% and 0.421% at full load) | whole sign-off run on r09 |
 | LVS | clean | pass (23 of 23 items) | whole sign-off run on r09 |
-| DRC | clean | r09: fill density and recommended pad rules fail; with the new fill and 49 um bond pads the kit's density, fill and pad rules pass on the r09 database | whole run on r09; kit decks on the r09 database (`runs/r11_drc.rst`) |
-| gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists) | `--only` on r10 |
-| gate-level scan, reset and BIST | pass | scan shift through 8 chains, reset X check, BIST with a stuck SRAM pass on r10 | `tests/gate/*.sh` |
+| DRC | clean | r09: fill density and recommended pad rules fail; with the new fill and 49 um bond pads the kit's density, fill and pad rules pass on the r09 database; not run on r12b | whole run on r09; kit decks on the r09 database (`runs/r11_drc.rst`) |
+| gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run on r12b | `--only` on r10 |
+| gate-level scan, reset and BIST | pass | scan shift through 8 chains, reset X check, BIST with a stuck SRAM pass on r10; not run on r12b | `tests/gate/*.sh` |
 
 Open items, each with its best figure and cause:
 
@@ -60,24 +63,22 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration
   and mutants stay open for this reason.
-- **Trees with root gates.** In r11 the tree builder moved the root gates
-  toward their loads, and balancing raised the front-end branches to about
-  9 ns against 5 ns for `clk_core`. Capture-mode hold repair then added 3,049
-  buffers whose delay broke functional setup (-4.8 ns at global route), and
-  RMII outputs missed by 1.61 ns. With the gates held at their roots (trial
-  r11b, tree stage) `clk_core` balances at 3.1 to 3.4 ns and RMII outputs
-  pass (+1.37 ns), but the front-end branches still grow to 6.5 ns over the
-  balancing rounds for a cause not yet found (`runs/r11_integrated.rst`).
-- **Timing after routing.** The post-route stage gained 0.83 ns of setup in
-  one round on r10 but raised antenna nets from 1 to 22, and no run has taken
-  it to the end (`runs/r11_post_route.rst`).
-- **Power.** Idle and one-port power miss their budgets in every routed run.
-  With the root gates the estimate after the trees meets both (idle 11.7%,
-  one_port 32.6%), but no routed run has confirmed it
-  (`runs/r11_root_gates.rst`).
-- **Hand-off.** The views, pinout, scan description and integration notes
-  are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`); there
-  is no database of record for a release.
+- **Test-mode timing.** Nothing repairs hold in capture and mbist mode after
+  the trees, so 19 to 21 crossings from port 3's front-end domain miss by up
+  to 0.395 ns on the routed chip. The seven delay cells that close the
+  transmit window in func mode put the transmit pins 2.174 ns past the
+  tester's strobe in shift and capture (`runs/r12_routed.rst`).
+- **Clock spread.** `clk_core` registers spread over 1.588 ns, because one
+  gated branch spreads by up to 1.74 ns inside itself after the trees
+  (`runs/r12_clocks.rst`). Port skew on the front-end clocks is 6 and 90 ps
+  over its limit at slow.
+- **Slew, capacitance and fanout.** 57, 13 and 19 pins on r12b, led by the
+  scan-enable inputs of port 1's root enable registers.
+- **Final utilization** 61.8% against 53% +- 5% (`check_floorplan.tcl`),
+  from trees, hold buffers and repair.
+- **Views and hand-off.** The views, pinout, scan description and integration
+  notes are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`);
+  there is no database of record for a release.
 
 ## Layout of the repository
 
