@@ -574,6 +574,105 @@ foreach round {1 2 3} {
 }
 step_done branch_balance
 
+# LEAF BALANCE
+# Wire repair buffers the long tree nets unevenly, and the trees below the inner clock gates start no
+# earlier than the registers beside them, so the registers of one gated branch still spread over 1.9 ns
+# after the branch balance (port 2 core, run r13 placement). Each clock gets a window that ends at its
+# latest register and spans 0.6 of its skew limit (a tenth of its period). Walking down from the root,
+# a subtree whose registers all lie before the end of the window, and some before its start, gets buffers
+# ahead of it, so that a whole early subtree shares one chain. The clk_core registers then spread over
+# 0.70 ns instead of 2.33 ns, for 434 buffers (run r13 placement).
+# SRAM clock pins count as registers here, as they do in the clock check. Their lead on the A_DOUT flops
+# falls to 0.03 to 0.30 ns, and the read paths keep 0.86 ns of setup slack at slow.
+proc register_window {net} {
+    set low ""
+    set high ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set pin $name/[[$iterm getMTerm] getName]
+        if {[string match *_pad_clock_buffer $name]} continue
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_*lgcp_* $master]} {
+            set below {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set below [register_window [$output getNet]]
+                }
+            }
+            if {[llength $below] == 0} continue
+            dict set ::windows $pin $below
+            lassign $below pin_low pin_high
+        } elseif {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] in {CLK GATE_N GATE}} {
+            set pin_low [mean_arrival [list $pin]]
+            if {$pin_low eq "none"} continue
+            set pin_high $pin_low
+            set ::window_register $pin
+        } else {
+            continue
+        }
+        set low [expr {$low eq "" ? $pin_low : min($low, $pin_low)}]
+        set high [expr {$high eq "" ? $pin_high : max($high, $pin_high)}]
+    }
+    return [expr {$low eq "" ? {} : [list $low $high]}]
+}
+proc delay_early {net shift start end} {
+    set added 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $::windows $pin]} continue
+        lassign [dict get $::windows $pin] low high
+        set low [expr {$low + $shift}]
+        set high [expr {$high + $shift}]
+        if {$low >= $start} continue
+        set count [expr {max(0, int(min($start - $low, 0.8 * ($end - $high)) / $::balance_step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -buffer_name leaf_balance
+        }
+        incr added $count
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                incr added [delay_early [$output getNet] [expr {$shift + $count * $::balance_step}] $start $end]
+            }
+        }
+    }
+    return $added
+}
+set leaf_windows {}
+foreach round {1 2 3} {
+    foreach net $root_nets {
+        set windows {}
+        lassign [register_window $net] low high
+        if {$low eq ""} continue
+        if {![dict exists $leaf_windows $net]} {
+            set clock [lindex [get_property [get_pins $window_register] clocks] 0]
+            set width [expr {0.6 * [get_property $clock period] / 10.0}]
+            dict set leaf_windows $net [list [expr {$high - $width}] $high]
+        }
+        lassign [dict get $leaf_windows $net] start end
+        set added [delay_early $net 0.0 $start $end]
+        puts [format "leaf round %d %-24s registers %6.3f to %6.3f ns  window %6.3f to %6.3f ns  %3d buffers ahead" \
+            $round [$net getName] $low $high $start $end $added]
+    }
+    # Legalization spreads a chain that was inserted at one point, which slows it. Legalized once at the
+    # end, with chains that filled the whole room before the end of the window, the latest clk_core
+    # register moved from 5.21 ns before the last round to 5.67 ns (trial on the run r13 placement). A
+    # chain now takes at most 0.8 of that room, and each round measures legalized chains.
+    legalize
+    read_constraints func
+}
+foreach net $root_nets {
+    set windows {}
+    lassign [register_window $net] low high
+    if {$low ne ""} {
+        puts [format "leaf balance %-24s registers %6.3f to %6.3f ns" [$net getName] $low $high]
+    }
+}
+step_done leaf_balance
+
 # TEST CLOCK FEEDS
 # In the test modes the front-end and RMII trees take clk_core at their muxes, which stand at their
 # clock pads up to 2.9 mm from the clk_core root. Fed through the ungated core branch and its balance
