@@ -450,7 +450,12 @@ proc read_constraints {mode} {
 read_constraints func
 # Without a limit, a tree buffer drove six timestamp flops of port 3 over a long wire (296 ps of
 # clock-pin slew at typical, run r10).
+# The repair may use buf_8 and buf_16 only. With buf_2 and buf_4 among its 746 buffers (up to 0.22 ns a
+# stage), the latest clk_core register came 0.39 ns later and the leaf balance below took 434 buffers
+# instead of 334 (run r13 placement).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 repair_clock_nets -max_wire_length 300
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 legalize
 step_done legalization
 
@@ -581,9 +586,9 @@ step_done branch_balance
 # latest register and spans 0.6 of its skew limit (a tenth of its period). Walking down from the root,
 # a subtree whose registers all lie before the end of the window, and some before its start, gets buffers
 # ahead of it, so that a whole early subtree shares one chain. The clk_core registers then spread over
-# 0.70 ns instead of 2.33 ns, for 434 buffers (run r13 placement).
+# 0.69 ns instead of 2.33 ns, for 334 buffers (run r13 placement).
 # SRAM clock pins count as registers here, as they do in the clock check. Their lead on the A_DOUT flops
-# falls to 0.03 to 0.30 ns, and the read paths keep 0.86 ns of setup slack at slow.
+# falls to -0.01 to 0.25 ns, and the read paths keep 0.83 ns of setup slack at slow.
 proc register_window {net} {
     set low ""
     set high ""
