@@ -6,7 +6,7 @@ After the trees of run r13 the ``clk_core`` registers spread from 3.02 to
 The branch balance had brought the branch means within 4.14 to 4.35 ns, so
 nearly all of the spread lay inside single gated branches. We reran the tree
 stage and the test-mode hold stage on a copy of the r13 placement (commit
-00a14dc, ``make cts NUM_THREADS=2``), three times, and read each result with
+00a14dc, ``make cts NUM_THREADS=2``), four times, and read each result with
 ``scripts/check_clocks.tcl`` in a scratch copy that estimates placement
 parasitics in place of extraction.
 
@@ -48,97 +48,123 @@ earliest ``clk_core`` pin was port 2's receive SRAM at 3.02 ns.
 Fix
 ---
 
-``flow/cts.tcl`` gets a leaf balance after the branch balance. Each clock
-gets a window that ends at its latest register (SRAM clock pins included)
-and spans 0.6 of its skew limit. From the root down, a subtree whose
-registers all lie before the end of the window, and some before its start,
-gets ``buf_8`` chains ahead of it, so that a whole early subtree shares one
-chain. There are three rounds, each legalized and timed again, and a chain
-takes at most 0.8 of the room before the end of the window.
+Two changes in ``flow/cts.tcl`` attack the two causes.
+
+- Wire repair may use ``buf_8`` and ``buf_16`` only. The repair still finds
+  367 long nets and inserts 746 buffers, but the latest ``clk_core`` register
+  comes 0.39 ns earlier (4.81 against 5.20 ns before the leaf balance).
+- A leaf balance follows the branch balance. Each clock gets a window that
+  ends at its latest register (SRAM clock pins included) and spans 0.6 of
+  its skew limit. From the root down, a subtree whose registers all lie
+  before the end of the window, and some before its start, gets ``buf_8``
+  chains ahead of it, so that a whole early subtree shares one chain. There
+  are three rounds, each legalized and timed again, and a chain takes at
+  most 0.8 of the room before the end of the window.
 
 .. code-block:: text
 
-    leaf round 1 core_clk_core            registers  2.831 to  5.199 ns  window  4.699 to  5.199 ns  392 buffers ahead
-    leaf round 2 core_clk_core            registers  4.456 to  5.260 ns  window  4.699 to  5.199 ns   40 buffers ahead
-    leaf round 3 core_clk_core            registers  4.567 to  5.263 ns  window  4.699 to  5.199 ns    2 buffers ahead
-    leaf balance core_clk_core            registers  4.579 to  5.263 ns
+    leaf round 1 core_clk_core            registers  2.735 to  4.813 ns  window  4.313 to  4.813 ns  302 buffers ahead
+    leaf round 2 core_clk_core            registers  4.124 to  4.869 ns  window  4.313 to  4.813 ns   32 buffers ahead
+    leaf round 3 core_clk_core            registers  4.193 to  4.869 ns  window  4.313 to  4.813 ns    0 buffers ahead
+    leaf balance core_clk_core            registers  4.193 to  4.869 ns
 
-The front-end and RMII clocks already lie within their windows (1.5 and
-1.2 ns) and get no buffer.
+The registers left before the window sit in subtrees that also hold late
+registers, and no buffer goes ahead of a single register. The front-end and
+RMII clocks already lie within their windows (1.5 and 1.2 ns) and get no
+buffer.
 
-Two trials came before this one. The first legalized only once at the end
-and let a chain fill the whole room, and the chains ahead of port 0's buffer
-gate then grew slower, so the latest register moved from 5.21 to 5.67 ns and
-the spread was 0.90 ns. The second legalized each round but took 0.8 of the
-room on both sides, and gave 0.72 ns for 420 buffers.
+We ran four trials. The first had the leaf balance alone, legalized only
+once at the end, and let a chain fill the whole room. The chains ahead of
+port 0's buffer gate then grew slower, so the latest register moved from
+5.21 to 5.67 ns and the spread was 0.90 ns. The second legalized each round
+but took 0.8 of the room on both sides (0.72 ns, 420 buffers). The third is
+the leaf balance as committed (0.70 ns, 434 buffers) and the fourth adds the
+repair with strong buffers.
 
 Results
 -------
 
 All figures come from ``4_cts.odb`` and the hold logs at the slow corner
-with placement parasitics, unless the row says otherwise. Buffer counts are
-the buffers and inverters on the clock networks reached from the five clock
-pads.
+with placement parasitics, unless the row says otherwise. Slack is read in
+a session with one corner loaded. Buffer counts are the buffers and
+inverters on the clock networks reached from the five clock pads.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - r13
-     - with leaf balance
+     - leaf balance (trial 3)
+     - with strong repair buffers (trial 4, kept)
    * - ``clk_core`` registers
      - 3.015 to 5.346 ns (2.330 ns)
      - 4.684 to 5.380 ns (0.696 ns)
-   * - widest branch spread (port 2 core)
-     - 1.947 ns
-     - 0.669 ns
+     - 4.293 to 4.983 ns (0.690 ns)
+   * - ``clk_core`` mean insertion
+     - 4.207 ns
+     - 4.953 ns
+     - 4.576 ns
+   * - widest branch spread
+     - 1.947 ns (port 2 core)
+     - 0.669 ns (port 2 core)
+     - 0.670 ns (port 0 buffer)
    * - ``fe_e_clk`` / ``fe_n_clk`` / ``rmii_clk`` skew
      - 1.498 / 1.539 / 0.786 ns
      - 1.498 / 1.539 / 0.784 ns
+     - 1.410 / 1.565 / 0.811 ns
    * - clock-network buffers
      - 7,228 (171,149 um2)
-     - 7,669 (181,551 um2), 434 of them leaf balance
+     - 7,669 (181,551 um2), 434 leaf balance
+     - 7,552 (181,872 um2), 334 leaf balance
    * - worst clock-pin slew at typical
+     - 0.113 ns, none over 0.150
      - 0.113 ns, none over 0.150
      - 0.113 ns, none over 0.150
    * - SRAM clock lead (``sram_clock.rpt``)
      - 0.534 to 1.037 ns
      - 0.033 to 0.299 ns
+     - -0.008 to 0.245 ns
    * - SRAM read-path setup slack
      - 1.347 to 1.721 ns
      - 0.862 to 1.083 ns
+     - 0.825 to 1.076 ns
    * - forwarded-clock lines (``fe*_txd``)
      - 7 long cells each, hold -1.659 to -1.686 ns at fast
      - unchanged
+     - 7 long cells each, hold -1.679 to -1.686 ns at fast
    * - func hold buffers (tree stage)
      - 823
      - 1,100
+     - 1,049
    * - hold buffers, shift / capture / mbist
      - 61 / 588 / 1
      - 78 / 469 / 0
+     - 68 / 448 / 0
    * - func setup, worst slack after the stage
      - -0.03 ns
      - -0.19 ns, 2 endpoints
+     - -0.04 ns, 1 endpoint
 
-The mean insertion of ``clk_core`` rose from 4.21 to 4.95 ns. The RMII test
-feed now takes 14 buffers ahead of its mux instead of 7 to reach the core
-mean in capture mode.
+The RMII test feed takes 11 buffers ahead of its mux instead of 7 to reach
+the higher core mean in capture mode.
 
 What is open
 ------------
 
-- Two func setup endpoints of port 0 miss after the stage:
-  ``rx_fifo_full`` by 0.19 ns and ``mac_ready`` by 0.10 ns. The path to
-  ``rx_fifo_full`` starts at ``u_rx_buffer.queue_head[0]``, clocked at
-  5.31 ns near the end of the window, and is captured at 4.52 ns near its
-  start. In r13 the worst path to that endpoint had 0.16 ns of slack. These
-  slacks come from a session with the slow corner alone, and the setup
-  repair of the stage, with both corners loaded, ended without a warning.
-- Both the setup slack and the skew are read with placement parasitics in
-  sessions with one corner loaded. Routing, extraction and sign-off were not
-  run, so port skew at the pad registers and the clock-pin slew at sign-off
-  are not judged here. The 0.14 ns left under the limit is the margin for
-  the routed wires.
-- The repair buffers themselves remain. Repair with ``buf_2`` and ``buf_4``
-  left out, or wire repair inside the tree builder ahead of its own latency
-  balancing, were not tried.
+- Func setup misses at port 0's ``rx_fifo_full`` by 0.04 ns after the stage
+  (r13 worst slack -0.03 ns, and 0.16 ns at this endpoint). In trial 3 the path to it started at
+  ``u_rx_buffer.queue_head[0]`` near the end of the window and was captured
+  near its start (5.31 against 4.52 ns), so the spread that the limit allows
+  still costs a critical path up to 0.7 ns. The setup repair of the stage,
+  with both corners loaded, ended without a warning.
+- The transmit SRAM of port 1 is now clocked 0.008 ns after its ``A_DOUT``
+  flops. Its read path keeps 0.83 ns of slack at slow, and hold from an SRAM
+  output was not read at fast.
+- Skew and slack are read with placement parasitics. Routing, extraction
+  and sign-off were not run, so port skew at the pad registers and the
+  clock-pin slew at sign-off are not judged here. The 0.14 ns left under the
+  limit is the margin for the routed wires.
+- The tree builder still leaves long nets for the repair, and its latency
+  balancer still inserts no delay buffer for ``clk_core``. Wire repair inside
+  the tree builder (``-repair_clock_nets``) ahead of its balancing, and a
+  shorter ``-distance_between_buffers``, were not tried.
