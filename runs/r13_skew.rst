@@ -19,7 +19,8 @@ the root gate down to every register.
 - The 488 registers on the ungated register tree of the branch see 3.40 to
   4.14 ns.
 - The 98 inner clock gates take the clock at 3.30 to 4.14 ns, at the same
-  time as those registers. Gate and subtree add 0.42 to 1.04 ns, so the
+  time as those registers. Gate and subtree add 0.42 to 1.04 ns on average
+  over each gate's registers, so the
   2,434 gated registers see 3.74 to 5.35 ns. The tree builder's latency
   balancer inserted no delay buffer for ``clk_core`` (CTS-0036).
 - ``repair_clock_nets -max_wire_length 300`` inserted 746 buffers in 367
@@ -48,7 +49,7 @@ earliest ``clk_core`` pin was port 2's receive SRAM at 3.02 ns.
 Fix
 ---
 
-Two changes in ``flow/cts.tcl`` attack the two causes.
+Two changes in ``flow/cts.tcl`` follow from these figures.
 
 - Wire repair may use ``buf_8`` and ``buf_16`` only. The repair still finds
   367 long nets and inserts 746 buffers, but the latest ``clk_core`` register
