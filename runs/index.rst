@@ -143,3 +143,12 @@ did not reach.
      - -
      - 73,656 logic cells
      - r12_routed.rst
+   * - r13 skew trials
+     - tree stage and test-mode hold on copies of the r13 placement, leaf balance of each clock (``NUM_THREADS=2``)
+     - -0.04 at the tree stage (placement parasitics)
+     - -
+     - hold buffers 1,049 func, 448 capture
+     - -
+     - -
+     - ``clk_core`` spread 2.330 to 0.690 ns, 324 more clock buffers
+     - r13_skew.rst

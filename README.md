@@ -68,10 +68,13 @@ Open items, each with its best figure and cause:
   to 0.395 ns on the routed chip. The seven delay cells that close the
   transmit window in func mode put the transmit pins 2.174 ns past the
   tester's strobe in shift and capture (`runs/r12_routed.rst`).
-- **Clock spread.** `clk_core` registers spread over 1.588 ns, because one
-  gated branch spreads by up to 1.74 ns inside itself after the trees
-  (`runs/r12_clocks.rst`). Port skew on the front-end clocks is 6 and 90 ps
-  over its limit at slow.
+- **Clock spread.** `clk_core` registers spread over 1.588 ns on r12b,
+  because inner clock gates took the clock as early as the ungated registers
+  of their branch and wire repair after the tree added uneven buffers
+  (`runs/r12_clocks.rst`, `runs/r13_skew.rst`). A leaf balance in the tree
+  stage brings the spread to 0.69 ns with placement parasitics (trial on the
+  r13 placement, 324 more clock buffers); no routed run has it yet. Port skew
+  on the front-end clocks is 6 and 90 ps over its limit at slow on r12b.
 - **Slew, capacitance and fanout.** 57, 13 and 19 pins on r12b, led by the
   scan-enable inputs of port 1's root enable registers.
 - **Final utilization** 61.8% against 53% +- 5% (`check_floorplan.tcl`),
