@@ -66,7 +66,11 @@ Sign-off
 ``signoff run signoff/punelo.toml --only slack,clocks,electrical,antenna,parasitics``
 ran on a copy of ``5_route.odb``, which is the final database, and
 ``--only size,placement,grid,macros,routing,corners,sdc,constrained,exceptions,goals``
-on the build itself.
+on the build itself. Of the second set, ``size`` (2 of 2), ``placement``
+(3 of 3), ``grid`` (11 of 11), ``macros`` (7 of 7), ``routing`` (6 of 6),
+``corners`` (18 of 18), ``sdc`` (42 of 42), ``constrained`` (33 of 33) and
+``exceptions`` (3 of 3) pass, and ``goals`` passes the die area (7,572,623
+um2) and has no bench figures, since the bench was not run.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +135,7 @@ item). ``cts.tcl`` now names them ``*_test_feed_buffer_N`` (commit bf49615).
 For the power figures below and a second run of those checks, the 13
 instances were renamed in a copy of the database with an odb script, which
 changes no connection. On that copy ``equiv`` (6 of 6), ``structure`` (7 of
-7) and ``crossings`` (38 of 38) pass.
+7) and ``crossings`` (38 of 38) pass, and ``parasitics`` (3 of 3) finds every net extracted.
 
 Project checks on the final database: ``gated_share`` passes (96.67%),
 ``check_clocks.tcl`` reads ``clk_core`` at 2.386 to 3.974 ns (1.588 ns
