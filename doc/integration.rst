@@ -114,11 +114,13 @@ those reports.
 .. include:: power.inc
 
 The specification limits ``idle`` to 15% and ``one_port`` to 38% of
-``full_load``. Both are missed in both runs. The clock network
-carries most of the idle figure (14.87 of 21.10 mW in r10), since every port
-gate sits at the leaf end of a ``clk_core`` trunk that spans the die. SRAM
-power rests on the kit's behavioral model and Liberty power and is an
-estimate. Pad power is that of the kit's pad models driving 10 pF.
+``full_load``. Run r12b meets both, at 9.8% and 31.6%. Run r10, before the
+root clock gates, missed both (20.4% and 39.6%), and its clock network
+carried 14.87 of its 21.10 mW in ``idle``. The netlist of r12b is that of its
+routed database with the 13 test clock feed buffers renamed apart from their
+nets, which Verilator requires (``runs/r12_routed.rst``). SRAM power rests on
+the kit's behavioral model and Liberty power and is an estimate. Pad power is
+that of the kit's pad models driving 10 pF.
 
 The workloads are runs of the top-level testbench on the gate-level netlist,
 and each can be rerun with the script above:
@@ -130,21 +132,21 @@ and each can be rerun with the script above:
   port 1 sees a stuck front end for 30 us before the window.
 - ``idle``: every link down and no signal on any port, with the host reading
   and writing registers on port 0.
-- The window starts 20 us after a mark and lasts 40 us (4,800 ``clk_core``
-  cycles). The mark is the release of ``rst_n`` for ``idle``, and for the
-  loaded runs the first moment at which every loaded port has its link up and
-  frames waiting in both directions.
+- The window starts 20 us after a mark. It lasts 40 us (4,800 ``clk_core``
+  cycles) for the loaded runs and 1,638.4 us for ``idle``, one interval of
+  the wake-up bursts. The mark is the release of ``rst_n`` for ``idle``, and
+  for the loaded runs the first moment at which every loaded port has its
+  link up and frames waiting in both directions.
 - Every pin of the netlist is annotated from the dump (100% in every run).
   The 64 signal ports carry no parasitics, since each port lies on its pad's
   pin and its net has no wire.
 - The clocks run at their nominal periods (``clk_core`` 8.333 ns, front end
   25 ns, ``rmii_ref_clk`` 20 ns), ``tck`` is stopped and ``test_mode`` is low.
 
-Clock gating is as ``plan.rst`` (Power) describes it now, with port-level
-gates near the root, enabled from ``link_ctrl``, and finer gates inferred by
-synthesis. At least 90% of flops are behind a gate (93.17% on r09 and r10,
-``tests/power/gated_share.sh``). The gate placement is being changed, so the
-figures above will move.
+Each port's ``clk_core`` logic, buffers, front-end logic and RMII side have
+a clock gate at the root of their own tree, enabled from a register beside
+it, and synthesis infers finer gates below them (``plan.rst``, Power).
+96.67% of flops are behind a gate on r12b (``tests/power/gated_share.sh``).
 
 Clocks
 ------

@@ -147,7 +147,8 @@ Power
 
 ``tests/power/power_ratio.sh`` on the netlist of the renamed copy of
 ``5_route.odb`` with extracted parasitics, typical corner, ``POWER_THREADS=4``
-(``--out build/power-r12b``). Every pin is annotated from the dumps, and all
+(``--out build/power-r12b``), tabulated by ``scripts/power_table.py`` into
+``doc/power.inc``. Every pin is annotated from the dumps, and all
 three bench runs pass to their end.
 
 .. list-table::
@@ -158,27 +159,31 @@ three bench runs pass to their end.
      - clock network
      - sequential
      - combinational
+     - leakage
      - pads (mW)
      - ratio
    * - full_load
      - 87.33
-     - 39.20
-     - 32.72
-     - 15.41
+     - 39.19
+     - 32.70
+     - 15.40
+     - 0.028
      - 63.63
      -
    * - one_port
      - 27.61
      - 14.05
-     - 9.51
-     - 4.05
+     - 9.50
+     - 4.04
+     - 0.028
      - 22.91
      - 31.6% (at most 38%)
    * - idle
      - 8.57
      - 6.09
-     - 2.14
-     - 0.34
+     - 2.13
+     - 0.33
+     - 0.028
      - 13.10
      - 9.8% (at most 15%)
 
