@@ -191,9 +191,20 @@ Against r10 (routed, 21.10, 40.88 and 103.35 mW) idle fell by 59% and full
 load by 16%. SRAM power (0.17 mW at full load) is an estimate from the kit's
 Liberty with activity from its behavioral model.
 
+Gate-level checks
+-----------------
+
+On the netlist of the renamed copy (``tests/gate/*.sh``, with the flow's
+``scan_chains.rpt``):
+
+.. code-block:: text
+
+    PASS scan shift: 8 chains, 16701 scan flops, lengths 2087 2088 2088 2087 2087 2088 2087 2087, 150 s
+    PASS reset X check: window 10.0 us: 0 unknown samples, crs_dv high 0, tdo high 0, forwarded clock edges 400 400, 28 s
+    PASS memory BIST: IDCODE 10001001, fail bits 00000000 clean and 00100000 with SRAM 5 stuck, 171 s
+
 Not run
 -------
 
-``drc`` and ``lvs`` on this GDS, ``gatesim``, ``power`` and ``ir`` of the
-sign-off command, and the gate-level scan, reset and BIST checks on this
-netlist.
+``drc`` and ``lvs`` on this GDS, and ``power``, ``ir``, ``rtl``, ``lock``
+and the bench checks of the sign-off command.
