@@ -191,6 +191,26 @@ Against r10 (routed, 21.10, 40.88 and 103.35 mW) idle fell by 59% and full
 load by 16%. SRAM power (0.17 mW at full load) is an estimate from the kit's
 Liberty with activity from its behavioral model.
 
+Run r13
+-------
+
+Run r13 is the same flow on the RTL with review row D6 (commit 00a14dc,
+``NUM_THREADS=6 ROUTE_THREADS=6``). Its placement came out worse for timing:
+-4.029 ns at global route before repair, at a clock-gate enable in port 0's
+``rx_buffer`` reached from ``queue_head`` through the head-frame select, and
+-1.019 ns after repair with hold +0.007 ns. Detailed routing ended with 0
+violations, and two antenna rounds. The post-route stage, now keeping the
+better round by every measure, read after its first round:
+
+.. code-block:: text
+
+    round 1 extracted      setup slow  -1.449 ns   21 endpoints  hold fast  -0.065 ns    2 endpoints  slew 148  cap  41    128 s
+    round 1 repaired       setup slow  -0.286 ns   10 endpoints  hold fast   0.000 ns    0 endpoints  slew 129  cap  28    217 s
+
+It had not finished when this record was written, and no sign-off check ran
+on it. Its test clock feed buffers carry the names of their nets too, since
+its tree stage ran before the fix.
+
 Gate-level checks
 -----------------
 
