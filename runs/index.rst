@@ -135,12 +135,12 @@ did not reach.
      - utilization 61.8% final; idle 9.8% and one_port 31.6% of full-load power
      - r12_clocks.rst, r12_routed.rst
    * - r13
-     - as r12b with review row D6 (commit 00a14dc), ``NUM_THREADS=6``; reached detailed routing in this record
-     - -4.029 at global route before repair, -1.019 after
-     - -84.69 after repair
-     - +0.007 at fast after repair
+     - as r12b with review row D6 (commit 00a14dc), ``NUM_THREADS=6``; routed, post-route stage unfinished in this record
+     - -4.029 at global route before repair, -1.019 after; -1.449 after routing, -0.286 after the first post-route repair (flow view)
+     - -84.69 at global route after repair
+     - +0.007 at fast at global route
      - 0 at global route
-     - -
+     - 0 router violations
      - 73,656 logic cells
      - r12_routed.rst
    * - r13 skew trials
