@@ -79,6 +79,13 @@ Open items, each with its best figure and cause:
   scan-enable inputs of port 1's root enable registers.
 - **Final utilization** 61.8% against 53% +- 5% (`check_floorplan.tcl`),
   from trees, hold buffers and repair.
+- **Changes not yet in a routed run.** The leaf balance of the tree stage,
+  the test clock feed buffers named apart from their nets (on r12b their
+  names stopped Verilator and Yosys on the final netlist and left 13 nets
+  without parasitics), and the post-route stage keeping its best round by
+  every measure (r12b dropped a round that had cleared the hold miss and 33
+  slew and capacitance pins). Run r13 carries review row D6 but none of
+  these, and its placement timed worse (-1.019 ns at global route).
 - **Views and hand-off.** The views, pinout, scan description and integration
   notes are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`);
   there is no database of record for a release.
