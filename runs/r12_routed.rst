@@ -227,4 +227,5 @@ Not run
 -------
 
 ``drc`` and ``lvs`` on this GDS, and ``power``, ``ir``, ``rtl``, ``lock``
-and the bench checks of the sign-off command.
+and the bench checks of the sign-off command. ``gatesim`` was started on the
+renamed copy and stopped unfinished when this record was written.
