@@ -136,7 +136,7 @@ did not reach.
      - r12_clocks.rst, r12_routed.rst
    * - r13
      - as r12b with review row D6 (commit 00a14dc), ``NUM_THREADS=6``; routed, post-route stage unfinished in this record
-     - -4.029 at global route before repair, -1.019 after; -1.449 after routing, -0.286 after the first post-route repair (flow view)
+     - -4.029 at global route before repair, -1.019 after; -1.449 after routing, -0.336 after one post-route round (flow view, extracted)
      - -84.69 at global route after repair
      - +0.007 at fast at global route
      - 0 at global route

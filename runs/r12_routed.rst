@@ -206,9 +206,14 @@ better round by every measure, read after its first round:
 
     round 1 extracted      setup slow  -1.449 ns   21 endpoints  hold fast  -0.065 ns    2 endpoints  slew 148  cap  41    128 s
     round 1 repaired       setup slow  -0.286 ns   10 endpoints  hold fast   0.000 ns    0 endpoints  slew 129  cap  28    217 s
+    round 1: 129 cells new or resized, 229 nets routed again
+    round 1 routed: 0 violations, 10 antenna nets, 1704 s
+    round 1 antenna pass 1: 0 violations, 0 antenna nets, 3202 s
+    round 2 extracted      setup slow  -0.336 ns   14 endpoints  hold fast   0.000 ns    0 endpoints  slew 116  cap  30   3357 s
 
-It had not finished when this record was written, and no sign-off check ran
-on it. Its test clock feed buffers carry the names of their nets too, since
+One round took setup from -1.449 to -0.336 ns after routing and extraction
+and cleared hold. The second round had not finished when this record was
+written, and no sign-off check ran on r13. Its test clock feed buffers carry the names of their nets too, since
 its tree stage ran before the fix.
 
 Gate-level checks

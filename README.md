@@ -85,7 +85,8 @@ Open items, each with its best figure and cause:
   without parasitics), and the post-route stage keeping its best round by
   every measure (r12b dropped a round that had cleared the hold miss and 33
   slew and capacitance pins). Run r13 carries review row D6 but none of
-  these, and its placement timed worse (-1.019 ns at global route).
+  these, and its placement timed worse (-1.019 ns at global route, -0.336 ns
+  after one post-route round, flow view).
 - **Views and hand-off.** The views, pinout, scan description and integration
   notes are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`);
   there is no database of record for a release.
