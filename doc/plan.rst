@@ -721,7 +721,12 @@ These flops are on ungated roots and run in ``idle``. The counts are from
 the synthesized netlist of the root-gate change (``make synth``, 16,777 flops
 in all), found by tracing each flop's clock back to a root gate or to its
 source. The always-on ``clk_core`` subtree (``link_ctrl``, the root enable
-flops and the energy synchronizers) is placed beside the root gates.
+flops and the energy synchronizers) is placed beside the root gates. The
+rows follow the set file of ``tests/power/idle_activity.sh``. The port-level
+copies of ``cfg`` registers (``soft_reset``, ``ts_rx_pop``, ``ts_tx_pop`` and
+``u_tx_dac_fifo.tx_running``) count under ``cfg``, ``energy_fe`` and both
+stages of ``u_sync_energy`` under energy detect, and port 0's
+``mbist_run_port`` under the root enables.
 
 .. list-table::
    :header-rows: 1
@@ -731,22 +736,22 @@ flops and the energy synchronizers) is placed beside the root gates.
      - flops
    * - ``cfg`` and its register outputs
      - ``clk_core``
-     - 940
+     - 949
    * - port 0 RMII side and its crossings
      - ``rmii_clk``, ``clk_core``
      - 225
    * - ``link_ctrl`` state, four ports
      - ``clk_core``
-     - 126
+     - 112
    * - root enable flops and their synchronizers
      - all
-     - 36
+     - 37
    * - reset synchronizers and soft-reset holds
      - all
      - 55
    * - energy detect and its synchronizers, four ports
      - front-end
-     - 72
+     - 76
    * - receive DDR capture, four ports
      - front-end
      - 64

@@ -146,7 +146,7 @@ row counts.
      - 1,746
      - 1,746
 
-The plan's table was left as it stands.
+The plan's table now uses the set file's rows.
 
 What was not run
 ----------------
