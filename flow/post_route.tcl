@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] eco.tcl]
 set_thread_count $threads
 
 read_db $out_dir/5_route.odb
@@ -19,18 +20,9 @@ set_propagated_clock [all_clocks]
 set started [clock seconds]
 set block [ord::get_db_block]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set report [open $out_dir/5_2_post_route.rpt w]
 
-# GLOBAL ROUTING SETTINGS
-# The same layers and adjustments as the global routing stage, so that the nets routed again get
-# guides of the same kind.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+global_route_settings
 
 set spef_script [file join [file dirname [info script]] spef.tcl]
 proc extract {db name} {
@@ -78,40 +70,6 @@ proc better {after before} {
         < $setup_count_before + $hold_count_before + $slew_before + $cap_before}]
 }
 
-# Pins of every signal net, so that a net whose pins change can be found after the repair.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        set names {}
-        foreach iterm [$net getITerms] {
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-proc inst_masters {} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Cells that may move are named in free; the others stay where they are while new ones are legalized.
-proc lock_placed {free} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
 # ROUNDS
 # Each round extracts the routed wires, repairs slew, capacitance, setup at the slow corner and hold
 # at the fast corner, legalizes the new and resized cells around the others, and routes the nets
@@ -146,7 +104,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set pins_before [net_pins]
     set masters_before [inst_masters]
     global_route -start_incremental -allow_congestion
+    # scan_en is constant under the functional case analysis, which hides its nets from repair. The
+    # case analysis is lifted while the nets are repaired, for the reason given in the clock stage.
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
     # Pin swaps and buffer removal change nets without a new cell, so only sizing and new buffers
     # are allowed, and every changed net is found from its pins.
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 \
@@ -156,78 +118,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set_dont_use $delay_cells
     measure "round $round repaired"
 
-    # LEGALIZATION OF THE CHANGED CELLS
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-            dict set changed $name $inst
-        }
-    }
-    set locked [lock_placed $changed]
-    legalize
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # NETS ROUTED AGAIN
-    # A net keeps its wires only if its pins and their cells are unchanged. A cut net keeps pieces of
-    # its old route otherwise (DRT-1010, non-orthogonal wires).
-    set pins_after [net_pins]
-    set dirty {}
-    dict for {name pins} $pins_after {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set dirty $name 1
-        }
-    }
-    foreach inst [dict values $changed] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set dirty [$net getName] 1
-            }
-        }
-    }
-    foreach name [dict keys $dirty] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    # No congestion report here: in r11 it came out later, under a corrupt file name in the working
-    # folder.
-    global_route -end_incremental -allow_congestion
-    puts $report "round $round: [dict size $changed] cells new or resized, [dict size $dirty] nets routed again"
-
-    # DETAILED ROUTING
-    filler_placement $fillers
-    global_connect
-    set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-    detailed_route -output_drc $out_dir/5_2_round${round}_drc.rpt -droute_end_iter 12 -verbose 1
-    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-    set violations [llength [lsearch -all [split [exec cat $out_dir/5_2_round${round}_drc.rpt] \n] "violation type*"]]
-    puts $report "round $round routed: $violations violations, [check_antennas -report_file $out_dir/5_2_antenna.rpt] antenna nets, [expr {[clock seconds] - $started}] s"
-
-    # ANTENNAS
-    # Rerouted nets broke the ratio again (1 net before and 22 after one round on r10). Diodes go in
-    # beside the gates, and the router mends the touched nets in this session.
-    for {set pass 1} {$pass <= 2 && [check_antennas -report_file $out_dir/5_2_antenna.rpt] > 0} {incr pass} {
-        remove_fillers
-        set locked [lock_placed {}]
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        legalize
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        filler_placement $fillers
-        global_connect
-        set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-        detailed_route -output_drc $out_dir/5_2_round${round}_drc.rpt -droute_end_iter 12 -verbose 1
-        set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-        set violations [llength [lsearch -all [split [exec cat $out_dir/5_2_round${round}_drc.rpt] \n] "violation type*"]]
-        puts $report "round $round antenna pass $pass: $violations violations, [check_antennas -report_file $out_dir/5_2_antenna.rpt] antenna nets, [expr {[clock seconds] - $started}] s"
-        flush $report
-    }
+    route_changes 5_2_round$round "round $round" $masters_before $pins_before
     flush $report
     set routed $out_dir/5_2_round$round.odb
     write_db $routed

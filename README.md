@@ -153,7 +153,8 @@ This runs, and ends with a line `N passed, N failed`:
     make floorplan        # pads, SRAMs, keep-out, power grid, scan flops
     make place            # placement, scan chains, repair, timing reports, picture
     make cts              # clock trees, setup and hold repair, hold in the test modes
-    make route            # global routing with repair, detailed routing with antenna rounds, post-route repair
+    make route            # global routing with repair, detailed routing with antenna rounds, post-route repair,
+                          # then hold in all four modes on the extracted wires
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run and the project's checks
     make handoff          # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/punelo/views
