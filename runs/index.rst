@@ -152,3 +152,12 @@ did not reach.
      - -
      - ``clk_core`` spread 2.330 to 0.690 ns, 324 more clock buffers
      - r13_skew.rst
+   * - r13 test-mode trial
+     - hold in all four modes on the extracted wires (``flow/test_modes.tcl``) run on r13's first post-route database (``NUM_THREADS=4``)
+     - -0.336 (func and mbist, unchanged)
+     - -
+     - capture and mbist -0.318 at slow and -0.156 at fast before, met after a new extraction; 142 delay cells
+     - -
+     - 0 router violations, 0 antenna nets after the changed nets were routed again
+     - -
+     - r13_test_modes.rst
