@@ -44,13 +44,24 @@ proc lock_placed {free} {
     return $locked
 }
 
+# Detailed routing of the nets without wires, with the fillers in place. Returns the count of
+# routing violations.
+proc detailed_route_changes {prefix} {
+    global out_dir
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+    detailed_route -output_drc $out_dir/${prefix}_drc.rpt -droute_end_iter 12 -verbose 1
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    return [llength [lsearch -all [split [exec cat $out_dir/${prefix}_drc.rpt] \n] "violation type*"]]
+}
+
 # ROUTING OF THE CHANGES
 # The cells that a repair added or resized are legalized around the others, and the nets whose pins
 # changed are routed again. The repair runs between global_route -start_incremental and this proc.
 proc route_changes {prefix label masters_before pins_before} {
     global out_dir report started
     set block [ord::get_db_block]
-    set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
     # LEGALIZATION OF THE CHANGED CELLS
     set changed {}
@@ -96,12 +107,7 @@ proc route_changes {prefix label masters_before pins_before} {
     puts $report "$label: [dict size $changed] cells new or resized, [dict size $dirty] nets routed again"
 
     # DETAILED ROUTING
-    filler_placement $fillers
-    global_connect
-    set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-    detailed_route -output_drc $out_dir/${prefix}_drc.rpt -droute_end_iter 12 -verbose 1
-    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-    set violations [llength [lsearch -all [split [exec cat $out_dir/${prefix}_drc.rpt] \n] "violation type*"]]
+    set violations [detailed_route_changes $prefix]
     puts $report "$label routed: $violations violations, [check_antennas -report_file $out_dir/${prefix}_antenna.rpt] antenna nets, [expr {[clock seconds] - $started}] s"
 
     # ANTENNAS
@@ -115,12 +121,7 @@ proc route_changes {prefix label masters_before pins_before} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
-        filler_placement $fillers
-        global_connect
-        set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-        detailed_route -output_drc $out_dir/${prefix}_drc.rpt -droute_end_iter 12 -verbose 1
-        set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-        set violations [llength [lsearch -all [split [exec cat $out_dir/${prefix}_drc.rpt] \n] "violation type*"]]
+        set violations [detailed_route_changes $prefix]
         puts $report "$label antenna pass $pass: $violations violations, [check_antennas -report_file $out_dir/${prefix}_antenna.rpt] antenna nets, [expr {[clock seconds] - $started}] s"
         flush $report
     }
