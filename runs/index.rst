@@ -131,7 +131,7 @@ did not reach.
      - 0 (func)
      - +0.022 at fast (func); transmit pins +0.035 at fast
      - 0 at global route (7.96 m)
-     - 0 router violations; 0 antenna nets; DRC deck not run
+     - 0 router violations; 0 antenna nets; sign-off drc 0 markers (863 rules and density)
      - utilization 61.8% final; idle 9.8% and one_port 31.6% of full-load power
      - r12_clocks.rst, r12_routed.rst
    * - r13

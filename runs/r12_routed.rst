@@ -228,9 +228,28 @@ On the netlist of the renamed copy (``tests/gate/*.sh``, with the flow's
     PASS reset X check: window 10.0 us: 0 unknown samples, crs_dv high 0, tdo high 0, forwarded clock edges 400 400, 28 s
     PASS memory BIST: IDCODE 10001001, fail bits 00000000 clean and 00100000 with SRAM 5 stuck, 171 s
 
+Whole DRC
+---------
+
+The sign-off ``drc`` check ran on the r12b GDS (``signoff run
+signoff/punelo.toml -D build=build/punelo-r12b --only drc -j 3``). It held
+the GDS to the database and ran the kit's 863 KLayout rules with the density
+deck, in 9,770 s at three threads:
+
+.. code-block:: text
+
+    pass gds/wires 0 shapes of the database are missing from the GDS
+    pass gds/cells 0 cells differ between the GDS and the database
+    pass deck ran 863 KLayout rules, density; markers in .../drc
+    fail pending/* nothing fails under the pending row punelo:drc: remove the row
+
+No marker was found, so the fill and bond pads of ``runs/r11_drc.rst`` hold
+on the whole die of a routed chip, and the pending row is removed. The
+kit's SRAM, pad, corner and I/O filler cells are black boxes to the check.
+
 Not run
 -------
 
-``drc`` and ``lvs`` on this GDS, and ``power``, ``ir``, ``rtl``, ``lock``
+``lvs`` on this GDS, and ``power``, ``ir``, ``rtl``, ``lock``
 and the bench checks of the sign-off command. ``gatesim`` was started on the
 renamed copy and stopped unfinished when this record was written.

@@ -46,7 +46,7 @@ is no database of record and no release.
 | detailed routing violations | none | r12b: 0 | r12b |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.62%, VSS 0.53% (0.498% and 0.421% at full load) | whole sign-off run on r09 |
 | LVS | clean | pass (23 of 23 items) | whole sign-off run on r09 |
-| DRC | clean | r09: fill density and recommended pad rules fail; with the new fill and 49 um bond pads the kit's density, fill and pad rules pass on the r09 database; not run on r12b | whole run on r09; kit decks on the r09 database (`runs/r11_drc.rst`) |
+| DRC | clean | r12b: 0 markers, the kit's 863 rules and density, GDS held to the database (r09: fill density and recommended pad rules failed) | `--only drc` on r12b (`runs/r12_routed.rst`) |
 | gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run on r12b | `--only` on r10 |
 | gate-level scan, reset and BIST | pass | r12b: scan shift through 8 chains of 2,087 or 2,088 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on r12b (test feed buffers renamed, `runs/r12_routed.rst`) |
 
