@@ -887,7 +887,12 @@ close $file
 # Setup at the slow corner and hold at the fast one, with the functional constraints. The test modes
 # get their own hold repair afterwards (hold.tcl).
 estimate_parasitics -placement
+# The enable and synchronizer cells moved to the root gates above hang on the scan_en tree, which the
+# functional case analysis hides from repair, so it is lifted while the nets are repaired. Without
+# this, their scan enable pins saw 4.4 ns of slew at sign-off in run r12b.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
 step_done setup_repair
 # Hold repair may use the delay cells that synthesis leaves out. It may not break setup: allowed to,
