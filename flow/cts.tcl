@@ -363,6 +363,63 @@ foreach inst [$block getInsts] {
     $clock_pin connect [[$original findITerm CLK] getNet]
     puts "clock pin of [$inst getName] joined to [[[$original findITerm CLK] getNet] getName]"
 }
+
+# TREE BUFFER FANOUT
+# The tree builder clusters no sinks on a small gated net, and its H-tree gets buffers only at the
+# root and at the leaves, since no branch of so small a region reaches the 300 um buffer distance. A
+# gated net of about 60 sinks gets four levels, so its root buffer drove all 16 leaf buffers (19 pins
+# over the fanout limit of 8 in run r12b). The loads of such a buffer are halved by position until
+# each part holds at most 8, and each part gets a buf_8 at its centre.
+proc split_by_position {iterms} {
+    if {[llength $iterms] <= 8} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]]] \
+        [split_by_position [lrange $sorted $half end]]]
+}
+proc split_crowded_nets {block master drivers} {
+    set crowded {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver ne "" && [string match $drivers [[$driver getMaster] getName]] && [llength $loads] > 8} {
+            lappend crowded $driver $net $loads
+        }
+    }
+    foreach {driver net loads} $crowded {
+        set parts [split_by_position $loads]
+        set index 0
+        foreach part $parts {
+            foreach iterm $part {
+                $iterm disconnect
+            }
+            set buffer [clock_buffer $block $master [$driver getName]_part_$index $part]
+            [$buffer findITerm A] connect $net
+            incr index
+        }
+        puts "[$driver getName]: [llength $loads] loads in [llength $parts] parts"
+    }
+    puts "[expr {[llength $crowded] / 3}] clock drivers over a fanout of 8 split"
+}
+split_crowded_nets $block $group_buffer sg13g2_buf_*
 step_done clock_tree_synthesis
 
 # SUBTREE DRIVERS
