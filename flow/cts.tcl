@@ -735,6 +735,80 @@ foreach net $root_nets {
 }
 step_done leaf_balance
 
+# RECEIVE PAD REGISTERS
+# Sign-off holds every receive DDR flop within 0.75 ns of the mean clock arrival over all registers of
+# its front-end clock, each flop on its own active edge. The clock input pad falls 0.59 ns slower than
+# it rises at the slow corner, so the fall-edge flops of a port see the clock about 0.8 ns after its
+# rise-edge flops, while the gated branches set the mean. The receive group nearer the edge buffer had
+# its rise-edge flops 0.81 ns before the mean (ports 0 and 2, run r14 tree stage). The rise-edge flops
+# of each group get buffers of their own until they come within a step of the mean, and never past the
+# fall-edge flops of their group. Those keep their clock, because they set the receive hold, which
+# binds at slow (0.09 ns at fe2_rxd[2] on the r14 tree). With 21 buffers the port skew at slow fell to
+# 0.37 ns and that hold slack rose to 0.12 ns (trial on the run r14 placement).
+# A fall-edge flop sits behind its own inverter, so the rising edge at its pin comes half a period late.
+proc edge_arrival {pin half_period} {
+    set rise [get_property $pin arrival_max_rise]
+    return [expr {$rise >= $half_period ? $rise - $half_period : $rise}]
+}
+proc receive_flops {net} {
+    set rise {}
+    set fall {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend fall [get_pins [[$load getInst] getName]/CLK]
+                }
+            }
+        } elseif {[string match sg13g2_buf_* $master]} {
+            lappend rise {*}[lindex [receive_flops [[$inst findITerm X] getNet]] 0]
+        } else {
+            lappend rise [get_pins [$inst getName]/CLK]
+        }
+    }
+    return [list $rise $fall]
+}
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+foreach round {1 2 3} {
+    foreach edge [dict keys $pad_groups] {
+        set clock [get_clocks ${edge}_clk]
+        set half [expr {[get_property $clock period] / 2.0}]
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend arrivals [edge_arrival $pin $half]
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            error "no register on ${edge}_clk"
+        }
+        set mean [mean_of $arrivals]
+        foreach inst [$block getInsts] {
+            if {![string match ${edge}_fe*_rx_clock_buffer [$inst getName]]} continue
+            lassign [receive_flops [[$inst findITerm X] getNet]] rise fall
+            if {[llength $rise] == 0 || [llength $fall] == 0} {
+                error "[$inst getName] drives no rise-edge or no fall-edge receive flop"
+            }
+            set rise_mean [mean_of [lmap pin $rise {edge_arrival $pin $half}]]
+            set fall_mean [mean_of [lmap pin $fall {edge_arrival $pin $half}]]
+            set added [expr {max(0, int(0.8 * (min($mean, $fall_mean) - $rise_mean) / $balance_step))}]
+            puts [format "receive round %d %-26s rise-edge flops %6.3f ns  fall-edge flops %6.3f ns  mean of %s %6.3f ns  %d buffers ahead" \
+                $round [$inst getName] $rise_mean $fall_mean ${edge}_clk $mean $added]
+            for {set index 0} {$index < $added} {incr index} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $rise -buffer_name receive_balance
+            }
+        }
+    }
+    legalize
+    read_constraints func
+}
+step_done receive_pad_registers
+
 # TEST CLOCK FEEDS
 # In the test modes the front-end and RMII trees take clk_core at their muxes, which stand at their
 # clock pads up to 2.9 mm from the clk_core root. Fed through the ungated core branch and its balance
