@@ -886,6 +886,14 @@ legalize
 read_constraints func
 step_done test_clock_feeds
 
+# ROOT NET FANOUT
+# The leaf balance starts a chain on the root net for every early subtree there, and the three test
+# feeds join it, so the clk_core pad drove 12 loads on the run r14 tree. Every load of such a net gets
+# the same extra buffer stage, so the balance changes little.
+split_crowded_nets $block $group_buffer *
+legalize
+read_constraints func
+
 # FORWARDED-CLOCK OUTPUTS
 # Each transmit pad takes its code from a DDR mux that the front-end clock selects, and the forwarded
 # clock leaves through the same mux with constant inputs, so the codes change with the clock edge at
