@@ -679,8 +679,13 @@ proc register_window {net} {
     }
     return [expr {$low eq "" ? {} : [list $low $high]}]
 }
+# Early subtrees on one net share the first buffers of their chains. With a chain each, the seven
+# chains on the clk_core root net and the three test feeds left its pad with 12 loads against the
+# fanout limit of 8 (run r14 tree stage). Shared, the chains took 261 buffers instead of 334, the
+# root net kept 6 loads and the clk_core registers spread over 0.67 ns instead of 0.69 ns (trial on
+# the run r14 placement).
 proc delay_early {net shift start end} {
-    set added 0
+    set entries {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -691,10 +696,21 @@ proc delay_early {net shift start end} {
         set high [expr {$high + $shift}]
         if {$low >= $start} continue
         set count [expr {max(0, int(min($start - $low, 0.8 * ($end - $high)) / $::balance_step))}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -buffer_name leaf_balance
+        lappend entries $pin $count $inst
+    }
+    set added 0
+    for {set level 0} {1} {incr level} {
+        set pins {}
+        foreach {pin count inst} $entries {
+            if {$count > $level} {
+                lappend pins [get_pins $pin]
+            }
         }
-        incr added $count
+        if {[llength $pins] == 0} break
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name leaf_balance
+        incr added
+    }
+    foreach {pin count inst} $entries {
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 incr added [delay_early [$output getNet] [expr {$shift + $count * $::balance_step}] $start $end]
@@ -887,9 +903,10 @@ read_constraints func
 step_done test_clock_feeds
 
 # ROOT NET FANOUT
-# The leaf balance starts a chain on the root net for every early subtree there, and the three test
-# feeds join it, so the clk_core pad drove 12 loads on the run r14 tree. Every load of such a net gets
-# the same extra buffer stage, so the balance changes little.
+# A clock net that still drives more than 8 loads gets one more buffer stage for all of its loads. On
+# the clk_core root net this put the launch and capture clocks of rx_fifo_full of port 0 under
+# different parts, which took 0.025 ns of reconvergence credit from that path (trial on the run r14
+# placement), so it stays a last resort behind the shared leaf-balance chains.
 split_crowded_nets $block $group_buffer *
 legalize
 read_constraints func
