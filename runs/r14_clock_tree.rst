@@ -5,9 +5,9 @@ Sign-off of the routed run r12b failed three clock items that the tree stage
 makes: 19 tree buffers over the fanout limit of 8, a port skew of 0.756 ns
 (``fe_e_clk``) and 0.840 ns (``fe_n_clk``) against 0.75 ns, and 167 ps of
 clock-pin slew at typical against 150 ps. We reran the tree stage and the
-test-mode hold stage on a copy of the run r14 placement with the flow of
-commit 5889aa8 (``make cts NUM_THREADS=3``) and compared the result with
-the r14 tree stage. All figures come from ``4_cts.odb`` with placement
+test-mode hold stage on a copy of the run r14 placement (``make cts
+NUM_THREADS=3``), with the flow of commit 5889aa8 and then with that of
+commit 001cd5e, and compared the results with the r14 tree stage. All figures come from ``4_cts.odb`` with placement
 parasitics, read in scratch sessions with one corner loaded. Port skew is
 taken with the mean-arrival procedures of sign-off's ``sdc.tcl``, over the
 flops that the receive pins reach, each register on its own active edge.
@@ -64,15 +64,19 @@ Clock-pin slew
 Fix
 ---
 
-Three steps in ``flow/cts.tcl``:
+Four steps in ``flow/cts.tcl``:
 
 - Right after the tree builder, every tree buffer with more than 8 loads
   has its loads halved by position until each part holds at most 8, and
   each part gets a ``buf_8`` at its centre. The branch and leaf balance
   then see the extra level.
-- After the test clock feeds, every clock net with more than 8 loads is
-  split the same way. Only the ``clk_core`` root net qualifies (12 loads,
-  2 parts). Every load gets one more stage, so the balance changes little.
+- In the leaf balance, the early subtrees on one net share the first
+  buffers of their chains, so that a net gets one chain however many of
+  its subtrees are early. The ``clk_core`` root net then keeps 6 loads.
+- After the test clock feeds, a clock net that still has more than 8
+  loads is split the same way, with one more stage for all its loads. In
+  commit 5889aa8, before the chains were shared, this split the
+  ``clk_core`` root net in two. In commit 001cd5e it finds nothing.
 - After the leaf balance, the rise-edge flops of each receive group get
   ``buf_8`` chains of their own until they come within a step of the mean,
   never past the fall-edge flops of the group. The fall-edge flops keep
@@ -102,54 +106,77 @@ from the five clock pads.
 
    * - figure
      - r14 tree stage
-     - this run
+     - root net split (5889aa8)
+     - shared chains (001cd5e, kept)
    * - fanout violators at slow
      - 20 (18 tree buffers with 16 loads, ``u_pad_clk_core`` 12, ``wire11618`` 10)
+     - 0
      - 0
    * - port skew at slow, ``fe_e_clk`` / ``fe_n_clk`` / ``rmii_clk``
      - 0.805 / 0.802 / 0.408 ns
      - 0.368 / 0.350 / 0.407 ns
+     - 0.368 / 0.350 / 0.408 ns
    * - port skew at typical
      - 0.548 / 0.551 / 0.263 ns
+     - 0.229 / 0.215 / 0.263 ns
      - 0.229 / 0.215 / 0.263 ns
    * - port skew at fast
      - 0.389 / 0.395 / 0.186 ns
      - 0.119 / 0.110 / 0.186 ns
+     - 0.119 / 0.110 / 0.186 ns
    * - receive input hold (``fe*_rxd``), slow / fast
      - 0.09 / 0.52 ns
      - 0.12 / 0.52 ns
+     - 0.12 / 0.52 ns
    * - clock-network buffers
      - 6,475 (155,351 um2)
-     - 6,534 (156,721 um2), 42 split and 21 receive buffers
+     - 6,534 (156,721 um2)
+     - 6,461 (154,999 um2)
+   * - leaf-balance buffers
+     - 334
+     - 333
+     - 261
    * - ``clk_core`` registers (``check_clocks.tcl``)
      - 4.293 to 4.983 ns (0.690 ns)
      - 4.199 to 4.912 ns (0.713 ns)
+     - 4.313 to 4.985 ns (0.672 ns)
    * - ``fe_e_clk`` / ``fe_n_clk`` / ``rmii_clk`` register skew
      - 1.410 / 1.565 / 0.811 ns
      - 1.413 / 1.565 / 0.811 ns
+     - 1.413 / 1.565 / 0.811 ns
    * - worst clock-pin slew at typical
-     - 112.9 ps, ``fe_count[28]`` of port 1 75.2 ps
-     - 112.9 ps, ``fe_count[28]`` of port 1 75.2 ps
+     - 112.9 ps
+     - 112.9 ps
+     - 112.9 ps
    * - SRAM clock lead (``sram_clock.rpt``)
      - -0.008 to 0.245 ns
      - -0.008 to 0.245 ns
-   * - forwarded-clock lines (``fe*_txd``)
-     - 7 long cells each, hold -1.679 to -1.686 ns at fast
-     - unchanged
+     - 0.102 to 0.233 ns
    * - func hold buffers (tree stage)
      - 1,049
      - 1,026
+     - 984
    * - hold buffers, shift / capture / mbist
      - 68 / 448 / 0
      - 76 / 415 / 0
+     - 76 / 420 / 1
    * - func setup, worst slack after the stage
-     - -0.04 ns, 1 endpoint
-     - -0.08 ns, 1 endpoint (``rx_fifo_full`` of port 0)
+     - -0.044 ns, 1 endpoint
+     - -0.083 ns, 1 endpoint
+     - -0.076 ns, 1 endpoint
    * - func hold, worst slack after the stage (fast)
      - 0.01 ns
      - 0.01 ns
+     - 0.01 ns
 
-The receive setup keeps at least 4.71 ns at slow.
+The split and receive buffers are 42 and 21 with the root net split, 40
+and 21 with shared chains. The forwarded-clock lines keep 7 long cells
+each (hold -1.679 to -1.686 ns at fast before the cells) in all three, and
+the receive setup keeps at least 4.71 ns at slow. The worst setup endpoint
+is ``rx_fifo_full`` of port 0 in all three. With the root net split its
+launch and capture clocks came through different parts, and it lost
+0.025 ns of reconvergence credit. With shared chains it lost 0.011 ns of
+credit, and its capture clock came 0.024 ns earlier against the launch.
 
 What is open
 ------------
@@ -158,11 +185,11 @@ What is open
   items is judged on wires. The receive port skew keeps 0.38 ns under the
   limit for them.
 - The clock-pin slew was not changed or judged after routing. The pins that
-  failed in r12b read 75, 71 and 38 ps at typical at the tree stage.
-- Func setup misses at port 0's ``rx_fifo_full`` by 0.08 ns after the stage,
-  0.04 ns worse than r14. This endpoint was already open at the r13 trials,
-  and which of the three changes moved it was not separated. The ``clk_core``
-  spread grew by 0.023 ns and still lies 0.12 ns under its limit.
+  failed in r12b read 77, 71 and 38 ps at typical at the tree stage.
+- Func setup misses at port 0's ``rx_fifo_full`` by 0.076 ns after the
+  stage, 0.032 ns worse than r14. This endpoint was already open at the r13
+  trials, and the leaf-balance window allows up to 0.5 ns between its
+  launch and capture clocks.
 - The receive DDR flops are placed 700 to 1,200 um from their edge buffer,
   not along the pad row, and the receive groups now carry up to 7 buffers
   ahead of their rise-edge flops. The plan's description of the two-level
@@ -171,6 +198,9 @@ What is open
   sign-off takes the latch's own active edge. Its mean for ``fe_e_clk``
   (3.374 ns) lies 5.9% above the sign-off one (3.187 ns), of which the late
   derate makes 5%.
-- A first run stopped after the test clock feeds, because ``flow/cts.tcl``
-  was edited while the stage was reading it. The figures come from the
-  second run.
+- Two runs were stopped. The first stopped after the test clock feeds,
+  because ``flow/cts.tcl`` was edited while the stage was reading it. The
+  second, with a first version of the shared chains, gave ``get_pins`` a
+  list of escaped names, found no pin (310 RSZ-3015 warnings) and left the
+  ``clk_core`` registers spread over 1.56 ns, so it was stopped after the
+  forwarded-clock step.
