@@ -7,10 +7,11 @@ makes: 19 tree buffers over the fanout limit of 8, a port skew of 0.756 ns
 clock-pin slew at typical against 150 ps. We reran the tree stage and the
 test-mode hold stage on a copy of the run r14 placement (``make cts
 NUM_THREADS=3``), with the flow of commit 5889aa8 and then with that of
-commit 001cd5e, and compared the results with the r14 tree stage. All figures come from ``4_cts.odb`` with placement
-parasitics, read in scratch sessions with one corner loaded. Port skew is
-taken with the mean-arrival procedures of sign-off's ``sdc.tcl``, over the
-flops that the receive pins reach, each register on its own active edge.
+commit 001cd5e, and compared the results with the r14 tree stage. All
+figures come from ``4_cts.odb`` with placement parasitics, read in scratch
+sessions with one corner loaded. Port skew is taken with the mean-arrival
+procedures of sign-off's ``sdc.tcl``, over the flops that the receive pins
+reach, each register on its own active edge.
 
 Causes
 ------
@@ -49,8 +50,8 @@ Receive port skew
 
     Note that the receive hold binds at the slow corner, not at the fast
     one. The fall-edge flops of ``fe2_rxd[2]`` have 0.09 ns of hold slack
-    at slow and 0.52 ns at fast on the r14 tree, because the slow pad fall
-    delays their clock more than their data.
+    at slow and 0.52 ns at fast on the r14 tree, because their clock comes
+    through the slow fall of the clock pad.
 
 Clock-pin slew
     In r12b the three pins were ``fe_count[28]``, ``[29]`` and ``[30]`` of
@@ -202,5 +203,5 @@ What is open
   because ``flow/cts.tcl`` was edited while the stage was reading it. The
   second, with a first version of the shared chains, gave ``get_pins`` a
   list of escaped names, found no pin (310 RSZ-3015 warnings) and left the
-  ``clk_core`` registers spread over 1.56 ns, so it was stopped after the
-  forwarded-clock step.
+  ``clk_core`` registers spread over 1.56 ns, so it was stopped before its
+  timing repair.
