@@ -363,6 +363,63 @@ foreach inst [$block getInsts] {
     $clock_pin connect [[$original findITerm CLK] getNet]
     puts "clock pin of [$inst getName] joined to [[[$original findITerm CLK] getNet] getName]"
 }
+
+# TREE BUFFER FANOUT
+# The tree builder clusters no sinks on a small gated net, and its H-tree gets buffers only at the
+# root and at the leaves, since no branch of so small a region reaches the 300 um buffer distance. A
+# gated net of about 60 sinks gets four levels, so its root buffer drove all 16 leaf buffers (19 pins
+# over the fanout limit of 8 in run r12b). The loads of such a buffer are halved by position until
+# each part holds at most 8, and each part gets a buf_8 at its centre.
+proc split_by_position {iterms} {
+    if {[llength $iterms] <= 8} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]]] \
+        [split_by_position [lrange $sorted $half end]]]
+}
+proc split_crowded_nets {block master drivers} {
+    set crowded {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver ne "" && [string match $drivers [[$driver getMaster] getName]] && [llength $loads] > 8} {
+            lappend crowded $driver $net $loads
+        }
+    }
+    foreach {driver net loads} $crowded {
+        set parts [split_by_position $loads]
+        set index 0
+        foreach part $parts {
+            foreach iterm $part {
+                $iterm disconnect
+            }
+            set buffer [clock_buffer $block $master [$driver getName]_part_$index $part]
+            [$buffer findITerm A] connect $net
+            incr index
+        }
+        puts "[$driver getName]: [llength $loads] loads in [llength $parts] parts"
+    }
+    puts "[expr {[llength $crowded] / 3}] clock drivers over a fanout of 8 split"
+}
+split_crowded_nets $block $group_buffer sg13g2_buf_*
 step_done clock_tree_synthesis
 
 # SUBTREE DRIVERS
@@ -622,8 +679,13 @@ proc register_window {net} {
     }
     return [expr {$low eq "" ? {} : [list $low $high]}]
 }
+# Early subtrees on one net share the first buffers of their chains. With a chain each, the seven
+# chains on the clk_core root net and the three test feeds left its pad with 12 loads against the
+# fanout limit of 8 (run r14 tree stage). Shared, the chains took 261 buffers instead of 334, the
+# root net kept 6 loads and the clk_core registers spread over 0.67 ns instead of 0.69 ns (trial on
+# the run r14 placement).
 proc delay_early {net shift start end} {
-    set added 0
+    set entries {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -634,10 +696,21 @@ proc delay_early {net shift start end} {
         set high [expr {$high + $shift}]
         if {$low >= $start} continue
         set count [expr {max(0, int(min($start - $low, 0.8 * ($end - $high)) / $::balance_step))}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -buffer_name leaf_balance
+        lappend entries $pin $count $inst
+    }
+    set added 0
+    for {set level 0} {1} {incr level} {
+        set pins {}
+        foreach {pin count inst} $entries {
+            if {$count > $level} {
+                lappend pins [get_pins $pin]
+            }
         }
-        incr added $count
+        if {[llength $pins] == 0} break
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name leaf_balance
+        incr added
+    }
+    foreach {pin count inst} $entries {
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 incr added [delay_early [$output getNet] [expr {$shift + $count * $::balance_step}] $start $end]
@@ -677,6 +750,80 @@ foreach net $root_nets {
     }
 }
 step_done leaf_balance
+
+# RECEIVE PAD REGISTERS
+# Sign-off holds every receive DDR flop within 0.75 ns of the mean clock arrival over all registers of
+# its front-end clock, each flop on its own active edge. The clock input pad falls 0.59 ns slower than
+# it rises at the slow corner, so the fall-edge flops of a port see the clock about 0.8 ns after its
+# rise-edge flops, while the gated branches set the mean. The receive group nearer the edge buffer had
+# its rise-edge flops 0.81 ns before the mean (ports 0 and 2, run r14 tree stage). The rise-edge flops
+# of each group get buffers of their own until they come within a step of the mean, and never past the
+# fall-edge flops of their group. Those keep their clock, because they set the receive hold, which
+# binds at slow (0.09 ns at fe2_rxd[2] on the r14 tree). With 21 buffers the port skew at slow fell to
+# 0.37 ns and that hold slack rose to 0.12 ns (trial on the run r14 placement).
+# A fall-edge flop sits behind its own inverter, so the rising edge at its pin comes half a period late.
+proc edge_arrival {pin half_period} {
+    set rise [get_property $pin arrival_max_rise]
+    return [expr {$rise >= $half_period ? $rise - $half_period : $rise}]
+}
+proc receive_flops {net} {
+    set rise {}
+    set fall {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend fall [get_pins [[$load getInst] getName]/CLK]
+                }
+            }
+        } elseif {[string match sg13g2_buf_* $master]} {
+            lappend rise {*}[lindex [receive_flops [[$inst findITerm X] getNet]] 0]
+        } else {
+            lappend rise [get_pins [$inst getName]/CLK]
+        }
+    }
+    return [list $rise $fall]
+}
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+foreach round {1 2 3} {
+    foreach edge [dict keys $pad_groups] {
+        set clock [get_clocks ${edge}_clk]
+        set half [expr {[get_property $clock period] / 2.0}]
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend arrivals [edge_arrival $pin $half]
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            error "no register on ${edge}_clk"
+        }
+        set mean [mean_of $arrivals]
+        foreach inst [$block getInsts] {
+            if {![string match ${edge}_fe*_rx_clock_buffer [$inst getName]]} continue
+            lassign [receive_flops [[$inst findITerm X] getNet]] rise fall
+            if {[llength $rise] == 0 || [llength $fall] == 0} {
+                error "[$inst getName] drives no rise-edge or no fall-edge receive flop"
+            }
+            set rise_mean [mean_of [lmap pin $rise {edge_arrival $pin $half}]]
+            set fall_mean [mean_of [lmap pin $fall {edge_arrival $pin $half}]]
+            set added [expr {max(0, int(0.8 * (min($mean, $fall_mean) - $rise_mean) / $balance_step))}]
+            puts [format "receive round %d %-26s rise-edge flops %6.3f ns  fall-edge flops %6.3f ns  mean of %s %6.3f ns  %d buffers ahead" \
+                $round [$inst getName] $rise_mean $fall_mean ${edge}_clk $mean $added]
+            for {set index 0} {$index < $added} {incr index} {
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $rise -buffer_name receive_balance
+            }
+        }
+    }
+    legalize
+    read_constraints func
+}
+step_done receive_pad_registers
 
 # TEST CLOCK FEEDS
 # In the test modes the front-end and RMII trees take clk_core at their muxes, which stand at their
@@ -754,6 +901,15 @@ foreach round {1 2} {
 legalize
 read_constraints func
 step_done test_clock_feeds
+
+# ROOT NET FANOUT
+# A clock net that still drives more than 8 loads gets one more buffer stage for all of its loads. On
+# the clk_core root net this put the launch and capture clocks of rx_fifo_full of port 0 under
+# different parts, which took 0.025 ns of reconvergence credit from that path (trial on the run r14
+# placement), so it stays a last resort behind the shared leaf-balance chains.
+split_crowded_nets $block $group_buffer *
+legalize
+read_constraints func
 
 # FORWARDED-CLOCK OUTPUTS
 # Each transmit pad takes its code from a DDR mux that the front-end clock selects, and the forwarded
@@ -887,7 +1043,12 @@ close $file
 # Setup at the slow corner and hold at the fast one, with the functional constraints. The test modes
 # get their own hold repair afterwards (hold.tcl).
 estimate_parasitics -placement
+# The enable and synchronizer cells moved to the root gates above hang on the scan_en tree, which the
+# functional case analysis hides from repair, so it is lifted while the nets are repaired. Without
+# this, their scan enable pins saw 4.4 ns of slew at sign-off in run r12b.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
 step_done setup_repair
 # Hold repair may use the delay cells that synthesis leaves out. It may not break setup: allowed to,
