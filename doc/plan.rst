@@ -148,14 +148,21 @@ by buffers ahead of the earlier ones, in three rounds.
 
 The front-end pad registers are left out of that balancing. The receive DDR
 flops, the transmit DDR flops and the selects of the transmit muxes come off
-the clock net before the trees are built and get a tree of two levels along
-their pad row:
+the clock net before the trees are built and get a tree of two levels:
 
 - one ``buf_16`` an edge, amid its groups, on the net of the test clock mux,
   which stands at the clock input pad
 - one ``buf_8`` for each group of a port (receive DDR flops with their fall
   inverter, transmit DDR flops with theirs)
 - one ``buf_16`` for the selects of all seven transmit muxes of the edge
+
+The clock input pad falls about 0.6 ns slower than it rises at the slow
+corner, so the fall-edge receive flops of a port see the clock about 0.8 ns
+after its rise-edge flops. The rise-edge flops of each group therefore get
+``buf_8`` stages of their own, up to the mean arrival over all registers of
+their clock and never past the fall-edge flops, which set the receive hold.
+A tree buffer left with more than eight loads has them split by position
+under new ``buf_8`` cells (``runs/r14_clock_tree.rst``).
 
 Each transmit mux stands at its pad and its transmit DDR flops beside it.
 Every SRAM clock pin has a ``buf_16`` beside it, on the root of the subtree
