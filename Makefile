@@ -101,7 +101,7 @@ $(BUILD)/4_hold.odb: $(BUILD)/4_hold.hash
 # ROUTING
 # Global routing, antenna repair and fillers, then detailed routing, each with its own database.
 $(BUILD)/5_1_global_route.hash: $(BUILD)/4_hold.odb FORCE
-	$(call inputs_hash,$(BUILD)/4_hold.odb flow/setup.tcl flow/rc.tcl flow/legalize.tcl flow/route.tcl \
+	$(call inputs_hash,$(BUILD)/4_hold.odb flow/setup.tcl flow/rc.tcl flow/legalize.tcl flow/eco.tcl flow/route.tcl \
 		constraints/func.sdc constraints/board.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.hash

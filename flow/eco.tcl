@@ -1,6 +1,6 @@
 # GLOBAL ROUTING SETTINGS
-# The same layers and adjustments as the global routing stage, so that the nets routed again get
-# guides of the same kind.
+# Layers and adjustments of the global routing stage, used again by every later stage that routes
+# changed nets, so that they get guides of the same kind.
 proc global_route_settings {} {
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
     set_global_routing_layer_adjustment TopMetal1 1.0
@@ -45,14 +45,14 @@ proc lock_placed {free} {
 }
 
 # Detailed routing of the nets without wires, with the fillers in place. Returns the count of
-# routing violations.
+# routing violations. The signal layers stay at Metal1 to Metal5 afterwards, since the database
+# keeps the last setting (run r14 kept Metal2 to TopMetal1, the global router's layers).
 proc detailed_route_changes {prefix} {
     global out_dir
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
     detailed_route -output_drc $out_dir/${prefix}_drc.rpt -droute_end_iter 12 -verbose 1
-    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
     return [llength [lsearch -all [split [exec cat $out_dir/${prefix}_drc.rpt] \n] "violation type*"]]
 }
 
@@ -116,6 +116,7 @@ proc route_changes {prefix label masters_before pins_before} {
     for {set pass 1} {$pass <= 2 && [check_antennas -report_file $out_dir/${prefix}_antenna.rpt] > 0} {incr pass} {
         remove_fillers
         set locked [lock_placed {}]
+        global_route_settings
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
         legalize
         foreach inst $locked {

@@ -22,8 +22,6 @@ set block [ord::get_db_block]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set report [open $out_dir/5_2_post_route.rpt w]
 
-global_route_settings
-
 set spef_script [file join [file dirname [info script]] spef.tcl]
 proc extract {db name} {
     global out_dir spef_script
@@ -103,6 +101,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # REPAIR
     set pins_before [net_pins]
     set masters_before [inst_masters]
+    global_route_settings
     global_route -start_incremental -allow_congestion
     # scan_en is constant under the functional case analysis, which hides its nets from repair. The
     # case analysis is lifted while the nets are repaired, for the reason given in the clock stage.

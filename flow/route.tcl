@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] eco.tcl]
 set_thread_count $threads
 
 read_db $out_dir/4_hold.odb
@@ -35,15 +36,9 @@ foreach net [[ord::get_db_block] getNets] {
 # The global router blocks a layer that lies between a macro's obstruction and the top of the routing
 # range, so with Metal5 on top the SRAMs had no capacity at all and nets crossed them as overflow.
 # TopMetal1 is added to the range with every track taken away, which leaves Metal5 open over the
-# SRAMs. No signal is routed on TopMetal1.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
-
-# Metal2 carries most pin access, so it keeps the largest share of its tracks in reserve.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# SRAMs. No signal is routed on TopMetal1. Metal2 carries most pin access, so it keeps the largest
+# share of its tracks in reserve (global_route_settings in eco.tcl).
+global_route_settings
 # Global routing writes its result even with overflow left, so that the congestion report can be read;
 # detailed routing is judged by its own violation count.
 global_route -congestion_report_file $out_dir/5_congestion.rpt -congestion_iterations 20 -allow_congestion -verbose

@@ -1,5 +1,5 @@
-Run r14: tree fanout, receive port skew and clock-pin slew
-==========================================================
+Tree fanout, receive port skew and clock-pin slew on the r14 placement
+======================================================================
 
 Sign-off of the routed run r12b failed three clock items that the tree stage
 makes: 19 tree buffers over the fanout limit of 8, a port skew of 0.756 ns
