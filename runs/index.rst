@@ -161,3 +161,21 @@ did not reach.
      - 0 router violations, 0 antenna nets after the changed nets were routed again
      - -
      - r13_test_modes.rst
+   * - r14
+     - routed to GDS with the leaf balance, D6, the post-route ``scan_en`` repair and hold in every mode (build ``punelo-r14``, flow and RTL of commit 624e541); post-route stopped after round 1 for time; sign-off ``--only`` on the final database
+     - -3.766 at global route before repair, -1.304 after; -0.920 after routing, -0.847 after one post-route round; sign-off -0.671 (func and mbist, 16 endpoints, port 0's receive hand-off), transmit pins in shift and capture -2.120
+     - -29.197 at global route after repair
+     - met in every mode at every corner (func +0.054 at fast); transmit pins +0.041 at fast
+     - 0 at global route (8.03 m)
+     - 0 router violations; 0 antenna nets
+     - 73,656 logic cells; utilization 62.0% final; ``clk_core`` spread 0.927 ns
+     - r14_routed.rst
+   * - r14 tree trials
+     - tree stage and test-mode hold on copies of the r14 placement: split of crowded tree buffers, rise-edge receive flops buffered up to the mean, shared leaf-balance chains (``NUM_THREADS=3``)
+     - -0.076 at the tree stage (placement parasitics)
+     - -
+     - hold buffers 984 func, 420 capture
+     - -
+     - -
+     - fanout violators 20 to 0; front-end port skew at slow 0.805 / 0.802 to 0.368 / 0.350 ns
+     - r14_clock_tree.rst
