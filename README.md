@@ -10,18 +10,19 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r12b_final.png" width="480" alt="Routed chip, run r12b">
+<img src="runs/r14_final.png" width="480" alt="Routed chip, run r14">
 
 The design is **not signed off**. The last whole sign-off run is the one on
 run r09 (build `punelo`, flow of commit 89599cd, run from commit d693a8a,
 `runs/signoff.csv`); it ended SIGNOFF FAIL on drc and record. The newest
-routed chip is run r12b (flow and RTL of commit 616e5de, `runs/r12_routed.rst`),
-the first with the root clock gates, judged by `signoff run --only` on its
-final database: functional setup and hold and the transmit pad window pass
-at every corner there, and idle and one-port power meet their budgets. Its
-RTL lacks one later change (review row D6), which run r13 carries. No
-`make signoff` from a clean checkout has run on the present commit, so there
-is no database of record and no release.
+routed chip is run r14 (flow and RTL of commit 624e541, `runs/r14_routed.rst`),
+judged by `signoff run --only` on its final database. There hold passes in
+every mode at every corner, the transmit pad window passes, and routing,
+antennas, parasitics, equivalence, structure and crossings pass. Func setup
+misses by 0.671 ns on port 0's receive hand-off. The sign-off drc finds no
+marker on the GDS of run r12b, and lvs passes there. No `make signoff` from
+a clean checkout has run on the present commit, so there is no database of
+record and no release. The changes after commit 624e541 are listed below.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -30,25 +31,25 @@ is no database of record and no release.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,656 logic cells (r09: 72,837) | synthesis of r13, commit 00a14dc |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r12b and r13 |
-| clock-gated flops | at least 90% | 96.67% of 16,777 flops | `tests/power/gated_share.sh` on the final netlist of r12b |
+| cells | about 32,000 planned | 73,656 logic cells (r09: 72,837) | synthesis of r14, commit 624e541 |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r12b, r13 and r14 |
+| clock-gated flops | at least 90% | 96.67% of 16,781 flops | `tests/power/gated_share.sh` on the final netlist of r14 |
 | idle and one-port power over full load | at most 15% and 38% | 9.8% and 31.6% (idle 8.57 mW, one_port 27.61 mW, full_load 87.33 mW; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r12b, routed and extracted, typical corner |
 | idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the r11 netlist (`runs/r11_idle_activity.rst`) |
-| setup, every mode, slow corner | no negative slack | r12b: func +0.258 ns; mbist -0.336 ns (2 endpoints); transmit pins in shift and capture -2.174 ns (r10 func -1.365 ns) | `--only` on r12b |
-| hold, every mode, fast corner | no negative slack | r12b: func +0.022 ns; capture and mbist -0.160 ns at fast, -0.395 ns at slow (19 to 21 endpoints) | `--only` on r12b |
-| transmit pad window (output setup and hold) | no negative slack | r12b: hold +0.035 ns at fast, setup +0.588 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r12b |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r12b: fe_e 0.756 ns, fe_n 0.840 ns, rmii 0.427 ns at slow | `--only` on r12b |
-| clock-pin slew | 150 ps at typical | r12b: 167 ps on 3 pins (r10: 296 ps on 18) | `--only` on r12b |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r12b: 1.588 ns (2.386 to 3.974 ns) | `scripts/check_clocks.tcl` on r12b |
-| antennas | clean | r12b: 0 nets (r09: 36, r10: 1) | `--only` on r12b |
-| slew, capacitance and fanout | within Liberty's limits | r12b: 57, 13 and 19 pins (r10: 40, 55 and 0) | `--only` on r12b |
-| detailed routing violations | none | r12b: 0 | r12b |
+| setup, every mode, slow corner | no negative slack | r14: func and mbist -0.671 ns (16 endpoints, review row D7); transmit pins in shift and capture -2.120 ns (r12b func +0.258 ns) | `--only` on r14 |
+| hold, every mode, fast corner | no negative slack | r14: met in func, shift, capture and mbist at every corner (func +0.054 ns at fast; r12b capture and mbist -0.395 ns at slow) | `--only` on r14 |
+| transmit pad window (output setup and hold) | no negative slack | r14: hold +0.041 ns at fast, setup +0.507 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r14 |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r14: fe_e 0.763 ns, fe_n 0.806 ns, rmii 0.408 ns at slow | `--only` on r14 |
+| clock-pin slew | 150 ps at typical | r14: 131 ps (r12b: 167 ps on 3 pins) | `--only` on r14 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r14: 0.927 ns (r12b: 1.588 ns) | `scripts/check_clocks.tcl` on r14 |
+| antennas | clean | r14: 0 nets (r09: 36, r10: 1) | `--only` on r14 |
+| slew, capacitance and fanout | within Liberty's limits | r14: 14, 1 and 20 pins (r12b: 57, 13 and 19) | `--only` on r14 |
+| detailed routing violations | none | r14: 0; sign-off routing 6 of 6 | r14 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.62%, VSS 0.53% (0.498% and 0.421% at full load) | whole sign-off run on r09 |
-| LVS | clean | pass (23 of 23 items) | whole sign-off run on r09 |
+| LVS | clean | r12b: pass (23 of 23 items); r09: pass | `--only lvs` on r12b |
 | DRC | clean | r12b: 0 markers, the kit's 863 rules and density, GDS held to the database (r09: fill density and recommended pad rules failed) | `--only drc` on r12b (`runs/r12_routed.rst`) |
 | gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run on r12b | `--only` on r10 |
-| gate-level scan, reset and BIST | pass | r12b: scan shift through 8 chains of 2,087 or 2,088 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on r12b (test feed buffers renamed, `runs/r12_routed.rst`) |
+| gate-level scan, reset and BIST | pass | r14: scan shift through 8 chains of 2,087 or 2,088 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r14 |
 
 Open items, each with its best figure and cause:
 
@@ -63,30 +64,36 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration
   and mutants stay open for this reason.
-- **Test-mode timing.** Nothing repairs hold in capture and mbist mode after
-  the trees, so 19 to 21 crossings from port 3's front-end domain miss by up
-  to 0.395 ns on the routed chip. The seven delay cells that close the
-  transmit window in func mode put the transmit pins 2.174 ns past the
-  tester's strobe in shift and capture (`runs/r12_routed.rst`).
-- **Clock spread.** `clk_core` registers spread over 1.588 ns on r12b,
-  because inner clock gates took the clock as early as the ungated registers
-  of their branch and wire repair after the tree added uneven buffers
-  (`runs/r12_clocks.rst`, `runs/r13_skew.rst`). A leaf balance in the tree
-  stage brings the spread to 0.69 ns with placement parasitics (trial on the
-  r13 placement, 324 more clock buffers); no routed run has it yet. Port skew
-  on the front-end clocks is 6 and 90 ps over its limit at slow on r12b.
-- **Slew, capacitance and fanout.** 57, 13 and 19 pins on r12b, led by the
-  scan-enable inputs of port 1's root enable registers.
-- **Final utilization** 61.8% against 53% +- 5% (`check_floorplan.tcl`),
+- **Setup on port 0's receive hand-off (review row D7).** On r14 func and
+  mbist setup miss by 0.671 ns on 16 endpoints, all on the path from
+  `queue_head` of port 0's `rx_buffer` through the head entry select, `cfg`
+  and the RMII FIFO's write enable, about 30 cells and 8 ns at slow. Repair
+  after routing gains 0.07 ns. A skid stage at `rx_buffer`'s output closes
+  the path in synthesis, but its synthesis grows by 382 cells and takes the
+  53% outline one step past the outline goal, so it is not in the RTL.
+- **Transmit pins in the test modes.** The seven delay cells that close the
+  transmit window in func mode put the transmit pins 2.120 ns past the
+  tester's strobe in shift and capture on r14. Sign-off holds every
+  test-mode output to a strobe at least a fifth of the period before the
+  edge, so the fix must come from the design.
+- **Clock spread and port skew.** `clk_core` registers spread over 0.927 ns
+  on r14 against 0.833 ns (r12b 1.588 ns, before the leaf balance). The
+  rise-edge receive flops of ports 0 and 2 come early, by 13 and 56 ps over
+  the port-skew limit at slow, because the clock input pad falls about 0.6 ns
+  slower than it rises. The tree stage now buffers them up to the mean
+  (0.37 and 0.35 ns at the tree stage on the r14 placement,
+  `runs/r14_clock_tree.rst`).
+- **Slew, capacitance and fanout.** 14, 1 and 20 pins on r14 (r12b: 57, 13
+  and 19). The fanout pins are first tree buffers with 16 loads, which the
+  tree stage now splits. The post-route stage of r14 was stopped after one
+  round for time.
+- **Final utilization** 62.0% against 53% +- 5% (`check_floorplan.tcl`),
   from trees, hold buffers and repair.
-- **Changes not yet in a routed run.** The leaf balance of the tree stage,
-  the test clock feed buffers named apart from their nets (on r12b their
-  names stopped Verilator and Yosys on the final netlist and left 13 nets
-  without parasitics), and the post-route stage keeping its best round by
-  every measure (r12b dropped a round that had cleared the hold miss and 33
-  slew and capacitance pins). Run r13 carries review row D6 but none of
-  these, and its placement timed worse (-1.019 ns at global route, -0.336 ns
-  after one post-route round, flow view).
+- **Changes not yet in a routed run.** The split of crowded tree buffers,
+  the buffers ahead of the rise-edge receive flops and the shared
+  leaf-balance chains (`runs/r14_clock_tree.rst`), the repair of the
+  `scan_en` nets in the tree stage, and the routing stages leaving the
+  signal layers at Metal1 to Metal5 in the database.
 - **Views and hand-off.** The views, pinout, scan description and integration
   notes are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`);
   there is no database of record for a release.
