@@ -7,9 +7,10 @@ give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
 
 The chip is **not signed off** (see Open items). Every figure below names the
-run that made it. Run r09 is the last whole sign-off run, and run r10 the last
-routed database, judged with ``signoff run --only`` on most checks. The final
-database of record will come from a later routed run. Every generated table
+run that made it. Run r09 is the last whole sign-off run, and run r14 the last
+routed database, judged with ``signoff run --only`` on most checks. The views,
+pinout, scan description and pin timing come from r14. The final database of
+record will come from a later routed run. Every generated table
 here names its command in its first line, and ``make handoff-docs`` rebuilds
 them all from one run.
 
@@ -37,16 +38,15 @@ Die and pad ring
      - 300 um square at the core's north-east corner (see below)
 
 The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
-bond-pad positions from the GDS. Its present table comes from run r10, whose
-70 um bond pads sat 1.5 um on each pad's pin and broke the kit's recommended
-pad rules. The 49 um bond pads of ``flow/gds.py`` meet them (opening 25.7 um
-from the seal ring against 25, exit metal 7.5 um against 7.0), and their
-table follows from the next GDS.
+bond-pad positions from the GDS of run r14. The 49 um bond pads of
+``flow/gds.py`` meet the kit's recommended pad rules (opening 25.7 um from the
+seal ring against 25, exit metal 7.5 um against 7.0), and the sign-off drc
+finds no marker on the GDS of r12b, which has the same pad ring.
 
 Pinout
 ------
 
-The pinout of run r10 is in ``pinout.rst`` and, for tools, in
+The pinout of run r14 is in ``pinout.rst`` and, for tools, in
 ``pinout.csv``. Both are written by ``make pinout`` from the final DEF and GDS
 and give, for each of the 76 pads, the pad cell, edge, order along the edge,
 the centres of the pad cell and of its bond pad, the direction and the function
@@ -199,7 +199,7 @@ flop directly, and while ``test_mode`` is low the TAP is held in reset.
 The soft resets written through the configuration frames are pulses of 64
 ``clk_core`` cycles (``plan.rst``, Resets). They need nothing at the pins.
 
-The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r10 final
+The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r14 final
 netlist holds ``rst_n`` low for 500 ns with every clock running, releases it,
 and sees all 21 synchronizers released and every output pin at a known level
 for the next 10 us.
@@ -244,11 +244,11 @@ The eight chains use ``rmii{p}_txd[i]`` as ``scan_in[2p+i]`` and
 each chain's pads, length in shift cycles and end cells, is in ``scan.rst``,
 written by ``make scan-description`` from the final netlist and the flow's
 chain report. The full cell order of every chain is written beside the
-hand-off views (``scan_chains.txt``). In run r10 the chains hold 16,569 scan
-flops and 773 lockup latches, and a load takes 2,071 shift cycles. The TAP
+hand-off views (``scan_chains.txt``). In run r14 the chains hold 16,705 scan
+flops and 1,110 lockup latches, and a load takes 2,088 shift cycles. The TAP
 registers are not on the chains.
 
-The gate-level shift (``tests/gate/scan_shift.sh``) on the r10 final netlist
+The gate-level shift (``tests/gate/scan_shift.sh``) on the r14 final netlist
 passes every chain. Capture and ATPG patterns have not been simulated.
 
 Memory BIST
@@ -286,7 +286,7 @@ SRAM 2p is port p's receive buffer and 2p+1 its transmit buffer. March C-
 takes 5,120 ``clk_core`` cycles for each of its two backgrounds, 85.3 us in
 all at 120 MHz. A fail bit stays set until the next start.
 
-The gate-level BIST simulation (``tests/gate/bist.sh``) on the r10 final
+The gate-level BIST simulation (``tests/gate/bist.sh``) on the r14 final
 netlist printed::
 
    idcode 10001001 bypass 4a ir_capture 0001
@@ -333,11 +333,10 @@ insertion is inside them.
 
 .. include:: port_timing.inc
 
-The transmit pads miss hold by about 1.6 ns at slow and at fast in r10, because
-the delay chains behind the transmit muxes were not inserted in that run
-(``plan.rst``, Clocks). The transmit pad design is being changed, so this
-table will move. The input hold figures include the delay cells that the flow
-puts behind each receive and RMII input pad.
+In r14 the transmit pads meet the front end's window at every corner, with
+seven delay cells behind each transmit mux (output hold +0.041 ns at fast,
+output setup +0.507 ns at slow). The input hold figures include the delay
+cells that the flow puts behind each receive and RMII input pad.
 
 Keep-out
 --------
@@ -395,14 +394,15 @@ Things to know when reading them:
   for each corner, so its slow figures are a little longer.
 - Each Liberty model is written in a session with only its corner loaded. The
   models leave out the 5% derates and the board driver at the clock pins, so
-  they read short of the sign-off (in r10 by 0.10 to 0.73 ns at slow, 0.05 to
-  0.28 ns at typ and 0.02 to 0.20 ns at fast). Chip timing must apply its own
+  they read short of the sign-off (in r14 by 0.11 to 0.58 ns at slow, 0.06 to
+  0.26 ns at typ and 0.02 to 0.18 ns at fast). Chip timing must apply its own
   derates to them.
 - The clock-to-output arcs of the forwarded clocks start at the front-end
   clock inputs.
 
-The checks on the r10 views and what they compared are in
-``runs/r11_handoff.rst``.
+What the checks compare is in ``runs/r11_handoff.rst``. On the r14 views
+(``make handoff``) the LEF, the three Liberty models, the netlist and the
+constraints of the four modes pass them.
 
 Open items
 ----------
@@ -419,46 +419,27 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - three testbench runs with far-end offsets fail on RTL and on both netlists
      - r09, r10
    * - setup, func and mbist at slow
-     - -1.365 ns and -1.406 ns
-     - r10
-   * - hold, func and capture at fast
-     - -0.052 ns (2 endpoints) and -0.061 ns
-     - r10
-   * - front-end transmit output hold
-     - -1.59 ns at fast, -1.62 ns at slow
-     - r10
+     - -0.671 ns on 16 endpoints of port 0's receive hand-off
+     - r14
+   * - transmit pins in shift and capture
+     - -2.120 ns against the tester strobe, 12 of 21 outputs
+     - r14
    * - port skew of the pad registers at slow
-     - ``fe_e_clk`` 0.94 ns and ``fe_n_clk`` 0.86 ns against 0.75, ``rmii_clk`` 0.69 ns against 0.6
-     - r10
-   * - mbist port skew on ``clk_core``, clock-pin slew
-     - 1.07 ns against 0.5, 296 ps on 18 flop clock pins at typ against 150
-     - r10
+     - ``fe_e_clk`` 0.763 ns and ``fe_n_clk`` 0.806 ns against 0.75
+     - r14
    * - clock skew of ``clk_core`` (project check)
-     - 1.49 ns against 0.83 ns
-     - r10
-   * - slew and capacitance
-     - 40 and 55 pins over the Liberty limits
-     - r10
-   * - antennas
-     - 1 net
-     - r10
-   * - detailed routing
-     - 2 Metal4 shorts between one signal net and an SRAM's VDD pin
-     - r10
-   * - DRC
-     - fill density and the recommended bond-pad rules (``Pad.dR``, ``Pad.fR_*``)
-     - r09
-   * - idle and one-port power
-     - 20.4% and 39.6% of full load against 15% and 38%
-     - r10
+     - 0.927 ns against 0.833 ns
+     - r14
+   * - slew, capacitance and fanout
+     - 14, 1 and 20 pins over the Liberty limits
+     - r14
    * - utilization of the final database
-     - 0.641 against 0.53 +- 0.05
-     - r10
+     - 0.620 against 0.53 +- 0.05
+     - r14
    * - coverage and mutants
-     - no figure for the full configuration while three runs fail
+     - no figure for the full configuration while the receiver runs fail
      - r09
 
-DRC, LVS and routing were last judged on r09 (LVS passed there). The
-interpolator, the clock gates and the transmit pads are being redesigned to
-close the receiver, power and transmit-hold items, so those figures will
-change with the next routed run.
+Hold passes in every mode at every corner on r14, and so do the transmit
+window, clock-pin slew, antennas, routing and parasitics. DRC and LVS pass on
+the GDS of r12b and were not yet judged on r14.
