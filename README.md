@@ -94,9 +94,9 @@ Open items, each with its best figure and cause:
   leaf-balance chains (`runs/r14_clock_tree.rst`), the repair of the
   `scan_en` nets in the tree stage, and the routing stages leaving the
   signal layers at Metal1 to Metal5 in the database.
-- **Views and hand-off.** The views, pinout, scan description and integration
-  notes are built from r10 (`doc/integration.rst`, `runs/r11_handoff.rst`);
-  there is no database of record for a release.
+- **Views and hand-off.** The views (`make handoff`), pinout, scan
+  description and pin timing come from r14, and the hand-off checks pass on
+  them. There is no database of record for a release.
 
 ## Layout of the repository
 
