@@ -114,11 +114,9 @@ those reports.
 .. include:: power.inc
 
 The specification limits ``idle`` to 15% and ``one_port`` to 38% of
-``full_load``. Run r12b meets both, at 9.8% and 31.6%. Run r10, before the
-root clock gates, missed both (20.4% and 39.6%), and its clock network
-carried 14.87 of its 21.10 mW in ``idle``. The netlist of r12b is that of its
-routed database with the 13 test clock feed buffers renamed apart from their
-nets, which Verilator requires (``runs/r12_routed.rst``). SRAM power rests on
+``full_load``. Run r14 meets both, at 9.9% and 31.8% (r12b: 9.8% and
+31.6%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
+and its clock network carried 14.87 of its 21.10 mW in ``idle``. SRAM power rests on
 the kit's behavioral model and Liberty power and is an estimate. Pad power is
 that of the kit's pad models driving 10 pF.
 
@@ -146,7 +144,7 @@ and each can be rerun with the script above:
 Each port's ``clk_core`` logic, buffers, front-end logic and RMII side have
 a clock gate at the root of their own tree, enabled from a register beside
 it, and synthesis infers finer gates below them (``plan.rst``, Power).
-96.67% of flops are behind a gate on r12b (``tests/power/gated_share.sh``).
+96.67% of flops are behind a gate on r14 (``tests/power/gated_share.sh``).
 
 Clocks
 ------
@@ -441,5 +439,6 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - r09
 
 Hold passes in every mode at every corner on r14, and so do the transmit
-window, clock-pin slew, antennas, routing and parasitics. DRC and LVS pass on
-the GDS of r12b and were not yet judged on r14.
+window, clock-pin slew, antennas, routing, parasitics and LVS. DRC passes on
+the GDS of r12b, which has the same pad ring and fill, and was not yet
+finished on r14.

@@ -146,6 +146,13 @@ checks in a second run:
    * - equiv, structure, crossings
      - stopped by the feed buffer names
      - pass (6, 7 and 38 items)
+   * - lvs
+     - pass (23 items)
+     - pass (23 items, 2,906 s)
+
+The other checks of the second run pass: size, placement, macros, grid,
+routing (6 of 6), corners, sdc, constrained and exceptions. Its ``goals``
+item has no bench figures in a run without the bench, as on r12b.
 
 The slew pins are led by ``sram_addr[2]`` of port 0's ``rx_buffer`` (2.902
 ns against 2.507), the one capacitance pin is 1.4 fF over, and the fanout
@@ -174,3 +181,36 @@ rule, not through ``make``. A first ``make project-checks`` without
 holds the thread count, and started it again. It was stopped at once, the
 hash file was restored, and the run's ``5_1_global_route.log`` was lost (its
 figures above were read before).
+
+Power and hand-off
+------------------
+
+``tests/power/power_ratio.sh --extract`` on the final netlist and database:
+
+.. code-block:: text
+
+    run          total mW    SRAM mW    pads mW   cells mW   window (us)        errors to window end   bench run to the end
+    full_load     156.285      0.169     63.634     92.482   195.2 to 235.2     0                      PASS
+    idle           22.267      0.002     13.111      9.155   20.4 to 1658.8     0                      PASS
+    one_port       52.322      0.023     22.924     29.375   225.0 to 265.0     0                      PASS
+    PASS standard-cell power against full load: idle 9.9% (at most 15%), one_port 31.8% (at most 38%), parasitics extracted
+
+The clock network takes 44.64 of the 92.48 mW at full load, 4.5 mW more than
+on r12b, from the leaf balance and the hold cells of the test modes.
+``make handoff`` on the final database wrote the views, and every hand-off
+check passes on them (LEF abstract, the three Liberty models within 0.80 ns
+of the sign-off, the netlist in fresh Yosys and OpenROAD sessions, and the
+constraints of the four modes). The pinout, scan description, pin timing and
+power tables of the documents were written from this run.
+
+The layout picture (``runs/r14_final.png``) was drawn by ``flow/picture.tcl``
+with its output beside the final database, and that script deletes the DEF it
+writes next to the picture, which was ``6_final.def``. The DEF was written
+again from ``6_final.odb`` (same size to the byte) before the hand-off.
+
+Not run
+-------
+
+``drc`` on this GDS had not finished when this record was written. ``power``,
+``ir``, ``gatesim`` and the bench checks of the sign-off command were not run
+on r14, and no post-route second round ran.

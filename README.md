@@ -18,9 +18,10 @@ run r09 (build `punelo`, flow of commit 89599cd, run from commit d693a8a,
 routed chip is run r14 (flow and RTL of commit 624e541, `runs/r14_routed.rst`),
 judged by `signoff run --only` on its final database. There hold passes in
 every mode at every corner, the transmit pad window passes, and routing,
-antennas, parasitics, equivalence, structure and crossings pass. Func setup
-misses by 0.671 ns on port 0's receive hand-off. The sign-off drc finds no
-marker on the GDS of run r12b, and lvs passes there. No `make signoff` from
+antennas, parasitics, equivalence, structure, crossings and lvs pass, and
+idle and one-port power meet their budgets. Func setup misses by 0.671 ns on
+port 0's receive hand-off. The sign-off drc finds no marker on the GDS of
+run r12b. No `make signoff` from
 a clean checkout has run on the present commit, so there is no database of
 record and no release. The changes after commit 624e541 are listed below.
 
@@ -34,7 +35,7 @@ record and no release. The changes after commit 624e541 are listed below.
 | cells | about 32,000 planned | 73,656 logic cells (r09: 72,837) | synthesis of r14, commit 624e541 |
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r12b, r13 and r14 |
 | clock-gated flops | at least 90% | 96.67% of 16,781 flops | `tests/power/gated_share.sh` on the final netlist of r14 |
-| idle and one-port power over full load | at most 15% and 38% | 9.8% and 31.6% (idle 8.57 mW, one_port 27.61 mW, full_load 87.33 mW; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r12b, routed and extracted, typical corner |
+| idle and one-port power over full load | at most 15% and 38% | 9.9% and 31.8% (idle 9.15 mW, one_port 29.37 mW, full_load 92.48 mW; r12b: 9.8% and 31.6%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r14, routed and extracted, typical corner |
 | idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the r11 netlist (`runs/r11_idle_activity.rst`) |
 | setup, every mode, slow corner | no negative slack | r14: func and mbist -0.671 ns (16 endpoints, review row D7); transmit pins in shift and capture -2.120 ns (r12b func +0.258 ns) | `--only` on r14 |
 | hold, every mode, fast corner | no negative slack | r14: met in func, shift, capture and mbist at every corner (func +0.054 ns at fast; r12b capture and mbist -0.395 ns at slow) | `--only` on r14 |
@@ -46,7 +47,7 @@ record and no release. The changes after commit 624e541 are listed below.
 | slew, capacitance and fanout | within Liberty's limits | r14: 14, 1 and 20 pins (r12b: 57, 13 and 19) | `--only` on r14 |
 | detailed routing violations | none | r14: 0; sign-off routing 6 of 6 | r14 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.62%, VSS 0.53% (0.498% and 0.421% at full load) | whole sign-off run on r09 |
-| LVS | clean | r12b: pass (23 of 23 items); r09: pass | `--only lvs` on r12b |
+| LVS | clean | r14: pass (23 of 23 items); r12b and r09: pass | `--only lvs` on r14 |
 | DRC | clean | r12b: 0 markers, the kit's 863 rules and density, GDS held to the database (r09: fill density and recommended pad rules failed) | `--only drc` on r12b (`runs/r12_routed.rst`) |
 | gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run on r12b | `--only` on r10 |
 | gate-level scan, reset and BIST | pass | r14: scan shift through 8 chains of 2,087 or 2,088 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r14 |
