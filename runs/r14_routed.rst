@@ -195,8 +195,10 @@ Power and hand-off
     one_port       52.322      0.023     22.924     29.375   225.0 to 265.0     0                      PASS
     PASS standard-cell power against full load: idle 9.9% (at most 15%), one_port 31.8% (at most 38%), parasitics extracted
 
-The clock network takes 44.64 of the 92.48 mW at full load, 4.5 mW more than
-on r12b, from the leaf balance and the hold cells of the test modes.
+The clock network takes 44.64 of the 92.48 mW at full load, against 39.19 mW
+on r12b. The leaf balance is the main change to the trees between the two
+runs (324 more clock buffers in the trial on the r13 placement); the share
+of each change was not measured.
 ``make handoff`` on the final database wrote the views, and every hand-off
 check passes on them (LEF abstract, the three Liberty models within 0.80 ns
 of the sign-off, the netlist in fresh Yosys and OpenROAD sessions, and the
