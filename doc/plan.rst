@@ -777,8 +777,9 @@ DDR launch flops. Its symbol counter runs on every front-end cycle, and it
 sends codes for 126 of every 65,536 symbols, a duty of 0.19%. Everything
 else of a down port, 15,031 flops over the four ports, ``mbist`` and ports
 1-3's RMII sides, is behind a closed root gate in ``idle``. Over the idle
-window on the r11 netlist after the trees, 756 flops of the set toggle and
-no flop or latch outside it does (``runs/r11_idle_activity.rst``).
+window on the final netlist of run r14, 756 flops of the set toggle and no
+flop or latch outside it does (``runs/r11_idle_activity.rst``,
+``runs/r14_routed.rst``).
 
 Test
 ----

@@ -195,6 +195,12 @@ Power and hand-off
     one_port       52.322      0.023     22.924     29.375   225.0 to 265.0     0                      PASS
     PASS standard-cell power against full load: idle 9.9% (at most 15%), one_port 31.8% (at most 38%), parasitics extracted
 
+``tests/power/idle_activity.sh`` on the idle run's activity passes:
+
+.. code-block:: text
+
+    PASS idle activity: 756 of 16781 flops toggle, all in the always-on set of 1746 (990 of the set never toggle); 53 latches toggle, each behind a flop of the set
+
 The clock network takes 44.64 of the 92.48 mW at full load, against 39.19 mW
 on r12b. The leaf balance is the main change to the trees between the two
 runs (324 more clock buffers in the trial on the r13 placement); the share

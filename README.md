@@ -36,7 +36,7 @@ record and no release. The changes after commit 624e541 are listed below.
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r12b, r13 and r14 |
 | clock-gated flops | at least 90% | 96.67% of 16,781 flops | `tests/power/gated_share.sh` on the final netlist of r14 |
 | idle and one-port power over full load | at most 15% and 38% | 9.9% and 31.8% (idle 9.15 mW, one_port 29.37 mW, full_load 92.48 mW; r12b: 9.8% and 31.6%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r14, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the r11 netlist (`runs/r11_idle_activity.rst`) |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r14 |
 | setup, every mode, slow corner | no negative slack | r14: func and mbist -0.671 ns (16 endpoints, review row D7); transmit pins in shift and capture -2.120 ns (r12b func +0.258 ns) | `--only` on r14 |
 | hold, every mode, fast corner | no negative slack | r14: met in func, shift, capture and mbist at every corner (func +0.054 ns at fast; r12b capture and mbist -0.395 ns at slow) | `--only` on r14 |
 | transmit pad window (output setup and hold) | no negative slack | r14: hold +0.041 ns at fast, setup +0.507 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r14 |
