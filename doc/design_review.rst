@@ -209,7 +209,7 @@ that shows them.
      - ``rx_buffer`` registers its accept term (link up and no march test), so its state follows the two flags a cycle late. The SRAM enable still takes both flags directly, so a down port's SRAM never sees A_MEN. The BIST controller waits eight cycles before the march, which covers the added cycle.
      - ``tests/unit/datapath`` (all planted errors caught) and the bench (the 15 runs that passed before pass), run r13 for timing
    * - D7
-     - Setup after routing in run r14 (extracted, slow, func): -0.920 ns at ``rx_fifo_full`` of port 0, and every one of the 26 failing endpoints lies on port 0's receive hand-off or in ``cfg``. The worst path starts at ``queue_head`` of ``rx_buffer``, passes the head entry select, ``line_valid``, the merge in ``cfg`` and the write enable of the RMII FIFO, and ends at its pointer and full flag (7.96 ns of data path, launch clock 0.81 ns later than capture). Repair after routing gained 0.07 ns.
-     - open
-     - A skid stage at ``rx_buffer``'s output toward the MAC, 22 flops and 2 clock gates a port, was tried outside the RTL. The datapath unit bench and the bench pass with it, with the same figures, and synthesis without placement (OpenSTA, ideal clocks) puts the path at 3.83 ns against 5.78 ns. Its synthesis grew by 382 cells and 7,838 um2, most of it from the remapping of unchanged logic, which takes the 53% outline one step up (core 2,116.80 um, die 7,739,969 um2) past the outline goal of 7,580,000 um2. The stage is therefore not in the RTL. A stage on port 0 alone, which is the only port that meets ``cfg``, costs a quarter of the flops.
-     - run r14 (``runs/r14_routed.rst``)
+     - Setup after routing in run r14: -0.671 ns at sign-off (slow, func and mbist) at ``rx_fifo_full`` of port 0, and every one of the 16 failing endpoints lies on port 0's receive hand-off. The worst path starts at ``queue_head`` of ``rx_buffer``, passes the head entry select, ``line_valid``, the merge in ``cfg`` and the write enable of the RMII FIFO, and ends at its pointer and full flag (7.96 ns of data path, launch clock 0.81 ns later than capture). Repair after routing gained 0.07 ns.
+     - fixed in RTL, not yet routed
+     - Port 0's ``rx_buffer`` sends its bytes toward ``cfg`` from a skid stage, and ``line_ready`` reaches only that stage. A spare register takes the byte offered while the output stalls, so a byte can still leave every cycle, and frames reach the MAC one cycle later. Ports 1 to 3, whose ``line_*`` go straight to their MAC, keep the direct form. The stage on every port (88 flops) was tried first: its synthesis grew by 7,838 um2 and took the 53% outline one step past the outline goal. On port 0 alone (22 flops) the cells at the floorplan come to 1,607,165 um2, under the 1,622,019 um2 at which the core side steps up, and the outline stays at 7,572,623 um2.
+     - ``tests/unit/datapath`` (the buffer bench with and without the stage, check ``rx_rate``: a stored 1,000-byte frame leaves in 1,000 cycles) and the bench (the 15 items that passed before pass, with the same figures). Synthesis without placement (OpenSTA, ideal clocks) puts the worst path into port 0's ``rx_fifo_full`` at 3.86 ns against 5.78 ns on r14's netlist. Routed timing has not been run.

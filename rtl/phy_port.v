@@ -470,7 +470,8 @@ module phy_port #(
     wire rx_dropped;
 
     rx_buffer #(
-        .QUEUE_DEPTH (16)
+        .QUEUE_DEPTH  (16),
+        .OUTPUT_STAGE (PORT == 0)
     ) u_rx_buffer (
         .clk         (clk_buffer),
         .rst_n       (port_rst_core_n),

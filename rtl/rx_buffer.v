@@ -1,6 +1,7 @@
 // Receive frame buffer: decoded frames into the SRAM, sent cut-through toward the MAC.
 module rx_buffer #(
-    parameter QUEUE_DEPTH = 32                 // 2,048 bytes of 64-byte frames, a power of two
+    parameter QUEUE_DEPTH = 32,                // 2,048 bytes of 64-byte frames, a power of two
+    parameter OUTPUT_STAGE = 0                 // 1: line_* and send_ready from flops
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -151,12 +152,13 @@ module rx_buffer #(
     wire abort_end = accept & ~queue_empty & head_abort & all_read & ~end_pending;
     wire closing = ~offer_word & (end_pending | abort_end);
 
-    assign line_valid = offer_word | closing;
-    assign line_data  = offer_word ? word[8 * word_lane +: 8] : 8'd0;
-    assign line_last  = (offer_word & word_end_byte & ~head_abort) | closing;
-    assign line_abort = closing;
+    wire       send_valid = offer_word | closing;
+    wire [7:0] send_data = offer_word ? word[8 * word_lane +: 8] : 8'd0;
+    wire       send_last = (offer_word & word_end_byte & ~head_abort) | closing;
+    wire       send_abort = closing;
+    wire       send_ready;
 
-    wire take = line_valid & line_ready;
+    wire take = send_valid & send_ready;
     wire word_take = take & offer_word;
     wire word_release = word_take & (word_end_byte | (word_lane == 2'd3));
     wire frame_taken = (word_take & word_end_byte & ~head_abort) | (take & abort_end);
@@ -303,6 +305,64 @@ module rx_buffer #(
                 end_pending <= 1'b0;
         end
     end
+
+    // OUTPUT STAGE
+    // Port 0 sends its bytes toward the MAC from flops, and send_ready comes from a flop, to cut the path
+    // from the head entry select through cfg into its RMII FIFO (setup -0.671 ns at sign-off in run
+    // r14). The spare register takes the byte offered in the cycle the output stalls, so a byte can
+    // still leave every cycle. Both data registers load without the valid term, which keeps the head
+    // entry select off their clock-gate enables. Ports 1 to 3 hand line_* straight to their MAC and
+    // go without the stage to keep the outline.
+    generate
+        if (OUTPUT_STAGE) begin : g_stage
+            reg        stage_valid;
+            reg  [7:0] stage_data;
+            reg        stage_last;
+            reg        stage_abort;
+            reg        spare_valid;
+            reg  [7:0] spare_data;
+            reg        spare_last;
+            reg        spare_abort;
+
+            wire stage_free = ~stage_valid | line_ready;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stage_valid <= 1'b0;
+                    stage_data  <= 8'd0;
+                    stage_last  <= 1'b0;
+                    stage_abort <= 1'b0;
+                    spare_valid <= 1'b0;
+                    spare_data  <= 8'd0;
+                    spare_last  <= 1'b0;
+                    spare_abort <= 1'b0;
+                end else if (stage_free) begin
+                    stage_valid <= spare_valid | take;
+                    stage_data  <= spare_valid ? spare_data : send_data;
+                    stage_last  <= spare_valid ? spare_last : send_last;
+                    stage_abort <= spare_valid ? spare_abort : send_abort;
+                    spare_valid <= 1'b0;
+                end else if (!spare_valid) begin
+                    spare_valid <= take;
+                    spare_data  <= send_data;
+                    spare_last  <= send_last;
+                    spare_abort <= send_abort;
+                end
+            end
+
+            assign line_valid = stage_valid;
+            assign line_data  = stage_data;
+            assign line_last  = stage_last;
+            assign line_abort = stage_abort;
+            assign send_ready = ~spare_valid;
+        end else begin : g_direct
+            assign line_valid = send_valid;
+            assign line_data  = send_data;
+            assign line_last  = send_last;
+            assign line_abort = send_abort;
+            assign send_ready = line_ready;
+        end
+    endgenerate
 
     // SRAM
     wire sram_men = (write_request | read_request) & accept & link_up & ~mbist_run;

@@ -23,17 +23,25 @@ planted[tb_rmii]="tx_bytes:tx_data tx_bad:tx_bad tx_bad:tx_boundary tx_sfd:tx_sf
     rx_idle:rx_idle tx_port0:tx_port0 rx_port0:rx_port0 rx_cut:rx_cut"
 planted[tb_buffers]="tx_frames:tx_data tx_start:tx_start tx_discard:tx_claim tx_overflow:tx_overflow tx_flush:tx_flush
     men:men rx_frames:rx_data rx_start:rx_start rx_abort:rx_abort rx_room:rx_room short_gap:short_gap
-    rx_flush:rx_flush bist_pass:bist_early bist_detect:bist_no_fault bist_clear:bist_clear
+    rx_flush:rx_flush rx_rate:rx_rate bist_pass:bist_early bist_detect:bist_no_fault bist_clear:bist_clear
     tx_buffer:assert_men rx_buffer:assert_men_rx tx_cut:tx_cut tx_flags:tx_flags rx_flags:rx_flags
     tx_level:tx_level tx_level:tx_lag tx_next:tx_next"
+
+# The buffer bench runs again on the receive buffer that ports 1 to 3 build, without its output stage.
+declare -A form
+form[tb_buffers_direct]="tb_buffers -GOUTPUT_STAGE=0"
+planted[tb_buffers_direct]=${planted[tb_buffers]}
 
 failed=0
 
 build() {
     local bench=$1
-    verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module "$bench" -Mdir "$out/$bench" -o "$bench" \
-        $rtl $models "$here/$bench.sv" > "$out/$bench.build.log" 2>&1
+    local top
+    local options
+    read -r top options <<< "${form[$bench]:-$bench}"
+    verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style $options \
+        --top-module "$top" -Mdir "$out/$bench" -o "$bench" \
+        $rtl $models "$here/$top.sv" > "$out/$bench.build.log" 2>&1
 }
 
 run() {

@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 // Transmit and receive buffers with a behavioral SRAM, and their BIST checkers.
-module tb_buffers;
+module tb_buffers #(
+    parameter OUTPUT_STAGE = 1                    // 0: the direct form of ports 1 to 3
+);
 
     string plant;
     int    failures = 0;
@@ -19,6 +21,7 @@ module tb_buffers;
         bytes_t data;
         bit     bad;                      // ended with txb_bad or line_abort
         time    first_taken;
+        int     cycles;                   // from the first byte taken to the last
     } frame_t;
 
     // Byte 0 names the frame; the rest follow from the name and the position.
@@ -103,7 +106,9 @@ module tb_buffers;
     logic       rx_frame;
     logic       rx_dropped;
 
-    rx_buffer u_rx (
+    rx_buffer #(
+        .OUTPUT_STAGE (OUTPUT_STAGE)
+    ) u_rx (
         .clk (clk), .rst_n (rst_n), .link_up (rx_link_up),
         .rxb_valid (rxb_valid), .rxb_data (rxb_data), .rxb_first (rxb_first), .rxb_last (rxb_last),
         .rxb_abort (rxb_abort), .line_valid (line_valid), .line_data (line_data), .line_last (line_last),
@@ -540,6 +545,7 @@ module tb_buffers;
     int     rx_frames_written = 0;
     int     rx_drops = 0;
     bit     sink_on = 1;
+    bit     sink_always = 0;
     bit     sink_open = 0;
     frame_t sink_frame;
 
@@ -577,6 +583,8 @@ module tb_buffers;
             rx_frames_written++;
         if (rx_dropped && plant != "rx_room")
             rx_drops++;
+        if (sink_open && !(line_valid && line_ready))
+            sink_frame.cycles++;
         if (line_valid && line_ready) begin
             logic [7:0] data;
             data = line_data;
@@ -586,7 +594,9 @@ module tb_buffers;
                 sink_open = 1;
                 sink_frame.data = {};
                 sink_frame.first_taken = $time;
+                sink_frame.cycles = 0;
             end
+            sink_frame.cycles++;
             if (!line_abort)
                 sink_frame.data.push_back(data);
             if (line_last) begin
@@ -601,7 +611,7 @@ module tb_buffers;
     end
 
     always @(negedge clk)
-        line_ready = sink_on && ($urandom_range(0, 99) < 60);
+        line_ready = sink_on && (sink_always || $urandom_range(0, 99) < 60);
 
     task automatic check_rx(outcome_t expected[$], string check);
         foreach (expected[e]) begin
@@ -669,6 +679,21 @@ module tb_buffers;
         check_rx(expected, "rx_frames");
         if (rx_frames_written - written != 10)
             fail("rx_frames", $sformatf("%0d rx_frame pulses for 10 frames", rx_frames_written - written));
+
+        // A stored frame leaves at one byte a cycle while the MAC side is always ready
+        sink_on = 0;
+        rxb_send(124, 1000, -1, 0);
+        repeat (20) @(posedge clk);
+        @(negedge clk);
+        sink_always = (plant != "rx_rate");
+        sink_on = 1;
+        rx_settle();
+        sink_always = 0;
+        if (rx_out.size() > 0 && rx_out[0].cycles != 1000)
+            fail("rx_rate", $sformatf("a 1000-byte frame took %0d cycles toward the MAC", rx_out[0].cycles));
+        expected = {};
+        expected.push_back('{124, 1000, "whole"});
+        check_rx(expected, "rx_rate");
 
         // Aborted frames: after the start level, before it, and at once
         expected = {};
