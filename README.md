@@ -69,9 +69,9 @@ Open items, each with its best figure and cause:
   mbist setup miss by 0.671 ns on 16 endpoints, all on the path from
   `queue_head` of port 0's `rx_buffer` through the head entry select, `cfg`
   and the RMII FIFO's write enable, about 30 cells and 8 ns at slow. Repair
-  after routing gains 0.07 ns. A skid stage at `rx_buffer`'s output closes
-  the path in synthesis, but its synthesis grows by 382 cells and takes the
-  53% outline one step past the outline goal, so it is not in the RTL.
+  after routing gains 0.07 ns. Port 0's `rx_buffer` now sends from a skid
+  stage, which puts the path at 3.86 ns in synthesis without wires and keeps
+  the outline. No routed run has it yet.
 - **Transmit pins in the test modes.** The seven delay cells that close the
   transmit window in func mode put the transmit pins 2.120 ns past the
   tester's strobe in shift and capture on r14. Sign-off holds every
@@ -93,8 +93,9 @@ Open items, each with its best figure and cause:
 - **Changes not yet in a routed run.** The split of crowded tree buffers,
   the buffers ahead of the rise-edge receive flops and the shared
   leaf-balance chains (`runs/r14_clock_tree.rst`), the repair of the
-  `scan_en` nets in the tree stage, and the routing stages leaving the
-  signal layers at Metal1 to Metal5 in the database.
+  `scan_en` nets in the tree stage, the routing stages leaving the signal
+  layers at Metal1 to Metal5 in the database, and the skid stage of port 0's
+  `rx_buffer` (D7).
 - **Views and hand-off.** The views (`make handoff`), pinout, scan
   description and pin timing come from r14, and the hand-off checks pass on
   them. There is no database of record for a release.
