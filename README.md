@@ -32,7 +32,7 @@ record and no release. The changes after commit 624e541 are listed below.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,656 logic cells (r09: 72,837) | synthesis of r14, commit 624e541 |
+| cells | about 32,000 planned | 73,656 logic cells in r14 (r09: 72,837); 72,289 with the D7 stage of the present RTL | synthesis of r14 (commit 624e541) and of the present commit |
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r12b, r13 and r14 |
 | clock-gated flops | at least 90% | 96.67% of 16,781 flops | `tests/power/gated_share.sh` on the final netlist of r14 |
 | idle and one-port power over full load | at most 15% and 38% | 9.9% and 31.8% (idle 9.15 mW, one_port 29.37 mW, full_load 92.48 mW; r12b: 9.8% and 31.6%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r14, routed and extracted, typical corner |
