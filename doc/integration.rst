@@ -439,6 +439,4 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - r09
 
 Hold passes in every mode at every corner on r14, and so do the transmit
-window, clock-pin slew, antennas, routing, parasitics and LVS. DRC passes on
-the GDS of r12b, which has the same pad ring and fill, and was not yet
-finished on r14.
+window, clock-pin slew, antennas, routing, parasitics, LVS and DRC.

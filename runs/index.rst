@@ -167,7 +167,7 @@ did not reach.
      - -29.197 at global route after repair
      - met in every mode at every corner (func +0.054 at fast); transmit pins +0.041 at fast
      - 0 at global route (8.03 m)
-     - 0 router violations; 0 antenna nets; sign-off lvs passes; drc not finished
+     - 0 router violations; 0 antenna nets; sign-off lvs and drc pass (0 markers)
      - 73,656 logic cells; utilization 62.0% final; ``clk_core`` spread 0.927 ns; idle 9.9% and one_port 31.8% of full-load power
      - r14_routed.rst
    * - r14 tree trials

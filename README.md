@@ -19,9 +19,9 @@ routed chip is run r14 (flow and RTL of commit 624e541, `runs/r14_routed.rst`),
 judged by `signoff run --only` on its final database. There hold passes in
 every mode at every corner, the transmit pad window passes, and routing,
 antennas, parasitics, equivalence, structure, crossings and lvs pass, and
-idle and one-port power meet their budgets. Func setup misses by 0.671 ns on
-port 0's receive hand-off. The sign-off drc finds no marker on the GDS of
-run r12b. No `make signoff` from
+idle and one-port power meet their budgets, and the sign-off drc finds no
+marker on its GDS. Func setup misses by 0.671 ns on port 0's receive
+hand-off. No `make signoff` from
 a clean checkout has run on the present commit, so there is no database of
 record and no release. The changes after commit 624e541 are listed below.
 
@@ -48,7 +48,7 @@ record and no release. The changes after commit 624e541 are listed below.
 | detailed routing violations | none | r14: 0; sign-off routing 6 of 6 | r14 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.62%, VSS 0.53% (0.498% and 0.421% at full load) | whole sign-off run on r09 |
 | LVS | clean | r14: pass (23 of 23 items); r12b and r09: pass | `--only lvs` on r14 |
-| DRC | clean | r12b: 0 markers, the kit's 863 rules and density, GDS held to the database (r09: fill density and recommended pad rules failed) | `--only drc` on r12b (`runs/r12_routed.rst`) |
+| DRC | clean | r14: 0 markers, the kit's 863 rules and density, GDS held to the database (r12b: 0; r09: fill density and recommended pad rules failed) | `--only drc` on r14 (`runs/r14_routed.rst`) |
 | gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run on r12b | `--only` on r10 |
 | gate-level scan, reset and BIST | pass | r14: scan shift through 8 chains of 2,087 or 2,088 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r14 |
 
