@@ -12,14 +12,11 @@ set_input_delay -clock clk_core -min [expr {0.02 * $core_period}] $tester_inputs
 set_output_delay -clock clk_core -max [expr {0.2 * $core_period}] $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
 
-# At-speed BIST strobes tdo alone; the other outputs are not compared while it runs.
+# At-speed BIST strobes tdo alone; the other outputs are not compared while it runs. In shift and
+# capture, test_mode holds the selects of the DDR output muxes low, so each front-end transmit pad
+# shows its rising-edge flop for the whole cycle and the forwarded clock pads stay low.
 if {!$strobe_outputs} {
     set_false_path -to $tester_outputs
-} else {
-    # The DDR output muxes pass clk_core itself through their select pins to the front-end transmit
-    # pads and the forwarded clock pads. The tester strobes what the flops launch through the mux data
-    # inputs and never compares the clock edge that drives the select.
-    set_false_path -through [get_pins -hierarchical {*u_fe_tx_ddr.g_txd*.u_mux/S *u_fe_tx_ddr.g_clock.u_mux/S}]
 }
 
 # TEST ACCESS PORT

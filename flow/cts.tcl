@@ -188,7 +188,7 @@ foreach inst [$block getInsts] {
 
 # FRONT-END PAD REGISTERS
 # The transmit muxes go to their pads and the transmit DDR flops beside them. The DDR flops, the
-# fall-edge inverters and the mux selects leave the clock net while the trees are built, and get a
+# fall-edge inverters and the select gates of the muxes leave the clock net while the trees are built, and get a
 # shallow tree of their own along the pad row afterwards, out of the balancing of the gated branches.
 
 
@@ -202,13 +202,15 @@ foreach inst [$block getInsts] {
         set group fe${port}_${direction}
     } elseif {![regexp {^u_core\.g_port\\?\[(\d)\\?\]\.u_port\.u_fe_(rx|tx)_ddr\.(.*)$} $name -> port direction rest]} {
         continue
-    } elseif {[regexp {^g_txd\\?\[(\d)\\?\]\.u_mux$} $rest -> bit]} {
-        set pin [$inst findITerm S]
+    } elseif {[regexp {^g_txd\\?\[(\d)\\?\]\.u_(mux|select)$} $rest -> bit cell]} {
+        set pin [$inst findITerm A]
         set group select
         set pad [$block findInst u_pad_fe${port}_txd$bit]
-        dict set muxes $port $bit $inst
-    } elseif {$rest eq "g_clock.u_mux"} {
-        set pin [$inst findITerm S]
+        if {$cell eq "mux"} {
+            dict set muxes $port $bit $inst
+        }
+    } elseif {[regexp {^g_clock\.u_(mux|select)$} $rest -> cell]} {
+        set pin [$inst findITerm A]
         set group select
         set pad [$block findInst [expr {$port < 2 ? "u_pad_fe_e_clk_o" : "u_pad_fe_n_clk_o"}]]
     } else {
@@ -223,6 +225,7 @@ foreach inst [$block getInsts] {
         }
         $inst setLocation {*}[pad_side_point $pad $core]
         $inst setPlacementStatus PLACED
+        if {[string match *u_mux $name]} continue
     }
     set edge [expr {$port < 2 ? "fe_e" : "fe_n"}]
     set net [$pin getNet]
@@ -302,8 +305,9 @@ while {$removed} {
 
 # PAD-REGISTER TREES
 # One buffer an edge on the root net, and under it one buffer for each group of a port (receive DDR
-# flops with their fall inverter, transmit DDR flops with theirs) and one for the mux selects. The select buffer drives the data and forwarded-clock muxes of both ports of the edge, so
-# that their clock path is common up to it.
+# flops with their fall inverter, transmit DDR flops with theirs) and one for the select gates. The
+# select buffer drives the select gates of the data and forwarded-clock muxes of both ports of the
+# edge, so that their clock path is common up to it.
 proc place_at_centroid {inst iterms} {
     set sum_x 0
     set sum_y 0

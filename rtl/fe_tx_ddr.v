@@ -4,6 +4,7 @@ module fe_tx_ddr #(
 ) (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       test_mode,
     input  wire [5:0] fe_code,
     output wire [2:0] fe_txd,
     output wire       fe_clk_o
@@ -32,13 +33,28 @@ module fe_tx_ddr #(
     end
 
     // OUTPUT MUXES
+    // In test mode each select is held low, so a pad shows its rising-edge flop for the whole test
+    // clock cycle and the tester strobes one value. Each mux has its own select gate, so the data and
+    // the forwarded clock keep the same path from the clock tree.
+    wire functional_mode;
+
+    assign functional_mode = ~test_mode;
+
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 3; bit_index = bit_index + 1) begin : g_txd
+            wire select;
+
+            sg13g2_and2_1 u_select (
+                .A (clk),
+                .B (functional_mode),
+                .X (select)
+            );
+
             sg13g2_mux2_1 u_mux (
                 .A0 (low_phase_bits[bit_index]),
                 .A1 (high_phase_bits[bit_index]),
-                .S  (clk),
+                .S  (select),
                 .X  (fe_txd[bit_index])
             );
         end
@@ -48,10 +64,18 @@ module fe_tx_ddr #(
     // The same mux with constant inputs, so the clock leaves through the path the data takes.
     generate
         if (FORWARD_CLOCK != 0) begin : g_clock
+            wire select;
+
+            sg13g2_and2_1 u_select (
+                .A (clk),
+                .B (functional_mode),
+                .X (select)
+            );
+
             sg13g2_mux2_1 u_mux (
                 .A0 (1'b0),
                 .A1 (1'b1),
-                .S  (clk),
+                .S  (select),
                 .X  (fe_clk_o)
             );
         end else begin : g_no_clock

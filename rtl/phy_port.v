@@ -779,11 +779,12 @@ module phy_port #(
     fe_tx_ddr #(
         .FORWARD_CLOCK ((PORT == 0) || (PORT == 2))
     ) u_fe_tx_ddr (
-        .clk      (clk_fe),
-        .rst_n    (port_rst_fe_n),
-        .fe_code  (line_code),
-        .fe_txd   (fe_txd),
-        .fe_clk_o (fe_clk_o)
+        .clk       (clk_fe),
+        .rst_n     (port_rst_fe_n),
+        .test_mode (test_mode),
+        .fe_code   (line_code),
+        .fe_txd    (fe_txd),
+        .fe_clk_o  (fe_clk_o)
     );
 
     // TIMESTAMPS

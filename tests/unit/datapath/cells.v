@@ -9,3 +9,13 @@ module sg13g2_mux2_1 (
     assign X = S ? A1 : A0;
 
 endmodule
+
+module sg13g2_and2_1 (
+    input  wire A,
+    input  wire B,
+    output wire X
+);
+
+    assign X = A & B;
+
+endmodule

@@ -17,7 +17,8 @@ models="$here/sram_model.v $here/cells.v"
 declare -A planted
 planted[tb_cdc_fifo]="order:data order:one_side room:room depth:full reset:reset_room drain:stall traffic:idle"
 planted[tb_frontend]="data:data count:count restart:restart overflow:no_overflow room:room pad:pad pad:ignore_room
-    sof:sof fe_count:fe_count clock:clock_stuck underrun:no_underrun reset:reset_code stimulus:short_stall traffic:no_feed"
+    sof:sof fe_count:fe_count clock:clock_stuck underrun:no_underrun reset:reset_code stimulus:short_stall traffic:no_feed
+    test_select:test_select"
 planted[tb_rmii]="tx_bytes:tx_data tx_bad:tx_bad tx_bad:tx_boundary tx_sfd:tx_sfd tx_down:tx_down rx_frames:rx_data
     rx_preamble:rx_preamble rx_gap:rx_gap rx_start:rx_start rx_underrun:rx_underrun rx_abort:rx_abort rx_down:rx_down
     rx_idle:rx_idle tx_port0:tx_port0 rx_port0:rx_port0 rx_cut:rx_cut"

@@ -62,6 +62,7 @@ module tb_frontend;
     logic [31:0] fe_count;
     logic [2:0]  fe_txd;
     logic        fe_clk_o;
+    logic        test_mode = 0;
 
     fe_rx_ddr u_rx_ddr (
         .clk       (clk_fe),
@@ -102,11 +103,12 @@ module tb_frontend;
     fe_tx_ddr #(
         .FORWARD_CLOCK (1)
     ) u_tx_ddr (
-        .clk      (clk_fe),
-        .rst_n    (rst_fe_n),
-        .fe_code  (fe_code),
-        .fe_txd   (fe_txd),
-        .fe_clk_o (fe_clk_o)
+        .clk       (clk_fe),
+        .rst_n     (rst_fe_n),
+        .test_mode (test_mode),
+        .fe_code   (fe_code),
+        .fe_txd    (fe_txd),
+        .fe_clk_o  (fe_clk_o)
     );
 
     // RECEIVE PADS
@@ -235,7 +237,7 @@ module tb_frontend;
         #(fe_period / 4.0);
         low_bits = fe_txd;
         reset_in_high = !rst_fe_n;
-        if ((fe_clk_o & (plant != "clock_stuck")) !== 1'b1)
+        if (!test_mode && (fe_clk_o & (plant != "clock_stuck")) !== 1'b1)
             fail("clock", "forwarded clock low in the high phase");
     end
 
@@ -251,7 +253,9 @@ module tb_frontend;
             fail("clock", "forwarded clock high in the low phase");
         if (plant == "pad" && codes_seen == 200)
             code = code ^ 6'd4;
-        if (reset_in_high != !rst_fe_n) begin
+        if (test_mode) begin
+            // Checked below
+        end else if (reset_in_high != !rst_fe_n) begin
             // Reset changed within this cycle
         end else if (!rst_fe_n) begin
             if (plant == "reset_code")
@@ -268,6 +272,34 @@ module tb_frontend;
             if (pushed.size() > 0)
                 void'(pushed.pop_front());
             codes_seen++;
+        end
+    end
+
+    // TEST MODE
+    // The pads hold the rising-edge bits through both phases, and the forwarded clock stays low.
+    logic [2:0] test_high_bits;
+    logic [2:0] test_last_bits = 0;
+    int         test_cycles = 0;
+    int         test_changes = 0;
+
+    always @(posedge clk_fe) begin
+        #(fe_period / 4.0);
+        test_high_bits = fe_txd;
+        if (test_mode && fe_clk_o !== 1'b0)
+            fail("test_select", "forwarded clock high in test mode");
+    end
+
+    always @(negedge clk_fe) begin
+        logic [2:0] shown;
+        #(fe_period / 4.0);
+        shown = fe_txd ^ {2'b0, plant == "test_select" && test_cycles == 50};
+        if (test_mode) begin
+            if (shown !== test_high_bits)
+                fail("test_select", $sformatf("pads show %h then %h within one test cycle", test_high_bits, shown));
+            if (shown != test_last_bits)
+                test_changes++;
+            test_last_bits = shown;
+            test_cycles++;
         end
     end
 
@@ -354,6 +386,17 @@ module tb_frontend;
         repeat (500) @(posedge clk_core);
         domain_reset();
         repeat (2000) @(posedge clk_core);
+
+        // Test mode in mid-transfer, left through a reset
+        @(posedge clk_fe);
+        #1 test_mode = 1;
+        repeat (300) @(posedge clk_fe);
+        @(posedge clk_fe);
+        #1 test_mode = 0;
+        domain_reset();
+        repeat (200) @(posedge clk_core);
+        if (test_changes < 20)
+            fail("test_select", $sformatf("%0d changes on the pads in %0d test cycles", test_changes, test_cycles));
 
         if (samples < 3000 || codes_seen < 2000)
             fail("traffic", $sformatf("%0d samples, %0d codes", samples, codes_seen));
