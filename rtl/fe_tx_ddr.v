@@ -38,7 +38,10 @@ module fe_tx_ddr #(
     // the forwarded clock keep the same path from the clock tree.
     wire functional_mode;
 
-    assign functional_mode = ~test_mode;
+    sg13g2_inv_1 u_functional_mode (
+        .A (test_mode),
+        .Y (functional_mode)
+    );
 
     genvar bit_index;
     generate

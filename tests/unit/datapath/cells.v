@@ -19,3 +19,12 @@ module sg13g2_and2_1 (
     assign X = A & B;
 
 endmodule
+
+module sg13g2_inv_1 (
+    input  wire A,
+    output wire Y
+);
+
+    assign Y = ~A;
+
+endmodule
