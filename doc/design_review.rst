@@ -213,3 +213,8 @@ that shows them.
      - fixed in RTL, not yet routed
      - Port 0's ``rx_buffer`` sends its bytes toward ``cfg`` from a skid stage, and ``line_ready`` reaches only that stage. A spare register takes the byte offered while the output stalls, so a byte can still leave every cycle, and frames reach the MAC one cycle later. Ports 1 to 3, whose ``line_*`` go straight to their MAC, keep the direct form. The stage on every port (88 flops) was tried first: its synthesis grew by 7,838 um2 and took the 53% outline one step past the outline goal. On port 0 alone (22 flops) the cells at the floorplan come to 1,607,165 um2, under the 1,622,019 um2 at which the core side steps up, and the outline stays at 7,572,623 um2.
      - ``tests/unit/datapath`` (the buffer bench with and without the stage, check ``rx_rate``: a stored 1,000-byte frame leaves in 1,000 cycles) and the bench (the 15 items that passed before pass, with the same figures). Synthesis without placement (OpenSTA, ideal clocks) puts the worst path into port 0's ``rx_fifo_full`` at 3.86 ns against 5.78 ns on r14's netlist. Routed timing has not been run.
+   * - D8
+     - Shift and capture in run r14: the transmit pads and forwarded clock pads missed the tester strobe (output delay 10 ns before the ``clk_core`` edge) by 2.120 ns at slow, on 12 of 21 outputs. In test mode the DDR mux still selected by the clock, so a pad showed the falling-edge flop during the high phase and switched to the rising-edge flop only when the falling edge had passed the select, the delay cells and the pad, about 14.8 ns after it at slow. The strobe window then began 0.2 ns after the switch before uncertainty, and the falling-edge flops' paths through the mux inputs failed by 2.12 ns.
+     - serious
+     - ``test_mode`` holds every mux select low through a select gate (``sg13g2_and2_1``) per mux, so in shift and capture each pad shows its rising-edge flop for the whole cycle and the forwarded clock pads stay low. Data and clock muxes keep the same gate, so the func transmit window keeps a common path up to the select buffer of the edge. The false path through the selects in test modes is gone.
+     - ``tests/unit/datapath`` (``tb_frontend``, check ``test_select``: in test mode the pads hold one value through both phases and the forwarded clock stays low; it fails on the r14 RTL), run r15 sign-off in shift and capture

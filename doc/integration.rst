@@ -249,6 +249,11 @@ registers are not on the chains.
 The gate-level shift (``tests/gate/scan_shift.sh``) on the r14 final netlist
 passes every chain. Capture and ATPG patterns have not been simulated.
 
+In shift and capture the front-end transmit pads show their rising-edge DDR
+flops for the whole cycle and the forwarded clock pads ``fe_e_clk_o`` and
+``fe_n_clk_o`` stay low. Outputs are strobed 10 ns before the ``clk_core``
+rising edge.
+
 Memory BIST
 ~~~~~~~~~~~
 

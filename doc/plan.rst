@@ -183,6 +183,12 @@ code therefore leaves edge-aligned with its clock, while the receiver needs
 it to change 1.0 to 7.5 ns after each forwarded edge (output delays -1.0 and
 5.0 ns on a half period of 12.5 ns).
 
+Each mux select comes through its own select gate, which ``test_mode``
+closes. In shift and capture the pads then show the rising-edge flops for the
+whole 50 ns cycle and the forwarded clock pads stay low, so the tester strobes
+one value a cycle. Data and clock muxes have the same gate, so the func path
+from the select buffer of an edge to the pins is the same cell for cell.
+
 The clock is the data here, so sign-off gives no credit for the shared part
 of the two paths, and every loss counts in full. From the fast-corner hold
 path of ``fe0_txd[0]`` (no delay cells):
@@ -866,6 +872,10 @@ gives that reason. Changes since the freeze:
   enables (72,769 logic cells against 72,951 with variable selects).
 - An assertion in ``fe_tx_ddr`` checks that each DDR mux input holds while
   it is shown, which the false path through the mux data inputs rests on.
+- ``test_mode`` holds the selects of the transmit DDR muxes low. In run
+  r14 the tester strobe in shift and capture fell 0.2 ns after the pads
+  switched to the rising-edge flops, and the falling-edge flops' paths failed
+  by 2.120 ns at slow (review table, D8).
 
 - ``rx_deframer`` takes a sync word on a codeword boundary while locked as
   the start of a new superframe. A far end that restarted its superframe
