@@ -127,7 +127,7 @@ $(BUILD)/5_2_post_route.odb: $(BUILD)/5_2_post_route.hash
 		|| { tail -20 $(BUILD)/5_2_post_route.log; exit 1; })
 	@cat $(BUILD)/5_2_post_route.rpt
 
-# HOLD IN EVERY MODE ON THE ROUTED WIRES
+# HOLD IN EVERY MODE AND SLEW ON THE ROUTED WIRES
 $(BUILD)/5_3_test_modes.hash: $(BUILD)/5_2_post_route.odb FORCE
 	$(call inputs_hash,$(BUILD)/5_2_post_route.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/test_modes.tcl \
 		$(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))

@@ -63,12 +63,72 @@ proc measure {label} {
 }
 measure extracted
 
-# REPAIR
-# Hold only, with the delay cells that synthesis leaves out. Setup stays with the post-route rounds,
-# and the repair may not break it in any mode.
 set pins_before [net_pins]
 set masters_before [inst_masters]
 global_route -start_incremental -allow_congestion
+
+# SLEW ON THE EXTRACTED WIRES
+# The post-route rounds left three pins over the slew limit at slow in run r15, which sign-off found
+# too: a 520 um net on an o21ai_1 and an SRAM's A_MEN pin. Their repair_design did not act on them.
+# The driver of each such net takes the next larger cell of its kind, judged on the extracted wires
+# loaded here. Pad pins keep their own drivers.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc larger_master {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
+        return NULL
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $drive && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
+            return [[ord::get_db] findMaster $stem$next]
+        }
+    }
+    return NULL
+}
+set violators [slew_violators]
+if {[llength $violators] == 0 && [sta::max_slew_violation_count] > 0} {
+    error "[sta::max_slew_violation_count] slew violations, but none read from the report"
+}
+set sized {}
+foreach name $violators {
+    if {![string match {*\\\[*} $name]} {
+        set name [string map {[ {\[} ] {\]}} $name]
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "slew violator $name is not one pin"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isBlock] || [dict exists $sized [$inst getName]]} continue
+    set larger [larger_master $master]
+    if {$larger eq "NULL"} {
+        puts $report "slew: no larger cell for [$inst getName] ([$master getName])"
+        continue
+    }
+    replace_cell [get_cells -of_objects $driver] [$larger getName]
+    dict set sized [$inst getName] "[$master getName] to [$larger getName]"
+}
+puts $report "slew: [llength $violators] pins over the limit, pads included, [llength [slew_violators]] after [dict size $sized] drivers were sized up"
+dict for {name change} $sized {
+    puts $report "    $name $change"
+}
+
+# HOLD REPAIR
+# Hold only, with the delay cells that synthesis leaves out. Setup stays with the post-route rounds,
+# and the repair may not break it in any mode.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.03
 measure repaired
