@@ -70,8 +70,8 @@ global_route -start_incremental -allow_congestion
 # SLEW ON THE EXTRACTED WIRES
 # The post-route rounds left three pins over the slew limit at slow in run r15, which sign-off found
 # too: a 520 um net on an o21ai_1 and an SRAM's A_MEN pin. Their repair_design did not act on them.
-# The driver of each such net takes the next larger cell of its kind, judged on the extracted wires
-# loaded here. Pad pins keep their own drivers.
+# The driver of each such net takes the next larger cell of its kind, or a buffer where there is none,
+# judged on the extracted wires loaded here. Pad pins keep their own drivers.
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -95,11 +95,12 @@ proc larger_master {master} {
     }
     return NULL
 }
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set violators [slew_violators]
 if {[llength $violators] == 0 && [sta::max_slew_violation_count] > 0} {
     error "[sta::max_slew_violation_count] slew violations, but none read from the report"
 }
-set sized {}
+set drivers {}
 foreach name $violators {
     if {![string match {*\\\[*} $name]} {
         set name [string map {[ {\[} ] {\]}} $name]
@@ -108,20 +109,33 @@ foreach name $violators {
     if {[llength $pin] != 1} {
         error "slew violator $name is not one pin"
     }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} continue
+    dict set drivers [$inst getName] [list $inst [get_cells -of_objects $driver] \
+        [get_pins -of_objects $net -filter "direction == input"]]
+}
+set sized {}
+dict for {name entry} $drivers {
+    lassign $entry inst cell loads
     set master [$inst getMaster]
-    if {[$master isPad] || [$master isBlock] || [dict exists $sized [$inst getName]]} continue
     set larger [larger_master $master]
-    if {$larger eq "NULL"} {
-        puts $report "slew: no larger cell for [$inst getName] ([$master getName])"
+    if {$larger ne "NULL"} {
+        replace_cell $cell [$larger getName]
+        dict set sized $name "[$master getName] to [$larger getName]"
         continue
     }
-    replace_cell [get_cells -of_objects $driver] [$larger getName]
-    dict set sized [$inst getName] "[$master getName] to [$larger getName]"
+    # A cell without a larger drive (o21ai_1) gets a buffer beside it for the long wire.
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${name}_slew \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict set sized $name "[$master getName], buf_4 beside it"
 }
-puts $report "slew: [llength $violators] pins over the limit, pads included, [llength [slew_violators]] after [dict size $sized] drivers were sized up"
+# A buffered net keeps its extracted wire until the next extraction, so the count after the change
+# still holds it.
+puts $report "slew: [llength $violators] pins over the limit, pads included, [llength [slew_violators]] after [dict size $sized] drivers were sized up or buffered"
 dict for {name change} $sized {
     puts $report "    $name $change"
 }
