@@ -210,11 +210,11 @@ that shows them.
      - ``tests/unit/datapath`` (all planted errors caught) and the bench (the 15 runs that passed before pass), run r13 for timing
    * - D7
      - Setup after routing in run r14: -0.671 ns at sign-off (slow, func and mbist) at ``rx_fifo_full`` of port 0, and every one of the 16 failing endpoints lies on port 0's receive hand-off. The worst path starts at ``queue_head`` of ``rx_buffer``, passes the head entry select, ``line_valid``, the merge in ``cfg`` and the write enable of the RMII FIFO, and ends at its pointer and full flag (7.96 ns of data path, launch clock 0.81 ns later than capture). Repair after routing gained 0.07 ns.
-     - fixed in RTL, not yet routed
+     - fixed
      - Port 0's ``rx_buffer`` sends its bytes toward ``cfg`` from a skid stage, and ``line_ready`` reaches only that stage. A spare register takes the byte offered while the output stalls, so a byte can still leave every cycle, and frames reach the MAC one cycle later. Ports 1 to 3, whose ``line_*`` go straight to their MAC, keep the direct form. The stage on every port (88 flops) was tried first: its synthesis grew by 7,838 um2 and took the 53% outline one step past the outline goal. On port 0 alone (22 flops) the cells at the floorplan come to 1,607,165 um2, under the 1,622,019 um2 at which the core side steps up, and the outline stays at 7,572,623 um2.
-     - ``tests/unit/datapath`` (the buffer bench with and without the stage, check ``rx_rate``: a stored 1,000-byte frame leaves in 1,000 cycles) and the bench (the 15 items that passed before pass, with the same figures). Synthesis without placement (OpenSTA, ideal clocks) puts the worst path into port 0's ``rx_fifo_full`` at 3.86 ns against 5.78 ns on r14's netlist. Routed timing has not been run.
+     - ``tests/unit/datapath`` (the buffer bench with and without the stage, check ``rx_rate``: a stored 1,000-byte frame leaves in 1,000 cycles) and the bench (the 15 items that passed before pass, with the same figures). Synthesis without placement (OpenSTA, ideal clocks) puts the worst path into port 0's ``rx_fifo_full`` at 3.86 ns against 5.78 ns on r14's netlist. Run r15 (routed, sign-off ``--only``): func setup +0.386 ns and mbist +0.234 ns at slow, and the worst endpoint is no longer on the receive hand-off.
    * - D8
      - Shift and capture in run r14: the transmit pads and forwarded clock pads missed the tester strobe (output delay 10 ns before the ``clk_core`` edge) by 2.120 ns at slow, on 12 of 21 outputs. In test mode the DDR mux still selected by the clock, so a pad showed the falling-edge flop during the high phase and switched to the rising-edge flop only when the falling edge had passed the select, the delay cells and the pad, about 14.8 ns after it at slow. The strobe window then began 0.2 ns after the switch before uncertainty, and the falling-edge flops' paths through the mux inputs failed by 2.12 ns.
      - serious
      - ``test_mode`` holds every mux select low through a select gate (``sg13g2_and2_1``) per mux, so in shift and capture each pad shows its rising-edge flop for the whole cycle and the forwarded clock pads stay low. Data and clock muxes keep the same gate, so the func transmit window keeps a common path up to the select buffer of the edge. The false path through the selects in test modes is gone.
-     - ``tests/unit/datapath`` (``tb_frontend``, check ``test_select``: in test mode the pads hold one value through both phases and the forwarded clock stays low; it fails on the r14 RTL), run r15 sign-off in shift and capture
+     - ``tests/unit/datapath`` (``tb_frontend``, check ``test_select``: in test mode the pads hold one value through both phases and the forwarded clock stays low; it fails on the r14 RTL); run r15 sign-off: every output met in shift and capture (worst ``tdo`` +20.048 ns at slow), and the func transmit window holds (hold +0.033 ns at fast, setup +0.631 ns at slow)

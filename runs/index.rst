@@ -179,3 +179,12 @@ did not reach.
      - -
      - fanout violators 20 to 0; front-end port skew at slow 0.805 / 0.802 to 0.368 / 0.350 ns
      - r14_clock_tree.rst
+   * - r15
+     - routed to GDS with D7, D8 and the tree-stage changes of the r14 trials (build ``punelo-r15``, clean clone of commit bf593f2, Makefile thread counts); sign-off ``--only`` on the final database
+     - -2.685 at global route before repair, -0.344 after; -0.415 after routing, -0.128 after round 1, 0 after round 2 (flow view); sign-off +0.386 (func), +0.234 (mbist), test-mode outputs met
+     - -2.415 at global route after repair
+     - met in every mode at every corner (+0.051 at fast); transmit pins +0.033 at fast
+     - 0 at global route (8.02 m)
+     - 0 router violations; 0 antenna nets; sign-off slack and clocks pass, 3 slew pins
+     - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.899 ns
+     - r15_routed.rst
