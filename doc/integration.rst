@@ -7,9 +7,9 @@ give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
 
 The chip is **not signed off** (see Open items). Every figure below names the
-run that made it. Run r09 is the last whole sign-off run, and run r14 the last
+run that made it. Run r09 is the last whole sign-off run, and run r15 the last
 routed database, judged with ``signoff run --only`` on most checks. The views,
-pinout, scan description and pin timing come from r14. The final database of
+pinout, scan description, pin timing and power table come from r15. The final database of
 record will come from a later routed run. Every generated table
 here names its command in its first line, and ``make handoff-docs`` rebuilds
 them all from one run.
@@ -38,7 +38,7 @@ Die and pad ring
      - 300 um square at the core's north-east corner (see below)
 
 The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
-bond-pad positions from the GDS of run r14. The 49 um bond pads of
+bond-pad positions from the GDS of run r15. The 49 um bond pads of
 ``flow/gds.py`` meet the kit's recommended pad rules (opening 25.7 um from the
 seal ring against 25, exit metal 7.5 um against 7.0), and the sign-off drc
 finds no marker on the GDS of r12b, which has the same pad ring.
@@ -46,7 +46,7 @@ finds no marker on the GDS of r12b, which has the same pad ring.
 Pinout
 ------
 
-The pinout of run r14 is in ``pinout.rst`` and, for tools, in
+The pinout of run r15 is in ``pinout.rst`` and, for tools, in
 ``pinout.csv``. Both are written by ``make pinout`` from the final DEF and GDS
 and give, for each of the 76 pads, the pad cell, edge, order along the edge,
 the centres of the pad cell and of its bond pad, the direction and the function
@@ -114,8 +114,8 @@ those reports.
 .. include:: power.inc
 
 The specification limits ``idle`` to 15% and ``one_port`` to 38% of
-``full_load``. Run r14 meets both, at 9.9% and 31.8% (r12b: 9.8% and
-31.6%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
+``full_load``. Run r15 meets both, at 10.0% and 31.8% (r14: 9.9% and
+31.8%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
 and its clock network carried 14.87 of its 21.10 mW in ``idle``. SRAM power rests on
 the kit's behavioral model and Liberty power and is an estimate. Pad power is
 that of the kit's pad models driving 10 pF.
@@ -144,7 +144,7 @@ and each can be rerun with the script above:
 Each port's ``clk_core`` logic, buffers, front-end logic and RMII side have
 a clock gate at the root of their own tree, enabled from a register beside
 it, and synthesis infers finer gates below them (``plan.rst``, Power).
-96.67% of flops are behind a gate on r14 (``tests/power/gated_share.sh``).
+96.68% of flops are behind a gate on r15 (``tests/power/gated_share.sh``).
 
 Clocks
 ------
@@ -197,7 +197,7 @@ flop directly, and while ``test_mode`` is low the TAP is held in reset.
 The soft resets written through the configuration frames are pulses of 64
 ``clk_core`` cycles (``plan.rst``, Resets). They need nothing at the pins.
 
-The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r14 final
+The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r15 final
 netlist holds ``rst_n`` low for 500 ns with every clock running, releases it,
 and sees all 21 synchronizers released and every output pin at a known level
 for the next 10 us.
@@ -242,11 +242,11 @@ The eight chains use ``rmii{p}_txd[i]`` as ``scan_in[2p+i]`` and
 each chain's pads, length in shift cycles and end cells, is in ``scan.rst``,
 written by ``make scan-description`` from the final netlist and the flow's
 chain report. The full cell order of every chain is written beside the
-hand-off views (``scan_chains.txt``). In run r14 the chains hold 16,705 scan
-flops and 1,110 lockup latches, and a load takes 2,088 shift cycles. The TAP
+hand-off views (``scan_chains.txt``). In run r15 the chains hold 16,727 scan
+flops and 1,135 lockup latches, and a load takes 2,091 shift cycles. The TAP
 registers are not on the chains.
 
-The gate-level shift (``tests/gate/scan_shift.sh``) on the r14 final netlist
+The gate-level shift (``tests/gate/scan_shift.sh``) on the r15 final netlist
 passes every chain. Capture and ATPG patterns have not been simulated.
 
 In shift and capture the front-end transmit pads show their rising-edge DDR
@@ -289,7 +289,7 @@ SRAM 2p is port p's receive buffer and 2p+1 its transmit buffer. March C-
 takes 5,120 ``clk_core`` cycles for each of its two backgrounds, 85.3 us in
 all at 120 MHz. A fail bit stays set until the next start.
 
-The gate-level BIST simulation (``tests/gate/bist.sh``) on the r14 final
+The gate-level BIST simulation (``tests/gate/bist.sh``) on the r15 final
 netlist printed::
 
    idcode 10001001 bypass 4a ir_capture 0001
@@ -336,9 +336,9 @@ insertion is inside them.
 
 .. include:: port_timing.inc
 
-In r14 the transmit pads meet the front end's window at every corner, with
-seven delay cells behind each transmit mux (output hold +0.041 ns at fast,
-output setup +0.507 ns at slow). The input hold figures include the delay
+In r15 the transmit pads meet the front end's window at every corner, with
+seven delay cells behind each transmit mux (output hold +0.033 ns at fast,
+output setup +0.631 ns at slow). The input hold figures include the delay
 cells that the flow puts behind each receive and RMII input pad.
 
 Keep-out
@@ -397,13 +397,13 @@ Things to know when reading them:
   for each corner, so its slow figures are a little longer.
 - Each Liberty model is written in a session with only its corner loaded. The
   models leave out the 5% derates and the board driver at the clock pins, so
-  they read short of the sign-off (in r14 by 0.11 to 0.58 ns at slow, 0.06 to
-  0.26 ns at typ and 0.02 to 0.18 ns at fast). Chip timing must apply its own
+  they read short of the sign-off (in r15 by 0.12 to 0.59 ns at slow, 0.06 to
+  0.26 ns at typ and 0.02 to 0.19 ns at fast). Chip timing must apply its own
   derates to them.
 - The clock-to-output arcs of the forwarded clocks start at the front-end
   clock inputs.
 
-What the checks compare is in ``runs/r11_handoff.rst``. On the r14 views
+What the checks compare is in ``runs/r11_handoff.rst``. On the r15 views
 (``make handoff``) the LEF, the three Liberty models, the netlist and the
 constraints of the four modes pass them.
 
@@ -421,27 +421,22 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
    * - receiver at clock offsets (``plan.rst``, Known limitation)
      - three testbench runs with far-end offsets fail on RTL and on both netlists
      - r09, r10
-   * - setup, func and mbist at slow
-     - -0.671 ns on 16 endpoints of port 0's receive hand-off
-     - r14
-   * - transmit pins in shift and capture
-     - -2.120 ns against the tester strobe, 12 of 21 outputs
-     - r14
-   * - port skew of the pad registers at slow
-     - ``fe_e_clk`` 0.763 ns and ``fe_n_clk`` 0.806 ns against 0.75
-     - r14
+   * - slew at slow
+     - 3 pins over the Liberty limits (2.696 ns against 2.507 on one net, 0.627 ns against 0.595 at an SRAM's A_MEN)
+     - r15
    * - clock skew of ``clk_core`` (project check)
-     - 0.927 ns against 0.833 ns
-     - r14
-   * - slew, capacitance and fanout
-     - 14, 1 and 20 pins over the Liberty limits
-     - r14
+     - 0.899 ns against 0.833 ns
+     - r15
    * - utilization of the final database
-     - 0.620 against 0.53 +- 0.05
-     - r14
+     - 0.621 against 0.53 +- 0.05
+     - r15
    * - coverage and mutants
      - no figure for the full configuration while the receiver runs fail
      - r09
 
-Hold passes in every mode at every corner on r14, and so do the transmit
-window, clock-pin slew, antennas, routing, parasitics, LVS and DRC.
+On r15 setup and hold pass in every mode at every corner, and so do the
+transmit window, the outputs in the test modes, port skew, clock-pin slew,
+antennas, routing, parasitics, LVS, the power grid and static IR drop. The
+sign-off drc was not finished on r15's GDS when these notes were written;
+it found no marker on r14's and r12b's, which have the same pad ring and
+fill.
