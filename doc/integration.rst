@@ -422,8 +422,8 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - three testbench runs with far-end offsets fail on RTL and on both netlists
      - r09, r10
    * - slew at slow
-     - 3 pins over the Liberty limits (2.696 ns against 2.507 on one net, 0.627 ns against 0.595 at an SRAM's A_MEN)
-     - r15
+     - 3 pins over the Liberty limits (2.696 ns against 2.507 on one net, 0.627 ns against 0.595 at an SRAM's A_MEN); none on r15b, whose last stage sizes up or buffers their drivers
+     - r15, r15b
    * - clock skew of ``clk_core`` (project check)
      - 0.899 ns against 0.833 ns
      - r15

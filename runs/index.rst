@@ -188,3 +188,12 @@ did not reach.
      - 0 router violations; 0 antenna nets; sign-off slack and clocks pass, 3 slew pins
      - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.899 ns
      - r15_routed.rst
+   * - r15b
+     - r15's stages to post-route, then the test-mode stage with the slew fix (build ``punelo-r15b``, clean clone of commit 17040dd); sign-off ``--only`` on the final database
+     - sign-off +0.395 (func), +0.234 (mbist)
+     - -
+     - met in every mode at every corner (+0.051 at fast); transmit pins +0.033 at fast
+     - -
+     - 0 router violations; 0 antenna nets; sign-off electrical passes
+     - one ``o21ai_1`` net buffered, one ``nor2b`` sized up
+     - r15_routed.rst

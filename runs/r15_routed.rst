@@ -161,11 +161,60 @@ r14's registers spread over 1.14 ns. Its earliest and its latest registers
 alike sit behind small clock gates of the fine-grained enables, with 7 to
 34 flops each.
 
+Power, IR, LVS and hand-off
+---------------------------
+
+.. code-block:: text
+
+    power_ratio PASS: idle 10.0% (at most 15%), one_port 31.8% (at most 38%), parasitics extracted
+    idle_activity PASS: 756 of 16803 flops toggle, all in the always-on set of 1746 (990 of the set never toggle)
+    PASS  power        6 of 6 items passed (143.6 mW on test=full_load, 100% of pins annotated)
+    PASS  ir           2 of 2 items passed (VDD 0.407%, VSS 0.337% at full load, at most 1.6)
+    PASS  lvs          23 of 23 items passed, 3839 s
+
+Standard-cell power on ``full_load`` is 91.78 mW (clock network 43.86,
+sequential 32.84, combinational 15.06), on ``one_port`` 29.18 mW and on
+``idle`` 9.18 mW (``doc/power.inc``). ``make handoff`` on r15 wrote the views,
+and every hand-off check passes on them (LEF, the three Liberty models, the
+netlist in fresh sessions, and the four modes' constraints). The sign-off drc
+was started on r15's GDS and had not finished when this record was written.
+
+Run r15b: slew on the extracted wires
+-------------------------------------
+
+Run r15b is r15 with its last routed stage run again at commit 17040dd,
+from a copy of r15's stages up to the post-route database (build
+``punelo-r15b``, clean clone, the same thread counts). The stage now sizes up
+the driver of every net still over the slew limit on its extracted wires,
+and puts a ``buf_4`` beside a driver that has no larger cell:
+
+.. code-block:: text
+
+    slew: 17 pins over the limit, pads included, 16 after 2 drivers were sized up or buffered
+        _248175_ sg13g2_o21ai_1, buf_4 beside it
+        _245663_ sg13g2_nor2b_1 to sg13g2_nor2b_2
+    test modes routed: 0 violations, 1 antenna nets; 0 after one antenna pass
+
+The count after the change still holds the buffered net, whose extracted
+wire stays until the next extraction. A first try at commit a5b0ffd only
+sized cells up and found no larger ``o21ai``; it was stopped and run again.
+Sign-off ``--only`` on r15b: electrical passes on every item (38), the slack
+check passes on every item with the figures of r15 (func setup +0.395 ns,
+mbist +0.234 ns, hold +0.051 ns, transmit window +0.033 / +0.631 ns),
+antennas and parasitics pass, and the clocks check passes on every item
+(port skew 0.247 / 0.189 / 0.384 ns, clock-pin slew 123 ps). The three runs
+fail only on the rows of ``signoff/pending`` that nothing fails under any
+more, and the electrical row is removed too. The sign-off lvs and routing
+checks were started on r15b and had not finished when this record was
+written. The sign-off drc, power and IR were not run on r15b, and the
+project checks, power figures and views above are r15's.
+
 What is open
 ------------
 
-- Three slew pins (above). The post-route stage's ``repair_design`` saw them
-  and left them; the cause was not found.
+- Three slew pins on r15 (above). The post-route stage's ``repair_design``
+  saw them and left them, and the cause was not found. The test-mode stage
+  clears them in r15b.
 - ``clk_core`` spread and final utilization (project checks).
 - Receiver limitation C1 and what rests on it: four bench runs, coverage of
   the full configuration, mutants and gate-level bench runs.

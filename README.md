@@ -10,20 +10,24 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r14_final.png" width="480" alt="Routed chip, run r14">
+<img src="runs/r15_final.png" width="480" alt="Routed chip, run r15">
 
 The design is **not signed off**. The last whole sign-off run is the one on
 run r09 (build `punelo`, flow of commit 89599cd, run from commit d693a8a,
 `runs/signoff.csv`); it ended SIGNOFF FAIL on drc and record. The newest
-routed chip is run r14 (flow and RTL of commit 624e541, `runs/r14_routed.rst`),
-judged by `signoff run --only` on its final database. There hold passes in
-every mode at every corner, the transmit pad window passes, and routing,
-antennas, parasitics, equivalence, structure, crossings and lvs pass, and
-idle and one-port power meet their budgets, and the sign-off drc finds no
-marker on its GDS. Func setup misses by 0.671 ns on port 0's receive
-hand-off. No `make signoff` from
-a clean checkout has run on the present commit, so there is no database of
-record and no release. The changes after commit 624e541 are listed below.
+routed chip is run r15 (a clean clone of commit bf593f2 built by `make gds`,
+`runs/r15_routed.rst`), judged by `signoff run --only` on its final database
+and GDS. There setup and hold pass in every mode at every corner, the
+transmit pad window passes, port skew and clock-pin slew pass, and routing,
+antennas, parasitics, equivalence, structure, crossings, placement, grid
+and size pass. Three pins miss their slew limit at slow. Run r15b is r15
+with its last stage run again with the slew fix of commit 17040dd, and on
+its final database the sign-off slack, clocks and electrical checks pass on
+every item. What stays open is receiver limitation C1, which fails four
+bench runs and the bench-based checks, the project's `clk_core` spread and
+final utilization checks, and a whole `make signoff` from a clean checkout,
+which has not run on these commits, so there is no database of record and no
+release.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -32,25 +36,25 @@ record and no release. The changes after commit 624e541 are listed below.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,656 logic cells in r14 (r09: 72,837); 72,289 with the D7 stage of the present RTL | synthesis of r14 (commit 624e541) and of the present commit |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization) | floorplan of r12b, r13 and r14 |
-| clock-gated flops | at least 90% | 96.67% of 16,781 flops | `tests/power/gated_share.sh` on the final netlist of r14 |
-| idle and one-port power over full load | at most 15% and 38% | 9.9% and 31.8% (idle 9.15 mW, one_port 29.37 mW, full_load 92.48 mW; r12b: 9.8% and 31.6%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r14, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r14 |
-| setup, every mode, slow corner | no negative slack | r14: func and mbist -0.671 ns (16 endpoints, review row D7); transmit pins in shift and capture -2.120 ns (r12b func +0.258 ns) | `--only` on r14 |
-| hold, every mode, fast corner | no negative slack | r14: met in func, shift, capture and mbist at every corner (func +0.054 ns at fast; r12b capture and mbist -0.395 ns at slow) | `--only` on r14 |
-| transmit pad window (output setup and hold) | no negative slack | r14: hold +0.041 ns at fast, setup +0.507 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r14 |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r14: fe_e 0.763 ns, fe_n 0.806 ns, rmii 0.408 ns at slow | `--only` on r14 |
-| clock-pin slew | 150 ps at typical | r14: 131 ps (r12b: 167 ps on 3 pins) | `--only` on r14 |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r14: 0.927 ns (r12b: 1.588 ns) | `scripts/check_clocks.tcl` on r14 |
-| antennas | clean | r14: 0 nets (r09: 36, r10: 1) | `--only` on r14 |
-| slew, capacitance and fanout | within Liberty's limits | r14: 14, 1 and 20 pins (r12b: 57, 13 and 19) | `--only` on r14 |
-| detailed routing violations | none | r14: 0; sign-off routing 6 of 6 | r14 |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.62%, VSS 0.53% (0.498% and 0.421% at full load) | whole sign-off run on r09 |
-| LVS | clean | r14: pass (23 of 23 items); r12b and r09: pass | `--only lvs` on r14 |
-| DRC | clean | r14: 0 markers, the kit's 863 rules and density, GDS held to the database (r12b: 0; r09: fill density and recommended pad rules failed) | `--only drc` on r14 (`runs/r14_routed.rst`) |
-| gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run on r12b | `--only` on r10 |
-| gate-level scan, reset and BIST | pass | r14: scan shift through 8 chains of 2,087 or 2,088 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r14 |
+| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r15 (commit bf593f2) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r15 |
+| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r15 |
+| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r15, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r15 |
+| setup, every mode, slow corner | no negative slack | r15: func +0.386 ns, mbist +0.234 ns, shift and capture met (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | `--only` on r15 |
+| hold, every mode, fast corner | no negative slack | r15: met in every mode at every corner (+0.051 ns at fast) | `--only` on r15 |
+| transmit pad window (output setup and hold) | no negative slack | r15: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r15 |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r15: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | `--only` on r15 |
+| clock-pin slew | 150 ps at typical | r15: 123 ps | `--only` on r15 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r15: 0.899 ns (r14: 0.927 ns) | `scripts/check_clocks.tcl` on r15 |
+| antennas | clean | r15: 0 nets | `--only` on r15 |
+| slew, capacitance and fanout | within Liberty's limits | r15b: 0, 0 and 0 pins; r15: 3, 0 and 0 (r14: 14, 1 and 20) | `--only` on r15 and r15b |
+| detailed routing violations | none | r15: 0; sign-off routing 6 of 6 | r15 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | `--only power,ir` on r15 |
+| LVS | clean | r15: pass (23 of 23 items); r14, r12b and r09: pass | `--only lvs` on r15 |
+| DRC | clean | r14: 0 markers, the kit's 863 rules and density, GDS held to the database (r12b: 0); not finished on r15's GDS in this record | `--only drc` on r14 (`runs/r14_routed.rst`) |
+| gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run since | `--only` on r10 |
+| gate-level scan, reset and BIST | pass | r15: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r15 |
 
 Open items, each with its best figure and cause:
 
@@ -63,42 +67,25 @@ Open items, each with its best figure and cause:
   `runs/r11_receiver.rst`). Clearing it needs less content above 20 MHz
   ahead of the sampler, more than one sample per symbol, or a front-end clock
   that follows the far end, which is a change to the specification of the
-  front-end interface. Four bench runs, coverage of the full configuration
-  and mutants stay open for this reason.
-- **Setup on port 0's receive hand-off (review row D7).** On r14 func and
-  mbist setup miss by 0.671 ns on 16 endpoints, all on the path from
-  `queue_head` of port 0's `rx_buffer` through the head entry select, `cfg`
-  and the RMII FIFO's write enable, about 30 cells and 8 ns at slow. Repair
-  after routing gains 0.07 ns. Port 0's `rx_buffer` now sends from a skid
-  stage, which puts the path at 3.86 ns in synthesis without wires and keeps
-  the outline. No routed run has it yet.
-- **Transmit pins in the test modes.** The seven delay cells that close the
-  transmit window in func mode put the transmit pins 2.120 ns past the
-  tester's strobe in shift and capture on r14. Sign-off holds every
-  test-mode output to a strobe at least a fifth of the period before the
-  edge, so the fix must come from the design.
-- **Clock spread and port skew.** `clk_core` registers spread over 0.927 ns
-  on r14 against 0.833 ns (r12b 1.588 ns, before the leaf balance). The
-  rise-edge receive flops of ports 0 and 2 come early, by 13 and 56 ps over
-  the port-skew limit at slow, because the clock input pad falls about 0.6 ns
-  slower than it rises. The tree stage now buffers them up to the mean
-  (0.37 and 0.35 ns at the tree stage on the r14 placement,
-  `runs/r14_clock_tree.rst`).
-- **Slew, capacitance and fanout.** 14, 1 and 20 pins on r14 (r12b: 57, 13
-  and 19). The fanout pins are first tree buffers with 16 loads, which the
-  tree stage now splits. The post-route stage of r14 was stopped after one
-  round for time.
-- **Final utilization** 62.0% against 53% +- 5% (`check_floorplan.tcl`),
-  from trees, hold buffers and repair.
-- **Changes not yet in a routed run.** The split of crowded tree buffers,
-  the buffers ahead of the rise-edge receive flops and the shared
-  leaf-balance chains (`runs/r14_clock_tree.rst`), the repair of the
-  `scan_en` nets in the tree stage, the routing stages leaving the signal
-  layers at Metal1 to Metal5 in the database, and the skid stage of port 0's
-  `rx_buffer` (D7).
+  front-end interface. Four bench runs, coverage of the full configuration,
+  mutants and the gate-level bench runs stay open for this reason.
+- **Checks not yet run on r15b.** r15b's lvs and routing were not finished,
+  and drc, power and IR were not run on it. On r15, three pins missed their
+  slew limit at slow (one 520 um net on an `o21ai_1`, and an SRAM's A_MEN),
+  which the post-route repair had left; r15b's test-mode stage sizes up or
+  buffers their drivers. The sign-off drc was not finished on r15's GDS
+  either.
+- **Clock spread.** `clk_core` registers spread over 0.899 ns on r15 against
+  0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
+  placement parasitics and the routed wires add about 0.3 ns.
+- **Final utilization** 62.1% against 53% +- 5% (`check_floorplan.tcl`),
+  from trees, hold buffers and repair. The floorplan itself is at 53.0%.
+- **Outline margin.** The cells at the floorplan lie 29 um2 below the step
+  at which the 53% core grows to the next size, past the outline goal. Any
+  further RTL change can move synthesis by thousands of um2.
 - **Views and hand-off.** The views (`make handoff`), pinout, scan
-  description and pin timing come from r14, and the hand-off checks pass on
-  them. There is no database of record for a release.
+  description, pin timing and power table come from r15, and the hand-off
+  checks pass on them. There is no database of record for a release.
 
 ## Layout of the repository
 
@@ -163,7 +150,7 @@ This runs, and ends with a line `N passed, N failed`:
     make place            # placement, scan chains, repair, timing reports, picture
     make cts              # clock trees, setup and hold repair, hold in the test modes
     make route            # global routing with repair, detailed routing with antenna rounds, post-route repair,
-                          # then hold in all four modes on the extracted wires
+                          # then hold in all four modes and the last slew fixes on the extracted wires
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run and the project's checks
     make handoff          # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/punelo/views
