@@ -204,9 +204,8 @@ mbist +0.234 ns, hold +0.051 ns, transmit window +0.033 / +0.631 ns),
 antennas and parasitics pass, and the clocks check passes on every item
 (port skew 0.247 / 0.189 / 0.384 ns, clock-pin slew 123 ps). The three runs
 fail only on the rows of ``signoff/pending`` that nothing fails under any
-more, and the electrical row is removed too. The sign-off lvs and routing
-checks were started on r15b and had not finished when this record was
-written. The sign-off drc, power and IR were not run on r15b, and the
+more, and the electrical row is removed too. The sign-off lvs (23 of 23
+items, 2,983 s) and routing (6 of 6) pass on r15b. The sign-off drc, power and IR were not run on r15b, and the
 project checks, power figures and views above are r15's.
 
 What is open
