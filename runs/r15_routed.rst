@@ -205,7 +205,8 @@ antennas and parasitics pass, and the clocks check passes on every item
 (port skew 0.247 / 0.189 / 0.384 ns, clock-pin slew 123 ps). The three runs
 fail only on the rows of ``signoff/pending`` that nothing fails under any
 more, and the electrical row is removed too. The sign-off lvs (23 of 23
-items, 2,983 s) and routing (6 of 6) pass on r15b. The sign-off drc, power and IR were not run on r15b, and the
+items, 2,983 s) and routing (6 of 6) pass on r15b. The sign-off drc, power
+and IR were not run on r15b, and the
 project checks, power figures and views above are r15's.
 
 What is open
