@@ -437,6 +437,6 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
 On r15 setup and hold pass in every mode at every corner, and so do the
 transmit window, the outputs in the test modes, port skew, clock-pin slew,
 antennas, routing, parasitics, LVS, the power grid and static IR drop. The
-sign-off drc was not finished on r15's GDS when these notes were written;
-it found no marker on r14's and r12b's, which have the same pad ring and
-fill.
+sign-off drc on r15's GDS timed out in one deck after 180 minutes on a
+loaded machine and is not passed; it found no marker on r14's and r12b's,
+which have the same pad ring and fill.

@@ -177,7 +177,10 @@ sequential 32.84, combinational 15.06), on ``one_port`` 29.18 mW and on
 ``idle`` 9.18 mW (``doc/power.inc``). ``make handoff`` on r15 wrote the views,
 and every hand-off check passes on them (LEF, the three Liberty models, the
 netlist in fresh sessions, and the four modes' constraints). The sign-off drc
-was started on r15's GDS and had not finished when this record was written.
+on r15's GDS (``--only drc -j 3``) ended in an error after 11,356 s: its
+deck ``extra0`` had not finished after 180 minutes, while the machine carried
+other runs at a load of about 20 on 15 cores. Its other two items passed and
+the decks that finished found no marker, but the drc is not passed on r15.
 
 Run r15b: slew on the extracted wires
 -------------------------------------

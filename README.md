@@ -52,7 +52,7 @@ release.
 | detailed routing violations | none | r15: 0; sign-off routing 6 of 6 | r15 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | `--only power,ir` on r15 |
 | LVS | clean | r15 and r15b: pass (23 of 23 items); r14, r12b and r09: pass | `--only lvs` on r15 and r15b |
-| DRC | clean | r14: 0 markers, the kit's 863 rules and density, GDS held to the database (r12b: 0); not finished on r15's GDS in this record | `--only drc` on r14 (`runs/r14_routed.rst`) |
+| DRC | clean | r14: 0 markers, the kit's 863 rules and density, GDS held to the database (r12b: 0); on r15's GDS the run ended in a time-out of one deck after 180 minutes on a loaded machine (2 of 3 items passed, no marker in the decks that finished), so not passed | `--only drc` on r14 (`runs/r14_routed.rst`) |
 | gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run since | `--only` on r10 |
 | gate-level scan, reset and BIST | pass | r15: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r15 |
 
@@ -73,8 +73,8 @@ Open items, each with its best figure and cause:
   pass, and drc, power and IR were not run on it. On r15, three pins missed their
   slew limit at slow (one 520 um net on an `o21ai_1`, and an SRAM's A_MEN),
   which the post-route repair had left; r15b's test-mode stage sizes up or
-  buffers their drivers. The sign-off drc was not finished on r15's GDS
-  either.
+  buffers their drivers. The sign-off drc on r15's GDS timed out in one
+  deck after 180 minutes on a loaded machine and is not passed.
 - **Clock spread.** `clk_core` registers spread over 0.899 ns on r15 against
   0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
   placement parasitics and the routed wires add about 0.3 ns.
