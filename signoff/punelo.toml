@@ -1,5 +1,8 @@
 include = ["signoff/punelo.limits.toml", "signoff/coverage.toml", "signoff/crossings.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The drc deck extra0 took 164 minutes on the whole die in run r14, against its time-out of 180 minutes
+# at patience 3, and ran past that time-out in run r15 on a loaded machine.
+patience = 4
 
 [vars]
 build = "build/punelo"           # make's BUILD folder
