@@ -437,6 +437,5 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
 On r15 setup and hold pass in every mode at every corner, and so do the
 transmit window, the outputs in the test modes, port skew, clock-pin slew,
 antennas, routing, parasitics, LVS, the power grid and static IR drop. The
-sign-off drc on r15's GDS timed out in one deck after 180 minutes on a
-loaded machine and is not passed; it found no marker on r14's and r12b's,
-which have the same pad ring and fill.
+sign-off drc passes on r15b's GDS (3 of 3 items), as on r14's and r12b's.
+On r15's GDS it timed out in one deck after 180 minutes on a loaded machine.

@@ -194,6 +194,6 @@ did not reach.
      - -
      - met in every mode at every corner (+0.051 at fast); transmit pins +0.033 at fast
      - -
-     - 0 router violations; 0 antenna nets; sign-off electrical passes
+     - 0 router violations; 0 antenna nets; sign-off electrical passes; sign-off drc passes (3 of 3)
      - one ``o21ai_1`` net buffered, one ``nor2b`` sized up
      - r15_routed.rst

@@ -208,9 +208,12 @@ antennas and parasitics pass, and the clocks check passes on every item
 (port skew 0.247 / 0.189 / 0.384 ns, clock-pin slew 123 ps). The three runs
 fail only on the rows of ``signoff/pending`` that nothing fails under any
 more, and the electrical row is removed too. The sign-off lvs (23 of 23
-items, 2,983 s) and routing (6 of 6) pass on r15b. The sign-off drc, power
-and IR were not run on r15b, and the
-project checks, power figures and views above are r15's.
+items, 2,983 s) and routing (6 of 6) pass on r15b. The sign-off drc on
+r15b's GDS passes (3 of 3 items, 12,411 s, ``--only drc -j 3`` at
+patience 4, beside another run's routing): deck ``extra0`` took about 200
+minutes there, which is why the sign-off configuration now sets patience 4.
+Power and IR were not run on r15b, and the project checks, power figures and
+views above are r15's.
 
 What is open
 ------------

@@ -52,7 +52,7 @@ release.
 | detailed routing violations | none | r15: 0; sign-off routing 6 of 6 | r15 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | `--only power,ir` on r15 |
 | LVS | clean | r15 and r15b: pass (23 of 23 items); r14, r12b and r09: pass | `--only lvs` on r15 and r15b |
-| DRC | clean | r14: 0 markers, the kit's 863 rules and density, GDS held to the database (r12b: 0); on r15's GDS the run ended in a time-out of one deck after 180 minutes on a loaded machine (2 of 3 items passed, no marker in the decks that finished), so not passed | `--only drc` on r14 (`runs/r14_routed.rst`) |
+| DRC | clean | r15b: pass (3 of 3 items, 0 markers, the kit's rules and density, GDS held to the database); r14 and r12b: pass; on r15's GDS the run ended in a time-out of one deck after 180 minutes on a loaded machine | `--only drc` on r15b and r14 (`runs/r15_routed.rst`, `runs/r14_routed.rst`) |
 | gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run since | `--only` on r10 |
 | gate-level scan, reset and BIST | pass | r15: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r15 |
 
@@ -69,8 +69,8 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Checks not yet run on r15b.** Its lvs (23 of 23) and routing (6 of 6)
-  pass, and drc, power and IR were not run on it. On r15, three pins missed their
+- **Checks not yet run on r15b.** Its lvs (23 of 23), routing (6 of 6) and
+  drc (3 of 3) pass, and power and IR were not run on it. On r15, three pins missed their
   slew limit at slow (one 520 um net on an `o21ai_1`, and an SRAM's A_MEN),
   which the post-route repair had left; r15b's test-mode stage sizes up or
   buffers their drivers. The sign-off drc on r15's GDS timed out in one
