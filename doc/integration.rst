@@ -7,10 +7,11 @@ give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
 
 The chip is **not signed off** (see Open items). Every figure below names the
-run that made it. Run r09 is the last whole sign-off run, and run r15 the last
-routed database, judged with ``signoff run --only`` on most checks. The views,
-pinout, scan description, pin timing and power table come from r15. The final database of
-record will come from a later routed run. Every generated table
+run that made it. The database of record is run r16, built from a clean
+checkout by ``make signoff`` (``runs/r16_record.rst``). It equals the
+database of r15b byte for byte, so figures named for r15 or r15b hold for it.
+The views, pinout, scan description, pin timing and power table come from
+r16. Every generated table
 here names its command in its first line, and ``make handoff-docs`` rebuilds
 them all from one run.
 
@@ -38,7 +39,7 @@ Die and pad ring
      - 300 um square at the core's north-east corner (see below)
 
 The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
-bond-pad positions from the GDS of run r15. The 49 um bond pads of
+bond-pad positions from the GDS of run r16. The 49 um bond pads of
 ``flow/gds.py`` meet the kit's recommended pad rules (opening 25.7 um from the
 seal ring against 25, exit metal 7.5 um against 7.0), and the sign-off drc
 finds no marker on the GDS of r12b, which has the same pad ring.
@@ -46,7 +47,7 @@ finds no marker on the GDS of r12b, which has the same pad ring.
 Pinout
 ------
 
-The pinout of run r15 is in ``pinout.rst`` and, for tools, in
+The pinout of run r16 is in ``pinout.rst`` and, for tools, in
 ``pinout.csv``. Both are written by ``make pinout`` from the final DEF and GDS
 and give, for each of the 76 pads, the pad cell, edge, order along the edge,
 the centres of the pad cell and of its bond pad, the direction and the function
@@ -114,7 +115,7 @@ those reports.
 .. include:: power.inc
 
 The specification limits ``idle`` to 15% and ``one_port`` to 38% of
-``full_load``. Run r15 meets both, at 10.0% and 31.8% (r14: 9.9% and
+``full_load``. Run r16 meets both, at 10.0% and 31.8% (r14: 9.9% and
 31.8%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
 and its clock network carried 14.87 of its 21.10 mW in ``idle``. SRAM power rests on
 the kit's behavioral model and Liberty power and is an estimate. Pad power is
@@ -397,13 +398,13 @@ Things to know when reading them:
   for each corner, so its slow figures are a little longer.
 - Each Liberty model is written in a session with only its corner loaded. The
   models leave out the 5% derates and the board driver at the clock pins, so
-  they read short of the sign-off (in r15 by 0.12 to 0.59 ns at slow, 0.06 to
+  they read short of the sign-off (in r16 by 0.12 to 0.59 ns at slow, 0.06 to
   0.26 ns at typ and 0.02 to 0.19 ns at fast). Chip timing must apply its own
   derates to them.
 - The clock-to-output arcs of the forwarded clocks start at the front-end
   clock inputs.
 
-What the checks compare is in ``runs/r11_handoff.rst``. On the r15 views
+What the checks compare is in ``runs/r11_handoff.rst``. On the r16 views
 (``make handoff``) the LEF, the three Liberty models, the netlist and the
 constraints of the four modes pass them.
 
@@ -419,23 +420,20 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - figure
      - run
    * - receiver at clock offsets (``plan.rst``, Known limitation)
-     - three testbench runs with far-end offsets fail on RTL and on both netlists
-     - r09, r10
-   * - slew at slow
-     - 3 pins over the Liberty limits (2.696 ns against 2.507 on one net, 0.627 ns against 0.595 at an SRAM's A_MEN); none on r15b, whose last stage sizes up or buffers their drivers
-     - r15, r15b
+     - four testbench runs fail on the RTL (``sync_offsets``, ``line_errors``, ``timestamps``, ``resets``), and the receiver runs on both netlists
+     - r16 (RTL), r10 (netlists)
    * - clock skew of ``clk_core`` (project check)
      - 0.899 ns against 0.833 ns
-     - r15
+     - r16
    * - utilization of the final database
      - 0.621 against 0.53 +- 0.05
-     - r15
+     - r16
    * - coverage and mutants
      - no figure for the full configuration while the receiver runs fail
-     - r09
+     - r16
 
-On r15 setup and hold pass in every mode at every corner, and so do the
-transmit window, the outputs in the test modes, port skew, clock-pin slew,
-antennas, routing, parasitics, LVS, the power grid and static IR drop. The
-sign-off drc passes on r15b's GDS (3 of 3 items), as on r14's and r12b's.
-On r15's GDS it timed out in one deck after 180 minutes on a loaded machine.
+In r16's sign-off run, setup and hold pass in every mode at every corner,
+and so do the transmit window, the outputs in the test modes, port skew,
+clock-pin slew, electrical limits, antennas, routing, parasitics, the power
+grid and power. On r15b, whose database r16 repeats, the sign-off drc
+(3 of 3 items) and lvs (23 of 23) pass, and static IR drop passes on r15.

@@ -197,3 +197,12 @@ did not reach.
      - 0 router violations; 0 antenna nets; sign-off electrical passes; sign-off drc passes (3 of 3)
      - one ``o21ai_1`` net buffered, one ``nor2b`` sized up
      - r15_routed.rst
+   * - r16
+     - run of record: ``make signoff`` from a clean clone of commit 5e73c1f and an empty build (``punelo-r16``); every database equals r15b's
+     - -0.344 at global route after repair; sign-off slack passes (75 of 75 items)
+     - -2.415 at global route after repair
+     - met in every mode at every corner (sign-off slack)
+     - 0 at global route
+     - 0 router violations; 0 antenna nets; sign-off routing, electrical and clocks pass
+     - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.899 ns
+     - r16_record.rst

@@ -12,22 +12,18 @@ and mbist.
 
 <img src="runs/r15_final.png" width="480" alt="Routed chip, run r15">
 
-The design is **not signed off**. The last whole sign-off run is the one on
-run r09 (build `punelo`, flow of commit 89599cd, run from commit d693a8a,
-`runs/signoff.csv`); it ended SIGNOFF FAIL on drc and record. The newest
-routed chip is run r15 (a clean clone of commit bf593f2 built by `make gds`,
-`runs/r15_routed.rst`), judged by `signoff run --only` on its final database
-and GDS. There setup and hold pass in every mode at every corner, the
-transmit pad window passes, port skew and clock-pin slew pass, and routing,
-antennas, parasitics, equivalence, structure, crossings, placement, grid
-and size pass. Three pins miss their slew limit at slow. Run r15b is r15
-with its last stage run again with the slew fix of commit 17040dd, and on
-its final database the sign-off slack, clocks and electrical checks pass on
-every item. What stays open is receiver limitation C1, which fails four
-bench runs and the bench-based checks, the project's `clk_core` spread and
-final utilization checks, and a whole `make signoff` from a clean checkout,
-which has not run on these commits, so there is no database of record and no
-release.
+The design is **not signed off**. The run of record is r16: a clean clone
+of commit 5e73c1f built from an empty build folder by `make signoff
+SIGNOFF_FLAGS=--record` (build `punelo-r16`, `runs/r16_record.rst`). Every
+database of r16 equals r15b's byte for byte, so the figures of r15 and r15b
+below hold for it. In r16's whole sign-off run, the checks that have ended
+pass, except bench, coverage and mutants, which fail only on their rows in
+`signoff/pending`; drc, lvs, IR, the gate-level bench runs and the verdict
+are not yet recorded. The project's power, scan, reset, BIST, gated-share and
+idle-activity checks pass on r16, and its `clk_core` spread and final
+utilization checks fail. What stays open is receiver limitation C1, which
+fails four bench runs and the bench-based checks, and those two project
+checks. There is no release yet.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -69,12 +65,10 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Checks not yet run on r15b.** Its lvs (23 of 23), routing (6 of 6) and
-  drc (3 of 3) pass, and power and IR were not run on it. On r15, three pins missed their
-  slew limit at slow (one 520 um net on an `o21ai_1`, and an SRAM's A_MEN),
-  which the post-route repair had left; r15b's test-mode stage sizes up or
-  buffers their drivers. The sign-off drc on r15's GDS timed out in one
-  deck after 180 minutes on a loaded machine and is not passed.
+- **Run of record.** r16's whole sign-off run had not ended at this commit
+  (drc, lvs, IR and the gate-level bench runs outstanding). On r15b, whose
+  database r16 repeats, the sign-off drc (3 of 3), lvs (23 of 23) and
+  routing (6 of 6) pass.
 - **Clock spread.** `clk_core` registers spread over 0.899 ns on r15 against
   0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
   placement parasitics and the routed wires add about 0.3 ns.
@@ -84,8 +78,8 @@ Open items, each with its best figure and cause:
   at which the 53% core grows to the next size, past the outline goal. Any
   further RTL change can move synthesis by thousands of um2.
 - **Views and hand-off.** The views (`make handoff`), pinout, scan
-  description, pin timing and power table come from r15, and the hand-off
-  checks pass on them. There is no database of record for a release.
+  description, pin timing and power table come from r16, and every hand-off
+  check passes on them.
 
 ## Layout of the repository
 
@@ -158,7 +152,9 @@ This runs, and ends with a line `N passed, N failed`:
     make FFE_TAPS=6 synth # another equalizer length, in build/punelo-taps6
 
 `make signoff` runs `signoff run signoff/punelo.toml` on the final database
-and then the project's own checks on the final netlist: `tests/gate/*.sh`,
+(with `SIGNOFF_FLAGS=--record` it also writes the run's figures to
+`runs/signoff.csv`, which the record check compares) and then the project's
+own checks on the final netlist: `tests/gate/*.sh`,
 `tests/power/*.sh`, `scripts/check_floorplan.tcl` and
 `scripts/check_clocks.tcl`. Each of these was seen to fail on a bad input
 (`tests/gate/bad_cases.sh`, `tests/power/bad_cases.sh`,
