@@ -54,7 +54,8 @@ Stages
      -
 
 Detailed routing took 83 minutes, against 70 in r15, because the sign-off
-drc of r15b ran beside it.
+drc of r15b ran beside it. The layout picture of the final database is
+``r16_final.png`` (``flow/picture.tcl``).
 
 Sign-off
 --------

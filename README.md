@@ -10,7 +10,7 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r15_final.png" width="480" alt="Routed chip, run r15">
+<img src="runs/r16_final.png" width="480" alt="Routed chip, run r16 (run of record)">
 
 The design is **not signed off**. The run of record is r16: a clean clone
 of commit 5e73c1f built from an empty build folder by `make signoff
