@@ -89,14 +89,20 @@ Its lines as each check ended:
     PASS  sdc          42 of 42 items passed
     PASS  power        6 of 6 items passed
     PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  gatesim      16 of 24 items passed
+    PASS  lvs          23 of 23 items passed
+    PASS  rtl          7 of 7 items passed
 
-The checks drc, lvs, ir, gatesim, rtl, activity, simulator, levels, goals,
-faults and record, and with them the verdict, are not in this record yet:
-the run had not ended when it was committed.
+The drc and the checks that follow it in the run, and with them the
+verdict, are not in this record yet: the run had not ended when it was
+committed.
 
 The four bench runs that fail are ``resets``, ``sync_offsets``,
 ``line_errors`` and ``timestamps``, each on its row in ``signoff/pending``
 (receiver limitation C1), and coverage and mutants stop on the same runs.
+The gate-level runs fail the same four tests on the synthesized and the
+final netlist from every start state, and pass the other eight.
 
 Project checks
 --------------

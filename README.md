@@ -18,8 +18,8 @@ SIGNOFF_FLAGS=--record` (build `punelo-r16`, `runs/r16_record.rst`). Every
 database of r16 equals r15b's byte for byte, so the figures of r15 and r15b
 below hold for it. In r16's whole sign-off run, the checks that have ended
 pass, except bench, coverage and mutants, which fail only on their rows in
-`signoff/pending`; drc, lvs, IR, the gate-level bench runs and the verdict
-are not yet recorded. The project's power, scan, reset, BIST, gated-share and
+`signoff/pending` (the gate-level bench runs fail the same four tests), and
+lvs and IR pass; the drc and the verdict are not yet recorded. The project's power, scan, reset, BIST, gated-share and
 idle-activity checks pass on r16, and its `clk_core` spread and final
 utilization checks fail. What stays open is receiver limitation C1, which
 fails four bench runs and the bench-based checks, and those two project
@@ -66,9 +66,8 @@ Open items, each with its best figure and cause:
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
 - **Run of record.** r16's whole sign-off run had not ended at this commit
-  (drc, lvs, IR and the gate-level bench runs outstanding). On r15b, whose
-  database r16 repeats, the sign-off drc (3 of 3), lvs (23 of 23) and
-  routing (6 of 6) pass.
+  (drc outstanding). On r15b, whose database r16 repeats, the sign-off drc
+  passes (3 of 3).
 - **Clock spread.** `clk_core` registers spread over 0.899 ns on r15 against
   0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
   placement parasitics and the routed wires add about 0.3 ns.
