@@ -32,25 +32,25 @@ checks. There is no release yet.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r15 (commit bf593f2) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r15 |
-| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r15 |
-| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r15, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r15 |
+| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r16 (commit 5e73c1f) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r16 |
+| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r16 |
+| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r16, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r16 |
 | setup, every mode, slow corner | no negative slack | r15: func +0.386 ns, mbist +0.234 ns, shift and capture met (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | `--only` on r15 |
 | hold, every mode, fast corner | no negative slack | r15: met in every mode at every corner (+0.051 ns at fast) | `--only` on r15 |
 | transmit pad window (output setup and hold) | no negative slack | r15: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r15 |
 | port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r15: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | `--only` on r15 |
 | clock-pin slew | 150 ps at typical | r15: 123 ps | `--only` on r15 |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r15: 0.899 ns (r14: 0.927 ns) | `scripts/check_clocks.tcl` on r15 |
-| antennas | clean | r15: 0 nets | `--only` on r15 |
-| slew, capacitance and fanout | within Liberty's limits | r15b: 0, 0 and 0 pins; r15: 3, 0 and 0 (r14: 14, 1 and 20) | `--only` on r15 and r15b |
-| detailed routing violations | none | r15: 0; sign-off routing 6 of 6 | r15 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r16: 0.899 ns (r14: 0.927 ns) | `scripts/check_clocks.tcl` on r16 |
+| antennas | clean | r16: 0 nets | whole sign-off run of r16 |
+| slew, capacitance and fanout | within Liberty's limits | r16: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r16 |
+| detailed routing violations | none | r16: 0; sign-off routing 6 of 6 | r16 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | `--only power,ir` on r15 |
-| LVS | clean | r15 and r15b: pass (23 of 23 items); r14, r12b and r09: pass | `--only lvs` on r15 and r15b |
+| LVS | clean | r16: pass (23 of 23 items); r15, r15b, r14, r12b and r09: pass | whole sign-off run of r16 |
 | DRC | clean | r15b: pass (3 of 3 items, 0 markers, the kit's rules and density, GDS held to the database); r14 and r12b: pass; on r15's GDS the run ended in a time-out of one deck after 180 minutes on a loaded machine | `--only drc` on r15b and r14 (`runs/r15_routed.rst`, `runs/r14_routed.rst`) |
-| gate-level bench runs | all | r10: 18 of 24 (the three receiver runs fail on both netlists); not run since | `--only` on r10 |
-| gate-level scan, reset and BIST | pass | r15: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r15 |
+| gate-level bench runs | all | r16: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r16 |
+| gate-level scan, reset and BIST | pass | r16: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r16 |
 
 Open items, each with its best figure and cause:
 
