@@ -435,5 +435,6 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
 In r16's sign-off run, setup and hold pass in every mode at every corner,
 and so do the transmit window, the outputs in the test modes, port skew,
 clock-pin slew, electrical limits, antennas, routing, parasitics, the power
-grid and power. On r15b, whose database r16 repeats, the sign-off drc
-(3 of 3 items) and lvs (23 of 23) pass, and static IR drop passes on r15.
+grid, power, static IR drop and LVS. The run's drc had not ended when work on
+the run stopped; r16's GDS equals r15b's object by object, and the sign-off
+drc passes on r15b's (3 of 3 items).

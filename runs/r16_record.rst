@@ -94,9 +94,17 @@ Its lines as each check ended:
     PASS  lvs          23 of 23 items passed
     PASS  rtl          7 of 7 items passed
 
-The drc and the checks that follow it in the run, and with them the
-verdict, are not in this record yet: the run had not ended when it was
-committed.
+The drc and the checks that follow it in the run, and with them the verdict
+and ``runs/signoff.csv``, are not in this record: the drc's deck ``extra0``
+started at 11:30, about 40 minutes into the drc, and needs about 165
+minutes, so it had not ended when work on this run stopped. The decks that
+had finished (density, wells, front, back, extra1 to extra5) wrote no marker.
+KLayout's ``strmcmp`` finds r16's GDS equal to r15b's object by object (exit
+0, no difference listed), and the same command lists the vias that differ
+against r15's GDS, so the sign-off drc that passes on r15b's GDS (3 of 3
+items, ``runs/r15_routed.rst``) was run on this layout. The whole run is
+still to be repeated to completion on this build, which ``make signoff``
+does from its stage hashes without rebuilding a stage.
 
 The four bench runs that fail are ``resets``, ``sync_offsets``,
 ``line_errors`` and ``timestamps``, each on its row in ``signoff/pending``

@@ -15,15 +15,16 @@ and mbist.
 The design is **not signed off**. The run of record is r16: a clean clone
 of commit 5e73c1f built from an empty build folder by `make signoff
 SIGNOFF_FLAGS=--record` (build `punelo-r16`, `runs/r16_record.rst`). Every
-database of r16 equals r15b's byte for byte, so the figures of r15 and r15b
-below hold for it. In r16's whole sign-off run, the checks that have ended
-pass, except bench, coverage and mutants, which fail only on their rows in
-`signoff/pending` (the gate-level bench runs fail the same four tests), and
-lvs and IR pass; the drc and the verdict are not yet recorded. The project's power, scan, reset, BIST, gated-share and
+database of r16 equals r15b's byte for byte, so figures named for r15 or
+r15b below hold for it. In r16's whole sign-off run every check that ended
+passes, setup and hold in every mode at every corner, lvs, power and IR
+among them, except bench, coverage, mutants and gatesim, which fail only on
+their rows in `signoff/pending`, all through receiver limitation C1. Its drc
+had not ended when work on the run stopped, so the run has no verdict yet.
+r16's GDS equals r15b's object by object, and the sign-off drc passes on
+r15b's. The project's power, scan, reset, BIST, gated-share and
 idle-activity checks pass on r16, and its `clk_core` spread and final
-utilization checks fail. What stays open is receiver limitation C1, which
-fails four bench runs and the bench-based checks, and those two project
-checks. There is no release yet.
+utilization checks fail. There is no release yet.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -65,9 +66,11 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Run of record.** r16's whole sign-off run had not ended at this commit
-  (drc outstanding). On r15b, whose database r16 repeats, the sign-off drc
-  passes (3 of 3).
+- **Run of record.** r16's whole sign-off run did not reach its end: its drc
+  deck `extra0` (about 165 minutes alone) was still running when work on the
+  run stopped, so neither the verdict nor `runs/signoff.csv` comes from r16
+  yet. The sign-off drc passes on r15b's GDS (3 of 3 items), which `strmcmp`
+  finds equal to r16's. The release waits for the whole run.
 - **Clock spread.** `clk_core` registers spread over 0.899 ns on r15 against
   0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
   placement parasitics and the routed wires add about 0.3 ns.
