@@ -38,16 +38,16 @@ utilization checks fail. There is no release yet.
 | clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r16 |
 | idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r16, routed and extracted, typical corner |
 | idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r16 |
-| setup, every mode, slow corner | no negative slack | r15: func +0.386 ns, mbist +0.234 ns, shift and capture met (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | `--only` on r15 |
-| hold, every mode, fast corner | no negative slack | r15: met in every mode at every corner (+0.051 ns at fast) | `--only` on r15 |
-| transmit pad window (output setup and hold) | no negative slack | r15: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r15 |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r15: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | `--only` on r15 |
-| clock-pin slew | 150 ps at typical | r15: 123 ps | `--only` on r15 |
+| setup, every mode, slow corner | no negative slack | r15: func +0.386 ns, mbist +0.234 ns, shift and capture met (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | `--only` on r15 and r15b; passes in the whole run of r16 |
+| hold, every mode, fast corner | no negative slack | r15: met in every mode at every corner (+0.051 ns at fast) | `--only` on r15 and r15b; passes in the whole run of r16 |
+| transmit pad window (output setup and hold) | no negative slack | r15: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r15 and r15b; passes in the whole run of r16 |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r15: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | `--only` on r15 and r15b; passes in the whole run of r16 |
+| clock-pin slew | 150 ps at typical | r15: 123 ps | `--only` on r15 and r15b; passes in the whole run of r16 |
 | `clk_core` register spread | a tenth of the period (0.833 ns) | r16: 0.899 ns (r14: 0.927 ns) | `scripts/check_clocks.tcl` on r16 |
 | antennas | clean | r16: 0 nets | whole sign-off run of r16 |
 | slew, capacitance and fanout | within Liberty's limits | r16: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r16 |
 | detailed routing violations | none | r16: 0; sign-off routing 6 of 6 | r16 |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | `--only power,ir` on r15 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | `--only power,ir` on r15; the whole run of r16 passes with VDD 0.41%, VSS 0.34% |
 | LVS | clean | r16: pass (23 of 23 items); r15, r15b, r14, r12b and r09: pass | whole sign-off run of r16 |
 | DRC | clean | r15b: pass (3 of 3 items, 0 markers, the kit's rules and density, GDS held to the database); r14 and r12b: pass; on r15's GDS the run ended in a time-out of one deck after 180 minutes on a loaded machine | `--only drc` on r15b and r14 (`runs/r15_routed.rst`, `runs/r14_routed.rst`) |
 | gate-level bench runs | all | r16: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r16 |
