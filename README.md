@@ -38,7 +38,7 @@ utilization checks fail. There is no release yet.
 | clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r16 |
 | idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r16, routed and extracted, typical corner |
 | idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r16 |
-| setup, every mode, slow corner | no negative slack | r15: func +0.386 ns, mbist +0.234 ns, shift and capture met (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | `--only` on r15 and r15b; passes in the whole run of r16 |
+| setup, every mode, slow corner | no negative slack | r15b: func +0.395 ns, mbist +0.234 ns, shift and capture met (r15: func +0.386 ns) (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | `--only` on r15 and r15b; passes in the whole run of r16 |
 | hold, every mode, fast corner | no negative slack | r15: met in every mode at every corner (+0.051 ns at fast) | `--only` on r15 and r15b; passes in the whole run of r16 |
 | transmit pad window (output setup and hold) | no negative slack | r15: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r15 and r15b; passes in the whole run of r16 |
 | port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r15: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | `--only` on r15 and r15b; passes in the whole run of r16 |
