@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_splash -exit
 FLOW_ENV := TOP=$(TOP) OUT_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: ci synth floorplan place cts route final gds signoff project-checks handoff handoff-checks handoff-bad-cases pinout scan-description handoff-docs ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route final gds signoff drc-extra project-checks handoff handoff-checks handoff-bad-cases pinout scan-description handoff-docs ci-flow check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -171,10 +171,17 @@ PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio idle_acti
 
 SIGNOFF_FLAGS ?=
 
+# The project's checks run beside the sign-off run, in a make of their own with its own log.
 signoff: $(BUILD)/6_final.gds
-	-signoff run signoff/punelo.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
-	@tail -n 1 $(BUILD)/signoff.log
-	@$(MAKE) --no-print-directory project-checks
+	@$(MAKE) --no-print-directory project-checks > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/punelo.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
+	wait $$checks; tail -n 1 $(BUILD)/signoff.log; cat $(BUILD)/project_checks.log
+
+# The kit's extra rules (its maximal deck), which the sign-off run leaves out as a release does above
+# 10,000 cells (signoff/drc_release.toml); its run takes about three hours on the whole die.
+drc-extra: $(BUILD)/6_final.gds
+	-signoff run signoff/punelo.toml -D build=$(BUILD) -D drc_rules=extra --only drc --out $(SIGNOFF_OUT)-drc-extra \
+		2>&1 | tee $(BUILD)/signoff_drc_extra.log
 
 # The project's own checks alone, on the final netlist and database.
 project-checks: $(BUILD)/6_final.gds

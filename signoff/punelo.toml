@@ -1,4 +1,4 @@
-include = ["signoff/punelo.limits.toml", "signoff/coverage.toml", "signoff/crossings.toml", "signoff/power_sources.toml"]
+include = ["signoff/punelo.limits.toml", "signoff/coverage.toml", "signoff/crossings.toml", "signoff/power_sources.toml", "signoff/drc_$drc_rules.toml"]
 design = "design.json"
 # The drc deck extra0 took 164 minutes on the whole die in run r14, against its time-out of 180 minutes
 # at patience 3, and ran past that time-out in run r15 on a loaded machine.
@@ -6,6 +6,7 @@ patience = 4
 
 [vars]
 build = "build/punelo"           # make's BUILD folder
+drc_rules = "release"          # signoff/drc_release.toml; "extra" adds the kit's extra rules
 
 [files]
 synth = "$build/1_synth.v"
