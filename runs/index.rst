@@ -206,3 +206,12 @@ did not reach.
      - 0 router violations; 0 antenna nets; sign-off routing, electrical and clocks pass
      - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.899 ns
      - r16_record.rst
+   * - r17
+     - run of record: ``make gds`` and ``make signoff --record`` from a clean clone (commits e8df364 and 8a9e818) and an empty build (``punelo-r17``) on a new machine; stage figures and picture equal r16's; whole sign-off run SIGNOFF OPEN (bench, coverage, mutants, gatesim on their C1 rows)
+     - -0.344 at global route after repair; sign-off +0.395 (func), +0.234 (mbist)
+     - -2.415 at global route after repair
+     - met in every mode at every corner (+0.033 at fast, a transmit pin)
+     - 0 at global route
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3), and with the kit's extra rules (3 of 3)
+     - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.899 ns
+     - r17_record.rst

@@ -10,21 +10,25 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r16_final.png" width="480" alt="Routed chip, run r16 (run of record)">
+<img src="runs/r16_final.png" width="480" alt="Routed chip, run r17 (run of record), whose picture equals that of r16 byte for byte">
 
-The design is **not signed off**. The run of record is r16: a clean clone
-of commit 5e73c1f built from an empty build folder by `make signoff
-SIGNOFF_FLAGS=--record` (build `punelo-r16`, `runs/r16_record.rst`). Every
-database of r16 equals r15b's byte for byte, so figures named for r15 or
-r15b below hold for it. In r16's whole sign-off run every check that ended
-passes, setup and hold in every mode at every corner, lvs, power and IR
-among them, except bench, coverage, mutants and gatesim, which fail only on
-their rows in `signoff/pending`, all through receiver limitation C1. Its drc
-had not ended when work on the run stopped, so the run has no verdict yet.
-r16's GDS equals r15b's object by object, and the sign-off drc passes on
-r15b's. The project's power, scan, reset, BIST, gated-share and
-idle-activity checks pass on r16, and its `clk_core` spread and final
-utilization checks fail. There is no release yet.
+The design is **not signed off**. The run of record is r17: a clean clone
+built from an empty build folder by `make gds` (commit e8df364) and `make
+signoff SIGNOFF_FLAGS=--record` (commit 8a9e818, no stage run again), build
+`punelo-r17` (`runs/r17_record.rst`). Its whole sign-off run ends in
+**SIGNOFF OPEN**: 24 checks pass, setup and hold in every mode at every corner, drc, lvs, power
+and IR among them, and bench, coverage, mutants and gatesim fail only on
+their rows in `signoff/pending`, all through receiver limitation C1. The
+run's drc applies the kit's main rules and density and leaves its extra rules
+out, as a release does above 10,000 cells (`signoff/drc_release.toml`); `make
+drc-extra` ran them on the same GDS, and they pass too. The lock compare
+passes in the project's checkout (`signoff lock`); in the run's clone it was
+not applicable, for want of the locked limits beside the clone. The
+project's power, scan, reset, BIST, gated-share and idle-activity checks pass
+on r17, and its `clk_core` spread and final utilization checks fail. r17's
+stage figures and layout picture equal r16's, whose databases equal r15b's
+byte for byte, so figures named for r15 or r15b below hold for r17. Release
+1.0 (tag `v1.0`) is this state, with the open items below.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -33,25 +37,25 @@ utilization checks fail. There is no release yet.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r16 (commit 5e73c1f) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r16 |
-| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r16 |
-| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r16, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r16 |
-| setup, every mode, slow corner | no negative slack | r15b: func +0.395 ns, mbist +0.234 ns, shift and capture met (r15: func +0.386 ns) (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | `--only` on r15 and r15b; passes in the whole run of r16 |
-| hold, every mode, fast corner | no negative slack | r15: met in every mode at every corner (+0.051 ns at fast) | `--only` on r15 and r15b; passes in the whole run of r16 |
-| transmit pad window (output setup and hold) | no negative slack | r15: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | `--only` on r15 and r15b; passes in the whole run of r16 |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r15: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | `--only` on r15 and r15b; passes in the whole run of r16 |
-| clock-pin slew | 150 ps at typical | r15: 123 ps | `--only` on r15 and r15b; passes in the whole run of r16 |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r16: 0.899 ns (r14: 0.927 ns) | `scripts/check_clocks.tcl` on r16 |
-| antennas | clean | r16: 0 nets | whole sign-off run of r16 |
-| slew, capacitance and fanout | within Liberty's limits | r16: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r16 |
-| detailed routing violations | none | r16: 0; sign-off routing 6 of 6 | r16 |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | `--only power,ir` on r15; the whole run of r16 passes with VDD 0.41%, VSS 0.34% |
-| LVS | clean | r16: pass (23 of 23 items); r15, r15b, r14, r12b and r09: pass | whole sign-off run of r16 |
-| DRC | clean | r15b: pass (3 of 3 items, 0 markers, the kit's rules and density, GDS held to the database); r14 and r12b: pass; on r15's GDS the run ended in a time-out of one deck after 180 minutes on a loaded machine | `--only drc` on r15b and r14 (`runs/r15_routed.rst`, `runs/r14_routed.rst`) |
-| gate-level bench runs | all | r16: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r16 |
-| gate-level scan, reset and BIST | pass | r16: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r16 |
+| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17 (commit e8df364) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17 |
+| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r17 |
+| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r17, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r17 |
+| setup, every mode, slow corner | no negative slack | r17: func +0.395 ns, mbist +0.234 ns, shift and capture +11.628 ns (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r17 |
+| hold, every mode, fast corner | no negative slack | r17: func +0.033 ns (a transmit pin), capture and mbist +0.051 ns, shift +0.051 ns at fast; met at every corner | whole sign-off run of r17 |
+| transmit pad window (output setup and hold) | no negative slack | r17: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r17 (`doc/port_timing.inc`) |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r17: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | whole sign-off run of r17 |
+| clock-pin slew | 150 ps at typical | r17: 123 ps | whole sign-off run of r17 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r17: 0.899 ns (r14: 0.927 ns) | `scripts/check_clocks.tcl` on r17 |
+| antennas | clean | r17: 0 nets | whole sign-off run of r17 |
+| slew, capacitance and fanout | within Liberty's limits | r17: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r17 |
+| detailed routing violations | none | r17: 0; sign-off routing 6 of 6 | whole sign-off run of r17 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | whole sign-off run of r17 (`doc/ir_drop.inc`) |
+| LVS | clean | r17: pass (23 of 23 items); r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r17 |
+| DRC | clean | r17: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules on the same GDS: pass (3 of 3 items, 863 rules, 0 markers); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r17; `make drc-extra` on r17 (99 min) |
+| gate-level bench runs | all | r17: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r17 |
+| gate-level scan, reset and BIST | pass | r17: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r17 |
 
 Open items, each with its best figure and cause:
 
@@ -66,22 +70,18 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Run of record.** r16's whole sign-off run did not reach its end: its drc
-  deck `extra0` (about 165 minutes alone) was still running when work on the
-  run stopped, so neither the verdict nor `runs/signoff.csv` comes from r16
-  yet. The sign-off drc passes on r15b's GDS (3 of 3 items), which `strmcmp`
-  finds equal to r16's. The release waits for the whole run.
-- **Clock spread.** `clk_core` registers spread over 0.899 ns on r15 against
-  0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
+- **Clock spread.** `clk_core` registers spread over 0.899 ns on r17 (as on
+  r15) against 0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
   placement parasitics and the routed wires add about 0.3 ns.
-- **Final utilization** 62.1% against 53% +- 5% (`check_floorplan.tcl`),
+- **Final utilization** 62.1% on r17 against 53% +- 5% (`check_floorplan.tcl`),
   from trees, hold buffers and repair. The floorplan itself is at 53.0%.
 - **Outline margin.** The cells at the floorplan lie 29 um2 below the step
   at which the 53% core grows to the next size, past the outline goal. Any
   further RTL change can move synthesis by thousands of um2.
-- **Views and hand-off.** The views (`make handoff`), pinout, scan
-  description, pin timing and power table come from r16, and every hand-off
-  check passes on them.
+
+The hand-off views (`make handoff`), pinout, scan description, pin timing,
+power, IR and clock tables come from r17, and every hand-off check passes on
+them (`runs/r17_record.rst`, `doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -148,20 +148,28 @@ This runs, and ends with a line `N passed, N failed`:
     make route            # global routing with repair, detailed routing with antenna rounds, post-route repair,
                           # then hold in all four modes and the last slew fixes on the extracted wires
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
-    make signoff          # the whole sign-off run and the project's checks
+    make signoff          # the whole sign-off run, and the project's checks beside it
+    make drc-extra        # the kit's extra DRC rules on the same GDS (about 100 minutes)
     make handoff          # GDS, LEF, Liberty per corner, netlist, SPEF and SDC in build/punelo/views
     make handoff-checks   # the views read back: LEF pins, Liberty arcs, netlist, constraints
     make FFE_TAPS=6 synth # another equalizer length, in build/punelo-taps6
 
 `make signoff` runs `signoff run signoff/punelo.toml` on the final database
 (with `SIGNOFF_FLAGS=--record` it also writes the run's figures to
-`runs/signoff.csv`, which the record check compares) and then the project's
-own checks on the final netlist: `tests/gate/*.sh`,
+`runs/signoff.csv`, which the record check compares) and, beside it, the
+project's own checks on the final netlist: `tests/gate/*.sh`,
 `tests/power/*.sh`, `scripts/check_floorplan.tcl` and
 `scripts/check_clocks.tcl`. Each of these was seen to fail on a bad input
 (`tests/gate/bad_cases.sh`, `tests/power/bad_cases.sh`,
 `make check-floorplan-bad`, and `scripts/check_clocks.tcl` on a placed
 database without clock trees).
+
+Run `make drc-extra` after `make signoff`, not beside it: with both running
+on 48 GB the kernel stopped the sign-off run for want of memory (its own
+process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
+simulators and power runs). On 15 cores the GDS takes about 1 h 50 min from an empty build,
+the whole sign-off run about an hour, and `make drc-extra` about 100 minutes
+(run r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
 and the installed tools; a stage reruns when the content of its inputs
