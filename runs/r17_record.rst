@@ -223,3 +223,40 @@ The Liberty models read short of the sign-off by 0.115 to 0.586 ns at slow,
 pinout, scan description, pin timing, power, IR and clock tables in ``doc/``
 are generated from r17 (``make handoff-docs`` with ``RUN=r17``); against
 r16's, only the run's name changed in each.
+
+Final utilization
+-----------------
+
+The cells of r17's final database by the name the flow gives them (read
+with a short OpenROAD script over ``6_final.odb``, fillers left out), against
+1,621,990 um2 of standard cells at the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - clock trees (``clkbuf_*``, ``clkload*``), all ``sg13g2_buf_8``
+     - 5,277
+     - 124,470
+   * - electrical repair (``fanout``, ``wire``, ``load_slew``, ``max_cap``, ``max_length``)
+     - 10,781
+     - 149,145
+   * - hold cells (``hold*``)
+     - 2,210
+     - 36,088
+   * - setup repair (``rebuffer*``, ``split*``)
+     - 1,235
+     - 13,138
+   * - lockup latches (``sg13g2_dllrq_1``) and tie-high cells
+     - 1,135 and 1,694
+     - 32,950 and 12,294
+
+The check's bar of 0.58 allows about 1,835,000 um2 of standard cells beside
+the SRAMs (637,759 um2) on this core less the 300 um keep-out, about
+173,000 um2 below the final 2,008,336 um2: more than all the electrical
+repair, which the Liberty fanout limit of 8 and the slew limits call for
+(not traced cell by cell). The floorplan's 53% sizing is the specification's; the
+bar on the final database is the project's own, and the miss stays in
+``signoff/pending``.
