@@ -25,7 +25,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png $(BUILD)/timing.rpt
 cts: $(BUILD)/4_hold.odb
-route: $(BUILD)/5_3_test_modes.odb
+route: $(BUILD)/5_4_test_modes.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -127,22 +127,32 @@ $(BUILD)/5_2_post_route.odb: $(BUILD)/5_2_post_route.hash
 		|| { tail -20 $(BUILD)/5_2_post_route.log; exit 1; })
 	@cat $(BUILD)/5_2_post_route.rpt
 
+# CLOCK SPREAD ON THE ROUTED WIRES
+$(BUILD)/5_3_clock_skew.hash: $(BUILD)/5_2_post_route.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_2_post_route.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/clock_spread.tcl flow/clock_skew.tcl \
+		constraints/func.sdc constraints/board.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/5_3_clock_skew.odb: $(BUILD)/5_3_clock_skew.hash
+	$(call timed,clock_skew,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_2_post_route.odb $(OPENROAD) flow/clock_spread.tcl flow/clock_skew.tcl \
+		> $(BUILD)/5_3_clock_skew.log 2>&1 || { tail -20 $(BUILD)/5_3_clock_skew.log; exit 1; })
+	@cat $(BUILD)/5_3_clock_skew.rpt
+
 # HOLD IN EVERY MODE AND SLEW ON THE ROUTED WIRES
-$(BUILD)/5_3_test_modes.hash: $(BUILD)/5_2_post_route.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_2_post_route.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/test_modes.tcl \
+$(BUILD)/5_4_test_modes.hash: $(BUILD)/5_3_clock_skew.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_3_clock_skew.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/test_modes.tcl \
 		$(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(BUILD)/5_3_test_modes.odb: $(BUILD)/5_3_test_modes.hash
-	$(call timed,test_modes,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_2_post_route.odb $(OPENROAD) flow/test_modes.tcl \
-		> $(BUILD)/5_3_test_modes.log 2>&1 || { tail -20 $(BUILD)/5_3_test_modes.log; exit 1; })
-	@cat $(BUILD)/5_3_test_modes.rpt
+$(BUILD)/5_4_test_modes.odb: $(BUILD)/5_4_test_modes.hash
+	$(call timed,test_modes,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_3_clock_skew.odb $(OPENROAD) flow/test_modes.tcl \
+		> $(BUILD)/5_4_test_modes.log 2>&1 || { tail -20 $(BUILD)/5_4_test_modes.log; exit 1; })
+	@cat $(BUILD)/5_4_test_modes.rpt
 
 # FINAL DATABASE, DEF AND NETLIST
-$(BUILD)/6_final.hash: $(BUILD)/5_3_test_modes.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_3_test_modes.odb flow/setup.tcl flow/final.tcl,)
+$(BUILD)/6_final.hash: $(BUILD)/5_4_test_modes.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_4_test_modes.odb flow/setup.tcl flow/final.tcl,)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_3_test_modes.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_4_test_modes.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
 		|| { tail -20 $(BUILD)/6_final.log; exit 1; })
 
 # GDS

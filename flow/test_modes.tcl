@@ -11,16 +11,16 @@ set_thread_count $threads
 # the others.
 read_db $::env(DB_IN)
 set started [clock seconds]
-set report [open $out_dir/5_3_test_modes.rpt w]
-exec env DB_IN=$::env(DB_IN) SPEF=$out_dir/5_3_test_modes.spef openroad -no_splash -exit \
-    [file join [file dirname [info script]] spef.tcl] > $out_dir/5_3_test_modes_spef.log 2>@1
+set report [open $out_dir/5_4_test_modes.rpt w]
+exec env DB_IN=$::env(DB_IN) SPEF=$out_dir/5_4_test_modes.spef openroad -no_splash -exit \
+    [file join [file dirname [info script]] spef.tcl] > $out_dir/5_4_test_modes_spef.log 2>@1
 remove_fillers
 
 foreach corner {slow fast} {
     foreach lib $libs($corner) {
         read_liberty $lib
     }
-    read_spef -name $corner $out_dir/5_3_test_modes_${corner}.spef
+    read_spef -name $corner $out_dir/5_4_test_modes_${corner}.spef
 }
 
 # Each mode's constraints are read through a file of its own, because SDC commands given after
@@ -28,12 +28,12 @@ foreach corner {slow fast} {
 # corner at a time, for the reason given in the post-route stage.
 set modes {func shift capture mbist}
 foreach mode $modes {
-    set file [open $out_dir/5_3_$mode.sdc w]
+    set file [open $out_dir/5_4_$mode.sdc w]
     puts $file "source [file normalize constraints/$mode.sdc]"
     puts $file {set_propagated_clock [all_clocks]}
     puts $file {set_false_path -to [get_ports {fe*_txd[*]}]}
     close $file
-    read_sdc -mode $mode $out_dir/5_3_$mode.sdc
+    read_sdc -mode $mode $out_dir/5_4_$mode.sdc
 }
 foreach mode $modes {
     foreach corner {slow fast} {
@@ -147,6 +147,6 @@ unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.03
 measure repaired
 
-route_changes 5_3_test_modes "test modes" $masters_before $pins_before
+route_changes 5_4_test_modes "test modes" $masters_before $pins_before
 close $report
-write_db $out_dir/5_3_test_modes.odb
+write_db $out_dir/5_4_test_modes.odb
