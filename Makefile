@@ -133,7 +133,7 @@ $(BUILD)/5_3_clock_skew.hash: $(BUILD)/5_2_post_route.odb FORCE
 		constraints/func.sdc constraints/board.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/5_3_clock_skew.odb: $(BUILD)/5_3_clock_skew.hash
-	$(call timed,clock_skew,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_2_post_route.odb $(OPENROAD) flow/clock_spread.tcl flow/clock_skew.tcl \
+	$(call timed,clock_skew,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_2_post_route.odb $(OPENROAD) flow/clock_skew.tcl \
 		> $(BUILD)/5_3_clock_skew.log 2>&1 || { tail -20 $(BUILD)/5_3_clock_skew.log; exit 1; })
 	@cat $(BUILD)/5_3_clock_skew.rpt
 
