@@ -164,6 +164,15 @@ their clock and never past the fall-edge flops, which set the receive hold.
 A tree buffer left with more than eight loads has them split by position
 under new ``buf_8`` cells (``runs/r14_clock_tree.rst``).
 
+The balancing works on placement estimates, and the routed wires spread the
+``clk_core`` registers by about 0.3 ns more. A stage after the post-route
+repair reads the registers' arrivals on the extracted wires at the slow
+corner and takes balance buffers out of the chains ahead of the latest
+registers, the nearest first, as long as none of the registers behind a
+buffer then comes before the earliest register (``flow/clock_skew.tcl``). It
+adds nothing, so no register gets later, and the hold stage of all four modes
+follows it.
+
 Each transmit mux stands at its pad and its transmit DDR flops beside it.
 Every SRAM clock pin has a ``buf_16`` beside it, on the root of the subtree
 under its gate. Tree buffers are ``buf_8`` every 300 um, which took a quarter

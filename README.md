@@ -10,25 +10,27 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r16_final.png" width="480" alt="Routed chip, run r17 (run of record), whose picture equals that of r16 byte for byte">
+<img src="runs/r18_final.png" width="480" alt="Routed chip, run r18 (run of record)">
 
-The design is **not signed off**. The run of record is r17: a clean clone
-built from an empty build folder by `make gds` (commit e8df364) and `make
-signoff SIGNOFF_FLAGS=--record` (commit 8a9e818, no stage run again), build
-`punelo-r17` (`runs/r17_record.rst`). Its whole sign-off run ends in
-**SIGNOFF OPEN**: 24 checks pass, setup and hold in every mode at every corner, drc, lvs, power
-and IR among them, and bench, coverage, mutants and gatesim fail only on
-their rows in `signoff/pending`, all through receiver limitation C1. The
-run's drc applies the kit's main rules and density and leaves its extra rules
-out, as a release does above 10,000 cells (`signoff/drc_release.toml`); `make
-drc-extra` ran them on the same GDS, and they pass too. The lock compare
-passes in the project's checkout (`signoff lock`); in the run's clone it was
-not applicable, for want of the locked limits beside the clone. The
-project's power, scan, reset, BIST, gated-share and idle-activity checks pass
-on r17, and its `clk_core` spread and final utilization checks fail. r17's
-stage figures and layout picture equal r16's, whose databases equal r15b's
-byte for byte, so figures named for r15 or r15b below hold for r17. Release
-1.0 (tag `v1.0`) is this state, with the open items below.
+The design is **not signed off**. The run of record is r18
+(`runs/r18_record.rst`): a clean clone of commit 9c5b583 ran `make signoff
+SIGNOFF_FLAGS=--record` on a copy of r17's build folder, whose stages
+through post-route repair were built from an empty build folder at commit
+e8df364 (`runs/r17_record.rst`) and kept their input hashes. The clock
+spread stage (`flow/clock_skew.tcl`), the hold stage of the four modes, the
+final database and the GDS ran again. The whole sign-off run ends in
+**SIGNOFF OPEN**: 24 checks pass, setup and hold in every mode at every
+corner, drc, lvs, power and IR among them, and bench, coverage, mutants and
+gatesim fail only on their rows in `signoff/pending`, all through receiver
+limitation C1. The run's drc applies the kit's main rules and density and
+leaves its extra rules out, as a release does above 10,000 cells
+(`signoff/drc_release.toml`); `make drc-extra` runs them on the same GDS.
+The lock compare passes in the project's checkout (`signoff lock`); in the
+run's clone it was not applicable, for want of the locked limits beside the
+clone. The project's power, scan, reset, BIST, gated-share, idle-activity
+and clock checks pass on r18, and its final utilization check fails. Release
+1.0 (tag `v1.0`) is r17's state; r18 differs from it by three clock balance
+buffers taken out and the hold stage run again.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -37,25 +39,25 @@ byte for byte, so figures named for r15 or r15b below hold for r17. Release
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17 (commit e8df364) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17 |
-| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r17 |
-| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r17, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r17 |
-| setup, every mode, slow corner | no negative slack | r17: func +0.395 ns, mbist +0.234 ns, shift and capture +11.628 ns (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r17 |
-| hold, every mode, fast corner | no negative slack | r17: func +0.033 ns (a transmit pin), capture and mbist +0.051 ns, shift +0.051 ns at fast; met at every corner | whole sign-off run of r17 |
-| transmit pad window (output setup and hold) | no negative slack | r17: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r17 (`doc/port_timing.inc`) |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r17: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | whole sign-off run of r17 |
-| clock-pin slew | 150 ps at typical | r17: 123 ps | whole sign-off run of r17 |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r17: 0.899 ns (r14: 0.927 ns) | `scripts/check_clocks.tcl` on r17 |
-| antennas | clean | r17: 0 nets | whole sign-off run of r17 |
-| slew, capacitance and fanout | within Liberty's limits | r17: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r17 |
-| detailed routing violations | none | r17: 0; sign-off routing 6 of 6 | whole sign-off run of r17 |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.6 mW), 0.51% and 0.42% at 1.25 times | whole sign-off run of r17 (`doc/ir_drop.inc`) |
-| LVS | clean | r17: pass (23 of 23 items); r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r17 |
+| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17 and r18 (commit e8df364) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17 and r18 |
+| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r18 |
+| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r18, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r18 |
+| setup, every mode, slow corner | no negative slack | r18: func +0.395 ns, mbist +0.234 ns, shift and capture +11.628 ns (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r18 |
+| hold, every mode, fast corner | no negative slack | r18: func +0.033 ns (a transmit pin), capture and mbist +0.051 ns, shift +0.051 ns at fast; met at every corner | whole sign-off run of r18 |
+| transmit pad window (output setup and hold) | no negative slack | r18: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r18 (`doc/port_timing.inc`) |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r18: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | whole sign-off run of r18 |
+| clock-pin slew | 150 ps at typical | r18: 123 ps | whole sign-off run of r18 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r18: 0.783 ns (r17: 0.899 ns, r14: 0.927 ns) | `scripts/check_clocks.tcl` on r18 |
+| antennas | clean | r18: 0 nets | whole sign-off run of r18 |
+| slew, capacitance and fanout | within Liberty's limits | r18: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r18 |
+| detailed routing violations | none | r18: 0; sign-off routing 6 of 6 | whole sign-off run of r18 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.5 mW), 0.51% and 0.42% at 1.25 times | whole sign-off run of r18 (`doc/ir_drop.inc`) |
+| LVS | clean | r18: pass (23 of 23 items); r17, r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r18 |
 | DRC | clean | r17: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules on the same GDS: pass (3 of 3 items, 863 rules, 0 markers); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r17; `make drc-extra` on r17 (99 min) |
-| gate-level bench runs | all | r17: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r17 |
-| gate-level scan, reset and BIST | pass | r17: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r17 |
+| gate-level bench runs | all | r18: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r18 |
+| gate-level scan, reset and BIST | pass | r18: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r18 |
 
 Open items, each with its best figure and cause:
 
@@ -70,11 +72,10 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Clock spread.** `clk_core` registers spread over 0.899 ns on r17 (as on
-  r15) against 0.833 ns (r14 0.927 ns, r12b 1.588 ns). The tree stage leaves 0.61 ns with
-  placement parasitics and the routed wires add about 0.3 ns.
-- **Final utilization** 62.1% on r17 against 53% +- 5% (`check_floorplan.tcl`),
-  from trees, hold buffers and repair. The floorplan itself is at 53.0%.
+- **Final utilization** 62.1% on r18 (as on r17) against 53% +- 5%
+  (`check_floorplan.tcl`), from trees, hold buffers and repair, most of the
+  repair on nets over the Liberty fanout limit of 8. The floorplan itself is
+  at 53.0%.
 - **Outline margin.** The cells at the floorplan lie 29 um2 below the step
   at which the 53% core grows to the next size, past the outline goal. Any
   further RTL change can move synthesis by thousands of um2.
@@ -146,7 +147,8 @@ This runs, and ends with a line `N passed, N failed`:
     make place            # placement, scan chains, repair, timing reports, picture
     make cts              # clock trees, setup and hold repair, hold in the test modes
     make route            # global routing with repair, detailed routing with antenna rounds, post-route repair,
-                          # then hold in all four modes and the last slew fixes on the extracted wires
+                          # the clk_core spread on the extracted wires, then hold in all four modes and the
+                          # last slew fixes
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run, and the project's checks beside it
     make drc-extra        # the kit's extra DRC rules on the same GDS (about 100 minutes)
