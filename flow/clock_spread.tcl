@@ -2,15 +2,28 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
 # Arrivals of the clk_core registers on the routed wires at the slow corner, read as the clock check
-# reads them, and the balance buffers that the clock spread stage takes out. Extraction drops the
-# router's patches, so this runs in a session of its own and writes only its plan.
+# reads them, and the balance buffers that the clock spread stage takes out. The parasitics come from
+# the stage's SPEF of the slow corner, and every driver on a clock net must be annotated, pads' outputs
+# to their bond pads excepted.
 read_db $::env(DB_IN)
 foreach lib $libs(slow) {
     read_liberty $lib
 }
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+read_spef $::env(SPEF)
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isPad]} continue
+    if {[llength [get_property $pin clocks]] > 0} {
+        error "clock driver $name has no parasitics in $::env(SPEF)"
+    }
+}
 set plan [open $::env(PLAN) w]
 set clock clk_core
 set limit [expr {[get_property [get_clocks $clock] period] / 10.0}]
@@ -133,6 +146,31 @@ if {![info exists ::env(PLAN_ONLY_SPREAD)]} {
         }
         lassign [spread $estimate] low high
     }
+
+    # EARLY REGISTERS DELAYED
+    # Where taking buffers out stops short, the early end is raised. Registers before the window that
+    # ends at the latest register get buf_8 stages of their own on their leaf net, one for each 0.1 ns
+    # they lie early (the balance buffers read 0.096 to 0.124 ns here), so that the rest of the net
+    # keeps its timing.
+    set start [expr {$high - $target}]
+    set step 0.1
+    set groups {}
+    dict for {pin arrival} $estimate {
+        if {$arrival >= $start} continue
+        set split [string last / $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        set count [expr {int(ceil(($start - $arrival) / $step))}]
+        dict lappend groups [list [$net getName] $count] $pin
+    }
+    dict for {key pins} $groups {
+        lassign $key net_name count
+        puts $plan [list delay $count $net_name $pins]
+        foreach pin $pins {
+            dict set estimate $pin [expr {[dict get $estimate $pin] + $count * $step}]
+        }
+    }
+    lassign [spread $estimate] low high
     puts $plan [format "estimate %.3f %.3f %.3f" $low $high [expr {$high - $low}]]
 }
 close $plan

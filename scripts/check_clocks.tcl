@@ -10,7 +10,46 @@ foreach lib $libs(slow) {
 }
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Extraction alone annotates nothing for timing, so the arrivals would be those of bare pins. The
+# parasitics go through a SPEF, with the slow corner's capacitance 12% over the kit's nominal rules,
+# as sign-off applies them, and every driver on a clock net must then be annotated. A pad's output
+# to its bond pad has no wire in the database and is left out.
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+close [file tempfile nominal check_clocks.spef]
+write_spef $nominal
+set slow [file rootname $nominal]_slow.spef
+exec sed -e "1,40s/^\\*C_UNIT 1 PF/*C_UNIT 1.12 PF/" $nominal > $slow
+if {[catch {exec grep -m1 -c "^\\*C_UNIT 1.12 PF" $slow}]} {
+    puts "CHECK FAIL: no capacitance unit to scale in $nominal"
+    exit 1
+}
+read_spef $slow
+file delete $nominal $slow
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "CHECK FAIL: no parasitic annotation report"
+    exit 1
+}
+set clock_drivers 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isPad]} continue
+    if {[llength [get_property $pin clocks]] > 0} {
+        puts "CHECK FAIL: clock driver $name has no parasitics"
+        incr clock_drivers
+    }
+}
+puts "CHECK parasitics: $unannotated drivers unannotated, $clock_drivers of them on clock nets"
+if {$clock_drivers} {
+    exit 1
+}
 
 set faults 0
 foreach clock [all_clocks] {
