@@ -165,13 +165,14 @@ A tree buffer left with more than eight loads has them split by position
 under new ``buf_8`` cells (``runs/r14_clock_tree.rst``).
 
 The balancing works on placement estimates, and the routed wires spread the
-``clk_core`` registers by about 0.3 ns more. A stage after the post-route
-repair reads the registers' arrivals on the extracted wires at the slow
-corner and takes balance buffers out of the chains ahead of the latest
-registers, the nearest first, as long as none of the registers behind a
-buffer then comes before the earliest register (``flow/clock_skew.tcl``). It
-adds nothing, so no register gets later, and the hold stage of all four modes
-follows it.
+``clk_core`` registers further (0.998 ns at slow on run r17). A stage after
+the post-route repair reads the registers' arrivals on the extracted wires
+of the slow corner and first takes balance buffers out of the chains ahead
+of the latest registers, the nearest first, as long as none of the
+registers behind a buffer then comes before the earliest register. Registers
+that still lie too early then get ``buf_8`` stages of their own on their
+leaf net, one for each 0.1 ns (``flow/clock_skew.tcl``). The hold stage of
+all four modes follows it.
 
 Each transmit mux stands at its pad and its transmit DDR flops beside it.
 Every SRAM clock pin has a ``buf_16`` beside it, on the root of the subtree

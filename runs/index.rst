@@ -216,11 +216,20 @@ did not reach.
      - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.899 ns
      - r17_record.rst
    * - r18
-     - run of record: clock spread stage on the routed wires (three balance buffers out), then the hold stage, final database and GDS, on r17's stages through post-route; ``make signoff --record`` from a clean clone of commit 9c5b583; SIGNOFF OPEN (bench, coverage, mutants, gatesim on their C1 rows)
+     - clock spread stage planned on bare-pin arrivals (three balance buffers out), hold stage, final database and GDS on r17's stages; ``make signoff --record`` from a clean clone of commit 9c5b583; SIGNOFF OPEN (C1 rows); showed that the clock check had read no parasitics
      - sign-off +0.395 (func), +0.234 (mbist)
      - -2.415 at global route after repair (r17's stages)
      - met in every mode at every corner (+0.033 at fast, a transmit pin)
      - 0 at global route (r17's stages)
      - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
-     - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.783 ns (pass)
+     - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 1.021 ns on extracted wires (0.783 ns on bare pins)
      - r18_record.rst
+   * - r19
+     - run of record: clock spread stage on extracted wires (six balance buffers out, 118 ``buf_8`` stages ahead of 513 early pins), hold stage, final database and GDS on r17's stages; ``make signoff --record`` from a clean clone of commit 31a24b7; SIGNOFF OPEN (bench, coverage, mutants, gatesim on their C1 rows)
+     - sign-off +0.300 (func), +0.235 (mbist)
+     - -2.415 at global route after repair (r17's stages)
+     - met in every mode at every corner (+0.033 at fast, a transmit pin)
+     - 0 at global route (r17's stages)
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
+     - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.809 ns (pass)
+     - r19_record.rst

@@ -1,59 +1,58 @@
-Run r18: clock spread on the routed wires, run of record
-========================================================
+Run r18: clock spread stage on bare-pin arrivals
+================================================
 
-Run r18 closes the project's ``clk_core`` spread check and is the run of
-record. It adds one stage to the flow, ``flow/clock_skew.tcl`` (commit
-6fda249, Makefile fixed in 9c5b583), between the post-route repair and the
-hold stage of the four modes. Every stage before it is r17's.
+Run r18 added a stage to the flow, ``flow/clock_skew.tcl`` (commit 6fda249,
+Makefile fixed in 9c5b583), between the post-route repair and the hold stage
+of the four modes, to close the project's ``clk_core`` spread check. The
+whole sign-off run gave r17's verdict and figures, and the clock check
+passed at 0.783 ns. That pass was false. The clock check and the stage both
+read the arrivals after an in-session ``extract_parasitics``, which
+annotates nothing for timing, so every figure was that of bare pins. The
+fixed check reads 1.021 ns on r18 and 0.998 ns on r17 (0.899 ns before).
+Run r19 repeats the stage on real parasitics (``r19_record.rst``).
 
-Cause
------
+What the check had read
+-----------------------
 
-On r17 the ``clk_core`` registers spread from 3.417 to 4.316 ns at the slow
-corner on the extracted wires, 0.899 ns against a tenth of the period
-(0.833 ns). The arrivals were read over all registers and sorted (a short
-OpenROAD script on r17's final database, as ``scripts/check_clocks.tcl``
-reads them). The early end is spread over all four ports. The late end is
-a few groups:
+A probe on r18's final database read the ``clk_core`` arrivals with no
+parasitics, after ``extract_parasitics`` and after ``read_spef`` of the
+flow's own SPEF:
+
+.. code-block:: text
+
+    none         min 2.102 max 16.192
+    extracted    min 2.102 max 16.192
+    Found 96844 unannotated drivers.
+
+The arrivals after extraction equal those without parasitics to the last
+digit (the range covers every clock here). ``scripts/check_clocks.tcl`` now
+writes its extraction to a SPEF, scales its capacitance to the slow corner
+as the flow and sign-off do, reads it back and fails on any clock driver
+left unannotated (pad outputs excepted, since they have no wire in the
+database). Its figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - registers
-     - arrival (ns)
-     - clock path
-   * - 19 BIST flops (``u_mbist`` address, element, wait count)
-     - 4.314 to 4.316
-     - 22 ``balance`` buffers, the BIST root gate, its tree, then a second, inferred gate and its tree
-   * - port 1 ``rx_buffer`` word flops
-     - 4.234
-     - port 1's tree, an inferred gate and its tree
-   * - others
-     - up to 4.2
-     -
+   * - database
+     - bare pins (old check)
+     - extracted, slow (fixed check)
+   * - r17 final
+     - 3.417 to 4.316 ns, 0.899 ns
+     - 4.376 to 5.374 ns, 0.998 ns
+   * - r18 final
+     - 3.417 to 4.200 ns, 0.783 ns
+     - 4.351 to 5.373 ns, 1.021 ns
 
-The tree stage balances the root gates' branches by their mean arrival on
-placement estimates. The BIST branch's balance chain was sized for the
-registers right under the root gate, and the flops behind the second gate
-come about 0.2 ns after them. The routed wires then put them 0.08 ns past the
-bar.
+Every spread figure of the earlier records (r12b 1.588 ns, r14 0.927 ns,
+r15 to r17 0.899 ns) came from the old check and is a bare-pin figure.
 
-Fix
----
+What the stage did
+------------------
 
-The new stage reads the registers' arrivals on extracted wires at the slow
-corner, in a session of its own (``flow/clock_spread.tcl``, the same
-extraction and reading as the clock check), and plans which balance buffers
-come out. It starts with the latest register and takes the nearest balance
-buffer above it whose registers would all still come at or after the
-earliest register. The buffer's delay, read from its pins, is taken off
-those registers, and the next latest register is looked at, until the
-spread is 0.04 ns under the bar or no buffer qualifies. The main session
-then removes the buffers in the database, moves their loads to their input
-nets and routes the changed nets again. It adds no cell, so no register
-comes later, and the hold stage of the four modes runs after it.
-
-The stage's report on r18:
+Planned on bare-pin arrivals, the stage took out three balance buffers ahead
+of the BIST flops behind a second gate under the BIST root gate and ahead of
+port 1's ``rx_buffer`` word flops, the latest registers in that reading:
 
 .. code-block:: text
 
@@ -61,13 +60,12 @@ The stage's report on r18:
     taken out: balance12287         0.096 ns ahead of    49 registers, latest u_core.u_mbist.wait_count\[0\]$_DFF_PN0_/CLK at 4.316 ns
     taken out: leaf_balance12406    0.098 ns ahead of    53 registers, latest u_core.g_port\[1\].u_port.u_rx_buffer.word\[10\]$_DFF_PN0_/CLK at 4.234 ns
     taken out: balance12286         0.098 ns ahead of    49 registers, latest u_core.u_mbist.wait_count\[0\]$_DFF_PN0_/CLK at 4.220 ns
-    estimate: from 3.417 to 4.200 ns, spread 0.783 ns
     clock spread: 0 cells new or resized, 2 nets routed again
     clock spread routed: 0 violations, 0 antenna nets, 309 s
     after: 3 buffers taken out, 15766 registers from 3.417 to 4.200 ns, spread 0.783 ns, 347 s
 
-The same stage had been tried first on r17's post-route database outside
-the flow, with the same result to the last digit.
+On real parasitics these registers were not the latest, and the BIST flops
+moved to the early end (4.351 ns), so the spread grew by 0.023 ns.
 
 The hold stage that follows saw the same misses before its repair as in
 r17 (capture and BIST -0.173 ns at slow, -0.098 ns at fast; shift -0.060 ns
@@ -102,8 +100,6 @@ usage. Commit 9c5b583 fixed the recipe.
     382a568ed42190bba407e3e00518e7142a8347e2941b87a96de27b0566834daa  6_final.def
     65947357413f3c65a02b44aa86a34a04f06e601b1f8b01686cf77dc51781e027  6_final.v
     97e311a6309000118e3490b1520f448fbd57c6bbfb2c54c14ae37abb0a81f650  6_final.gds
-
-The layout picture is ``r18_final.png`` (``flow/picture.tcl``).
 
 Sign-off
 --------
@@ -168,43 +164,12 @@ Project checks
     power_ratio PASS: PASS standard-cell power against full load: idle 10.0% (at most 15%), one_port 31.8% (at most 38%), parasitics extracted
     idle_activity PASS: PASS idle activity: 756 of 16803 flops toggle, all in the always-on set of 1746 (990 of the set never toggle); 55 latches toggle, each behind a flop of the set
     final_floorplan FAIL: FLOORPLAN CHECK FAILED: 1 faults
-    clocks PASS: CLOCK CHECK PASSED
+    clocks PASS: CLOCK CHECK PASSED (bare-pin arrivals, see above)
 
-.. code-block:: text
+The final utilization check reads 0.621 (cells 2,008,265 um2, SRAMs
+637,759 um2, core 2,086.56 um square), as on r17.
 
-    CHECK clock clk_core   registers  15766  insertion mean  3.791 ns  min  3.417  max  4.200  skew  0.783 ns (limit  0.833)
-    CHECK utilization: 0.621 (cells 2008265 um2, SRAMs 637759 um2, core 2086.56 um square)
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - r17
-     - r18
-   * - ``clk_core`` register spread (clock check)
-     - 0.899 ns (fail)
-     - 0.783 ns (pass)
-   * - latest ``clk_core`` register
-     - 4.316 ns
-     - 4.200 ns
-   * - earliest ``clk_core`` register
-     - 3.417 ns
-     - 3.417 ns
-   * - standard cells
-     - 2,008,336 um2
-     - 2,008,265 um2
-   * - worst setup, every mode
-     - +0.234 ns
-     - +0.234 ns
-   * - worst hold, every mode
-     - +0.033 ns
-     - +0.033 ns
-   * - power at full load (sign-off)
-     - 143.56 mW
-     - 143.53 mW
-
-Final utilization stays 0.621 against the check's 0.48 to 0.58. The stage
-removes three buffers (71 um2).
+The stage removed three buffers (71 um2).
 
 Fanout repair by cause
 ----------------------
@@ -226,5 +191,8 @@ Not run or not checked
 
 - The stages through post-route were not built again. Their hashes are
   r17's, which were built from an empty build folder.
-- The extra-rule drc and the hand-off views are in the sections added below
-  once they ran.
+- The extra-rule drc on r18's GDS was stopped after 50 minutes, once r19
+  replaced r18, and gave no result.
+- The hand-off views of r18 passed every hand-off check (LEF, Liberty at
+  slow, typ and fast 0.115 to 0.586, 0.055 to 0.257 and 0.022 to 0.194 ns
+  short of sign-off, netlist, constraints). They are not the views of record.

@@ -10,10 +10,10 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r18_final.png" width="480" alt="Routed chip, run r18 (run of record)">
+<img src="runs/r19_final.png" width="480" alt="Routed chip, run r19 (run of record)">
 
-The design is **not signed off**. The run of record is r18
-(`runs/r18_record.rst`): a clean clone of commit 9c5b583 ran `make signoff
+The design is **not signed off**. The run of record is r19
+(`runs/r19_record.rst`): a clean clone of commit 31a24b7 ran `make signoff
 SIGNOFF_FLAGS=--record` on a copy of r17's build folder, whose stages
 through post-route repair were built from an empty build folder at commit
 e8df364 (`runs/r17_record.rst`) and kept their input hashes. The clock
@@ -28,9 +28,8 @@ leaves its extra rules out, as a release does above 10,000 cells
 The lock compare passes in the project's checkout (`signoff lock`); in the
 run's clone it was not applicable, for want of the locked limits beside the
 clone. The project's power, scan, reset, BIST, gated-share, idle-activity
-and clock checks pass on r18, and its final utilization check fails. Release
-1.0 (tag `v1.0`) is r17's state; r18 differs from it by three clock balance
-buffers taken out and the hold stage run again.
+and clock checks pass on r19, and its final utilization check fails. Release
+1.0 (tag `v1.0`) is r17's state.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -39,25 +38,25 @@ buffers taken out and the hold stage run again.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17 and r18 (commit e8df364) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17 and r18 |
-| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r18 |
-| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 9.18 mW, one_port 29.18 mW, full_load 91.78 mW; r14: 9.9% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r18, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r18 |
-| setup, every mode, slow corner | no negative slack | r18: func +0.395 ns, mbist +0.234 ns, shift and capture +11.628 ns (r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r18 |
-| hold, every mode, fast corner | no negative slack | r18: func +0.033 ns (a transmit pin), capture and mbist +0.051 ns, shift +0.051 ns at fast; met at every corner | whole sign-off run of r18 |
-| transmit pad window (output setup and hold) | no negative slack | r18: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r18 (`doc/port_timing.inc`) |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r18: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.384 ns at slow (r14: 0.763, 0.806, 0.408) | whole sign-off run of r18 |
-| clock-pin slew | 150 ps at typical | r18: 123 ps | whole sign-off run of r18 |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r18: 0.783 ns (r17: 0.899 ns, r14: 0.927 ns) | `scripts/check_clocks.tcl` on r18 |
-| antennas | clean | r18: 0 nets | whole sign-off run of r18 |
-| slew, capacitance and fanout | within Liberty's limits | r18: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r18 |
-| detailed routing violations | none | r18: 0; sign-off routing 6 of 6 | whole sign-off run of r18 |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.407%, VSS 0.337% at full-load power (143.5 mW), 0.51% and 0.42% at 1.25 times | whole sign-off run of r18 (`doc/ir_drop.inc`) |
-| LVS | clean | r18: pass (23 of 23 items); r17, r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r18 |
-| DRC | clean | r17: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules on the same GDS: pass (3 of 3 items, 863 rules, 0 markers); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r17; `make drc-extra` on r17 (99 min) |
-| gate-level bench runs | all | r18: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r18 |
-| gate-level scan, reset and BIST | pass | r18: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r18 |
+| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17 and r19 (commit e8df364) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17 and r19 |
+| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r19 |
+| idle and one-port power over full load | at most 15% and 38% | 9.9% and 31.9% (idle 9.14 mW, one_port 29.38 mW, full_load 92.14 mW; r17: 10.0% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r19, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r19 |
+| setup, every mode, slow corner | no negative slack | r19: func +0.300 ns, mbist +0.235 ns, shift and capture +11.619 ns (r17: +0.395, +0.234, +11.628; r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r19 |
+| hold, every mode, fast corner | no negative slack | r19: func +0.033 ns (a transmit pin), every mode +0.045 ns on the registers at fast; met at every corner | whole sign-off run of r19 |
+| transmit pad window (output setup and hold) | no negative slack | r19: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r19 (`doc/port_timing.inc`) |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r19: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.386 ns at slow (r14: 0.763, 0.806, 0.408) | whole sign-off run of r19 |
+| clock-pin slew | 150 ps at typical | r19: 130 ps | whole sign-off run of r19 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r19: 0.809 ns at slow on extracted wires (r17: 0.998 ns; the check's older figures were read on bare pins) | `scripts/check_clocks.tcl` on r19 |
+| antennas | clean | r19: 0 nets | whole sign-off run of r19 |
+| slew, capacitance and fanout | within Liberty's limits | r19: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r19 |
+| detailed routing violations | none | r19: 0; sign-off routing 6 of 6 | whole sign-off run of r19 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.410%, VSS 0.338% at full-load power (143.9 mW), 0.51% and 0.42% at 1.25 times | whole sign-off run of r19 (`doc/ir_drop.inc`) |
+| LVS | clean | r19: pass (23 of 23 items); r18, r17, r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r19 |
+| DRC | clean | r19: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules on r19's GDS: no result, since the first start beside the sign-off run was stopped for memory and the second had not ended at this commit; r17: pass with the extra rules (3 of 3 items, 863 rules); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r19; `make drc-extra` on r17 (99 min) |
+| gate-level bench runs | all | r19: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r19 |
+| gate-level scan, reset and BIST | pass | r19: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r19 |
 
 Open items, each with its best figure and cause:
 
@@ -72,7 +71,7 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Final utilization** 62.1% on r18 (as on r17) against 53% +- 5%
+- **Final utilization** 62.1% on r19 (as on r17) against 53% +- 5%
   (`check_floorplan.tcl`), from trees, hold buffers and repair, most of the
   repair on nets over the Liberty fanout limit of 8. The floorplan itself is
   at 53.0%.
@@ -81,8 +80,8 @@ Open items, each with its best figure and cause:
   further RTL change can move synthesis by thousands of um2.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
-power, IR and clock tables come from r17, and every hand-off check passes on
-them (`runs/r17_record.rst`, `doc/integration.rst`).
+power, IR and clock tables come from r19, and every hand-off check passes on
+them (`runs/r19_record.rst`, `doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -164,7 +163,11 @@ project's own checks on the final netlist: `tests/gate/*.sh`,
 `scripts/check_clocks.tcl`. Each of these was seen to fail on a bad input
 (`tests/gate/bad_cases.sh`, `tests/power/bad_cases.sh`,
 `make check-floorplan-bad`, and `scripts/check_clocks.tcl` on a placed
-database without clock trees).
+database, whose empty extraction it refuses, and on the final database of
+run r18, whose `clk_core` registers spread over 1.021 ns). Up to run r18 the
+clock check read its arrivals after an in-session extraction, which
+annotates nothing for timing, so its earlier figures were those of bare
+pins (`runs/r18_record.rst`).
 
 Run `make drc-extra` after `make signoff`, not beside it: with both running
 on 48 GB the kernel stopped the sign-off run for want of memory (its own
