@@ -29,7 +29,8 @@ The lock compare passes in the project's checkout (`signoff lock`); in the
 run's clone it was not applicable, for want of the locked limits beside the
 clone. The project's power, scan, reset, BIST, gated-share, idle-activity
 and clock checks pass on r19, and its final utilization check fails. Release
-1.0 (tag `v1.0`) is r17's state.
+1.0 (tag `v1.0`) is r17's state. No release is tagged on r19 until the kit's
+extra DRC rules have run on its GDS.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
