@@ -173,9 +173,9 @@ pins (`runs/r18_record.rst`).
 Run `make drc-extra` after `make signoff`, not beside it: with both running
 on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
-simulators and power runs). On 15 cores the GDS takes about 1 h 50 min from an empty build,
-the whole sign-off run about an hour, and `make drc-extra` about 100 minutes
-(run r17).
+simulators and power runs). On 15 cores the GDS takes about 2 h from an empty build
+(r17's stages and r19's clock spread stage of 14 minutes), the whole sign-off
+run about 75 minutes, and `make drc-extra` about 100 minutes (run r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
 and the installed tools; a stage reruns when the content of its inputs
