@@ -828,7 +828,7 @@ With ``test_mode`` high the RMII pads carry scan: ``scan_in[2p+i]`` on
 ``rmii{p}_txd[i]``, ``scan_out[2p+i]`` on ``rmii{p}_rxd[i]`` and ``scan_en``
 on ``rmii3_tx_en``. The pad muxes are in the RTL. Eight chains of equal
 length (within one flop) cover every flop but the TAP's. Lockup latches go
-where a chain crosses between clock-tree branches, and no chain ends on a
+where a chain crosses between clock domains, and no chain ends on a
 synchronizer's first stage.
 
 Chains are stitched after global placement, before the trees exist, so a
@@ -838,8 +838,11 @@ The rules that the stitched chains must meet:
 
 - A lockup latch (``sg13g2_dllrq_1``, open while its clock is low, clocked
   by the launching flop's branch) sits between two consecutive flops of a
-  chain exactly when their branches differ and both take the rising edge. A
-  step into or out of a falling-edge branch needs none.
+  chain exactly when their clock domains (``clk_core``, the RMII clock or a
+  front-end clock) differ and both take the rising edge. A step into or out
+  of a falling-edge branch needs none. Inside a domain the branches hang in
+  one balanced tree, and a step between them is closed by the shift-mode
+  hold repair.
 - A front-end domain lies whole in one chain, with a ``clk_core`` flop on
   either side of it. Each chain starts on an RMII flop.
 - The first stage of a synchronizer is followed by a flop of its own branch,

@@ -85,7 +85,9 @@ foreach flop [lsort -unique $channel_flops] {
 # ELECTRICAL REPAIR
 # Repair starts from legal places, so that the long wires of cells moved off the SRAMs are seen. The
 # fanout limit of 8 makes deep buffer trees on resets, enables and mux selects, and a tree of the
-# smallest buffers costs up to 1 ns a level on the long nets, so those trees start at the x4 buffer.
+# smallest buffers costs up to 1 ns a level on the long nets, so those trees start at the x2 buffer,
+# which repair sizes up where the slew needs it. Started at the x4 buffer, the trees took 94,100 um2
+# at the hold stage; from the x2 buffer 59,200 um2, with equal setup slack (run r20 placement).
 # scan_en and the test-mode selects are constant under every mode's case analysis, which hides them
 # from repair_design, so the case analysis is lifted while it runs. The lockup latches' tie-high net
 # gets one tie cell per load.
@@ -102,7 +104,7 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 unset_dont_touch [get_nets *]
 step_done scan_enable_tree
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use {sg13g2_buf_1}
 
 # CLOCK ROOTS
 # The front-end clocks also drive the select pins of the DDR output muxes, so repair took their nets
@@ -137,7 +139,7 @@ if {[llength $late_flops]} {
 # keeps a margin and a second round follows on legal places. Gate cloning is off in every repair,
 # because it cloned test clock muxes and left a clock-gate clone with its clock pin open.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_gate_cloning
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use {sg13g2_buf_1}
 step_done repair_timing
 legalize
 estimate_parasitics -placement
