@@ -424,6 +424,41 @@ proc split_crowded_nets {block master drivers} {
     puts "[expr {[llength $crowded] / 3}] clock drivers over a fanout of 8 split"
 }
 split_crowded_nets $block $group_buffer sg13g2_buf_*
+
+# LEAF SIZING
+# A leaf buffer drives a few registers near it, and buf_8 is sized for the 300 um branches above.
+# A leaf whose net holds registers only and spans at most 200 um (half perimeter) goes to buf_4; the
+# pad-register groups keep their buffers. At the hold stage of the r19 floorplan, sizing every such
+# leaf took the clock buffers from 156,100 to 123,400 um2 at an equal clk_core spread (0.606 against
+# 0.611 ns), but a clock-pin slew of 0.190 ns at slow came on leaves that span up to 540 um, and no
+# leaf of 200 um or less saw more than 0.111 ns (run r20 placement).
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_span [um 200]
+set leaves 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || [string match *_clock_buffer [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]] > 0} continue
+    set span [$output getTermBBox]
+    if {[$span dx] + [$span dy] > $leaf_span} continue
+    set sinks 0
+    set others 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master isPad] || [string match sg13g2_buf_* [$master getName]]
+                || [string match sg13g2_*lgcp_* [$master getName]]} {
+            incr others
+        } else {
+            incr sinks
+        }
+    }
+    if {$others == 0 && $sinks > 0 && $sinks <= 8} {
+        $inst swapMaster $leaf_buffer
+        incr leaves
+    }
+}
+puts "leaf buffers to buf_4: $leaves"
 step_done clock_tree_synthesis
 
 # SUBTREE DRIVERS
