@@ -67,14 +67,16 @@ set pins_before [net_pins]
 set masters_before [inst_masters]
 global_route -start_incremental -allow_congestion
 
-# SLEW ON THE EXTRACTED WIRES
+# SLEW AND CAPACITANCE ON THE EXTRACTED WIRES
 # The post-route rounds left three pins over the slew limit at slow in run r15, which sign-off found
 # too: a 520 um net on an o21ai_1 and an SRAM's A_MEN pin. Their repair_design did not act on them.
-# The driver of each such net takes the next larger cell of its kind, or a buffer where there is none,
-# judged on the extracted wires loaded here. Pad pins keep their own drivers.
-proc slew_violators {} {
+# In run r20 they left one driver over its capacitance limit, a buf_2 of a fanout tree on a net of
+# 2.1 mm (613 fF at sign-off against 600). The driver of each such net takes the next larger cell of
+# its kind, or a buffer where there is none, judged on the extracted wires loaded here. Pad pins keep
+# their own drivers.
+proc slew_violators {{check -max_slew}} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators
+    report_check_types $check -violators
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
@@ -100,8 +102,12 @@ set violators [slew_violators]
 if {[llength $violators] == 0 && [sta::max_slew_violation_count] > 0} {
     error "[sta::max_slew_violation_count] slew violations, but none read from the report"
 }
+set cap_violators [slew_violators -max_capacitance]
+if {[llength $cap_violators] == 0 && [sta::max_capacitance_violation_count] > 0} {
+    error "[sta::max_capacitance_violation_count] capacitance violations, but none read from the report"
+}
 set drivers {}
-foreach name $violators {
+foreach name [lsort -unique [concat $violators $cap_violators]] {
     if {![string match {*\\\[*} $name]} {
         set name [string map {[ {\[} ] {\]}} $name]
     }
@@ -135,7 +141,7 @@ dict for {name entry} $drivers {
 }
 # A buffered net keeps its extracted wire until the next extraction, so the count after the change
 # still holds it.
-puts $report "slew: [llength $violators] pins over the limit, pads included, [llength [slew_violators]] after [dict size $sized] drivers were sized up or buffered"
+puts $report "slew: [llength $violators] pins over the limit, pads included, [llength [slew_violators]] after; capacitance: [llength $cap_violators] pins over the limit, pads included, [llength [slew_violators -max_capacitance]] after; [dict size $sized] drivers were sized up or buffered"
 dict for {name change} $sized {
     puts $report "    $name $change"
 }
