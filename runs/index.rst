@@ -233,3 +233,21 @@ did not reach.
      - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
      - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.809 ns (pass)
      - r19_record.rst
+   * - r20
+     - area at three causes (fanout trees from ``buf_2``, ``buf_4`` clock leaves within 200 um, lockup latches only between clock domains), whole flow from an empty build in a clean clone (commits 38f0e30 and 59f98eb); sign-off stopped after electrical failed on one driver (613 fF against 600)
+     - -0.710 at global route after repair; routed -0.496, 0 after the first post-route round
+     - -5.069 at global route after repair
+     - met after the hold stage of the four modes
+     - 0 at global route
+     - 0 router violations; 0 antenna nets
+     - 73,585 logic cells; utilization 58.9% at the hold stage, 59.9% final; ``clk_core`` spread 0.948 -> 0.798 ns
+     - r20_record.rst
+   * - r20b
+     - run of record: r20's stages, last stage (hold in four modes, slew and capacitance sizing), final database and GDS at commit 577adb5; ``make signoff --record`` from a clean clone; SIGNOFF OPEN (bench, coverage, mutants, gatesim on their C1 rows)
+     - sign-off +0.223 (func), +0.223 (mbist)
+     - -5.069 at global route after repair (r20's stages)
+     - met in every mode at every corner (+0.014 at fast, a scan data pin; +0.031 at a transmit pin)
+     - 0 at global route (r20's stages)
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
+     - 73,585 logic cells; utilization 59.9% final; ``clk_core`` spread 0.798 ns (pass)
+     - r20_record.rst

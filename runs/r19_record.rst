@@ -220,12 +220,17 @@ of their KLayout decks, and the run ended without a figure:
             error run: klayout exited with -9: Warning: Record length larger than 0x8000 encountered: interpreting as unsigned (position=31833680, record number=2692683, cell=punelo_top); see build/signoff/punelo-drc-extra/drc/extra0.log
 
 The sign-off run itself was not touched and its drc (main rules and
-density) passes. The extra rules were started again at 22:38 UTC, once the
-sign-off run's decks had ended, and had not ended when this record was
-written, so r19 has no extra-rule figure. r17's GDS passed them (3 of 3
-items, 863 rules). r19's differs from it in the 118 clock buffers added and
-the 6 taken out, the hold stage's 206 changed cells (189 in r17) and the nets
-routed again around them.
+density) passes. A second start at 22:38 UTC was ended by the session's
+stop while deck extra0 still ran. A third start, in the run's clone with
+nothing else on the machine but flow stages of another build, passed:
+
+.. code-block:: text
+
+    signoff run signoff/punelo.toml -D build=build/punelo-r19 -D drc_rules=extra -j 4 --only drc --out build/signoff/punelo-drc-extra
+    PASS  drc          3 of 3 items passed, 5739 s
+    ran 863 KLayout rules, density; markers in build/signoff/punelo-drc-extra/drc
+
+r17's GDS had passed the same rules (3 of 3 items, 863 rules).
 
 Hand-off
 --------

@@ -10,15 +10,16 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r19_final.png" width="480" alt="Routed chip, run r19 (run of record)">
+<img src="runs/r20b_final.png" width="480" alt="Routed chip, run r20b (run of record)">
 
-The design is **not signed off**. The run of record is r19
-(`runs/r19_record.rst`): a clean clone of commit 31a24b7 ran `make signoff
-SIGNOFF_FLAGS=--record` on a copy of r17's build folder, whose stages
-through post-route repair were built from an empty build folder at commit
-e8df364 (`runs/r17_record.rst`) and kept their input hashes. The clock
-spread stage (`flow/clock_skew.tcl`), the hold stage of the four modes, the
-final database and the GDS ran again. The whole sign-off run ends in
+The design is **not signed off**. The run of record is r20b
+(`runs/r20_record.rst`): a clean clone of commit 577adb5 ran `make signoff
+SIGNOFF_FLAGS=--record` on a copy of run r20's build folder. r20 was built
+from an empty build folder in a clean clone (synthesis through placement at
+commit 38f0e30, the clock trees and every later stage at 59f98eb, whose
+changes leave the earlier stages' input hashes alone); r20b ran the last
+stage (hold in the four modes and the last slew and capacitance fixes), the
+final database and the GDS again. The whole sign-off run ends in
 **SIGNOFF OPEN**: 24 checks pass, setup and hold in every mode at every
 corner, drc, lvs, power and IR among them, and bench, coverage, mutants and
 gatesim fail only on their rows in `signoff/pending`, all through receiver
@@ -28,9 +29,10 @@ leaves its extra rules out, as a release does above 10,000 cells
 The lock compare passes in the project's checkout (`signoff lock`); in the
 run's clone it was not applicable, for want of the locked limits beside the
 clone. The project's power, scan, reset, BIST, gated-share, idle-activity
-and clock checks pass on r19, and its final utilization check fails. Release
-1.0 (tag `v1.0`) is r17's state. No release is tagged on r19 until the kit's
-extra DRC rules have run on its GDS.
+and clock checks pass on r20b, and its final utilization check fails (0.599
+against 0.58; r19 0.621). Release 1.0 (tag `v1.0`) is r17's state. No
+release is tagged on r19 or r20b: the kit's extra DRC rules passed on r19's
+GDS, and had not ended on r20b's at this commit.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -39,25 +41,25 @@ extra DRC rules have run on its GDS.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17 and r19 (commit e8df364) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17 and r19 |
-| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r19 |
-| idle and one-port power over full load | at most 15% and 38% | 9.9% and 31.9% (idle 9.14 mW, one_port 29.38 mW, full_load 92.14 mW; r17: 10.0% and 31.8%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r19, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r19 |
-| setup, every mode, slow corner | no negative slack | r19: func +0.300 ns, mbist +0.235 ns, shift and capture +11.619 ns (r17: +0.395, +0.234, +11.628; r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r19 |
-| hold, every mode, fast corner | no negative slack | r19: func +0.033 ns (a transmit pin), every mode +0.045 ns on the registers at fast; met at every corner | whole sign-off run of r19 |
-| transmit pad window (output setup and hold) | no negative slack | r19: hold +0.033 ns at fast, setup +0.631 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r19 (`doc/port_timing.inc`) |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r19: fe_e 0.247 ns, fe_n 0.189 ns, rmii 0.386 ns at slow (r14: 0.763, 0.806, 0.408) | whole sign-off run of r19 |
-| clock-pin slew | 150 ps at typical | r19: 130 ps | whole sign-off run of r19 |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r19: 0.809 ns at slow on extracted wires (r17: 0.998 ns; the check's older figures were read on bare pins) | `scripts/check_clocks.tcl` on r19 |
-| antennas | clean | r19: 0 nets | whole sign-off run of r19 |
-| slew, capacitance and fanout | within Liberty's limits | r19: 0, 0 and 0 pins (r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r19 |
-| detailed routing violations | none | r19: 0; sign-off routing 6 of 6 | whole sign-off run of r19 |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.410%, VSS 0.338% at full-load power (143.9 mW), 0.51% and 0.42% at 1.25 times | whole sign-off run of r19 (`doc/ir_drop.inc`) |
-| LVS | clean | r19: pass (23 of 23 items); r18, r17, r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r19 |
-| DRC | clean | r19: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules on r19's GDS: no result, since the first start beside the sign-off run was stopped for memory and the second had not ended at this commit; r17: pass with the extra rules (3 of 3 items, 863 rules); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r19; `make drc-extra` on r17 (99 min) |
-| gate-level bench runs | all | r19: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r19 |
-| gate-level scan, reset and BIST | pass | r19: scan shift through 8 chains of 2,090 or 2,091 flops, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r19 |
+| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17, r19 and r20 (commit e8df364 and later; the RTL is unchanged) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17, r19 and r20 |
+| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r20b |
+| idle and one-port power over full load | at most 15% and 38% | 10.1% and 31.6% (idle 8.65 mW, one_port 27.13 mW, full_load 85.86 mW; r19: 9.9% and 31.9%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r20b, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r20b |
+| setup, every mode, slow corner | no negative slack | r20b: func +0.223 ns, mbist +0.223 ns, shift and capture +11.703 ns (r19: +0.300, +0.235, +11.619; r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r20b |
+| hold, every mode, fast corner | no negative slack | r20b: func +0.031 ns (a transmit pin), every mode +0.014 ns on the registers at fast (a scan data pin; r19: +0.033 and +0.045 ns); met at every corner | whole sign-off run of r20b |
+| transmit pad window (output setup and hold) | no negative slack | r20b: hold +0.031 ns at fast, setup +0.666 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r20b (`doc/port_timing.inc`) |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r20b: fe_e 0.329 ns, fe_n 0.195 ns, rmii 0.350 ns at slow (r19: 0.247, 0.189, 0.386; r14: 0.763, 0.806, 0.408) | whole sign-off run of r20b |
+| clock-pin slew | 150 ps at typical | r20b: 130 ps (r19: 130 ps) | whole sign-off run of r20b |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r20b: 0.798 ns at slow on extracted wires (r19: 0.809 ns; r17: 0.998 ns; the check's figures before r19 were read on bare pins) | `scripts/check_clocks.tcl` on r20b |
+| antennas | clean | r20b: 0 nets | whole sign-off run of r20b |
+| slew, capacitance and fanout | within Liberty's limits | r20b: 0, 0 and 0 pins (r20: 0, 1 and 0; r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r20b |
+| detailed routing violations | none | r20b: 0; sign-off routing 6 of 6 | whole sign-off run of r20b |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.384%, VSS 0.322% at full-load power (137.8 mW), 0.48% and 0.40% at 1.25 times | whole sign-off run of r20b (`doc/ir_drop.inc`) |
+| LVS | clean | r20b: pass (23 of 23 items); r19, r18, r17, r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r20b |
+| DRC | clean | r20b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules on r20b's GDS had not ended at this commit; r19 and r17: pass with the extra rules (3 of 3 items, 863 rules); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r20b; `make drc-extra` on r19 (96 min) and r17 (99 min) |
+| gate-level bench runs | all | r20b: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r20b |
+| gate-level scan, reset and BIST | pass | r20b: scan shift through 8 chains of 2,090 or 2,091 flops and 48 lockup latches, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r20b |
 
 Open items, each with its best figure and cause:
 
@@ -72,17 +74,21 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Final utilization** 62.1% on r19 (as on r17) against 53% +- 5%
-  (`check_floorplan.tcl`), from trees, hold buffers and repair, most of the
-  repair on nets over the Liberty fanout limit of 8. The floorplan itself is
-  at 53.0%.
+- **Final utilization** 59.9% on r20b (r19: 62.1%) against 53% +- 5%
+  (`check_floorplan.tcl`); the floorplan itself is at 53.0%. Three changes
+  at the causes of the growth took 95,000 um2 out (`runs/r20_record.rst`):
+  fanout trees from the x2 buffer, `buf_4` on register-only clock leaves of
+  at most 200 um, and lockup latches only between clock domains. The bar
+  needs about 81,000 um2 more; what is left is mostly the trees that the
+  Liberty fanout limit of 8 calls for (`scan_en`, resets, selects) and hold
+  cells.
 - **Outline margin.** The cells at the floorplan lie 29 um2 below the step
   at which the 53% core grows to the next size, past the outline goal. Any
   further RTL change can move synthesis by thousands of um2.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
-power, IR and clock tables come from r19, and every hand-off check passes on
-them (`runs/r19_record.rst`, `doc/integration.rst`).
+power, IR and clock tables come from r20b, and every hand-off check passes on
+them (`runs/r20_record.rst`, `doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -148,7 +154,7 @@ This runs, and ends with a line `N passed, N failed`:
     make cts              # clock trees, setup and hold repair, hold in the test modes
     make route            # global routing with repair, detailed routing with antenna rounds, post-route repair,
                           # the clk_core spread on the extracted wires, then hold in all four modes and the
-                          # last slew fixes
+                          # last slew and capacitance fixes
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run, and the project's checks beside it
     make drc-extra        # the kit's extra DRC rules on the same GDS (about 100 minutes)
@@ -173,9 +179,9 @@ pins (`runs/r18_record.rst`).
 Run `make drc-extra` after `make signoff`, not beside it: with both running
 on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
-simulators and power runs). On 15 cores the GDS takes about 2 h from an empty build
-(r17's stages and r19's clock spread stage of 14 minutes), the whole sign-off
-run about 75 minutes, and `make drc-extra` about 100 minutes (run r17).
+simulators and power runs). On 15 cores the GDS takes about 2 h 15 min from an
+empty build (run r20), the whole sign-off run 64 to 75 minutes (r20b, r19),
+and `make drc-extra` about 100 minutes (r19, r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
 and the installed tools; a stage reruns when the content of its inputs
