@@ -443,8 +443,7 @@ test modes, port skew, clock-pin slew, electrical limits, antennas, routing,
 parasitics, the power grid, power, static IR drop, drc and LVS. The run's drc
 applies the kit's main rules and density and leaves the extra rules out, as
 a release does above 10,000 cells (``signoff/drc_release.toml``). The extra
-rules passed on r19's and r17's GDS in a drc of their own (``make drc-extra``,
-3 of 3 items, 863 rules); on r20b's GDS their run had not ended when these
-notes were written. The lock compare ran in the project's own
+rules passed on r20b's GDS in a drc of their own (``make drc-extra``, 3 of 3
+items, 863 rules, 84 minutes), as on r19's and r17's. The lock compare ran in the project's own
 checkout (``signoff lock`` and ``--only lock``, 2 of 2 items), since the
 clone of the run had no copy of the locked limits beside it.

@@ -230,7 +230,7 @@ did not reach.
      - -2.415 at global route after repair (r17's stages)
      - met in every mode at every corner (+0.033 at fast, a transmit pin)
      - 0 at global route (r17's stages)
-     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3), and with the kit's extra rules (3 of 3)
      - 73,585 logic cells; utilization 62.1% final; ``clk_core`` spread 0.809 ns (pass)
      - r19_record.rst
    * - r20
@@ -248,6 +248,6 @@ did not reach.
      - -5.069 at global route after repair (r20's stages)
      - met in every mode at every corner (+0.014 at fast, a scan data pin; +0.031 at a transmit pin)
      - 0 at global route (r20's stages)
-     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3), and with the kit's extra rules (3 of 3)
      - 73,585 logic cells; utilization 59.9% final; ``clk_core`` spread 0.798 ns (pass)
      - r20_record.rst

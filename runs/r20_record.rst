@@ -451,11 +451,16 @@ pin timing, power, IR and clock tables in ``doc/`` are from r20b.
 Extra DRC rules
 ---------------
 
-The kit's extra rules were started on r20b's GDS after the sign-off run, as
-``make drc-extra`` does (``-j 4``, nothing else heavy on the machine), and
-had not ended when this record was written. r19's GDS passed them (3 of 3
-items, 863 rules, 5,739 s; ``r19_record.rst``); r20b's differs from it in
-every stage from the clock trees on.
+The kit's extra rules ran on r20b's GDS after the sign-off run, as ``make
+drc-extra`` does, with the hand-off and CI beside them:
+
+.. code-block:: text
+
+    signoff run signoff/punelo.toml -D build=build/punelo-r20b -D drc_rules=extra -j 4 --only drc --out build/signoff/punelo-drc-extra
+    PASS  drc          3 of 3 items passed, 5019 s
+    ran 863 KLayout rules, density; markers in build/signoff/punelo-drc-extra/drc
+
+r19's GDS had passed them too (5,739 s; ``r19_record.rst``).
 
 Not run or not checked
 ----------------------

@@ -30,9 +30,9 @@ The lock compare passes in the project's checkout (`signoff lock`); in the
 run's clone it was not applicable, for want of the locked limits beside the
 clone. The project's power, scan, reset, BIST, gated-share, idle-activity
 and clock checks pass on r20b, and its final utilization check fails (0.599
-against 0.58; r19 0.621). Release 1.0 (tag `v1.0`) is r17's state. No
-release is tagged on r19 or r20b: the kit's extra DRC rules passed on r19's
-GDS, and had not ended on r20b's at this commit.
+against 0.58; r19 0.621). The kit's extra DRC rules pass on r20b's GDS
+(`make drc-extra`). Release 1.1 (tag `v1.1`) is r20b's state; release 1.0
+(tag `v1.0`) is r17's.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -57,7 +57,7 @@ GDS, and had not ended on r20b's at this commit.
 | detailed routing violations | none | r20b: 0; sign-off routing 6 of 6 | whole sign-off run of r20b |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.384%, VSS 0.322% at full-load power (137.8 mW), 0.48% and 0.40% at 1.25 times | whole sign-off run of r20b (`doc/ir_drop.inc`) |
 | LVS | clean | r20b: pass (23 of 23 items); r19, r18, r17, r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r20b |
-| DRC | clean | r20b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules on r20b's GDS had not ended at this commit; r19 and r17: pass with the extra rules (3 of 3 items, 863 rules); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r20b; `make drc-extra` on r19 (96 min) and r17 (99 min) |
+| DRC | clean | r20b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); r20b, r19 and r17: pass with the kit's extra rules (3 of 3 items, 863 rules); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r20b; `make drc-extra` on r20b (84 min), r19 (96 min) and r17 (99 min) |
 | gate-level bench runs | all | r20b: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r20b |
 | gate-level scan, reset and BIST | pass | r20b: scan shift through 8 chains of 2,090 or 2,091 flops and 48 lockup latches, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r20b |
 
@@ -82,6 +82,9 @@ Open items, each with its best figure and cause:
   needs about 81,000 um2 more; what is left is mostly the trees that the
   Liberty fanout limit of 8 calls for (`scan_en`, resets, selects) and hold
   cells.
+- **Bench runtime** 47 s for the twelve runs (sign-off run of r20b) against
+  an aim of 40 s: 28 s of it are the four runs of limitation C1, which run on
+  to their watchdog after the first error.
 - **Outline margin.** The cells at the floorplan lie 29 um2 below the step
   at which the 53% core grows to the next size, past the outline goal. Any
   further RTL change can move synthesis by thousands of um2.
