@@ -49,13 +49,15 @@ module cdc_fifo #(
     endfunction
 
     // RESET ORDER
-    // Both sides are always put into reset together, and each synchronizer is
-    // cleared by the reset of the side that reads it. Whichever side leaves
-    // reset first therefore sees the other pointer at zero, either held there
-    // or not yet moved: the read side sees an empty FIFO and the write side
-    // sees DEPTH free entries. Every entry that the read side can reach was
-    // written after the reset, so no stale word or over-full count appears.
-    // A reset of one side alone would break this and is never applied.
+    // Both sides are always put into reset by the same request, each at its
+    // own clock's edges, so they overlap for all but the first and last two
+    // cycles of the slower clock. Each synchronizer is cleared by the reset
+    // of the side that reads it. Whichever side leaves reset first therefore
+    // sees the other pointer at zero, either held there or not yet moved: the
+    // read side sees an empty FIFO and the write side sees DEPTH free entries.
+    // Every entry that the read side can reach was written after the reset,
+    // so no stale word or over-full count appears. A reset of one side alone
+    // would break this and is never applied.
 
     // STORAGE AND POINTERS
     reg  [WIDTH-1:0] entries [0:DEPTH-1];

@@ -24,6 +24,8 @@ module clk_rst (
     output wire [3:0] port_rst_fe_n,
     output wire [3:0] port_rst_rmii_core_n,
     output wire [3:0] port_rst_rmii_n,
+    output wire [3:0] pad_rst_fe_n,       // rst_n alone, for the pad flops
+    output wire       pad_rst_rmii_n,
     output wire [2:0] domain_in_reset     // fe_e, fe_n, rmii, clk_core view
 );
 
@@ -52,10 +54,11 @@ module clk_rst (
     // CORE RESET
     reset_sync u_sync_core (
         .clk       (clk_core),
-        .rst_in_n  (rst_n),
-        .rst_pin_n (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_core_n)
+        .rst_in_n     (rst_n),
+        .hold_request (1'b0),
+        .rst_pin_n    (rst_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (rst_core_n)
     );
 
     // The TAP runs only in test mode, where every synchronizer is bypassed.
@@ -94,6 +97,41 @@ module clk_rst (
 
     assign domain_in_reset = {hold_rmii, hold_fe_n, hold_fe_e};
 
+    // PAD FLOP RESETS
+    // The pad flops take only the pin reset asynchronously. Soft resets reach them as a synchronous
+    // clear, so the pads change only at their own clock edges.
+    wire fe_e_pad_rst_n;
+    wire fe_n_pad_rst_n;
+
+    reset_sync u_sync_pad_fe_e (
+        .clk          (clk_fe_e),
+        .rst_in_n     (rst_n),
+        .hold_request (1'b0),
+        .rst_pin_n    (rst_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (fe_e_pad_rst_n)
+    );
+
+    reset_sync u_sync_pad_fe_n (
+        .clk          (clk_fe_n),
+        .rst_in_n     (rst_n),
+        .hold_request (1'b0),
+        .rst_pin_n    (rst_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (fe_n_pad_rst_n)
+    );
+
+    reset_sync u_sync_pad_rmii (
+        .clk          (clk_rmii),
+        .rst_in_n     (rst_n),
+        .hold_request (1'b0),
+        .rst_pin_n    (rst_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (pad_rst_rmii_n)
+    );
+
+    assign pad_rst_fe_n = {fe_n_pad_rst_n, fe_n_pad_rst_n, fe_e_pad_rst_n, fe_e_pad_rst_n};
+
     // PORT RESETS
     genvar p;
     generate
@@ -101,43 +139,48 @@ module clk_rst (
             wire clk_fe = (p < 2) ? clk_fe_e : clk_fe_n;
 
             reset_sync u_sync_core (
-                .clk       (clk_core),
-                .rst_in_n  (rst_n & ~hold_port[p]),
-                .rst_pin_n (rst_n),
-                .test_mode (test_mode),
-                .rst_out_n (port_rst_core_n[p])
+                .clk          (clk_core),
+                .rst_in_n     (rst_n & ~hold_port[p]),
+                .hold_request (1'b0),
+                .rst_pin_n    (rst_n),
+                .test_mode    (test_mode),
+                .rst_out_n    (port_rst_core_n[p])
             );
 
             reset_sync u_sync_fifo_core (
-                .clk       (clk_core),
-                .rst_in_n  (rst_n & ~hold_port_fe[p]),
-                .rst_pin_n (rst_n),
-                .test_mode (test_mode),
-                .rst_out_n (port_rst_fifo_core_n[p])
+                .clk          (clk_core),
+                .rst_in_n     (rst_n & ~hold_port_fe[p]),
+                .hold_request (1'b0),
+                .rst_pin_n    (rst_n),
+                .test_mode    (test_mode),
+                .rst_out_n    (port_rst_fifo_core_n[p])
             );
 
             reset_sync u_sync_fe (
-                .clk       (clk_fe),
-                .rst_in_n  (rst_n & ~hold_port_fe[p]),
-                .rst_pin_n (rst_n),
-                .test_mode (test_mode),
-                .rst_out_n (port_rst_fe_n[p])
+                .clk          (clk_fe),
+                .rst_in_n     (rst_n),
+                .hold_request (hold_port_fe[p]),
+                .rst_pin_n    (rst_n),
+                .test_mode    (test_mode),
+                .rst_out_n    (port_rst_fe_n[p])
             );
 
             reset_sync u_sync_rmii_core (
-                .clk       (clk_core),
-                .rst_in_n  (rst_n & ~hold_port_rmii[p]),
-                .rst_pin_n (rst_n),
-                .test_mode (test_mode),
-                .rst_out_n (port_rst_rmii_core_n[p])
+                .clk          (clk_core),
+                .rst_in_n     (rst_n & ~hold_port_rmii[p]),
+                .hold_request (1'b0),
+                .rst_pin_n    (rst_n),
+                .test_mode    (test_mode),
+                .rst_out_n    (port_rst_rmii_core_n[p])
             );
 
             reset_sync u_sync_rmii (
-                .clk       (clk_rmii),
-                .rst_in_n  (rst_n & ~hold_port_rmii[p]),
-                .rst_pin_n (rst_n),
-                .test_mode (test_mode),
-                .rst_out_n (port_rst_rmii_n[p])
+                .clk          (clk_rmii),
+                .rst_in_n     (rst_n),
+                .hold_request (hold_port_rmii[p]),
+                .rst_pin_n    (rst_n),
+                .test_mode    (test_mode),
+                .rst_out_n    (port_rst_rmii_n[p])
             );
         end
     endgenerate

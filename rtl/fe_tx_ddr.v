@@ -3,7 +3,8 @@ module fe_tx_ddr #(
     parameter FORWARD_CLOCK = 0
 ) (
     input  wire       clk,
-    input  wire       rst_n,
+    input  wire       rst_n,         // rst_n alone
+    input  wire       clear_n,       // port and soft resets, synchronous
     input  wire       test_mode,
     input  wire [5:0] fe_code,
     output wire [2:0] fe_txd,
@@ -15,6 +16,10 @@ module fe_tx_ddr #(
     // bits [2:0] are loaded on the falling edge and shown during the high
     // phase, bits [5:3] on the rising edge and shown during the low phase.
     // The pad transitions then follow the clock through the mux select.
+    // A soft reset clears the code as data. clear_n changes at a rising edge, so both halves of a
+    // code see the same value and the pads go to code 0 with whole codes.
+    wire [5:0] code = clear_n ? fe_code : 6'd0;
+
     reg [2:0] high_phase_bits;
     reg [2:0] low_phase_bits;
 
@@ -22,14 +27,14 @@ module fe_tx_ddr #(
         if (!rst_n)
             high_phase_bits <= 3'd0;
         else
-            high_phase_bits <= fe_code[2:0];
+            high_phase_bits <= code[2:0];
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             low_phase_bits <= 3'd0;
         else
-            low_phase_bits <= fe_code[5:3];
+            low_phase_bits <= code[5:3];
     end
 
     // OUTPUT MUXES

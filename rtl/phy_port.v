@@ -14,6 +14,8 @@ module phy_port #(
     input  wire         port_rst_fe_n,
     input  wire         port_rst_rmii_core_n,
     input  wire         port_rst_rmii_n,
+    input  wire         pad_rst_fe_n,            // rst_n alone
+    input  wire         pad_rst_rmii_n,
     input  wire         soft_reset,
     output wire         link_clear,
 
@@ -534,6 +536,7 @@ module phy_port #(
     ) u_rx_rmii (
         .clk_rmii      (clk_rmii_port),
         .rst_rmii_n    (port_rst_rmii_n),
+        .rst_pad_n     (pad_rst_rmii_n),
         .rmii_rx_valid (rmii_rx_valid),
         .rmii_rx_data  (rmii_rx_data),
         .rmii_rx_last  (rmii_rx_last),
@@ -780,7 +783,8 @@ module phy_port #(
         .FORWARD_CLOCK ((PORT == 0) || (PORT == 2))
     ) u_fe_tx_ddr (
         .clk       (clk_fe),
-        .rst_n     (port_rst_fe_n),
+        .rst_n     (pad_rst_fe_n),
+        .clear_n   (port_rst_fe_n),
         .test_mode (test_mode),
         .fe_code   (line_code),
         .fe_txd    (fe_txd),

@@ -54,6 +54,8 @@ module punelo_core #(
     wire [3:0] port_rst_fe_n;
     wire [3:0] port_rst_rmii_core_n;
     wire [3:0] port_rst_rmii_n;
+    wire [3:0] pad_rst_fe_n;
+    wire       pad_rst_rmii_n;
     wire [2:0] domain_in_reset;
     wire       soft_fe_e;
     wire       soft_fe_n;
@@ -86,6 +88,8 @@ module punelo_core #(
         .port_rst_fe_n        (port_rst_fe_n),
         .port_rst_rmii_core_n (port_rst_rmii_core_n),
         .port_rst_rmii_n      (port_rst_rmii_n),
+        .pad_rst_fe_n         (pad_rst_fe_n),
+        .pad_rst_rmii_n       (pad_rst_rmii_n),
         .domain_in_reset      (domain_in_reset)
     );
 
@@ -180,6 +184,8 @@ module punelo_core #(
                 .port_rst_fe_n        (port_rst_fe_n[p]),
                 .port_rst_rmii_core_n (port_rst_rmii_core_n[p]),
                 .port_rst_rmii_n      (port_rst_rmii_n[p]),
+                .pad_rst_fe_n         (pad_rst_fe_n[p]),
+                .pad_rst_rmii_n       (pad_rst_rmii_n),
                 .soft_reset           (soft_port[p]),
                 .link_clear           (link_clear[p]),
                 .fe_rxd               (pad_fe_rxd[4*p+3:4*p]),

@@ -4,6 +4,7 @@ module rx_rmii #(
 ) (
     input  wire       clk_rmii,
     input  wire       rst_rmii_n,
+    input  wire       rst_pad_n,        // rst_n alone
     input  wire       rmii_rx_valid,
     input  wire [7:0] rmii_rx_data,
     input  wire       rmii_rx_last,
@@ -80,8 +81,6 @@ module rx_rmii #(
             shift           <= 8'd0;
             last_byte       <= 1'b0;
             discard         <= 1'b0;
-            crs_dv_out      <= 1'b0;
-            rxd_out         <= 2'b00;
             underrun_toggle <= 1'b0;
             idle            <= 1'b1;
         end else begin
@@ -92,15 +91,11 @@ module rx_rmii #(
 
             if (sending && cut) begin
                 // Link-down: the output gate has already dropped crs_dv
-                crs_dv_out <= 1'b0;
-                rxd_out    <= 2'b00;
                 state      <= GAP;
                 count      <= 6'd0;
                 if (state == PREAMBLE || !last_byte)
                     discard <= 1'b1;
             end else if (sending) begin
-                crs_dv_out <= 1'b1;
-                rxd_out    <= shift[1:0];
                 shift      <= {2'b00, shift[7:2]};
                 dibit      <= dibit + 2'd1;
                 if (byte_done) begin
@@ -131,8 +126,6 @@ module rx_rmii #(
                     end
                 end
             end else begin
-                crs_dv_out <= 1'b0;
-                rxd_out    <= 2'b00;
                 if (state == GAP) begin
                     count <= count + 6'd1;
                     if (count >= (short_synced ? GAP_SHORT : GAP_LONG))
@@ -145,6 +138,21 @@ module rx_rmii #(
                     last_byte <= 1'b0;
                 end
             end
+        end
+    end
+
+    // PAD FLOPS
+    // Only rst_n clears them asynchronously. A soft reset clears them as data, so crs_dv and rxd
+    // change only at rising edges of rmii_clk.
+    wire send_dibit = sending & ~cut & rst_rmii_n;
+
+    always @(posedge clk_rmii or negedge rst_pad_n) begin
+        if (!rst_pad_n) begin
+            crs_dv_out <= 1'b0;
+            rxd_out    <= 2'b00;
+        end else begin
+            crs_dv_out <= send_dibit;
+            rxd_out    <= send_dibit ? shift[1:0] : 2'b00;
         end
     end
 

@@ -12,17 +12,18 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "pin reset, asserted asynchronously and released through the two-flop synchronizer of each domain"
 
+# SOFT RESETS
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_clk_rst.hold_port_fe"]
 modes = ["func"]
-reason = "registered soft and link-down reset of a port, released into its front-end clock through the port's fe synchronizer"
+reason = "registered soft and link-down reset of a port, a level taken into its front-end clock by the two stages of the port's fe synchronizer, so the domain enters and leaves it at its own edges"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_clk_rst.hold_port_rmii", "u_core.u_cfg.rmii_in_reset"]
 modes = ["func"]
-reason = "registered rmii and port resets, released into rmii_clk through each port's rmii synchronizer. Port 0's flop is merged with hold_rmii, which cfg reads as rmii_in_reset"
+reason = "registered rmii and port resets, a level taken into rmii_clk by the two stages of each port's rmii synchronizer. Port 0's flop is merged with hold_rmii, which cfg reads as rmii_in_reset"
 
 # SAMPLE FIFO
 [[crossing]]

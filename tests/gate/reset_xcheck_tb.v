@@ -65,8 +65,11 @@ module reset_xcheck_tb;
     // RESET SYNCHRONIZERS
     // Their second stages must all read 1 once rst_n has been released, which also shows that the
     // cell models clock at all.
-    wire [20:0] released = {
+    wire [23:0] released = {
         dut.\u_core.u_clk_rst.u_sync_core.stage2$_DFF_PN0_ .Q,
+        dut.\u_core.u_clk_rst.u_sync_pad_fe_e.stage2$_DFF_PN0_ .Q,
+        dut.\u_core.u_clk_rst.u_sync_pad_fe_n.stage2$_DFF_PN0_ .Q,
+        dut.\u_core.u_clk_rst.u_sync_pad_rmii.stage2$_DFF_PN0_ .Q,
         dut.\u_core.u_clk_rst.g_port[0].u_sync_core.stage2$_DFF_PN0_ .Q,
         dut.\u_core.u_clk_rst.g_port[0].u_sync_fe.stage2$_DFF_PN0_ .Q,
         dut.\u_core.u_clk_rst.g_port[0].u_sync_fifo_core.stage2$_DFF_PN0_ .Q,

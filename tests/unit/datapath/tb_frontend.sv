@@ -105,6 +105,7 @@ module tb_frontend;
     ) u_tx_ddr (
         .clk       (clk_fe),
         .rst_n     (rst_fe_n),
+        .clear_n   (1'b1),
         .test_mode (test_mode),
         .fe_code   (fe_code),
         .fe_txd    (fe_txd),

@@ -231,7 +231,7 @@ module tb_rmii;
             .rd_valid (fifo_valid[p]), .rd_data (fifo_word[p]));
 
         rx_rmii #(.PORT (p)) u_rx (
-            .clk_rmii (clk_rmii), .rst_rmii_n (rst_rmii_n),
+            .clk_rmii (clk_rmii), .rst_rmii_n (rst_rmii_n), .rst_pad_n (rst_rmii_n),
             .rmii_rx_valid (fifo_valid[p]), .rmii_rx_data (fifo_word[p][7:0]),
             .rmii_rx_last (fifo_word[p][8]), .rmii_rx_abort (fifo_word[p][9]),
             .rmii_rx_pop (fifo_pop[p]), .short_gap (short_gap), .line_down (line_down_rx),
