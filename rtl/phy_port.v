@@ -478,6 +478,7 @@ module phy_port #(
         .clk         (clk_buffer),
         .rst_n       (port_rst_core_n),
         .link_up     (link_up),
+        .mac_rst_n   (port_rst_rmii_core_n),
         .rxb_valid   (rxb_valid),
         .rxb_data    (rxb_data),
         .rxb_first   (rxb_first),

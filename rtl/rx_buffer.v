@@ -6,6 +6,7 @@ module rx_buffer #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        link_up,
+    input  wire        mac_rst_n,                 // RMII side's reset, clk_core view
 
     input  wire        rxb_valid,
     input  wire [7:0]  rxb_data,
@@ -158,7 +159,15 @@ module rx_buffer #(
     wire       send_abort = closing;
     wire       send_ready;
 
-    wire take = send_valid & send_ready;
+    // RMII RESET
+    // A reset of the RMII side ends the frame going out toward the MAC. The rest of its bytes, and
+    // a close still owed after a flush, are read and dropped until the frame's end, so its tail never
+    // reaches the MAC as a frame of its own. A frame not yet begun waits for the reset to end.
+    reg  cutting;
+    wire mac_in_reset = ~mac_rst_n;
+
+    wire take = send_valid & (cutting | (send_ready & ~mac_in_reset));
+    wire deliver = take & ~cutting;
     wire word_take = take & offer_word;
     wire word_release = word_take & (word_end_byte | (word_lane == 2'd3));
     wire frame_taken = (word_take & word_end_byte & ~head_abort) | (take & abort_end);
@@ -306,6 +315,15 @@ module rx_buffer #(
         end
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            cutting <= 1'b0;
+        else if (cutting)
+            cutting <= ~(frame_taken | end_taken);
+        else
+            cutting <= mac_in_reset & (frame_open | end_pending);
+    end
+
     // OUTPUT STAGE
     // Port 0 sends its bytes toward the MAC from flops, and send_ready comes from a flop, to cut the path
     // from the head entry select through cfg into its RMII FIFO (setup -0.671 ns at sign-off in run
@@ -337,13 +355,13 @@ module rx_buffer #(
                     spare_last  <= 1'b0;
                     spare_abort <= 1'b0;
                 end else if (stage_free) begin
-                    stage_valid <= spare_valid | take;
+                    stage_valid <= spare_valid | deliver;
                     stage_data  <= spare_valid ? spare_data : send_data;
                     stage_last  <= spare_valid ? spare_last : send_last;
                     stage_abort <= spare_valid ? spare_abort : send_abort;
                     spare_valid <= 1'b0;
                 end else if (!spare_valid) begin
-                    spare_valid <= take;
+                    spare_valid <= deliver;
                     spare_data  <= send_data;
                     spare_last  <= send_last;
                     spare_abort <= send_abort;
@@ -356,7 +374,7 @@ module rx_buffer #(
             assign line_abort = stage_abort;
             assign send_ready = ~spare_valid;
         end else begin : g_direct
-            assign line_valid = send_valid;
+            assign line_valid = send_valid & ~cutting & ~mac_in_reset;
             assign line_data  = send_data;
             assign line_last  = send_last;
             assign line_abort = send_abort;

@@ -109,7 +109,7 @@ module tb_buffers #(
     rx_buffer #(
         .OUTPUT_STAGE (OUTPUT_STAGE)
     ) u_rx (
-        .clk (clk), .rst_n (rst_n), .link_up (rx_link_up),
+        .clk (clk), .rst_n (rst_n), .link_up (rx_link_up), .mac_rst_n (1'b1),
         .rxb_valid (rxb_valid), .rxb_data (rxb_data), .rxb_first (rxb_first), .rxb_last (rxb_last),
         .rxb_abort (rxb_abort), .line_valid (line_valid), .line_data (line_data), .line_last (line_last),
         .line_abort (line_abort), .line_ready (line_ready), .short_gap (short_gap), .rx_frame (rx_frame),
