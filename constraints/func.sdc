@@ -78,4 +78,16 @@ dict for {other period} $periods {
     set_false_path -hold -from [get_clocks $other] -to [get_clocks clk_core]
 }
 
+# Data that a synchronized request or pointer qualifies must settle before the clk_core edge that takes
+# it, which comes a fixed number of edges after the qualifier reaches its first stage. The qualifier's
+# own path can be nearly zero, so each bound is that many clk_core periods less the 0.833 ns spread
+# limit of clk_core: two for the transmit stamp (taken on the edge after the synchronized toggle), three
+# for the sample FIFO words and the resync index (loaded after the registered empty flag).
+set_max_delay 15.833 -ignore_clock_latency -from [get_cells -hierarchical *u_timestamp.fe_stamp*] \
+    -to [get_clocks clk_core]
+# Sample FIFO words and the resync index: three clk_core periods less the spread limit
+set_max_delay 24.167 -ignore_clock_latency \
+    -from [get_cells -hierarchical {*u_rx_sample_fifo.u_fifo.entries* *u_rx_sample_fifo.resync_index*}] \
+    -to [get_clocks clk_core]
+
 source [file join [file dirname [info script]] board.sdc]
