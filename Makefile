@@ -181,17 +181,21 @@ PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio idle_acti
 
 SIGNOFF_FLAGS ?=
 
-# The project's checks run beside the sign-off run, in a make of their own with its own log.
+# The project's checks run beside the sign-off run, in a make of their own with its own log. Both run
+# to their end; the target succeeds only on SIGNOFF PASS with every project check passing.
 signoff: $(BUILD)/6_final.gds
 	@$(MAKE) --no-print-directory project-checks > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/punelo.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
-	wait $$checks; tail -n 1 $(BUILD)/signoff.log; cat $(BUILD)/project_checks.log
+	wait $$checks; checks_status=$$?; verdict=$$(tail -n 1 $(BUILD)/signoff.log); \
+	cat $(BUILD)/project_checks.log; echo "$$verdict"; \
+	test "$$verdict" = "SIGNOFF PASS" && test $$checks_status -eq 0
 
 # The kit's extra rules (its maximal deck), which the sign-off run leaves out as a release does above
 # 10,000 cells (signoff/drc_release.toml); its run takes about three hours on the whole die.
 drc-extra: $(BUILD)/6_final.gds
-	-signoff run signoff/punelo.toml -D build=$(BUILD) -D drc_rules=extra --only drc --out $(SIGNOFF_OUT)-drc-extra \
-		2>&1 | tee $(BUILD)/signoff_drc_extra.log
+	signoff run signoff/punelo.toml -D build=$(BUILD) -D drc_rules=extra --only drc --out $(SIGNOFF_OUT)-drc-extra \
+		2>&1 | tee $(BUILD)/signoff_drc_extra.log; \
+	tail -n 1 $(BUILD)/signoff_drc_extra.log | grep -Eq '^SIGNOFF (PASS|PARTIAL)$$'
 
 # The project's own checks alone, on the final netlist and database.
 project-checks: $(BUILD)/6_final.gds
@@ -210,6 +214,7 @@ project-checks: $(BUILD)/6_final.gds
 			>> $(BUILD)/project_checks.rpt; \
 	done
 	@cat $(BUILD)/project_checks.rpt
+	@test $$(grep -c '^[a-z_]* PASS: ' $(BUILD)/project_checks.rpt) -eq $(words $(PROJECT_CHECKS))
 
 # HAND-OFF VIEWS
 # Views of the final database and GDS found in BUILD. The rule does not call the stage rules, so that a
