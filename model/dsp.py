@@ -10,6 +10,7 @@ PRODUCT_DROP = 4            # low product bits dropped before the adder tree
 SUM_DROP = 4                # further bits dropped at the tree output
 EQ_BITS = 10                # equalized sample after saturation, 1/8 level
 LMS_DELAY = 3               # symbols between an error and its tap update
+QUIET_ERROR = 1             # no tap update for an error of this size or less
 CURSOR_INIT = 82 << COEF_EXTRA
 
 # TIMING LOOP
@@ -89,7 +90,7 @@ class Ffe:
         self.taps = taps
         self.coef = self.initial()
         self.history = [0] * (taps + LMS_DELAY)
-        self.errors = [0] * LMS_DELAY           # 1 for a negative error, newest first
+        self.errors = [0] * LMS_DELAY           # newest first
         self.count = 0
 
     def initial(self):
@@ -108,20 +109,23 @@ class Ffe:
             total += (tap * self.history[k]) >> PRODUCT_DROP
         return (total + (1 << (SUM_DROP - 1))) >> SUM_DROP
 
-    def adapt(self, error_negative, enable, restart):
+    def adapt(self, error, enable, restart):
         """Tap update after each symbol, with the error LMS_DELAY symbols old."""
-        oldest_negative = self.errors[-1]
-        self.errors = [error_negative] + self.errors[:-1]
+        oldest = self.errors[-1]
+        self.errors = [error] + self.errors[:-1]
         restart_now = restart and self.count == RESTART_SLOT
         self.count = (self.count + 1) % HUNT_WINDOW
         if restart_now:
             self.coef = self.initial()
             return
-        if not enable:
+
+        # Skip the update for an error within one LSB, the rounding of a clean decision. Every tap steps
+        # by a whole sample, and over the update delay the taps together swing the output past the margin.
+        if not enable or abs(oldest) <= QUIET_ERROR:
             return
         for k in range(self.taps):
             sample = self.history[LMS_DELAY + k]
-            step = sample if oldest_negative else -sample
+            step = sample if oldest < 0 else -sample
             self.coef[k] = saturate(self.coef[k] + step, self.width(k))
 
 
@@ -214,7 +218,7 @@ class Receiver:
             interpolated = self.interpolator(window, mu)
             equalized = self.ffe.equalize(interpolated)
             level, index, error, bits = slice_symbol(equalized)
-            self.ffe.adapt(error < 0, self.adapt_enable, self.loop.restart)
+            self.ffe.adapt(error, self.adapt_enable, self.loop.restart)
             detector = self.ted.step(level, index)
             correction = self.loop.step(detector, abs(error) >= HUNT_ERROR)
 

@@ -284,6 +284,7 @@ module phy_port #(
     wire [15:0] ffe_index;
     wire        ffe_probe;
     wire [2:0]  err_history;
+    wire [2:0]  err_quiet;
     wire        restart;
     wire        sym_valid;
     wire [2:0]  sym_bits;
@@ -335,6 +336,7 @@ module phy_port #(
         .itp_index    (itp_index),
         .itp_probe    (itp_probe),
         .err_history  (err_history),
+        .err_quiet    (err_quiet),
         .restart      (restart),
         .ffe_valid    (ffe_valid),
         .ffe_sum      (ffe_sum),
@@ -361,7 +363,8 @@ module phy_port #(
         .slc_decision (slc_decision),
         .slc_bad      (slc_bad),
         .slc_probe    (slc_probe),
-        .err_history  (err_history)
+        .err_history  (err_history),
+        .err_quiet    (err_quiet)
     );
 
     rx_ted u_rx_ted (

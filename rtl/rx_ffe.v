@@ -12,6 +12,7 @@ module rx_ffe #(
     input  wire [15:0]  itp_index,
     input  wire         itp_probe,
     input  wire [2:0]   err_history,
+    input  wire [2:0]   err_quiet,
     input  wire         restart,
     output reg          ffe_valid,
     output reg  [14:0]  ffe_sum,
@@ -76,14 +77,19 @@ module rx_ffe #(
     // the slicer. It is picked one cycle ahead from the history as it will be, to keep the selection
     // out of the tap update path.
     reg next_negative;
+    reg next_quiet;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             next_negative <= 1'b0;
-        else if (first_slot)
+            next_quiet    <= 1'b1;
+        end else if (first_slot) begin
             next_negative <= ffe_valid ? err_history[0] : err_history[1];
-        else
+            next_quiet    <= ffe_valid ? err_quiet[0] : err_quiet[1];
+        end else begin
             next_negative <= ffe_valid ? err_history[1] : err_history[2];
+            next_quiet    <= ffe_valid ? err_quiet[1] : err_quiet[2];
+        end
     end
 
     wire error_negative = next_negative;
@@ -100,6 +106,11 @@ module rx_ffe #(
             symbol_count <= symbol_count + 5'd1;
     end
 
+    // An error within one LSB of the decision is rounding on a clean line and moves no tap. Stepping
+    // every tap on it lets the taps swing together over the update delay.
+    wire early_restart = itp_valid & restart_now;
+    wire early_adapt   = itp_valid & adapt_enable & ~next_quiet;
+
     // Taps are updated in pairs by one adder: the odd tap with the symbol, the even tap below it one cycle
     // later, when the delay line has moved on by one so that both take the same line entry.
     reg late_restart;
@@ -113,14 +124,12 @@ module rx_ffe #(
             late_negative <= 1'b0;
         end else begin
             late_restart  <= itp_valid & restart_now;
-            late_adapt    <= itp_valid & adapt_enable;
+            late_adapt    <= early_adapt;
             late_negative <= error_negative;
         end
     end
 
     wire step_negative = first_slot ? late_negative : error_negative;
-    wire early_restart = itp_valid & restart_now;
-    wire early_adapt   = itp_valid & adapt_enable;
 
     // TAP PAIRS
     // Pair 0 is the cursor (even) and the first post-cursor tap (odd) on the cursor multiplier.

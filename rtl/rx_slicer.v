@@ -16,10 +16,12 @@ module rx_slicer (
     output reg  [3:0]  slc_decision,
     output reg         slc_bad,
     output reg         slc_probe,
-    output reg  [2:0]  err_history
+    output reg  [2:0]  err_history,
+    output reg  [2:0]  err_quiet
 );
 
-    localparam signed [10:0] BAD_ERROR = 11'sd6;
+    localparam signed [10:0] BAD_ERROR   = 11'sd6;
+    localparam signed [10:0] QUIET_ERROR = 11'sd1;
 
     // DECISION
     // The equalized sample counts 1/8 of a level, so decisions are 16 apart.
@@ -32,6 +34,7 @@ module rx_slicer (
                                   (coarse < -7'sd7) ? -4'sd7 : coarse[3:0];
     wire signed [10:0] error    = {level[9], level} - {{3{decision[3]}}, decision, 4'd0};
     wire               bad      = (error >= BAD_ERROR) || (error <= -BAD_ERROR);
+    wire               quiet    = (error <= QUIET_ERROR) && (error >= -QUIET_ERROR);
 
     // SYMBOL BITS
     wire [2:0] index = decision[2:0] + 3'd7;
@@ -48,10 +51,12 @@ module rx_slicer (
             slc_bad      <= 1'b0;
             slc_probe    <= 1'b0;
             err_history  <= 3'd0;
+            err_quiet    <= 3'b111;
         end else if (!dsp_run) begin
             sym_valid    <= 1'b0;
             slc_probe    <= 1'b0;
             err_history  <= 3'd0;
+            err_quiet    <= 3'b111;
         end else begin
             sym_valid <= ffe_valid;
             slc_probe <= ffe_probe;
@@ -63,6 +68,7 @@ module rx_slicer (
                 slc_decision <= decision;
                 slc_bad      <= bad;
                 err_history  <= {err_history[1:0], error[10]};
+                err_quiet    <= {err_quiet[1:0], quiet};
             end
         end
     end

@@ -46,6 +46,7 @@ module tb_dsp_rx;
     wire [15:0] itp_index;
     wire        itp_probe;
     wire [2:0]  err_history;
+    wire [2:0]  err_quiet;
     wire        restart;
     wire        ffe_valid;
     wire [14:0] ffe_sum;
@@ -83,7 +84,7 @@ module tb_dsp_rx;
     rx_ffe #(.FFE_TAPS (FFE_TAPS)) u_ffe (
         .clk (clk), .rst_n (rst_n), .dsp_run (dsp_run), .adapt_enable (adapt_enable),
         .itp_valid (itp_valid), .itp_sample (itp_sample), .itp_mu (itp_mu), .itp_index (itp_index),
-        .itp_probe (itp_probe), .err_history (err_history), .restart (restart),
+        .itp_probe (itp_probe), .err_history (err_history), .err_quiet (err_quiet), .restart (restart),
         .ffe_valid (ffe_valid), .ffe_sum (ffe_sum), .ffe_mu (ffe_mu), .ffe_index (ffe_index),
         .ffe_probe (ffe_probe), .ffe_coef (ffe_coef)
     );
@@ -94,7 +95,7 @@ module tb_dsp_rx;
         .ffe_probe (ffe_probe),
         .sym_valid (sym_valid), .sym_bits (sym_bits), .sym_mu (sym_mu), .sym_index (sym_index),
         .slc_level (slc_level), .slc_decision (slc_decision), .slc_bad (slc_bad),
-        .slc_probe (slc_probe), .err_history (err_history)
+        .slc_probe (slc_probe), .err_history (err_history), .err_quiet (err_quiet)
     );
 
     rx_ted u_ted (
