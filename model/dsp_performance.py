@@ -18,6 +18,9 @@ MU_STEPS = 64
 OFFSETS_PPM = [0.0, 100.0, -100.0, 200.0, -200.0]
 SETTLE = 3000
 DECISION = 8                # decision distance in 1/8 level
+CLEAN_GAIN = 12.5           # clean line, LSB per level
+CLEAN_SETTLE = 4000
+CLEAN_SEEDS = 6
 
 
 class SincInterpolator:
@@ -324,9 +327,56 @@ def alias():
     print("sampled response at 18 MHz by timing / 16, LSB per level: " + " ".join("%.1f" % v for v in folded))
 
 
+def clean_levels(count, seed):
+    """Random levels with runs of 4 to 23 equal symbols at -7 or +7 in about one place in twenty."""
+    rng = np.random.default_rng(seed)
+    levels = []
+    while len(levels) < count:
+        if rng.random() < 0.05:
+            levels += [int(rng.choice((-7, 7)))] * int(rng.integers(4, 24))
+        else:
+            levels.append(2 * int(rng.integers(0, 8)) - 7)
+    return np.array(levels[:count])
+
+
+def clean(symbols, taps_list):
+    """Far end on our clock, peaks at the samples, no noise: decision errors after the settling symbols."""
+    print("clean line, %.1f LSB per level, %d runs of %d symbols, quiet error %d" % (
+        CLEAN_GAIN, CLEAN_SEEDS, symbols, dsp.QUIET_ERROR))
+    if symbols < 2 * CLEAN_SETTLE:
+        print("CLEAN FAIL: at least %d symbols are needed" % (2 * CLEAN_SETTLE))
+        return 1
+    print("taps  decision_errors  worst  errors_4_or_more  last_unlocked  longest_run")
+    failed = False
+    for taps in taps_list:
+        wrong = 0
+        worst = 0
+        large = 0
+        unlocked = 0
+        longest = 0
+        for seed in range(CLEAN_SEEDS):
+            levels = clean_levels(symbols + 16, 500 + seed)
+            samples = np.floor(CLEAN_GAIN * levels + 0.5).astype(int)
+            receiver = dsp.Receiver(taps, True)
+            trace = receiver.run(samples, symbols)
+            error = sent_error([r["y"] for r in trace], levels, 1)[CLEAN_SETTLE:]
+            wrong += int((error >= DECISION).sum())
+            worst = max(worst, int(error.max()))
+            large += int((error >= DECISION // 2).sum())
+            unlocked = max([unlocked] + [r["n"] for r in trace if not r["locked"]])
+            edges = np.flatnonzero(np.diff(levels) != 0)
+            longest = max(longest, int(np.diff(edges).max()))
+            if len(trace) < symbols or not trace[-1]["locked"]:
+                failed = True
+        failed = failed or wrong > 0 or unlocked >= CLEAN_SETTLE
+        print("%4d  %15d  %5d  %16d  %13d  %11d" % (taps, wrong, worst, large, unlocked, longest))
+    print("CLEAN FAIL" if failed else "CLEAN PASS")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias"])
+    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias", "clean"])
     parser.add_argument("--ppm", type=float, default=0.0)
     parser.add_argument("--symbols", type=int, default=6000)
     parser.add_argument("--taps", type=int, default=6)
@@ -336,7 +386,9 @@ def main():
     parser.add_argument("--pulse", choices=["channel", "duobinary"], default="channel")
     parser.add_argument("--timing", type=float, default=0.5625)
     parser.add_argument("--fit-noise", type=float, default=0.0)
+    parser.add_argument("--quiet-error", type=int, default=dsp.QUIET_ERROR)
     args = parser.parse_args()
+    dsp.QUIET_ERROR = args.quiet_error
     if args.study == "acquisition":
         acquisition(args.ppm, args.symbols, args.taps)
     elif args.study == "mu":
@@ -347,6 +399,8 @@ def main():
         eye(args.interp, args.half, args.taps, args.noise, args.pulse)
     elif args.study == "alias":
         alias()
+    elif args.study == "clean":
+        sys.exit(clean(args.symbols, [4, 6, 8]))
     else:
         equalizer_bound(args.taps)
 
