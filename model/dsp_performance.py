@@ -122,11 +122,12 @@ def run(ppm, phase, symbols, taps, seed):
     return trace, errors, mu
 
 
-def acquisition(ppm, symbols, taps):
-    print("offset %+d ppm, %d taps: last symbol error and error rate after symbol 1500" % (ppm, taps))
+def acquisition(ppm, symbols, taps, noise_seed):
+    print("offset %+d ppm, %d taps, noise seed %d: last symbol error and error rate after symbol 1500" % (
+        ppm, taps, noise_seed))
     print("phase  last_error  ser_after_1500")
     for k in range(PHASES):
-        _, errors, _ = run(ppm, k / PHASES, symbols, taps, seed=100 + k)
+        _, errors, _ = run(ppm, k / PHASES, symbols, taps, seed=100 + k + 1000 * noise_seed)
         wrong = np.nonzero(errors)[0]
         last = wrong[-1] if len(wrong) else -1
         print("%5.3f  %10d  %14.4f" % (k / PHASES, last, errors[1500:].mean()))
@@ -387,10 +388,11 @@ def main():
     parser.add_argument("--timing", type=float, default=0.5625)
     parser.add_argument("--fit-noise", type=float, default=0.0)
     parser.add_argument("--quiet-error", type=int, default=dsp.QUIET_ERROR)
+    parser.add_argument("--seed", type=int, default=0)
     args = parser.parse_args()
     dsp.QUIET_ERROR = args.quiet_error
     if args.study == "acquisition":
-        acquisition(args.ppm, args.symbols, args.taps)
+        acquisition(args.ppm, args.symbols, args.taps, args.seed)
     elif args.study == "mu":
         by_mu(args.ppm, args.symbols, args.taps)
     elif args.study == "sweep":

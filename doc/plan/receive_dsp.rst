@@ -146,16 +146,24 @@ Adaptation, per symbol ``n`` and with ``adapt_enable`` set:
 
 .. code-block:: text
 
-   W[k] = W[k] + r[n-3-k]   when e[n-3] < 0
-   W[k] = W[k] - r[n-3-k]   otherwise
+   W[k] = W[k] + r[n-3-k]   when e[n-3] < -1
+   W[k] = W[k] - r[n-3-k]   when e[n-3] > 1
+   W[k] unchanged           when -1 <= e[n-3] <= 1
 
 The register ``W`` counts 2^-17, so one update moves a tap by at most
-1/256 of a unit tap. The update uses the error three symbols old because
-three symbols always take at least three cycles, which is exactly the time
-from the slicer back to the multipliers. The slicer keeps the signs of its
-last three errors, and the equalizer picks the one that belongs to symbol
-``n - 3`` from the number of symbols still between itself and the slicer.
-The update of symbol ``n`` takes effect from symbol ``n + 1``.
+1/256 of a unit tap. An error of -1, 0 or +1 (1/8 level) is the rounding
+of a clean decision, and we skip it because every update moves all taps by a
+whole sample. On a run of equal symbols the taps would otherwise step together,
+and with 8 taps their sum swings the output past half the decision distance
+before the delayed error turns.
+
+The update uses the error three symbols old because three symbols always
+take at least three cycles, which is the time from the slicer back to the
+multipliers. The slicer keeps, for each of its last three errors, the sign
+(``err_history``) and whether it lies within +/-1 (``err_quiet``). The
+equalizer picks the pair that belongs to symbol ``n - 3`` from the number of
+symbols still between itself and the slicer. The update of symbol ``n``
+takes effect from symbol ``n + 1``.
 
 ``ffe_coef`` carries each register less its three lowest bits, sign-extended
 to 16 bits, and zero for taps at or above ``FFE_TAPS``.
@@ -296,7 +304,7 @@ start state.
    * - ``rx_ffe`` -> ``rx_slicer``
      - ``ffe_valid``, ``ffe_sum[14:0]``, ``ffe_mu[7:0]``, ``ffe_index[15:0]``, ``ffe_probe``; the data are valid only while ``ffe_valid`` is high
    * - ``rx_slicer`` -> ``rx_ffe``
-     - ``err_history[2:0]`` (bit 0 the newest, 1 for a negative error)
+     - ``err_history[2:0]`` (1 for a negative error) and ``err_quiet[2:0]`` (1 for an error within +/-1), bit 0 the newest
    * - ``rx_slicer`` -> ``rx_ted``
      - ``sym_valid``, ``slc_level[9:0]``, ``slc_decision[3:0]``, ``slc_bad``, ``slc_probe``
    * - ``rx_ted`` -> ``rx_loop_filter``
@@ -350,7 +358,7 @@ fraction of a sample period by which symbol 0 starts before sample 0.
 
 With no frequency offset between the far end and our front end, the link
 locks from a cold start and then runs without errors for far-end phases
-from 0.5 to 0.75:
+from 0.5 to 0.69 (``dsp_performance.py acquisition``):
 
 .. list-table::
    :header-rows: 1
@@ -359,23 +367,28 @@ from 0.5 to 0.75:
      - last symbol error
      - error rate after symbol 1500
    * - 0.500
-     - 577
+     - 579
      - 0
    * - 0.562
-     - 535
+     - 643
      - 0
    * - 0.625
-     - 534
+     - 568
      - 0
    * - 0.688
-     - 593
+     - 626
      - 0
    * - 0.750
-     - 1603
-     - 0.0054
+     - 5439
+     - 0.13
    * - 0.000 to 0.438, 0.812 to 0.938
      - no lock
-     - 0.51 to 0.66
+     - 0.50 to 0.65
+
+Phase 0.75 lies at the edge of this range, and there the result depends on
+the noise. Over the noise seeds 0 to 3 (``--seed``) it ran without errors
+after symbol 1500 in 0, 1 and 3 of the 4 runs with 4, 6 and 8 taps. Over all
+16 phases and the same seeds, 16, 15 and 18 of the 64 runs did so.
 
 With 200 ppm between the far end and the front end the link does not hold
 lock. The error rate after symbol 1500, over four start phases and 16,000
@@ -394,23 +407,61 @@ symbols:
      - 192-223
      - 224-255
    * - -200 ppm
-     - 0.062
-     - 0.485
-     - 0.648
-     - 0.662
-     - 0.630
-     - 0.575
-     - 0.371
-     - 0.132
+     - 0.058
+     - 0.442
+     - 0.672
+     - 0.664
+     - 0.641
+     - 0.579
+     - 0.396
+     - 0.161
    * - +200 ppm
      - 0.370
-     - 0.530
-     - 0.571
-     - 0.615
-     - 0.506
-     - 0.399
-     - 0.368
-     - 0.309
+     - 0.519
+     - 0.563
+     - 0.621
+     - 0.544
+     - 0.402
+     - 0.356
+     - 0.300
+
+Clean line
+~~~~~~~~~~
+
+On a clean line the far end runs on our clock with its peaks at the
+samples, so each sample is 12.5 LSB per level, and there is no noise. The
+levels are random, with runs of 4 to 23 equal symbols at -7 or +7 in about
+one place in twenty. ``dsp_performance.py clean --symbols 40000`` runs six
+such streams of 40,000 symbols for each tap count. It fails on any decision
+error after symbol 4000 and on a receiver that is out of lock there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - decision errors
+     - worst error (1/8 level)
+     - errors of 4 or more
+     - last symbol out of lock
+   * - 4
+     - 0
+     - 1
+     - 0
+     - 926
+   * - 6
+     - 0
+     - 1
+     - 0
+     - 1214
+   * - 8
+     - 0
+     - 1
+     - 0
+     - 798
+
+With ``--quiet-error -1`` every error updates the taps, and the same runs
+give 1, 644 and 8012 decision errors with 4, 6 and 8 taps (worst error 8,
+25 and 69), so the check fails.
 
 Limit of one sample per symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,35 +494,35 @@ decision distance is 8.
      - sinc 256, 6 taps
      - sinc 64, 8 taps
    * - 0 ppm
-     - 18 steps, 8
-     - 8 steps, 6
-     - 19 steps, 25
+     - 21 steps, 5
      - 10 steps, 6
+     - 18 steps, 44
+     - 14 steps, 9
    * - +100 ppm
-     - 37 steps, 18
+     - 40 steps, 18
+     - 48 steps, 27
+     - 39 steps, 13
      - 43 steps, 13
-     - 43 steps, 56
-     - 43 steps, 29
    * - -100 ppm
-     - 26 steps, 12
-     - 27 steps, 49
-     - 20 steps, 18
-     - 22 steps, 19
+     - 22 steps, 12
+     - 24 steps, 17
+     - 24 steps, 24
+     - 35 steps, 66
    * - +200 ppm
-     - 34 steps, 12
-     - 41 steps, 51
-     - 40 steps, 14
-     - 41 steps, 15
+     - 33 steps, 13
+     - 48 steps, 23
+     - 40 steps, 60
+     - 38 steps, 13
    * - -200 ppm
-     - 22 steps, 38
-     - 17 steps, 13
-     - 16 steps, 13
-     - 20 steps, 14
+     - 19 steps, 14
+     - 16 steps, 14
+     - 18 steps, 14
+     - 17 steps, 15
 
-With the 64-sample sinc the loop never holds lock for ``mu`` between 0.2 and
-0.4 at any offset, and with the 256-sample sinc it does so in 3 of those
-steps at one offset, with errors of 19 to 21. Where the loop holds lock at
-an offset, the error still exceeds the decision distance in some steps. The
+For ``mu`` between 0.2 and 0.4 the loop holds lock in 10 steps with the
+64-sample sinc and 6 taps, with errors of 7 to 23, and in 3 steps with the
+256-sample sinc, with errors of 28 to 44. Where the loop holds lock at an
+offset, the error still exceeds the decision distance in some steps. The
 ideal interpolator is no better than the cubic.
 
 The best least-squares equalizer shows the same without the loop
@@ -527,23 +578,25 @@ An interpolator fitted to the channel, rather than to a delay, does better
 but was not made to work at every ``mu``. For each step of ``mu`` a
 16-sample filter was fitted, by least squares without noise, from the
 samples to those that the channel gives at timing 0.5625 (``--interp fitted
---half 8 --timing 0.5625``). In the closed loop it holds lock in 85% to 90%
+--half 8 --timing 0.5625``). In the closed loop it holds lock in 80% to 95%
 of the symbols at every offset, but the error exceeds the decision distance
-in 11 to 16 steps, for ``mu`` between about 0.35 and 0.55 (worst 16 to 45).
+in 7 to 12 steps, mostly for ``mu`` between about 0.3 and 0.55 (worst 14 to
+21).
 There the samples are taken at timings between 0 and 0.2, where the sampled
 response at 18 MHz is 2.1 to 4.4 LSB per level against 10.9 at timing
 0.5625 (``dsp_performance.py alias``). The filter then needs up to five
 times the gain near the band edge, and its fit ignores the noise that this
 gain raises. Fitted at timing 0.0625 instead, where the eye study gives 5.7
-with 16 samples (7.8 with 8), the loop holds lock in only 9% to 25% of the
-symbols, so the loop does not settle at the timing that the fit assumes.
+with 16 samples (7.8 with 8), the loop holds lock in only 3% to 23% of the
+symbols (61% at -100 ppm), and errors of 8 or more remain in 5 to 18 steps,
+so the loop does not settle at the timing that the fit assumes.
 
 Fitted with 1.0 LSB of noise in the samples (``--fit-noise 1.0``), at six
 timings 1/8 apart from 0.1875 to 0.8125, the filter still leaves errors of
-8 or more in 6 to 21 steps at every nonzero offset. The best, timing
-0.3125, holds lock in 62% to 94% of the symbols and in every step at
-+/-100 and +/-200 ppm, with errors of 8 or more in 7 to 9 steps (worst 13
-to 17). In each case the failing steps lie mostly where the samples fall
+8 or more in 5 to 23 steps at every nonzero offset. The best, timing
+0.3125, holds lock in 79% to 96% of the symbols and in every step at
++/-100 and +/-200 ppm, with errors of 8 or more in 5 to 10 steps (worst 9
+to 22). In each case the failing steps lie mostly where the samples fall
 within about 0.2 sample after timing 0. Any fitted filter would also hold
 only for the channel that it was fitted to.
 
@@ -628,19 +681,19 @@ and the same samples then start again from sample 0.
      - +150 ppm
      - 2596
      - 11
-     - 4 / 5
+     - 1 / 2
    * - ``t6_fast``
      - 6
      - +150 ppm
      - 2596
      - 10
-     - 0 / 1
+     - 2 / 3
    * - ``t6_slow``
      - 6
      - -200 ppm
      - 2595
      - 20
-     - 12 / 14
+     - 0 / 2
    * - ``t6_hold``
      - 6
      - +60 ppm, no adaptation
@@ -652,12 +705,17 @@ and the same samples then start again from sample 0.
      - -200 ppm
      - 2595
      - 20
-     - 0 / 2
+     - 5 / 7
 
 All 18 receive runs and the transmit run pass. The script also checks that a
 sample with one flipped bit, an expected symbol with one flipped bit and an
-expected DAC code with one flipped bit each make their bench fail. The receive bench also passes under Icarus. The tap
-limits are never reached by these vectors.
+expected DAC code with one flipped bit each make their bench fail. Under
+Icarus the receive bench passes ``t4_fast``, ``t6_slow`` and ``t8_slow``,
+each in one of the sample patterns. The tap limits are never reached by
+these vectors.
+
+The tap update on a clean line is checked in the model by
+``dsp_performance.py clean`` (see Results).
 
 Size and timing
 ---------------
@@ -707,8 +765,17 @@ The interpolator and equalizer together take 4444 cells a port at 4 taps and
 at the slot flag, whose load gives 1.8 ns from clock to output before
 buffering. The logic behind it is about 4.6 ns deep.
 
-The other units were not changed. Their figures, with the flow's ABC script
-and without ``-booth``:
+The quiet-error gating adds one flop (``next_quiet``), its two-way select and
+one input of the update enable to ``rx_ffe``, and three flops and a compare
+to ``rx_slicer``. It stays out of the timing loop, because the loop reads
+only the level and the decision. The table above was not rerun with it. A
+run of ``rx_ffe`` at 4 taps with the steps above, plus ``chformal -remove``
+so that OpenROAD can read the netlist, gives 2375 cells, 311 flops,
+35,120 um2 and 2.10 ns of slack with the gating, against 2383 cells,
+310 flops, 34,757 um2 and 1.89 ns without it. The cell count moves within
+the spread of ABC.
+
+The other units, with the flow's ABC script and without ``-booth``:
 
 .. list-table::
    :header-rows: 1
@@ -718,9 +785,9 @@ and without ``-booth``:
      - flops
      - slack (ns)
    * - ``rx_slicer``
-     - 227
-     - 44
-     - 4.87
+     - 247
+     - 47
+     - 4.82
    * - ``rx_ted``
      - 623
      - 31
