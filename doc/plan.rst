@@ -315,13 +315,18 @@ last FCS byte. Preamble, SFD and inter-frame gap are not carried. A frame
 fills payload bytes contiguously across codewords and skips the sync
 codeword. Because the shortest frame (64 bytes) is longer than one payload
 (43 bytes), a codeword holds at most one end and one start, and when it holds
-both the end offset is lower than the start offset. A frame whose transmit
-side failed (buffer underrun, MAC error) ends with the abort bit, and its
-remaining bytes are not sent. For a MAC error the frame carries every whole
-byte that the MAC delivered before the error and nothing after it; a byte cut
-in half is never sent. With the abort bit, the end offset names the position
-after the frame's last byte, and that position is not part of the frame. Headers are not scrambled, so the deframer can
-read them before decoding.
+both the end offset is lower than the start offset. An absent header is
+0x00. Headers are not scrambled, so the deframer can read them before
+decoding.
+
+A frame whose transmit side failed (buffer underrun or overflow, MAC error)
+ends with the abort bit, and none of its remaining bytes is part of the
+frame. For a MAC error the frame carries every whole byte that the MAC
+delivered before the error and nothing after it, and a byte cut in half is
+never sent. With the abort bit, the end offset names the position after the
+frame's last byte. That position is not part of the frame, and its byte can
+hold any value. An abort after a byte at offset 44 names offset 2 of the
+next data codeword.
 
 The start-of-frame delimiter of a frame is the symbol that carries the first
 bit of its first byte. This is the symbol that both directions timestamp.
@@ -420,6 +425,19 @@ the model bit for bit. They are listed in ``plan/receive_dsp.rst``.
   the interpolator to take zero, one or two new samples before the next
   symbol.
 
+The receiver must acquire the link from a cold start and hold it on these
+lines, and any other line is outside the specification:
+
+- the channel of ``plan/receive_dsp.rst`` (Channel model) with its 1.0 LSB
+  of noise, at every phase of the far end and at relative clock offsets up
+  to 200 ppm
+- a line on the port's own clock with no noise and one post-cursor echo
+  ``e`` from 0 to 0.15, whose sample n is ``12.5 (x[n] + e x[n-1])``
+  rounded to the nearest LSB
+
+On the second line with ``e`` = 0 the receiver must make no decision errors
+while the link is UP, with any ``FFE_TAPS`` from 4 to 8.
+
 Known limitation. The model shows that with one sample per symbol, the
 cubic interpolator and a post-cursor-only equalizer, the best equalizer still
 leaves an error above the decision distance for ``mu`` between about 0.25
@@ -482,7 +500,8 @@ Transmit path
   is marked bad. ``tx_buffer`` discards a bad frame that has not been
   released to the line yet, and ends a released one with the abort bit.
 - ``tx_buffer`` stores frames in its SRAM and releases a frame to the line
-  once it is complete or once 192 bytes are stored. On port 0 it discards a
+  once it is complete, or once 192 bytes of it are stored and no earlier
+  frame waits. On port 0 it discards a
   frame that ``cfg`` claims as a configuration request (decided by byte 14,
   long before the release).
 - ``tx_framer`` builds superframes, inserts headers, scrambles and ends a
@@ -610,6 +629,11 @@ Link control
      - link-down sequence
      - done: DOWN
 
+A frame from the MAC reaches the line only if it starts while the link is
+UP. On ports 1 to 3 its ``tx_en`` must rise in UP, and on port 0 its first
+byte must reach ``tx_buffer`` in UP. Every other frame is discarded whole,
+and on port 0 ``cfg`` still reads the requests among them.
+
 Energy detect runs in the front-end clock on the output of the receive pad
 flops, one sample a cycle. It counts samples with an absolute value of at
 least PORT_CTRL.ed_threshold (reset 24) in windows of 256 samples. A window
@@ -623,17 +647,21 @@ reset.
 While DOWN with PORT_CTRL.enable set, ``tx_wake_burst`` sends one sync
 codeword every 65,536 symbols as a wake-up burst and the pads send code 0
 otherwise. The generator sits beside the transmit pad flops on the ungated
-front-end clock. It holds the codeword of a down port (control byte 0) as
-precoded levels from p = 0, and applies PORT_CTRL.preemph with
-x[-1] = 0 at the start of each burst. Its period counts from the port's
+front-end clock. It precodes the codeword of a down port (control byte 0)
+with a precoder of its own, which starts at p = 0 at the port's front-end
+reset and runs on from one burst to the next. It applies PORT_CTRL.preemph
+with x[-1] = 0 at the start of each burst. Its period counts from the port's
 front-end reset, the first burst starts 16 symbols after that reset, and a
 burst starts only at the first symbol of a period, so a disable ends a burst
 and an enable inside one sends nothing until the next period.
 
 Link-down sequence (CLEAR), in this order:
 
-1. ``rx_rmii`` ends any frame going to the MAC by dropping ``crs_dv`` within
-   two ``rmii_clk`` cycles of the request. The MAC sees a bad FCS.
+1. ``rx_rmii`` ends any frame going to the MAC by dropping ``crs_dv``,
+   within 1.5 us after the end of a request that clears PORT_CTRL.enable.
+   The MAC sees a bad FCS. On port 0 the frame ends with abort after the
+   bytes already queued toward the MAC, because its RMII side is not
+   cleared.
 2. ``tx_rmii`` and ``tx_buffer`` discard the frame coming from the MAC and
    every stored frame.
 3. The port's pipelines, buffer pointers and both sides of its FIFOs are
@@ -652,7 +680,9 @@ Link-up starts from that cleared state. A down port's SRAMs never see
 Timestamps
 ----------
 
-Each port counts front-end cycles in a 32-bit sample index. A receive
+Each port counts front-end cycles in a 32-bit sample index. A port's index
+is 0 in the first front-end cycle after the port wakes from DOWN, and both
+directions of the port count the same index. A receive
 timestamp is the index of the cursor sample of the delimiter symbol plus the
 interpolator's ``mu`` in 1/64 of a sample (0.39 ns). A transmit timestamp is
 the index at which the delimiter's DAC code leaves ``tx_dac_fifo``. Every
@@ -665,7 +695,9 @@ always kept. A receive timestamp is queued only if the corrected header of
 its codeword equals the raw header it was taken from.
 
 The fixed delays between the pads and the timestamp points are read-only
-registers (RX_PATH_DELAY, TX_PATH_DELAY).
+registers (RX_PATH_DELAY, TX_PATH_DELAY). With them, the receive and
+transmit timestamps of a port must give the delimiters' times at the pins on
+one time scale to 0.4 ns, at every phase of the far end.
 
 Resets
 ------
@@ -704,10 +736,16 @@ starts, so a reset written through port 0 never locks the host out.
      - ``clk_core`` side first, RMII side two ``rmii_clk`` cycles later
      - frames toward the MAC end, frames from the MAC are ignored; ``cfg`` sees no request
    * - port p
-     - the port's ``clk_core`` logic and both sides of its FIFOs (port 0: not its RMII FIFOs)
+     - the port's ``clk_core`` and front-end logic and both sides of its FIFOs (port 0: not its RMII FIFOs)
      - 64 ``clk_core`` cycles
      - as above for each FIFO
      - link goes to DOWN; PORT_STATUS.in_reset reads 1
+
+A port's front-end reset clears its pad flops, energy detect, wake-up burst
+generator, sample index and timestamp FIFOs, and the front-end side of its
+sample and DAC FIFOs. It is asserted by ``rst_n``, by a soft reset of the
+port's front-end domain or of the port, and through step 3 of every
+link-down sequence.
 
 No interface accepts a transfer while the logic behind it is in reset:
 ``tx_rmii`` ignores ``tx_en``, ``rx_rmii`` holds ``crs_dv`` low, and the DAC
