@@ -93,10 +93,13 @@ RMII
 
 Transmit (MAC to PHY): the MAC raises ``tx_en`` with the preamble. ``tx_rmii``
 waits for the SFD (0xD5) and takes every byte after it, least significant
-dibit first, until ``tx_en`` falls. A frame shorter than 64 bytes is discarded. One in which ``tx_en`` falls
-between the two halves of a byte is discarded if it has not been released to
-the line yet, and otherwise ends on the line with the abort bit after its
-last whole byte (``plan.rst``, Line format).
+dibit first, until ``tx_en`` falls. A frame shorter than 64 bytes is
+discarded. One in which ``tx_en`` falls between the two halves of a byte is
+discarded if it has not been released to the line yet, and otherwise ends on
+the line with the abort bit after its last whole byte (``plan.rst``, Line
+format). A frame is released once 192 of its bytes are stored and no earlier
+frame waits in ``tx_buffer``, so a frame cut after its 192nd byte may be
+discarded or end with abort.
 
 Receive (PHY to MAC): ``crs_dv`` rises with seven preamble bytes (0x55) and
 the SFD, then the frame, least significant dibit first, and falls after its
@@ -134,7 +137,8 @@ Request (host to PHY, on ``rmii0_txd``):
 
 A longer frame is accepted; its bytes beyond 21 are ignored but covered by
 the FCS. A request is executed only if its FCS is correct. A claimed frame
-with a bad FCS is counted in CFG_STATS and gets no response.
+with a bad FCS is counted in CFG_STATS and gets no response. A claimed frame
+shorter than 64 bytes counts as one with a bad FCS.
 
 Response (PHY to host, on ``rmii0_rxd``), 64 bytes:
 
@@ -158,15 +162,16 @@ Response (PHY to host, on ``rmii0_rxd``), 64 bytes:
    * - 18-21
      - read data; for a write, the register's value after the write
    * - 22
-     - status: 0 done, 1 unknown address (data 0, nothing written), 2 unknown opcode
+     - status: 0 done, 1 unknown address (data 0, nothing written), 2 unknown opcode (data 0, nothing written, and it takes precedence over 1)
    * - 23-59
      - zero
    * - 60-63
      - FCS
 
 ``cfg`` handles one request at a time. A request that arrives complete while
-the previous response has not left is dropped and counted in CFG_STATS. The
-host waits for each response before it sends the next request.
+the previous response has not left, or before a soft reset written by the
+previous request has ended, is dropped and counted in CFG_STATS. The host
+waits for each response before it sends the next request.
 
 Where requests meet
 -------------------
@@ -201,9 +206,12 @@ Register map
 ------------
 
 Addresses are 16-bit register numbers, and every register is 32 bits. RW
-registers read back what was written. W1C bits clear when written with 1.
-An address not listed reads 0 with status 1. Counters are 16 bits, wrap, and
-are cleared only by the reset of the unit that holds them.
+registers read back what was written to their fields, and other bits read 0.
+W1C bits clear when written with 1. An address not listed reads 0 with
+status 1. Counters are 16 bits, wrap, and are cleared only by ``rst_n``.
+A soft reset or a link-down clears no register of ``cfg`` (control, sticky
+bits, counters). A link-down and every other front-end reset of the port
+(``plan.rst``, Resets) empty both timestamp FIFOs.
 
 Global registers:
 
@@ -234,12 +242,12 @@ Global registers:
      - CHIP_STATUS
      - RO
      -
-     - bits 3:0 link up of ports 0-3; bits 7:4 port in reset; bit 8 fe_e, bit 9 fe_n, bit 10 rmii domain in reset
+     - bits 3:0 link up of ports 0-3; bits 7:4 port in reset; bit 8 fe_e, bit 9 fe_n, bit 10 rmii soft reset in progress
    * - 0x0004
      - CFG_STATS
      - RO
      - 0
-     - bits 15:0 requests executed; bits 23:16 bad FCS; bits 31:24 dropped while busy
+     - bits 15:0 requests answered, whatever their status, including the request that reads it; bits 23:16 bad FCS; bits 31:24 dropped while busy
 
 Port registers, at 0x0100 * (p + 1) plus:
 
@@ -260,7 +268,7 @@ Port registers, at 0x0100 * (p + 1) plus:
      - PORT_STATUS
      - RO, W1C
      - 0
-     - bits 1:0 state (0 DOWN, 1 ACQUIRE, 2 UP, 3 CLEAR); bit 2 energy (set by one window with energy, cleared by two in a row without, and read as 0 while the sample FIFO's core side is in reset); bit 3 sync lock; bit 4 remote receiver locked; bit 5 in reset; sticky W1C: bit 8 sample FIFO overflow, bit 9 DAC FIFO underrun, bit 10 receive frame dropped, bit 11 RMII underrun, bit 12 transmit underrun, bit 13 receive timestamp overflow, bit 14 transmit timestamp overflow
+     - bits 1:0 state (0 DOWN, 1 ACQUIRE, 2 UP, 3 CLEAR); bit 2 energy (set by one window with energy, cleared by two in a row without, and read as 0 while the sample FIFO's core side is in reset); bit 3 sync lock; bit 4 remote receiver locked; bit 5 in reset; sticky W1C: bit 8 sample FIFO overflow, bit 9 DAC FIFO underrun, bit 10 receive frame dropped, bit 11 RMII underrun, bit 12 transmit underrun or transmit buffer overflow, bit 13 receive timestamp overflow, bit 14 transmit timestamp overflow
    * - 0x02
      - RX_FRAMES
      - RO
