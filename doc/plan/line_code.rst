@@ -79,12 +79,15 @@ for several cycles, so the registered state matches what has been sent.
 
 - Frame on the line with its end stored and at most 43 bytes left: end header
   at the offset of its last byte, with the abort bit if ``txb_failed`` is set.
+  The last byte of a failed frame is the empty closing byte of
+  ``tx_buffer``, so every stored byte stays part of the frame.
 - Frame on the line, end not stored and fewer than 43 bytes stored: buffer
-  underrun. The stored bytes are sent and the end header carries the abort
-  bit at the last of them, or at a fill byte at offset 2 if there is none.
-  ``tx_underrun`` pulses, and the rest of the frame is taken from
-  ``tx_buffer`` and dropped up to its ``txb_last``. No frame starts before
-  that is done.
+  underrun. The stored bytes are sent, and the end header names the last of
+  them with the abort bit, or a fill byte at offset 2 if there is none. The
+  byte at the named position is not part of the frame, so the receiver keeps
+  every stored byte but the last. ``tx_underrun`` pulses, and the rest of
+  the frame is taken from ``tx_buffer`` and dropped up to its ``txb_last``.
+  No frame starts before that is done.
 - Any other frame on the line fills the payload.
 - With no frame on the line, a frame starts at offset 2 if ``txb_avail`` is
   set. If its end is stored and it has at most 43 bytes, it ends in the same
@@ -228,9 +231,11 @@ carries ``rxb_first``.
 The frame is ended at once, with a word that carries ``rxb_last`` and
 ``rxb_abort`` and a zero data byte, at the header of a data codeword that is
 uncorrectable or incomplete, and at a start header that comes while a frame
-is open with no end before it. Bytes are then dropped until the next start
-header of a good codeword. A sync codeword carries no frame bytes, so an
-uncorrectable one only keeps the old control bits.
+is open with no end before it. After an uncorrectable or incomplete
+codeword, bytes are dropped until the next start header of a good codeword.
+At a start header the open frame ends before that codeword's payload, and
+the frame that starts in it is kept. A sync codeword carries no frame
+bytes, so an uncorrectable one only keeps the old control bits.
 
 A break in ``dfr_pos`` marks the codeword that contains it as incomplete and
 drops the decision waiting for release, the codeword being released and the
