@@ -659,6 +659,53 @@ sample with one flipped bit, an expected symbol with one flipped bit and an
 expected DAC code with one flipped bit each make their bench fail. The receive bench also passes under Icarus. The tap
 limits are never reached by these vectors.
 
+Clean line
+~~~~~~~~~~
+
+On a line without noise or echo the receiver must make no decision errors
+with any ``FFE_TAPS`` from 4 to 8. The bench makes this line itself
+(``+line_samples``). Each sample is 12.5 times the level sent, rounded away
+from zero to keep the line free of offset, and the far end's symbols peak on
+the samples at the front end's own rate. The levels are random, with runs of
+6 to 12 symbols at -7 or +7 started on one symbol in 16. Adaptation is on and
+the taps start from their reset values.
+
+Every decision after symbol 3000 is compared with the mean of the level at
+the symbol's peak sample and the level before it. The peak sample is ``s[0]``
+for ``mu`` below one half and ``s[1]`` above it. The case ``planted_line``
+inverts sample 60,000 of the 4-tap case and must fail.
+
+Results of ``sh tests/unit/dsp/run.sh``, 120,000 samples a case, each run
+taking under a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - taps
+     - decisions checked
+     - wrong decisions
+   * - ``t4_line``
+     - 4
+     - 116,997
+     - 0
+   * - ``t6_line``
+     - 6
+     - 116,998
+     - 9
+   * - ``t8_line``
+     - 8
+     - 116,995
+     - 1,767
+   * - ``planted_line``
+     - 4
+     - 116,997
+     - 2 (expected)
+
+The 6-tap and 8-tap cases fail on the present equalizer. Their wrong
+decisions are -6 where -7 was sent, inside runs at -7, while the post-cursor
+taps step together in one direction with each symbol of the run.
+
 Size and timing
 ---------------
 

@@ -22,7 +22,7 @@ run_rx() {
     log="$BUILD/$name.log"
     "$BUILD/rx$taps/Vtb_dsp_rx" "$@" > "$log" 2>&1
     result=$(grep -c "^BENCH PASS" "$log")
-    summary=$(grep "^symbols" "$log")
+    summary=$(grep "^decisions\|^symbols" "$log" | paste -sd ';' -)
     if [ "$expect" = pass ] && [ "$result" = 1 ]; then
         echo "pass  $name: $summary"
     elif [ "$expect" = fail ] && [ "$result" = 0 ]; then
@@ -49,6 +49,13 @@ run_rx pass 6 t6_fast_restart +samples=$CASES/dsp_rx_t6_fast_samples.hex \
 run_rx pass 6 t6_hold +samples=$CASES/dsp_rx_t6_hold_samples.hex \
     +expect=$CASES/dsp_rx_t6_hold_expect.hex +samples_count=1200 +adapt=0 +mode=1
 
+# CLEAN LINE
+# Samples of 12.5 times the level, no offset, noise or echo, with runs at -7 and +7. Every decision
+# after the first 3000 symbols must equal the level sent.
+for taps in 4 6 8; do
+    run_rx pass $taps "t${taps}_line" +line_samples=120000 +mode=0
+done
+
 # PLANTED ERRORS
 # One sample bit flipped late in the stream, and one symbol bit flipped in the expected output.
 python3 - "$CASES" "$BUILD" <<'PY'
@@ -66,6 +73,7 @@ run_rx fail 6 planted_sample +samples=$BUILD/planted_samples.hex \
     +expect=$CASES/dsp_rx_t6_fast_expect.hex +samples_count=2600 +mode=0
 run_rx fail 6 planted_expect +samples=$CASES/dsp_rx_t6_fast_samples.hex \
     +expect=$BUILD/planted_expect.hex +samples_count=2600 +mode=0
+run_rx fail 4 planted_line +line_samples=120000 +mode=0 +flip_at=60000
 
 # TRANSMIT
 "$BUILD/tx/Vtb_dsp_tx" > "$BUILD/tx.log" 2>&1

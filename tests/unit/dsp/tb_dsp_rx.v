@@ -22,6 +22,15 @@ module tb_dsp_rx;
     integer restart_at;
     reg     discard;
 
+    // CLEAN LINE
+    reg signed [3:0] sent [0:8191];  // line level of each sample, -7 to 7
+    integer line_samples;
+    integer warmup;
+    integer flip_at;
+    integer run_left;
+    reg signed [3:0] run_level;
+    reg [31:0] line_state;
+
     // SAMPLE FIFO
     integer written;
     integer read;
@@ -29,7 +38,7 @@ module tb_dsp_rx;
     reg     dsp_run;
     reg     adapt_enable;
     wire        smp_valid = (read < written);
-    wire [7:0]  smp_data  = smp_valid ? samples[read] : 8'd0;
+    wire [7:0]  smp_data  = smp_valid ? samples[read % 8192] : 8'd0;
     wire [31:0] smp_count = read + INDEX_OFFSET;
     wire        smp_pop;
 
@@ -147,10 +156,42 @@ module tb_dsp_rx;
         end
     endtask
 
+    // DECISIONS ON A CLEAN LINE
+    // The symbol peaks at s[0] for mu below one half and at s[1] above it, and the 1 + D target
+    // decides the mean of that level and the one before.
+    integer checked;
+    integer wrong;
+    integer peak;
+    integer tap;
+    reg signed [4:0] sum_sent;
+    reg signed [3:0] want_decision;
+
+    always @(posedge clk) begin
+        if (rst_n && sym_valid && line_samples > 0 && symbols >= warmup) begin
+            peak = (sym_index - INDEX_OFFSET[15:0] + (sym_mu >= 6'd32 ? 1 : 0)) % 8192;
+            sum_sent = sent[peak] + sent[(peak + 8191) % 8192];
+            want_decision = sum_sent >>> 1;
+            if (slc_decision !== want_decision) begin
+                wrong = wrong + 1;
+                failures = failures + 1;
+                if (wrong <= 10) begin
+                    $write("mismatch decision at symbol %0d: sent %0d, decided %0d, sym_mu %0d, taps",
+                           symbols, want_decision, $signed(slc_decision), sym_mu);
+                    for (tap = 0; tap < FFE_TAPS; tap = tap + 1)
+                        $write(" %0d", $signed(ffe_coef[16*tap +: 16]));
+                    $write("\n");
+                end
+            end
+            checked = checked + 1;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst_n && smp_pop && (!smp_valid || !dsp_run))
             fail_now("pop without sample or run");
-        if (rst_n && sym_valid && !discard) begin
+        if (rst_n && sym_valid && !discard && line_samples > 0) begin
+            symbols = symbols + 1;
+        end else if (rst_n && sym_valid && !discard) begin
             if (symbols >= total_symbols) begin
                 fail_now("extra symbol");
             end else begin
@@ -171,6 +212,43 @@ module tb_dsp_rx;
         cycle = cycle + 1;
     end
 
+    // LINE SOURCE
+    // Random levels, with runs of 6 to 12 symbols at -7 or +7 started on one symbol in 16. The sample is
+    // 12.5 times the level, rounded away from zero so that the line has no offset.
+    function [31:0] next_random;
+        input [31:0] value;
+        reg [31:0] x;
+        begin
+            x = value ^ (value << 13);
+            x = x ^ (x >> 17);
+            next_random = x ^ (x << 5);
+        end
+    endfunction
+
+    reg signed [3:0] level;
+    reg signed [7:0] magnitude;
+
+    task line_sample;
+        begin
+            line_state = next_random(line_state);
+            if (run_left > 0) begin
+                level = run_level;
+                run_left = run_left - 1;
+            end else if (line_state[31:28] == 4'd0) begin
+                run_left = 5 + line_state[3:0] % 7;
+                run_level = line_state[4] ? 4'sd7 : -4'sd7;
+                level = run_level;
+            end else begin
+                level = {line_state[10:8], 1'b1};
+            end
+            sent[written % 8192] = level;
+            if (written == flip_at)
+                level = -level;
+            magnitude = (25 * (level < 0 ? -level : level) + 1) / 2;
+            samples[written % 8192] = (level < 0) ? -magnitude : magnitude;
+        end
+    endtask
+
     // ARRIVALS
     // Mode 0 delivers a sample every third cycle, mode 1 at random spacing, mode 2 in bursts of one a cycle
     // and mode 3 one every cycle, which leaves the timing loop as the only limit.
@@ -179,6 +257,8 @@ module tb_dsp_rx;
             if (gap > 0) begin
                 gap = gap - 1;
             end else begin
+                if (line_samples > 0)
+                    line_sample;
                 written = written + 1;
                 case (mode)
                     0: gap = 2;
@@ -195,7 +275,7 @@ module tb_dsp_rx;
 
     // DRAIN POINTS
     always @(posedge clk) begin
-        if (rst_n && dsp_run && gap == 5 && cycle - last_activity > 15) begin
+        if (rst_n && dsp_run && gap == 5 && cycle - last_activity > 15 && line_samples == 0) begin
             check_state;
             drains = drains + 1;
         end
@@ -218,11 +298,24 @@ module tb_dsp_rx;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("samples_count=%d", total_samples)) total_samples = 2600;
         if (!$value$plusargs("restart_at=%d", restart_at)) restart_at = 0;
+        if (!$value$plusargs("line_samples=%d", line_samples)) line_samples = 0;
+        if (!$value$plusargs("warmup=%d", warmup)) warmup = 3000;
+        if (!$value$plusargs("flip_at=%d", flip_at)) flip_at = -1;
         discard = 1'b0;
         adapt_enable = (adapt != 0);
-        $readmemh(sample_file, samples);
-        $readmemh(expect_file, expected);
-        total_symbols = expected[0];
+        checked = 0;
+        wrong = 0;
+        run_left = 0;
+        run_level = 4'sd0;
+        line_state = 32'h2545_f491 + seed;
+        if (line_samples > 0) begin
+            total_samples = line_samples;
+            total_symbols = line_samples - 16;
+        end else begin
+            $readmemh(sample_file, samples);
+            $readmemh(expect_file, expected);
+            total_symbols = expected[0];
+        end
 
         repeat (5) @(posedge clk);
         rst_n = 1'b1;
@@ -246,9 +339,16 @@ module tb_dsp_rx;
 
         wait (written == total_samples);
         wait (cycle - last_activity > 50);
-        check_state;
+        if (line_samples == 0)
+            check_state;
 
-        if (symbols != total_symbols) begin
+        if (line_samples > 0 && checked < total_symbols - warmup) begin
+            $display("decisions checked %0d, expected at least %0d", checked, total_symbols - warmup);
+            failures = failures + 1;
+        end
+        if (line_samples > 0)
+            $display("decisions checked %0d, wrong %0d", checked, wrong);
+        if (line_samples == 0 && symbols != total_symbols) begin
             $display("symbol count %0d, model %0d", symbols, total_symbols);
             failures = failures + 1;
         end
@@ -265,8 +365,11 @@ module tb_dsp_rx;
         $finish;
     end
 
+    // A clean-line run takes about four cycles a sample with the pauses.
     initial begin
         #(8.333 * 200000);
+        if (line_samples > 0)
+            #(8.333 * 5 * line_samples);
         $display("watchdog");
         $display("BENCH FAIL");
         $finish;
