@@ -100,6 +100,7 @@
       "+test=sync_offsets",
       "+test=line_errors",
       "+test=timestamps",
+      "+test=timestamp_phases +pulse=tests/cases/raised_cosine_pulse.hex",
       "+test=mbist"
     ],
     "timescale": "1ns/1ps"

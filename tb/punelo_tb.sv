@@ -564,6 +564,7 @@ module punelo_tb;
       "sync_offsets": run_sync_offsets();
       "line_errors": run_line_errors();
       "timestamps":  run_timestamps();
+      "timestamp_phases": run_timestamp_phases();
       "mbist":       run_mbist();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1581,16 +1582,81 @@ module punelo_tb;
       fail($sformatf("port 1: timestamp overflow bits not cleared, PORT_STATUS %08h", value));
   endtask
 
+  // TIMESTAMPS AT FOUR FAR-END PHASES
+  // The pulse file has its peak 4 symbols after the symbol start, and each phase is the middle of a
+  // pulse step. The far end's peaks then lie 0.0547, 0.1172, 0.8516 and 0.9453 sample after our
+  // samples on ports 0 to 3, and a receive timestamp refers to the peak of its delimiter.
+  localparam string PHASE_PULSE = "tests/cases/raised_cosine_pulse.hex";
+  localparam real   PHASE_PULSE_PEAK = 4.0;
+
+  task automatic run_timestamp_phases();
+    real phase[4];
+    string pulse_name;
+    logic [31:0] rx_delay[4];
+    logic [31:0] tx_delay[4];
+    logic [31:0] value;
+    watchdog_ns = 1.5e6;
+    ts_report = 1;
+    phase = '{60.5 / 64.0, 56.5 / 64.0, 9.5 / 64.0, 3.5 / 64.0};
+    if (!$value$plusargs("pulse=%s", pulse_name) || pulse_name != PHASE_PULSE) begin
+      fail($sformatf("timestamp_phases needs +pulse=%s", PHASE_PULSE));
+      return;
+    end
+    for (int p = 0; p < 4; p++) begin
+      far_ends[p].noise_rms = 0.0;
+      far_ends[p].ppm = 0.0;
+      far_ends[p].phase = phase[p];
+    end
+    power_on(300.0);
+    bring_up(4'b1111, 600000.0);
+    for (int p = 0; p < 4; p++) begin
+      read_port(p, RX_PATH_DELAY, rx_delay[p]);
+      read_port(p, TX_PATH_DELAY, tx_delay[p]);
+    end
+
+    // an event frame from each MAC, then three from each far end among other frames
+    for (int p = 0; p < 4; p++) begin
+      macs[p].send(make_ptp(p, 2, seq_tx[p], 0, 16'h5000 + p));
+      seq_tx[p]++;
+    end
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < 4; p++) begin
+        void'(far_frame(p, 64 + $urandom % 64, -1));
+        far_ends[p].send(make_ptp(p, 1, seq_rx[p], i, 16'h6000 + 16 * p + i, 100));
+        seq_rx[p]++;
+      end
+    for (int p = 0; p < 4; p++)
+      void'(far_frame(p, 64 + $urandom % 64, -1));
+    drain(4'b1111, 200000.0);
+
+    // the transmit entry sets the origin of the port's time scale
+    for (int p = 0; p < 4; p++) begin
+      check_timestamps(p, 1, tx_delay[p]);
+      check_timestamps(p, 0, rx_delay[p], 0, PHASE_PULSE_PEAK);
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_port(p, CW_CORRECTED, value);
+      expect_equal($sformatf("port %0d CW_CORRECTED on a clean line", p), value, 0);
+      read_port(p, CW_UNCORRECTABLE, value);
+      expect_equal($sformatf("port %0d CW_UNCORRECTABLE on a clean line", p), value, 0);
+      expect_status(p, 16'h0000, 1);
+    end
+  endtask
+
   // Each entry matches the next event frame; the timestamp, with the path
   // delay taken off, lands within 0.4 ns of the true delimiter time up to a
   // whole number of sample periods that is the same for every entry of a port.
   // With relative set, the offset is instead taken whole from the first entry
   // of each direction, so only the spacing of the stamps is checked and the
   // path delay drops out.
+  // A line_delay, in samples, moves the receive truth from the start of the
+  // delimiter symbol to the peak of its pulse.
   real ts_first[4][2];
   bit  ts_first_set[4][2];
+  bit  ts_report = 0;             // note every residual
 
-  task automatic check_timestamps(input int p, input int direction, input logic [31:0] delay, input bit relative = 0);
+  task automatic check_timestamps(input int p, input int direction, input logic [31:0] delay, input bit relative = 0,
+                                  input real line_delay = 0.0);
     logic [31:0] index;
     logic [31:0] info;
     Frame expected[$];
@@ -1633,7 +1699,7 @@ module punelo_tb;
         stamp = real'(index) + real'(info[21:16]) / 64.0 - real'(delay) / 64.0;
       else
         stamp = real'(index) + real'(delay) / 64.0;
-      truth = (f.delimiter_time - first_rise) / period;
+      truth = (f.delimiter_time - first_rise) / period + line_delay;
       residual = stamp - truth;
       if (relative && !ts_first_set[p][direction]) begin
         ts_first[p][direction] = residual;
@@ -1651,6 +1717,9 @@ module punelo_tb;
       if (!relative)
         residual -= ts_offset[p];
       check_count++;
+      if (ts_report)
+        note($sformatf("port %0d %0s timestamp of sequenceId %04h: mu %0d, residual %0.3f ns", p,
+                       direction == 0 ? "receive" : "transmit", sequence_id, info[21:16], residual * period));
       if (residual * period > 0.4 || residual * period < -0.4)
         fail($sformatf("port %0d %0s timestamp of sequenceId %04h off by %0.3f ns (index %0d, mu %0d, delay %0d)",
                        p, direction == 0 ? "receive" : "transmit", sequence_id, residual * period, index,

@@ -685,8 +685,9 @@ package punelo_tb_pkg;
   endfunction
 
   // PTP event frame: messageType in byte 14, sequenceId in bytes 44 and 45
-  function automatic Frame make_ptp(int port, int direction, int seq, int message_type, int sequence_id);
-    Frame f = make_frame(port, direction, seq, 90, -1, PTP_TYPE);
+  function automatic Frame make_ptp(int port, int direction, int seq, int message_type, int sequence_id,
+                                    int length = 90);
+    Frame f = make_frame(port, direction, seq, length, -1, PTP_TYPE);
     byte unsigned d[$];
     d = f.data;
     void'(d.pop_back());
