@@ -38,7 +38,7 @@ against 0.58; r19 0.621). The kit's extra DRC rules pass on r20b's GDS
 |---|---|---|---|
 | timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load` on the RTL, commit of this README |
 | cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` on the RTL, commit of this README |
-| bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1) | `signoff run --only lock,design,bench`, commit of this README |
+| bench runs passing on the RTL | all | 8 of 13 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1, and `timestamp_phases` because the receive timing is off at far-end phases of 0.12 to 0.95 sample) | `signoff run signoff/punelo.toml --only bench`, commit of this README |
 | line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
 | cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17, r19 and r20 (commit e8df364 and later; the RTL is unchanged) |
