@@ -22,7 +22,7 @@ run_rx() {
     log="$BUILD/$name.log"
     "$BUILD/rx$taps/Vtb_dsp_rx" "$@" > "$log" 2>&1
     result=$(grep -c "^BENCH PASS" "$log")
-    summary=$(grep "^decisions\|^symbols" "$log" | paste -sd ';' -)
+    summary=$(grep "^decisions\|^symbols" "$log" | sed ':a;N;$!ba;s/\n/, /g')
     if [ "$expect" = pass ] && [ "$result" = 1 ]; then
         echo "pass  $name: $summary"
     elif [ "$expect" = fail ] && [ "$result" = 0 ]; then
