@@ -18,6 +18,9 @@ MU_STEPS = 64
 OFFSETS_PPM = [0.0, 100.0, -100.0, 200.0, -200.0]
 SETTLE = 3000
 DECISION = 8                # decision distance in 1/8 level
+RAISED_ROLLOFF = 0.6
+RAISED_GAIN_LSB = 14.0      # at the peak, so the 1 + D pair matches the channel's two samples
+RAISED_CENTRE = 3.0         # symbol periods from the start of the symbol to its peak
 
 
 class SincInterpolator:
@@ -112,8 +115,7 @@ def symbol_errors(bits, sent, window=64):
 def run(ppm, phase, symbols, taps, seed):
     levels, sent = levels_for(symbols + 16, start=seed % 3000)
     channel = dsp_channel.Channel(dsp_channel.pulse_table(), NOISE_LSB, ppm, phase, seed)
-    receiver = dsp.Receiver(taps, True)
-    trace = receiver.run(channel.samples(levels, symbols))
+    trace = make_receiver(taps).run(channel.samples(levels, symbols))
     errors = symbol_errors([r["bits"] for r in trace], sent)
     mu = np.array([r["mu"] for r in trace])
     return trace, errors, mu
@@ -218,7 +220,7 @@ def sweep(name, half, taps, timing, fit_noise):
             seed = 300 + number
             levels, _ = levels_for(length + 2 * half + 72, start=seed % 3000)
             channel = dsp_channel.Channel(dsp_channel.pulse_table(), NOISE_LSB, ppm, phase, seed)
-            receiver = dsp.Receiver(taps, True, interpolator)
+            receiver = make_receiver(taps, interpolator)
             guess = receiver.base
             trace = receiver.run(channel.samples(levels, length + 2 * half + 8), length)
             error = sent_error([r["y"] for r in trace], np.array(levels), guess)
@@ -235,6 +237,24 @@ def sweep(name, half, taps, timing, fit_noise):
             ppm, locked / symbols, held.sum(), MU_STEPS, worst[held].max() if held.any() else -1,
             (worst[held] >= DECISION).sum(), DECISION))
         print("    " + " ".join("%d" % w if c else "-" for w, c in zip(worst, count)))
+
+
+def raised_cosine_table(rolloff=RAISED_ROLLOFF, gain=RAISED_GAIN_LSB, centre=RAISED_CENTRE):
+    """Raised-cosine pulse peaking centre symbols after the symbol starts."""
+    t = np.arange(dsp_channel.PULSE_STEPS * dsp_channel.PULSE_SPAN) / dsp_channel.PULSE_STEPS - centre
+    edge = np.isclose(np.abs(2.0 * rolloff * t), 1.0)
+    with np.errstate(divide="ignore", invalid="ignore"):
+        shape = np.sinc(t) * np.cos(np.pi * rolloff * t) / (1.0 - (2.0 * rolloff * t) ** 2)
+    shape[edge] = np.pi / 4.0 * np.sinc(1.0 / (2.0 * rolloff))
+    return np.round(shape * gain * dsp_channel.PULSE_SCALE).astype(int)
+
+
+def pulse_for(name):
+    if name == "duobinary":
+        return duobinary_table()
+    if name == "raised":
+        return raised_cosine_table()
+    return dsp_channel.pulse_table()
 
 
 def duobinary_table(centre=3.0):
@@ -264,7 +284,7 @@ def eye(name, half, taps, noise, pulse_name):
     count = 3000
     mapper = dsp.Pam8Map()
     levels = np.array([mapper.step(int(u)) for u in rng.integers(0, 8, count)])
-    pulse = duobinary_table() if pulse_name == "duobinary" else dsp_channel.pulse_table()
+    pulse = pulse_for(pulse_name)
     interpolator = dsp.CubicInterpolator() if name in ("direct", "fitted") else interpolator_for(name, half)
     reach = (interpolator.first, interpolator.last)
     table = np.zeros((PHASES, MU_STEPS, 2))
@@ -324,19 +344,133 @@ def alias():
     print("sampled response at 18 MHz by timing / 16, LSB per level: " + " ".join("%.1f" % v for v in folded))
 
 
+class Recorder:
+    """Passes the interpolated sample through and keeps it for a candidate detector."""
+
+    def __init__(self, inner):
+        self.inner = inner
+        self.first = inner.first
+        self.last = inner.last
+        self.value = 0
+
+    def __call__(self, window, mu):
+        self.value = self.inner(window, mu)
+        return self.value
+
+
+class CandidateTed:
+    """(a z_y + b z_r + round) >> shift, z_r = r[n-1] q[n-2] - r[n-2] q[n] on the interpolated samples."""
+
+    WEIGHTS = {"symmetric": (0, 1, 2), "mixed": (16, 1, 5)}
+
+    def __init__(self, source, weights):
+        self.source = source
+        self.weights = weights
+        self.samples = [0, 0]
+        self.indices = [0, 0]
+        self.level = 0
+
+    def step(self, level, index):
+        equalized = level * self.indices[0] - self.level * index
+        interpolated = self.samples[0] * self.indices[1] - self.samples[1] * index
+        self.level = level
+        self.samples = [self.source.value, self.samples[0]]
+        self.indices = [index, self.indices[0]]
+        a, b, shift = self.weights
+        return (a * equalized + b * interpolated + (1 << (shift - 1))) >> shift
+
+
+DETECTOR = "mm"
+
+
+def make_receiver(taps, interpolator=None):
+    interpolator = interpolator or dsp.CubicInterpolator()
+    if DETECTOR == "mm":
+        return dsp.Receiver(taps, True, interpolator)
+    recorder = Recorder(interpolator)
+    receiver = dsp.Receiver(taps, True, recorder)
+    receiver.ted = CandidateTed(recorder, CandidateTed.WEIGHTS[DETECTOR])
+    return receiver
+
+
+def effective_peak(pulse, peak):
+    """The channel floors the pulse index, so the far end's start phase moves onto the 1/64 grid."""
+    centre = np.argmax(pulse) / dsp_channel.PULSE_STEPS
+    start = (centre - peak) % 1.0
+    return start, (centre - np.floor(dsp_channel.PULSE_STEPS * start) / dsp_channel.PULSE_STEPS) % 1.0
+
+
+def peak_run(pulse, peak, taps, noise, symbols, seed):
+    """Closed loop with the far-end symbols peaking peak sample after our samples, no offset."""
+    start, _ = effective_peak(pulse, peak)
+    levels, _ = levels_for(symbols + 16, start=seed % 3000)
+    channel = dsp_channel.Channel(pulse, noise, 0.0, start, seed)
+    return make_receiver(taps).run(channel.samples(levels, symbols))
+
+
+def phase_error(trace, pulse, peak):
+    """mu less the far-end peak, in 1/64 sample, wrapped to +/-32."""
+    mu = np.array([r["mu"] for r in trace]) / 4.0
+    return (mu - 64.0 * effective_peak(pulse, peak)[1] + 32.0) % 64.0 - 32.0
+
+
+def lock_points(pulse_name, taps, noise, symbols):
+    """Settled phase against the far-end peak at every phase in steps of 1/64."""
+    pulse = pulse_for(pulse_name)
+    print("%s pulse, %d taps, noise %.1f LSB, %s detector, %d symbols: mu - peak over the last 2000 symbols, in 1/64 sample" % (
+        pulse_name, taps, noise, DETECTOR, symbols))
+    print("peak  first_lock  at_mu  mean   low   high  locked  worst_e  tap0   tap1")
+    for k in range(64):
+        trace = peak_run(pulse, k / 64.0, taps, noise, symbols, 400 + k)
+        locked = [r["locked"] for r in trace]
+        first = locked.index(True) if True in locked else -1
+        error = phase_error(trace, pulse, k / 64.0)[-2000:]
+        worst = max(abs(r["e"]) for r in trace[-2000:])
+        tap = np.array(trace[-1]["coef"][:2]) / float(1 << (dsp.COEF_EXTRA + 8))
+        print("%4d  %10d  %5.1f  %5.1f  %5.1f  %5.1f  %6.2f  %7d  %5.2f  %5.2f" % (
+            k, first, trace[first]["mu"] / 4.0 if first >= 0 else -1, error.mean(), error.min(), error.max(),
+            np.mean(locked[-2000:]), worst, tap[0], tap[1]))
+
+
+def lock_track(pulse_name, peak, taps, noise, symbols, every=256):
+    """Phase, eye check and taps over time for one far-end phase."""
+    pulse = pulse_for(pulse_name)
+    trace = peak_run(pulse, peak, taps, noise, symbols, 400)
+    error = phase_error(trace, pulse, peak)
+    print("%s pulse, peak %.3f sample after the samples (%.3f on the pulse grid), %d taps, noise %.1f LSB, %s detector" % (
+        pulse_name, peak, effective_peak(pulse, peak)[1], taps, noise, DETECTOR))
+    print("symbol  mu-peak low high  bad_windows  worst_e  rms_e  locked  loop_freq  tap0   tap1   tap2")
+    for start in range(0, len(trace), every):
+        part = trace[start:start + every]
+        e = np.array([r["e"] for r in part])
+        bad = np.abs(e) >= dsp.HUNT_ERROR
+        windows = [bad[i:i + dsp.HUNT_WINDOW].sum() > dsp.HUNT_LIMIT for i in range(0, len(part), dsp.HUNT_WINDOW)]
+        tap = np.array(part[-1]["coef"][:3]) / float(1 << (dsp.COEF_EXTRA + 8))
+        print("%6d  %6.1f %5.1f %5.1f  %4d of %-4d  %7d  %5.2f  %6.2f  %9d  %5.2f  %5.2f  %5.2f" % (
+            start, error[start:start + every].mean(), error[start:start + every].min(), error[start:start + every].max(),
+            sum(windows), len(windows), np.abs(e).max(), np.sqrt(np.mean(e ** 2.0)),
+            np.mean([r["locked"] for r in part]), part[-1]["freq"], tap[0], tap[1], tap[2]))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias"])
+    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias", "lock", "track"])
     parser.add_argument("--ppm", type=float, default=0.0)
     parser.add_argument("--symbols", type=int, default=6000)
     parser.add_argument("--taps", type=int, default=6)
     parser.add_argument("--interp", choices=["cubic", "sinc", "direct", "fitted"], default="cubic")
     parser.add_argument("--half", type=int, default=32)
     parser.add_argument("--noise", type=float, default=NOISE_LSB)
-    parser.add_argument("--pulse", choices=["channel", "duobinary"], default="channel")
+    parser.add_argument("--pulse", choices=["channel", "duobinary", "raised"], default="channel")
+    parser.add_argument("--peak", type=float, default=0.85)
+    parser.add_argument("--detector", choices=["mm", "symmetric", "mixed"], default="mm")
     parser.add_argument("--timing", type=float, default=0.5625)
     parser.add_argument("--fit-noise", type=float, default=0.0)
     args = parser.parse_args()
+    global DETECTOR
+    DETECTOR = args.detector
+    if DETECTOR != "mm":
+        print("%s detector" % DETECTOR)
     if args.study == "acquisition":
         acquisition(args.ppm, args.symbols, args.taps)
     elif args.study == "mu":
@@ -347,6 +481,10 @@ def main():
         eye(args.interp, args.half, args.taps, args.noise, args.pulse)
     elif args.study == "alias":
         alias()
+    elif args.study == "lock":
+        lock_points(args.pulse, args.taps, args.noise, args.symbols)
+    elif args.study == "track":
+        lock_track(args.pulse, args.peak, args.taps, args.noise, args.symbols)
     else:
         equalizer_bound(args.taps)
 
