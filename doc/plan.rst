@@ -667,6 +667,10 @@ its codeword equals the raw header it was taken from.
 The fixed delays between the pads and the timestamp points are read-only
 registers (RX_PATH_DELAY, TX_PATH_DELAY).
 
+The lock point of the timing loop, and with it the receive timestamp, moves
+with the far end's phase by up to 23/64 of a sample in the model
+(``plan/receive_dsp.rst``, Lock point).
+
 Resets
 ------
 

@@ -601,6 +601,160 @@ every timing (``dsp_performance.py bound``):
 One or two pre-cursor taps with the cubic left 0.18 and 0.11 level rms at
 ``mu`` = 96 and one timing.
 
+Lock point
+~~~~~~~~~~
+
+The detector works on the equalized sample, so the phase and the taps share
+the work of forming 1 + D. The loop settles where the detector's mean is zero
+with the taps that the equalizer has reached at that phase, and that point is
+not fixed relative to the far end's symbols. A receive timestamp carries
+``mu``, so it moves with the lock point.
+
+We ran the closed loop at every far-end phase in steps of 1/64 sample, with
+no frequency offset, and took ``mu`` less the phase of the far end's pulse
+peak over symbols 4000 to 6000 (``dsp_performance.py lock``). The
+raised-cosine pulse has a roll-off of 0.6 and 14 LSB per level at its peak
+(``--pulse raised --taps 4 --noise 0``). The channel ran with 6 taps and
+1.0 LSB of noise. Its lock point lies before the peak of its pulse, so only
+the spread of its column matters. A phase counts as held when the loop is
+locked in more than 90% of those symbols. Means in 1/64 sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - far-end peak after our sample (1/64)
+     - raised cosine, 4 taps
+     - channel, 6 taps
+   * - 0 to 5
+     - -0.2 to 0.3
+     - -6.4 to -5.0
+   * - 6 to 12
+     - -3.1 to -0.6
+     - -11.5 to -7.3
+   * - 13 to 16
+     - -5.3 to -3.7
+     - not held
+   * - 17 to 52
+     - not held
+     - not held
+   * - 53, 54
+     - -22.6, -20.9
+     - not held
+   * - 55 to 57
+     - -10.8 to -6.7
+     - -23.7 to -20.0
+   * - 58 to 63
+     - -4.2 to -0.3
+     - -14.0 to -5.2
+
+The hunt and the eye check are not the cause. On the raised-cosine pulse
+the first lock is within 5/64 of the peak at every held phase, and the phase
+then moves away while every window stays open. Two effects move it:
+
+- Away from ``mu`` = 0 the cubic distorts the interpolated pulse, and the
+  balance of the detector and the taps shifts with it. On the raised-cosine
+  pulse the error grows from zero near ``mu`` = 0 to 5.3/64 at peak 16/64
+  and 10.8/64 at peak 55/64.
+- Near ``mu`` = 0.5 the cubic takes almost the mean of two samples, which is
+  1 + D by itself. When our samples fall shortly after the far end's peaks
+  (peaks 53 and 54/64 on the raised-cosine pulse, 55 to 57/64 on the
+  channel), the loop has a second stable point there, with the cursor tap
+  at 0.47 to 0.55 and the first post-cursor tap at 0.01 to 0.14. The run
+  below slides from the right phase toward it, loses lock once at symbol
+  1823, is brought back near the peak by two hunt steps, slides again and
+  then holds the second point with an open eye (``dsp_performance.py track
+  --pulse raised --peak 0.828 --taps 4 --noise 0 --symbols 8000``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - mu less peak (1/64)
+     - closed windows of 8
+     - worst error
+     - ``loop_freq``
+     - taps 0, 1
+   * - 512
+     - -4.2
+     - 0
+     - 7
+     - -702
+     - 0.31, 0.29
+   * - 1536
+     - -14.3
+     - 3
+     - 8
+     - -972
+     - 0.38, 0.23
+   * - 2048
+     - -3.6
+     - 1
+     - 8
+     - -488
+     - 0.31, 0.29
+   * - 3584
+     - -16.1
+     - 4
+     - 8
+     - -178
+     - 0.40, 0.19
+   * - 5120
+     - -20.9
+     - 0
+     - 5
+     - -260
+     - 0.46, 0.11
+   * - 7680
+     - -22.6
+     - 0
+     - 5
+     - 18
+     - 0.48, 0.08
+
+With 6 and 8 taps, and with 4 taps and 1.0 LSB of noise, the raised-cosine
+pulse reaches the second point at some of the peaks 51 to 54/64. Receive timestamps therefore
+follow the far end's phase to within 23/64 sample (9 ns) on the
+raised-cosine pulse and 19/64 on the channel, where 0.4 ns is asked.
+
+We tried two other detectors in the model (``--detector symmetric`` and
+``--detector mixed`` on the same studies). The first is
+``(r[n-1] q[n-2] - r[n-2] q[n] + 2) >> 2`` on the interpolated samples,
+centred on symbol ``n - 1``, so the taps take no part. The second is
+``(16 z + z_r + 16) >> 5``, with ``z`` the present detector and ``z_r`` the
+first one before its shift. Neither has the second stable point, but each
+loses margin on the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detector
+     - raised cosine, held, spread
+     - channel, held, spread, worst error
+     - sweep, mu steps held at 0, +100, -100, +200, -200 ppm
+     - sweep, worst error
+   * - present
+     - 28, -22.6 to 0.3
+     - 22, -23.7 to -5.0, 14
+     - 18, 37, 26, 34, 22
+     - 8, 18, 12, 12, 38
+   * - interpolated samples
+     - 27, -1.3 to 1.5
+     - 11, 2.2 to 4.1, 8
+     - 16, 18, 22, 17, 18
+     - 13, 13, 22, 61, 13
+   * - mixed
+     - 28, -7.8 to 0.3
+     - 21, -8.8 to -2.2, 7
+     - 14, 32, 23, 28, 17
+     - 9, 42, 50, 13, 57
+
+On the channel the detector on interpolated samples settles about 8/64
+later than the present one, where the post-cursor equalizer leaves more
+error. In the acquisition study it no longer runs without errors at phases
+0.5 and 0.75 (error rates 0.39 and 0.49 after symbol 1500). Its spread of
+2.8/64 on the raised-cosine pulse is also still above 0.4 ns. The timing
+loop is therefore unchanged.
+
 Verification
 ------------
 
