@@ -699,6 +699,10 @@ registers (RX_PATH_DELAY, TX_PATH_DELAY). With them, the receive and
 transmit timestamps of a port must give the delimiters' times at the pins on
 one time scale to 0.4 ns, at every phase of the far end.
 
+The lock point of the timing loop, and with it the receive timestamp, moves
+with the far end's phase by up to 23/64 of a sample in the model
+(``plan/receive_dsp.rst``, Lock point).
+
 Resets
 ------
 
