@@ -701,7 +701,7 @@ one time scale to 0.4 ns, at every phase of the far end.
 
 The lock point of the timing loop, and with it the receive timestamp, moves
 with the far end's phase by up to 23/64 of a sample in the model
-(``plan/receive_dsp.rst``, Lock point).
+(Receive signal processing, Lock point). This misses the rule above.
 
 Resets
 ------
