@@ -716,6 +716,14 @@ is held in reset while ``test_mode`` is low.
 ``clk_core`` cycles. The write's response leaves RMII port 0 before the pulse
 starts, so a reset written through port 0 never locks the host out.
 
+Only ``rst_n`` is asynchronous. A soft reset and the link-down sequence are
+levels of ``clk_core`` flops, which each front-end and RMII synchronizer takes
+through its two stages, so a domain enters and leaves them at its own clock
+edges. The pad flops of ``fe_tx_ddr`` and ``rx_rmii`` are reset
+asynchronously by ``rst_n`` alone and take the port's reset as a synchronous
+clear, so the pads change only at their own clock edges and a DAC code is
+cleared whole.
+
 .. list-table::
    :header-rows: 1
 
@@ -738,7 +746,7 @@ starts, so a reset written through port 0 never locks the host out.
      - the domain's flops and the ``clk_core`` side of every RMII FIFO
      - 64 ``clk_core`` cycles
      - ``clk_core`` side first, RMII side two ``rmii_clk`` cycles later
-     - frames toward the MAC end, frames from the MAC are ignored; ``cfg`` sees no request
+     - frames toward the MAC end, and ``rx_buffer`` drops the rest of a frame cut that way; frames from the MAC are ignored; ``cfg`` sees no request
    * - port p
      - the port's ``clk_core`` and front-end logic and both sides of its FIFOs (port 0: not its RMII FIFOs)
      - 64 ``clk_core`` cycles
