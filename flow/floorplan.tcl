@@ -36,8 +36,9 @@ if {[$net getName] ne "scan_en"} {
 puts "scan flops: [replace_scan_flops]"
 
 # CORE SIZE
-# Square core at the target utilization, taken over the core less the keep-out, rounded up to a
-# multiple of both the site width and the row height (30.24 um).
+# Square core at the target utilization, taken over the core less the keep-out, rounded to the
+# nearest multiple of both the site width and the row height (30.24 um). One step moves the
+# utilization by about 0.015, so rounding up would leave the core up to 1.5 points below 53%.
 set utilization 0.53
 set keepout_side 300.0
 set grid_step 30.24
@@ -53,7 +54,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization + $keepout_side ** 2) / $grid_step) * $grid_step}]
+set core_side [expr {round(sqrt(($cell_area + $macro_area) / $utilization + $keepout_side ** 2) / $grid_step) * $grid_step}]
 
 # DIE SIZE
 # The outer 112.5 um hold the seal ring, which ends 36.4 um inside the die edge, and the bond pads
