@@ -211,15 +211,17 @@ module phy_port #(
             wire en_rmii_synced;
             reg  root_enable_rmii;
 
+            // Only rst_n clears the enable. The pad flops of rx_rmii take a soft reset as a synchronous
+            // clear, so the gate must stay open until link_ctrl closes it after the clear.
             sync_2ff u_sync_root_rmii (
                 .clk   (clk_rmii),
-                .rst_n (port_rst_rmii_n),
+                .rst_n (pad_rst_rmii_n),
                 .d     (en_fe_rmii),
                 .q     (en_rmii_synced)
             );
 
-            always @(posedge clk_rmii or negedge port_rst_rmii_n) begin
-                if (!port_rst_rmii_n)
+            always @(posedge clk_rmii or negedge pad_rst_rmii_n) begin
+                if (!pad_rst_rmii_n)
                     root_enable_rmii <= 1'b0;
                 else
                     root_enable_rmii <= en_rmii_synced;
