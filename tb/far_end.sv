@@ -340,6 +340,7 @@ module far_end #(
 
   // TRANSMIT PADS OF THE CHIP
   always @(posedge fwd_clk) begin
+    judge_txd_changes();
     last_fwd_edge = $realtime;
     rx_code_start = $realtime;
     #(sample_delay);
@@ -348,21 +349,57 @@ module far_end #(
 
   always @(negedge fwd_clk) begin
     real start;
+    judge_txd_changes();
     last_fwd_edge = $realtime;
     start = rx_code_start;
     #(sample_delay);
     rx_code[5:3] = txd;
+    check_whole_code(rx_code, start);
     receive_code(c.rx_connected ? rx_code : 6'd0, start);
   end
 
-  // output timing: codes change from -1.0 ns to 5.0 ns around each forwarded
-  // edge; a reset may clear them to zero at any time
+  // PAD EDGES
+  // With cells of no delay every change of fe_txd falls in the time step of a forwarded edge, and
+  // only the fall of rst_n may clear the pads between edges. A change is judged at the next edge,
+  // when every event of its own time step has run.
+  typedef struct {
+    real        time_ns;
+    logic [2:0] old_value;
+    logic [2:0] new_value;
+  } txd_change_t;
+
+  txd_change_t txd_changes[$];
+  logic [2:0]  txd_last;
+
   always @(txd) begin
-    real since;
-    since = $realtime - last_fwd_edge;
-    if (pad_timing_checks && $realtime > 100.0 && since > 5.0 && since < 11.5 && txd != 3'd0)
-      fail($sformatf("port %0d: fe_txd changed %0.3f ns after a forwarded clock edge", PORT, since));
+    txd_change_t change;
+    change.time_ns = $realtime;
+    change.old_value = txd_last;
+    change.new_value = txd;
+    if (pad_timing_checks && reset_fall >= 0.0)
+      txd_changes.push_back(change);
+    txd_last = txd;
   end
+
+  function automatic void judge_txd_changes();
+    foreach (txd_changes[i]) begin
+      real t = txd_changes[i].time_ns;
+      if (t != $realtime && t != last_fwd_edge && t != reset_fall)
+        fail($sformatf("port %0d: fe%0d_txd %0d -> %0d at %0.3f us, %0.3f ns after a forwarded clock edge", PORT,
+                       PORT, txd_changes[i].old_value, txd_changes[i].new_value, t / 1000.0, t - last_fwd_edge));
+    end
+    txd_changes.delete();
+  endfunction
+
+  // The low half of a code leaves after a rising edge and its high half after the next falling
+  // edge, so a reset between the two can leave a torn code that is no level of the line.
+  function automatic void check_whole_code(logic [5:0] code, real start);
+    if (!pad_timing_checks || reset_fall < 0.0 || reset_fall >= start || $isunknown(code))
+      return;
+    if (!line_code_valid(code, c.preemph))
+      fail($sformatf("port %0d: DAC code %0d (%02h) from the rising edge at %0.3f us is no level of the line", PORT,
+                     sign6(code), code, start / 1000.0));
+  endfunction
 
   // RECEIVER
   function automatic int popcount48(logic [47:0] v);

@@ -200,8 +200,6 @@ module punelo_tb;
   end
 
   // While rst_n is low no interface may pass anything.
-  real reset_fall = 0.0;
-
   always @(negedge rst_n)
     reset_fall = $realtime;
 

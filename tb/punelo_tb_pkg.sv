@@ -60,6 +60,7 @@ package punelo_tb_pkg;
   int error_count = 0;
   int error_print_limit = 60;
   bit pad_timing_checks = 1;        // off in test mode, where the pads carry scan
+  real reset_fall = -1.0;           // last fall of rst_n, -1 before the first
   int check_count = 0;
 
   function automatic void fail(string msg);
@@ -258,6 +259,17 @@ package punelo_tb_pkg;
 
   function automatic int sign6(logic [5:0] v);
     return int'($signed(v));
+  endfunction
+
+  // Code 0 is idle. Any other code is a level under pre-emphasis c, after some level or after idle.
+  function automatic bit line_code_valid(logic [5:0] code, int c);
+    if (code == 6'd0)
+      return 1;
+    for (int x = -7; x <= 7; x += 2)
+      for (int x_prev = -7; x_prev <= 7; x_prev++)
+        if ((x_prev == 0 || x_prev % 2 != 0) && dac_code(x, x_prev, c) == sign6(code))
+          return 1;
+    return 0;
   endfunction
 
   // FRAMES

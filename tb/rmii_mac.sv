@@ -93,21 +93,46 @@ module rmii_mac #(
 
   // RECEIVE
   always @(posedge ref_clk) begin
+    judge_rx_changes();
     last_rise = $realtime;
     #(rx_sample);
     if (c.enabled && c.armed)
       receive_dibit(rxd, crs_dv);
   end
 
-  // outputs hold from 8 ns after the rising edge to the next one; a reset
-  // may clear them at any time
+  // PAD EDGES
+  // crs_dv and rxd change only in the time step of a rising edge of ref_clk, or at the fall of
+  // rst_n. Each change is judged at the next rising edge, when every event of its own time step
+  // has run.
+  typedef struct {
+    real        time_ns;
+    logic [2:0] old_value;               // {crs_dv, rxd}
+    logic [2:0] new_value;
+  } rx_change_t;
+
+  rx_change_t rx_changes[$];
+  logic [2:0] rx_pins_last;
+
   always @(rxd or crs_dv) begin
-    real since;
-    since = $realtime - last_rise;
-    if (c.enabled && c.armed && pad_timing_checks && $realtime > 100.0 && since > 8.0 && since < 19.0
-        && {rxd, crs_dv} != 3'b000)
-      fail($sformatf("port %0d: RMII receive output changed %0.3f ns after rmii_ref_clk rose", PORT, since));
+    rx_change_t change;
+    change.time_ns = $realtime;
+    change.old_value = rx_pins_last;
+    change.new_value = {crs_dv, rxd};
+    if (c.enabled && c.armed && pad_timing_checks && reset_fall >= 0.0)
+      rx_changes.push_back(change);
+    rx_pins_last = {crs_dv, rxd};
   end
+
+  function automatic void judge_rx_changes();
+    foreach (rx_changes[i]) begin
+      real t = rx_changes[i].time_ns;
+      if (t != $realtime && t != last_rise && t != reset_fall)
+        fail($sformatf("port %0d: rmii%0d_crs_dv %0b -> %0b, rmii%0d_rxd %0d -> %0d at %0.3f us, %0.3f ns after rmii_ref_clk rose",
+                       PORT, PORT, rx_changes[i].old_value[2], rx_changes[i].new_value[2], PORT, rx_changes[i].old_value[1:0],
+                       rx_changes[i].new_value[1:0], t / 1000.0, t - last_rise));
+    end
+    rx_changes.delete();
+  endfunction
 
   function automatic void receive_dibit(logic [1:0] d, logic dv);
     case (rx_state)
