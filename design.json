@@ -97,6 +97,7 @@
       "+test=config_load",
       "+test=resets",
       "+test=link_pull +link_pull_frames=1",
+      "+test=reset_outputs",
       "+test=sync_offsets",
       "+test=line_errors",
       "+test=timestamps",

@@ -559,6 +559,7 @@ module punelo_tb;
       "config_load": run_config_load();
       "resets":      run_resets();
       "link_pull":   run_link_pull();
+      "reset_outputs": run_reset_outputs();
       "sync_offsets": run_sync_offsets();
       "line_errors": run_line_errors();
       "timestamps":  run_timestamps();
@@ -1377,6 +1378,93 @@ module punelo_tb;
       note($sformatf("port %0d after link-up: PORT_STATUS %08h, CW_UNCORRECTABLE %0d, RMII_UNDERRUN %0d",
                      p, status, uncorrectable, underruns));
     end
+  endtask
+
+  // RESETS AT THE OUTPUTS
+  // The pad monitors of the port models judge every output edge in this run. Port 0 carries the
+  // requests, so its MAC sends no frame until the last step.
+  task automatic run_reset_outputs();
+    Frame cut[4];
+    Frame next[4];
+    int frames_before[4];
+    real deadline;
+    real requested;
+    logic [31:0] status;
+    int dark[2] = '{0, 3};
+    watchdog_ns = 1.5e6;
+    power_on(300.0);
+    bring_up(4'b1111, 600000.0);
+
+    // RMII reset about 175 bytes into a 600-byte frame toward the MACs of ports 1 to 3
+    for (int p = 1; p < 4; p++) begin
+      cut[p] = far_frame(p, 600, -1);
+      frames_before[p] = macs[p].rx_frames;
+    end
+    deadline = $realtime + 100000.0;
+    while (!(macs[1].crs_high && macs[2].crs_high && macs[3].crs_high) && $realtime < deadline)
+      wait_ns(20.0);
+    wait_ns(2000.0);
+    for (int p = 1; p < 4; p++) begin
+      check_count++;
+      if (!macs[p].crs_high)
+        fail($sformatf("port %0d: no frame toward the MAC when the RMII reset is written", p));
+      cut[p].must_cut = 1;
+    end
+    requested = $realtime;
+    write(REG_SOFT_RESET, 32'h0000_0004);
+    wait_ns(2000.0);
+    for (int p = 1; p < 4; p++) begin
+      check_count++;
+      if (macs[p].rx_last_fall < requested)
+        fail($sformatf("port %0d: crs_dv did not fall with the RMII reset", p));
+    end
+
+    // the next frame toward each MAC is the 200-byte frame, whole
+    wait_ns(60000.0);
+    for (int p = 1; p < 4; p++)
+      next[p] = far_frame(p, 200, -1);
+    drain(4'b1110, 100000.0);
+    for (int p = 1; p < 4; p++) begin
+      expect_equal($sformatf("port %0d frames toward the MAC from the cut frame on", p),
+                   macs[p].rx_frames - frames_before[p], 2);
+      check_count++;
+      if (!next[p].delivered)
+        fail($sformatf("port %0d: the 200-byte frame after the RMII reset did not arrive", p));
+    end
+
+    // port reset of port 1 with a 1500-byte frame open each way
+    void'(far_frame(1, 1500, -1));
+    void'(mac_frame(1, 1500, -1));
+    deadline = $realtime + 100000.0;
+    while (!(macs[1].crs_high && u_far1.rx_in_frame) && $realtime < deadline)
+      wait_ns(20.0);
+    check_count++;
+    if (!(macs[1].crs_high && u_far1.rx_in_frame))
+      fail("port 1: frames not open both ways when the port reset is written");
+    soft_reset(32'h0000_0020, 4'b0010);
+    check_count++;
+    if (macs[1].crs_high)
+      fail("port 1: crs_dv still high after the port reset");
+
+    // Far ends of ports 0 and 3 go dark under three 1500-byte frames from each MAC. Port 3 has
+    // the other front-end clock, so its link-down clear meets the pads at another phase.
+    for (int i = 0; i < 3; i++) begin
+      void'(mac_frame(0, 1500, -1));
+      void'(mac_frame(3, 1500, -1));
+    end
+    wait_ns(40000.0);
+    check_count++;
+    if (!(u_far0.rx_in_frame && u_far3.rx_in_frame))
+      fail("ports 0 and 3: no frame on the line when the far ends go dark");
+    foreach (dark[i]) begin
+      mark_event(dark[i]);
+      mark_noise(dark[i]);
+      far_ends[dark[i]].noise_rms = 0.0;
+      far_ends[dark[i]].signal_on = 0;
+    end
+    wait_ns(40000.0);
+    read(REG_CHIP_STATUS, status);
+    expect_equal("links of ports 0 and 3 after their far ends went dark", {status[3], status[0]}, 2'b00);
   endtask
 
   // SYNC OFFSETS: maximum frames placed around the sync codeword
