@@ -904,6 +904,16 @@ sample into the same limitation (``runs/r11_root_gates.rst``). The variant
 ``+rmii_reset_in_frame`` is part of ``test=resets`` now, and
 ``test=link_pull`` runs with one frame on ports 0 and 1.
 
+The port models now take every change of ``fe{p}_txd``, ``rmii{p}_rxd`` and
+``rmii{p}_crs_dv`` only in the time step of an edge of its own clock, or at
+the fall of ``rst_n``, and every DAC code only whole. The run
+``test=reset_outputs`` puts an RMII reset inside frames toward the MACs of
+ports 1 to 3, a port reset under frames both ways on port 1, and a link-down
+sequence under MAC frames on ports 0 and 3. On the present RTL these checks
+fail ``config_load``, ``one_port``, ``link_pull`` and ``reset_outputs``, where
+the pad resets are asserted at ``clk_core`` edges, and the rest of a frame cut
+by the RMII reset reaches the MAC as a frame of its own (``signoff/pending``).
+
 Unit notes
 ----------
 
