@@ -1388,7 +1388,6 @@ module punelo_tb;
     Frame next[4];
     int frames_before[4];
     real deadline;
-    real requested;
     logic [31:0] status;
     int dark[2] = '{0, 3};
     watchdog_ns = 1.5e6;
@@ -1410,14 +1409,7 @@ module punelo_tb;
         fail($sformatf("port %0d: no frame toward the MAC when the RMII reset is written", p));
       cut[p].must_cut = 1;
     end
-    requested = $realtime;
-    write(REG_SOFT_RESET, 32'h0000_0004);
-    wait_ns(2000.0);
-    for (int p = 1; p < 4; p++) begin
-      check_count++;
-      if (macs[p].rx_last_fall < requested)
-        fail($sformatf("port %0d: crs_dv did not fall with the RMII reset", p));
-    end
+    reset_under_frames(32'h0000_0004, 4'b1110);
 
     // the next frame toward each MAC is the 200-byte frame, whole
     wait_ns(60000.0);
@@ -1441,10 +1433,10 @@ module punelo_tb;
     check_count++;
     if (!(macs[1].crs_high && u_far1.rx_in_frame))
       fail("port 1: frames not open both ways when the port reset is written");
-    soft_reset(32'h0000_0020, 4'b0010);
-    check_count++;
-    if (macs[1].crs_high)
-      fail("port 1: crs_dv still high after the port reset");
+    mark_event(1);
+    far_ends[1].data_enable = 0;
+    reset_under_frames(32'h0000_0020, 4'b0010);
+    wait_links_down(4'b0010, 40000.0);
 
     // Far ends of ports 0 and 3 go dark under three 1500-byte frames from each MAC. Port 3 has
     // the other front-end clock, so its link-down clear meets the pads at another phase.
@@ -1465,6 +1457,25 @@ module punelo_tb;
     wait_ns(40000.0);
     read(REG_CHIP_STATUS, status);
     expect_equal("links of ports 0 and 3 after their far ends went dark", {status[3], status[0]}, 2'b00);
+  endtask
+
+  // A soft reset written while frames go toward the MACs of the given ports
+  task automatic reset_under_frames(input logic [31:0] bits, input logic [3:0] ports);
+    real requested;
+    real response_end;
+    requested = $realtime;
+    write(REG_SOFT_RESET, bits);
+    response_end = macs[0].rx_last_fall;
+    wait_ns(2000.0);
+    for (int p = 0; p < 4; p++)
+      if (ports[p]) begin
+        check_count++;
+        if (macs[p].rx_last_fall < requested)
+          fail($sformatf("port %0d: crs_dv did not fall with the soft reset %08h", p, bits));
+        else
+          note($sformatf("port %0d: crs_dv fell %0.3f us after the response to the soft reset %08h", p,
+                         (macs[p].rx_last_fall - response_end) / 1000.0, bits));
+      end
   endtask
 
   // SYNC OFFSETS: maximum frames placed around the sync codeword
