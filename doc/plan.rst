@@ -954,6 +954,13 @@ sample into the same limitation (``runs/r11_root_gates.rst``). The variant
 ``+rmii_reset_in_frame`` is part of ``test=resets`` now, and
 ``test=link_pull`` runs with one frame on ports 0 and 1.
 
+The port models take every change of ``fe{p}_txd``, ``rmii{p}_rxd`` and
+``rmii{p}_crs_dv`` only in the time step of an edge of its own clock, or at
+the fall of ``rst_n``, and every DAC code only whole. The run
+``test=reset_outputs`` puts an RMII reset inside frames toward the MACs of
+ports 1 to 3, a port reset under frames both ways on port 1, and a link-down
+sequence under MAC frames on ports 0 and 3.
+
 Unit notes
 ----------
 

@@ -200,8 +200,6 @@ module punelo_tb;
   end
 
   // While rst_n is low no interface may pass anything.
-  real reset_fall = 0.0;
-
   always @(negedge rst_n)
     reset_fall = $realtime;
 
@@ -561,6 +559,7 @@ module punelo_tb;
       "config_load": run_config_load();
       "resets":      run_resets();
       "link_pull":   run_link_pull();
+      "reset_outputs": run_reset_outputs();
       "sync_offsets": run_sync_offsets();
       "line_errors": run_line_errors();
       "timestamps":  run_timestamps();
@@ -1380,6 +1379,104 @@ module punelo_tb;
       note($sformatf("port %0d after link-up: PORT_STATUS %08h, CW_UNCORRECTABLE %0d, RMII_UNDERRUN %0d",
                      p, status, uncorrectable, underruns));
     end
+  endtask
+
+  // RESETS AT THE OUTPUTS
+  // The pad monitors of the port models judge every output edge in this run. Port 0 carries the
+  // requests, so its MAC sends no frame until the last step.
+  task automatic run_reset_outputs();
+    Frame cut[4];
+    Frame next[4];
+    int frames_before[4];
+    real deadline;
+    logic [31:0] status;
+    int dark[2] = '{0, 3};
+    watchdog_ns = 1.5e6;
+    power_on(300.0);
+    bring_up(4'b1111, 600000.0);
+
+    // RMII reset about 175 bytes into a 600-byte frame toward the MACs of ports 1 to 3
+    for (int p = 1; p < 4; p++) begin
+      cut[p] = far_frame(p, 600, -1);
+      frames_before[p] = macs[p].rx_frames;
+    end
+    deadline = $realtime + 100000.0;
+    while (!(macs[1].crs_high && macs[2].crs_high && macs[3].crs_high) && $realtime < deadline)
+      wait_ns(20.0);
+    wait_ns(2000.0);
+    for (int p = 1; p < 4; p++) begin
+      check_count++;
+      if (!macs[p].crs_high)
+        fail($sformatf("port %0d: no frame toward the MAC when the RMII reset is written", p));
+      cut[p].must_cut = 1;
+    end
+    reset_under_frames(32'h0000_0004, 4'b1110);
+
+    // the next frame toward each MAC is the 200-byte frame, whole
+    wait_ns(60000.0);
+    for (int p = 1; p < 4; p++)
+      next[p] = far_frame(p, 200, -1);
+    drain(4'b1110, 100000.0);
+    for (int p = 1; p < 4; p++) begin
+      expect_equal($sformatf("port %0d frames toward the MAC from the cut frame on", p),
+                   macs[p].rx_frames - frames_before[p], 2);
+      check_count++;
+      if (!next[p].delivered)
+        fail($sformatf("port %0d: the 200-byte frame after the RMII reset did not arrive", p));
+    end
+
+    // port reset of port 1 with a 1500-byte frame open each way
+    void'(far_frame(1, 1500, -1));
+    void'(mac_frame(1, 1500, -1));
+    deadline = $realtime + 100000.0;
+    while (!(macs[1].crs_high && u_far1.rx_in_frame) && $realtime < deadline)
+      wait_ns(20.0);
+    check_count++;
+    if (!(macs[1].crs_high && u_far1.rx_in_frame))
+      fail("port 1: frames not open both ways when the port reset is written");
+    mark_event(1);
+    far_ends[1].data_enable = 0;
+    reset_under_frames(32'h0000_0020, 4'b0010);
+    wait_links_down(4'b0010, 40000.0);
+
+    // Far ends of ports 0 and 3 go dark under three 1500-byte frames from each MAC. Port 3 has
+    // the other front-end clock, so its link-down clear meets the pads at another phase.
+    for (int i = 0; i < 3; i++) begin
+      void'(mac_frame(0, 1500, -1));
+      void'(mac_frame(3, 1500, -1));
+    end
+    wait_ns(40000.0);
+    check_count++;
+    if (!(u_far0.rx_in_frame && u_far3.rx_in_frame))
+      fail("ports 0 and 3: no frame on the line when the far ends go dark");
+    foreach (dark[i]) begin
+      mark_event(dark[i]);
+      mark_noise(dark[i]);
+      far_ends[dark[i]].noise_rms = 0.0;
+      far_ends[dark[i]].signal_on = 0;
+    end
+    wait_ns(40000.0);
+    read(REG_CHIP_STATUS, status);
+    expect_equal("links of ports 0 and 3 after their far ends went dark", {status[3], status[0]}, 2'b00);
+  endtask
+
+  // A soft reset written while frames go toward the MACs of the given ports
+  task automatic reset_under_frames(input logic [31:0] bits, input logic [3:0] ports);
+    real requested;
+    real response_end;
+    requested = $realtime;
+    write(REG_SOFT_RESET, bits);
+    response_end = macs[0].rx_last_fall;
+    wait_ns(2000.0);
+    for (int p = 0; p < 4; p++)
+      if (ports[p]) begin
+        check_count++;
+        if (macs[p].rx_last_fall < requested)
+          fail($sformatf("port %0d: crs_dv did not fall with the soft reset %08h", p, bits));
+        else
+          note($sformatf("port %0d: crs_dv fell %0.3f us after the response to the soft reset %08h", p,
+                         (macs[p].rx_last_fall - response_end) / 1000.0, bits));
+      end
   endtask
 
   // SYNC OFFSETS: maximum frames placed around the sync codeword
