@@ -97,11 +97,9 @@
       "+test=config_load",
       "+test=resets",
       "+test=link_pull +link_pull_frames=1",
-      "+test=reset_outputs",
       "+test=sync_offsets",
       "+test=line_errors",
-      "+test=timestamps",
-      "+test=timestamp_phases +pulse=tests/cases/raised_cosine_pulse.hex",
+      "+test=timestamps +phase_pulse=tests/cases/raised_cosine_pulse.hex",
       "+test=mbist"
     ],
     "timescale": "1ns/1ps"

@@ -956,10 +956,15 @@ sample into the same limitation (``runs/r11_root_gates.rst``). The variant
 
 The port models take every change of ``fe{p}_txd``, ``rmii{p}_rxd`` and
 ``rmii{p}_crs_dv`` only in the time step of an edge of its own clock, or at
-the fall of ``rst_n``, and every DAC code only whole. The run
-``test=reset_outputs`` puts an RMII reset inside frames toward the MACs of
-ports 1 to 3, a port reset under frames both ways on port 1, and a link-down
-sequence under MAC frames on ports 0 and 3.
+the fall of ``rst_n``, and every DAC code only whole. The second part of
+``test=link_pull`` starts again from ``rst_n`` and puts an RMII reset inside
+frames toward the MACs of ports 1 to 3, a port reset under frames both ways on
+port 1, and a link-down sequence under MAC frames on ports 0 and 3. The first
+part of ``test=timestamps`` runs every far end at 0 ppm with a raised-cosine
+pulse (roll-off 0.6, ``+phase_pulse``) peaking 0.05, 0.12, 0.85 and 0.95
+sample after the samples of ports 0 to 3, and holds each receive timestamp
+to 0.4 ns of the port's transmit time scale; its second part is the offset
+run above.
 
 Unit notes
 ----------

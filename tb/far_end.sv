@@ -15,6 +15,8 @@ module far_end #(
   // CHANNEL
   logic [15:0] pulse_raw[512];
   int          pulse[512];
+  string       phase_pulse_file = "";
+  int          phase_pulse[512];
 
   // TRANSMITTER STATE
   int          cw_index;
@@ -70,6 +72,13 @@ module far_end #(
     $readmemh(pulse_file, pulse_raw);
     foreach (pulse[i])
       pulse[i] = int'($signed(pulse_raw[i]));
+    if ($value$plusargs("phase_pulse=%s", phase_pulse_file)) begin
+      foreach (pulse_raw[i])
+        pulse_raw[i] = 16'h0;
+      $readmemh(phase_pulse_file, pulse_raw);
+      foreach (phase_pulse[i])
+        phase_pulse[i] = int'($signed(pulse_raw[i]));
+    end
     void'($value$plusargs("start_cw=%d", c.start_cw));
     void'($value$plusargs("phase=%f", c.phase));
     cw_index = c.start_cw;
@@ -295,7 +304,7 @@ module far_end #(
         int index = int'($floor(64.0 * age / symbol_time));
         if (index > 511)
           index = 511;
-        acc += longint'(ring_level[i]) * longint'(pulse[index]);
+        acc += longint'(ring_level[i]) * longint'(c.phase_pulse_on ? phase_pulse[index] : pulse[index]);
       end
     end
     value = int'($floor(real'(acc) / 256.0 + 0.5));

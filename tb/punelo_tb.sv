@@ -558,12 +558,19 @@ module punelo_tb;
       "one_port":    run_one_port();
       "config_load": run_config_load();
       "resets":      run_resets();
-      "link_pull":   run_link_pull();
-      "reset_outputs": run_reset_outputs();
+      "link_pull": begin
+        run_link_pull();
+        // the second part starts from rst_n, which the far ends must not take for a line fault
+        for (int p = 0; p < 4; p++)
+          far_ends[p].check_tx = 0;
+        run_reset_outputs();
+      end
       "sync_offsets": run_sync_offsets();
       "line_errors": run_line_errors();
-      "timestamps":  run_timestamps();
-      "timestamp_phases": run_timestamp_phases();
+      "timestamps": begin
+        run_timestamp_phases();
+        run_timestamps();
+      end
       "mbist":       run_mbist();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1692,17 +1699,23 @@ module punelo_tb;
     logic [31:0] rx_delay[4];
     logic [31:0] tx_delay[4];
     logic [31:0] value;
-    watchdog_ns = 1.5e6;
+    real noise_before[4];
+    real phase_before[4];
+    // This part opens run test=timestamps, and the watchdog covers both parts.
+    watchdog_ns = 4.5e6;
     ts_report = 1;
     phase = '{60.5 / 64.0, 56.5 / 64.0, 9.5 / 64.0, 3.5 / 64.0};
-    if (!$value$plusargs("pulse=%s", pulse_name) || pulse_name != PHASE_PULSE) begin
-      fail($sformatf("timestamp_phases needs +pulse=%s", PHASE_PULSE));
+    if (!$value$plusargs("phase_pulse=%s", pulse_name) || pulse_name != PHASE_PULSE) begin
+      fail($sformatf("timestamps needs +phase_pulse=%s", PHASE_PULSE));
       return;
     end
     for (int p = 0; p < 4; p++) begin
+      noise_before[p] = far_ends[p].noise_rms;
+      phase_before[p] = far_ends[p].phase;
       far_ends[p].noise_rms = 0.0;
       far_ends[p].ppm = 0.0;
       far_ends[p].phase = phase[p];
+      far_ends[p].phase_pulse_on = 1;
     end
     power_on(300.0);
     bring_up(4'b1111, 600000.0);
@@ -1737,6 +1750,17 @@ module punelo_tb;
       read_port(p, CW_UNCORRECTABLE, value);
       expect_equal($sformatf("port %0d CW_UNCORRECTABLE on a clean line", p), value, 0);
       expect_status(p, 16'h0000, 1);
+    end
+
+    // back to the channel for the offset part
+    ts_report = 0;
+    for (int p = 0; p < 4; p++) begin
+      far_ends[p].noise_rms = noise_before[p];
+      far_ends[p].phase = phase_before[p];
+      far_ends[p].phase_pulse_on = 0;
+      far_ends[p].sent_ptp.delete();
+      far_ends[p].received_ptp.delete();
+      ts_first_set[p] = '{0, 0};
     end
   endtask
 

@@ -534,6 +534,7 @@ package punelo_tb_pkg;
     int    preemph = 2;            // our PORT_CTRL.preemph, to undo pre-emphasis
     int    start_cw = 30;          // superframe position of the first symbol
     real   phase = 0.55;           // where our first sample falls in a symbol
+    bit    phase_pulse_on = 0;     // use the pulse of +phase_pulse in place of +pulse
     bit    pace_frames = 1;        // release frames at the rate of a 100 Mb/s MAC
     int    facing = -1;            // port whose transmit pads feed our receiver, -1 for our own transmitter
     real   line_delay = 136.25;    // fiber between facing ports, 5.45 symbols for a sample phase of 0.55
