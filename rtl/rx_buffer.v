@@ -162,7 +162,9 @@ module rx_buffer #(
     // RMII RESET
     // A reset of the RMII side ends the frame going out toward the MAC. The rest of its bytes, and
     // a close still owed after a flush, are read and dropped until the frame's end, so its tail never
-    // reaches the MAC as a frame of its own. A frame not yet begun waits for the reset to end.
+    // reaches the MAC as a frame of its own. A frame not yet begun waits for the reset to end. Port 0
+    // never cuts: cfg holds line frames from the reset's write to the end of its pulse, so a frame
+    // that reaches the output stage then has not begun at the MAC.
     reg  cutting;
     wire mac_in_reset = ~mac_rst_n;
 
@@ -321,7 +323,7 @@ module rx_buffer #(
         else if (cutting)
             cutting <= ~(frame_taken | end_taken);
         else
-            cutting <= mac_in_reset & (frame_open | end_pending);
+            cutting <= (OUTPUT_STAGE == 0) & mac_in_reset & (frame_open | end_pending);
     end
 
     // OUTPUT STAGE

@@ -35,9 +35,10 @@ module rx_rmii #(
     wire down_synced;
     wire short_synced;
 
+    // Only rst_n clears it, so a soft reset cannot drop cut, and with it the pad gate, between edges.
     sync_2ff u_sync_down (
         .clk   (clk_rmii),
-        .rst_n (rst_rmii_n),
+        .rst_n (rst_pad_n),
         .d     (line_down),
         .q     (down_synced)
     );
