@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it
 and who worked concrete cases through it. A second reading of the plan
-later added cases C1 to C5. Each finding below was checked against the plan
+later added cases C1 to C5, and a reading of the soft-reset, cut-frame and
+adaptation changes added G1 to G6. Each finding below was checked against the plan
 and the kit's figures, and the plan carries each fix. No requirement was
 eased.
 
@@ -161,6 +162,36 @@ eased.
      - minor
      - ``plan.rst`` lists the always-on set with the flop count of each group (1,746 of 16,777 flops, counted on the synthesized netlist), and ports 1 to 3 get ``u_root_gate_rmii``.
      - count in ``runs/r11_root_gates.rst``; the activity listing of the ``idle`` run against that set was not made
+   * - G1
+     - Soft resets entering at each domain's own edges, the cut-frame drop in ``rx_buffer`` and the quiet-error rule, read against the plan: port 0, an rmii SOFT_RESET is written while the far end sends. ``cfg`` holds line frames until the pulse ends, a frame's first two bytes wait in the output stage, the reset cuts that frame, the MAC gets a 2-byte runt with an underrun, ``rx_rmii`` drops the next frame, and ``cfg`` keeps ``in_line`` set, so no response leaves while the far end is silent.
+     - serious
+     - Port 0 never cuts a frame: a frame that reaches its output stage during the pulse has not begun at the MAC.
+     - unit simulation of the case (``rx_buffer`` with its output stage, ``cdc_fifo``, ``rx_rmii``); bench ``test=link_pull`` second part
+   * - G2
+     - A front-end or RMII clock stopped through a whole soft-reset or link-down pulse: the domain never enters reset, while the ``clk_core`` side of its FIFOs is reset and released, so the receive and transmit sample indices of the port differ afterwards (unit simulation: 85 against 198).
+     - serious if a clock may stop
+     - none in the RTL: resetting the domain asynchronously again would let a code tear at the pads. ``plan.rst``, Resets now states that a soft reset reaches a domain only while its clock runs, and gives the minimum lengths for the clocks of the Clocks section.
+     - unit simulation of ``rx_sample_fifo`` and ``tx_dac_fifo`` with the clock stopped; not in the bench
+   * - G3
+     - Ports 1 to 3: an rmii reset that starts just after a frame's first bytes entered the RMII FIFO, before ``crs_dv`` rose, drops that frame whole without a count.
+     - minor
+     - stated in ``plan.rst``, Resets, rmii row; no RTL change.
+     - unit simulation of the case (reset 3 ns after ``crs_dv`` fell behind the previous frame)
+   * - G4
+     - ``rx_rmii``'s link-down synchronizer was cleared by the rmii soft reset, so at gate level ``crs_dv`` could fall with ``cut`` and rise again a reset-to-Q delay later, between ``rmii_clk`` edges.
+     - minor
+     - Only ``rst_n`` clears that synchronizer.
+     - worked through by hand; not simulated at gate level
+   * - G5
+     - Quiet-error rule with an echo of 0.05 on the line, 8 taps: an error of +2 for four symbols in a run at +7 steps every tap down, the output falls from 114 to 104, and one decision fails (model, 1 of 7 seeds).
+     - minor
+     - none: the plan asks for error-free decisions on a line without echo; the old rule gave 273 to 5,070 wrong decisions on these lines.
+     - model only (``dsp_performance.py``); not in the unit bench
+   * - G6
+     - The receive note still gave the wrong-decision counts of the clean-line cases from before the quiet-error rule, and the integration notes 21 released synchronizers where the reset check lists 24.
+     - minor
+     - both corrected
+     - ``tests/unit/dsp/run.sh`` (0 wrong decisions at 4, 6 and 8 taps); ``tests/gate/reset_xcheck_tb.v``
 
 Defects found by tests
 ----------------------

@@ -203,7 +203,7 @@ The soft resets written through the configuration frames are pulses of 64
 
 The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r20b final
 netlist holds ``rst_n`` low for 500 ns with every clock running, releases it,
-and sees all 21 synchronizers released and every output pin at a known level
+and sees all 24 synchronizers released and every output pin at a known level
 for the next 10 us.
 
 Test

@@ -722,7 +722,10 @@ through its two stages, so a domain enters and leaves them at its own clock
 edges. The pad flops of ``fe_tx_ddr`` and ``rx_rmii`` are reset
 asynchronously by ``rst_n`` alone and take the port's reset as a synchronous
 clear, so the pads change only at their own clock edges and a DAC code is
-cleared whole.
+cleared whole. A soft reset reaches a front-end or RMII domain only while
+that domain's clock runs: the minimum lengths below are given for the clocks
+of the Clocks section, and a domain whose clock is stopped through a whole
+pulse leaves it without having been reset.
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +749,7 @@ cleared whole.
      - the domain's flops and the ``clk_core`` side of every RMII FIFO
      - 64 ``clk_core`` cycles
      - ``clk_core`` side first, RMII side two ``rmii_clk`` cycles later
-     - frames toward the MAC end, and ``rx_buffer`` drops the rest of a frame cut that way; frames from the MAC are ignored; ``cfg`` sees no request
+     - frames toward the MAC end, and ``rx_buffer`` drops the rest of a frame cut that way; on ports 1 to 3 a frame whose first bytes were already in the RMII FIFO but not yet at the pins is dropped whole; frames from the MAC are ignored; ``cfg`` sees no request
    * - port p
      - the port's ``clk_core`` and front-end logic and both sides of its FIFOs (port 0: not its RMII FIFOs)
      - 64 ``clk_core`` cycles

@@ -864,24 +864,23 @@ taking under a second:
      - wrong decisions
    * - ``t4_line``
      - 4
-     - 116,997
+     - 116,998
      - 0
    * - ``t6_line``
      - 6
      - 116,998
-     - 9
+     - 0
    * - ``t8_line``
      - 8
-     - 116,995
-     - 1,767
+     - 116,998
+     - 0
    * - ``planted_line``
      - 4
-     - 116,997
-     - 2 (expected)
+     - up to symbol 59,999
+     - the planted error (expected)
 
-The 6-tap and 8-tap cases fail on the present equalizer. Their wrong
-decisions are -6 where -7 was sent, inside runs at -7, while the post-cursor
-taps step together in one direction with each symbol of the run.
+The quiet-error rule of Adaptation holds the taps in runs of equal symbols,
+where every post-cursor tap would otherwise step the same way each symbol.
 
 Size and timing
 ---------------
