@@ -959,8 +959,13 @@ The port models take every change of ``fe{p}_txd``, ``rmii{p}_rxd`` and
 the fall of ``rst_n``, and every DAC code only whole. The second part of
 ``test=link_pull`` starts again from ``rst_n`` and puts an RMII reset inside
 frames toward the MACs of ports 1 to 3, a port reset under frames both ways on
-port 1, and a link-down sequence under MAC frames on ports 0 and 3. The first
-part of ``test=timestamps`` runs every far end at 0 ppm with a raised-cosine
+port 1, and a link-down sequence under MAC frames on ports 0 and 3. Between
+the first two, an RMII reset is written through port 0 as a far-end frame
+reaches its receive buffer. ``cfg`` holds that frame through the response and
+the pulse, and it must then reach the MAC whole. The next frame must follow
+whole, RMII_UNDERRUN must not count, and a read sent after the pulse must be
+answered while the far end is silent. The first part of
+``test=timestamps`` runs every far end at 0 ppm with a raised-cosine
 pulse (roll-off 0.6, ``+phase_pulse``) peaking 0.05, 0.12, 0.85 and 0.95
 sample after the samples of ports 0 to 3, and holds each receive timestamp
 to 0.4 ns of the port's transmit time scale; its second part is the offset

@@ -1398,6 +1398,12 @@ module punelo_tb;
     real deadline;
     logic [31:0] status;
     int dark[2] = '{0, 3};
+    Frame held;
+    int held_cw;
+    int cut_before;
+    real response_end;
+    logic [31:0] underruns_before;
+    logic [31:0] underruns_after;
     watchdog_ns = 1.5e6;
     power_on(300.0);
     bring_up(4'b1111, 600000.0);
@@ -1431,6 +1437,43 @@ module punelo_tb;
       if (!next[p].delivered)
         fail($sformatf("port %0d: the 200-byte frame after the RMII reset did not arrive", p));
     end
+
+    // RMII reset through port 0 while cfg holds a line frame
+    // The request starts as far end 0 begins a codeword, and the frame is placed at the start of the
+    // codeword after it. Its first bytes then reach rx_buffer about 1.5 us after the write is executed,
+    // while cfg holds line frames for the response, and its first 40 bytes are stored before the pulse.
+    read_port(0, RMII_UNDERRUN, underruns_before);
+    frames_before[0] = macs[0].rx_frames;
+    cut_before = macs[0].rx_cut;
+    do
+      @(u_far0.cw_index);
+    while (u_far0.cw_index == CW_PER_SUPERFRAME - 1);
+    held_cw = u_far0.cw_index + 1;
+    held = far_frame(0, 200, -1);
+    held.start_cw = held_cw;
+    write(REG_SOFT_RESET, 32'h0000_0004);
+    response_end = macs[0].rx_last_fall;
+    expect_equal("port 0 codeword that carries the start of the held frame", held.delimiter_cw, held_cw);
+
+    // The read waits 3 us so that its request starts after the RMII side has left the reset, because
+    // tx_rmii ignores a request that begins inside it. Far end 0 stays silent until the read is
+    // answered, since a response held behind a line frame that never ends would go out with the next.
+    wait_ns(3000.0);
+    read_check(REG_CHIP_ID, CHIP_ID_VALUE);
+    next[0] = far_frame(0, 200, -1);
+    drain(4'b0001, 100000.0);
+    check_count++;
+    if (!held.delivered)
+      fail("port 0: the frame held through the RMII reset did not arrive");
+    check_count++;
+    if (!next[0].delivered)
+      fail("port 0: the frame after the held frame did not arrive");
+    expect_equal("port 0 frames toward the MAC from the held frame on", macs[0].rx_frames - frames_before[0], 2);
+    expect_equal("port 0 frames cut toward the MAC", macs[0].rx_cut - cut_before, 0);
+    read_port(0, RMII_UNDERRUN, underruns_after);
+    expect_equal("port 0 RMII_UNDERRUN across the RMII reset", underruns_after - underruns_before, 0);
+    note($sformatf("port 0: held frame on the line %0.3f us before the response to the RMII reset ended",
+                   (response_end - held.delimiter_time) / 1000.0));
 
     // port reset of port 1 with a 1500-byte frame open each way
     void'(far_frame(1, 1500, -1));
