@@ -947,6 +947,18 @@ gives that reason. Changes since the freeze:
   the start of a new superframe. A far end that restarted its superframe
   after a relink had its sync codeword parsed as data, which cut a frame
   toward the MAC (review table, D5).
+- Soft resets and the link-down sequence enter the front-end and RMII
+  domains at their own clock edges, and the pad flops of ``fe_tx_ddr`` and
+  ``rx_rmii`` take them as a synchronous clear, with ``rst_n`` alone as their
+  asynchronous reset. Before, the pads changed at ``clk_core`` edges between
+  their own edges and a DAC code could be torn. The RMII root gates of ports
+  1 to 3 and ``rx_rmii``'s link-down synchronizer are cleared by ``rst_n``
+  alone, so the clear is clocked in (review table, G1 and G4).
+- ``rx_buffer`` drops the rest of a frame toward the MAC that an RMII reset
+  cut on ports 1 to 3, whose tail reached the MAC as a frame of its own.
+- The equalizer skips the tap update on an error within one LSB. With 8
+  taps on a clean line the taps stepped together through runs of equal
+  symbols and decisions failed.
 
 The bench passed 9 of its 12 runs on the frozen RTL. The three runs with a
 far-end clock offset fail for the receiver limitation described above and
