@@ -15,15 +15,15 @@ reason = "pin reset, asserted asynchronously and released through the two-flop s
 # SOFT RESETS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clk_rst.hold_port_fe"]
+from = ["u_core.u_clk_rst.g_port[*].u_sync_fe.hold_request"]
 modes = ["func"]
-reason = "registered soft and link-down reset of a port, a level taken into its front-end clock by the two stages of the port's fe synchronizer, so the domain enters and leaves it at its own edges"
+reason = "registered soft and link-down reset of a port (hold_port_fe), a level taken into its front-end clock by the two stages of the port's fe synchronizer, so the domain enters and leaves it at its own edges"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clk_rst.hold_port_rmii", "u_core.u_cfg.rmii_in_reset"]
+from = ["u_core.u_clk_rst.g_port[*].u_sync_rmii.hold_request", "u_core.u_cfg.rmii_in_reset"]
 modes = ["func"]
-reason = "registered rmii and port resets, a level taken into rmii_clk by the two stages of each port's rmii synchronizer. Port 0's flop is merged with hold_rmii, which cfg reads as rmii_in_reset"
+reason = "registered rmii and port resets (hold_port_rmii, merged for port 0 with the flop that cfg reads as rmii_in_reset), a level taken into rmii_clk by the two stages of each port's rmii synchronizer"
 
 # SAMPLE FIFO
 [[crossing]]
