@@ -137,13 +137,25 @@ $(BUILD)/5_3_clock_skew.odb: $(BUILD)/5_3_clock_skew.hash
 		> $(BUILD)/5_3_clock_skew.log 2>&1 || { tail -20 $(BUILD)/5_3_clock_skew.log; exit 1; })
 	@cat $(BUILD)/5_3_clock_skew.rpt
 
+# SETUP ECO ON THE ROUTED WIRES
+# Takes out the rebuffer cells on paths that still miss setup, repairs setup and hold in func and routes
+# the changes; a database without a setup miss passes unchanged.
+$(BUILD)/5_3_setup_eco.hash: $(BUILD)/5_3_clock_skew.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_3_clock_skew.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/rc.tcl \
+		flow/setup_eco.tcl constraints/func.sdc constraints/board.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/5_3_setup_eco.odb: $(BUILD)/5_3_setup_eco.hash
+	$(call timed,setup_eco,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_3_clock_skew.odb $(OPENROAD) flow/setup_eco.tcl \
+		> $(BUILD)/5_3_setup_eco.log 2>&1 || { tail -20 $(BUILD)/5_3_setup_eco.log; exit 1; })
+	@cat $(BUILD)/5_3_setup_eco.rpt
+
 # HOLD IN EVERY MODE AND SLEW ON THE ROUTED WIRES
-$(BUILD)/5_4_test_modes.hash: $(BUILD)/5_3_clock_skew.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_3_clock_skew.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/test_modes.tcl \
+$(BUILD)/5_4_test_modes.hash: $(BUILD)/5_3_setup_eco.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_3_setup_eco.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/test_modes.tcl \
 		$(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/5_4_test_modes.odb: $(BUILD)/5_4_test_modes.hash
-	$(call timed,test_modes,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_3_clock_skew.odb $(OPENROAD) flow/test_modes.tcl \
+	$(call timed,test_modes,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_3_setup_eco.odb $(OPENROAD) flow/test_modes.tcl \
 		> $(BUILD)/5_4_test_modes.log 2>&1 || { tail -20 $(BUILD)/5_4_test_modes.log; exit 1; })
 	@cat $(BUILD)/5_4_test_modes.rpt
 
