@@ -251,3 +251,21 @@ did not reach.
      - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3), and with the kit's extra rules (3 of 3)
      - 73,585 logic cells; utilization 59.9% final; ``clk_core`` spread 0.798 ns (pass)
      - r20_record.rst
+   * - r21
+     - pads at their own clock edges, cut-frame drop, quiet-error adaptation, handshake bounds; whole flow from an empty build in a clean clone, three starts (floorplan one step too large, then stopped in placement for the RMII gate fault, then after the first post-route round for review findings G1 and G4)
+     - -1.315 at global route after repair; routed -0.262, 0 after the first post-route round
+     - -17.741 at global route
+     - +0.001 at global route
+     - 0 at global route
+     - -
+     - 74,134 logic cells; floorplan core 2,086.56 um at 0.531 after the rounding change (2,116.80 um at 0.515 before it)
+     - r22_record.rst
+   * - r22
+     - as r21 with the review's port 0 and link-down synchronizer fixes; whole flow from an empty build in a clean clone of commit 720b4dc (GDS after 1 h 52 min); sign-off stopped after drc: slack fails (73 of 75) and crossings (35 of 38, entries naming the hold flops)
+     - -0.251 after the post-route rounds (round 1 kept; round 2 -0.364), 10 endpoints (port 3 equalizer products behind 14 rebuffer ``buf_1`` in series, two ``cfg`` response bits)
+     - -0.8 (round 2, before repair)
+     - met after the test-mode stage
+     - 0 at global route
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
+     - 73,951 logic cells; ``clk_core`` spread 0.777 ns after the clock spread stage
+     - r22_record.rst
