@@ -26,7 +26,7 @@ grep -E "^(synchronizers|unknown|window)" $work/reset_xcheck.log
 # VERDICT
 summary=$(grep "^window" $work/reset_xcheck.log)
 [ -n "$summary" ] || fail "no summary in $work/reset_xcheck.log"
-grep -q "^synchronizers released 1\{21\}$" $work/reset_xcheck.log || fail "a reset synchronizer has not released; $summary"
+grep -q "^synchronizers released 1\{24\}$" $work/reset_xcheck.log || fail "a reset synchronizer has not released; $summary"
 counts=($(echo "$summary" | grep -o "[0-9]\+" | tail -5))
 [ ${#counts[@]} -eq 5 ] || fail "cannot parse '$summary'"
 read -r unknown crs_dv_high tdo_high fe_e_edges fe_n_edges <<< "${counts[*]}"
