@@ -7,13 +7,13 @@ give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
 
 The chip is **not signed off** (see Open items). Every figure below names the
-run that made it. The database of record is run r20b (``runs/r20_record.rst``).
-Its stages through the clock spread stage are those of r20, built from a clean
-checkout and an empty build folder, with fanout trees from the x2 buffer,
-``buf_4`` clock leaves and lockup latches only between clock domains; r20b
-runs the last stage (hold in the four modes, the last slew and capacitance
+run that made it. The database of record is run r22b (``runs/r22_record.rst``).
+Its stages through the clock spread stage are those of r22, built from a clean
+checkout and an empty build folder at commit 720b4dc; r22b runs the setup ECO
+stage (rebuffer chains on failing paths taken out, repair, changed nets
+routed), the last stage (hold in the four modes, the last slew and capacitance
 fixes), the final database and the GDS again. The views, pinout, scan
-description, pin timing, power, IR and clock tables come from r20b. Every
+description, pin timing, power, IR and clock tables come from r22b. Every
 generated table
 here names its command in its first line, and ``make handoff-docs`` rebuilds
 them all from one run.
@@ -42,7 +42,7 @@ Die and pad ring
      - 300 um square at the core's north-east corner (see below)
 
 The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
-bond-pad positions from the GDS of run r20b. The 49 um bond pads of
+bond-pad positions from the GDS of run r22b. The 49 um bond pads of
 ``flow/gds.py`` meet the kit's recommended pad rules (opening 25.7 um from the
 seal ring against 25, exit metal 7.5 um against 7.0), and the sign-off drc
 finds no marker on the GDS of r12b, which has the same pad ring.
@@ -50,7 +50,7 @@ finds no marker on the GDS of r12b, which has the same pad ring.
 Pinout
 ------
 
-The pinout of run r20b is in ``pinout.rst`` and, for tools, in
+The pinout of run r22b is in ``pinout.rst`` and, for tools, in
 ``pinout.csv``. Both are written by ``make pinout`` from the final DEF and GDS
 and give, for each of the 76 pads, the pad cell, edge, order along the edge,
 the centres of the pad cell and of its bond pad, the direction and the function
@@ -118,8 +118,8 @@ those reports.
 .. include:: power.inc
 
 The specification limits ``idle`` to 15% and ``one_port`` to 38% of
-``full_load``. Run r20b meets both, at 10.1% and 31.6% (r19: 9.9% and
-31.9%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
+``full_load``. Run r22b meets both, at 10.0% and 31.8% (r20b: 10.1% and
+31.6%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
 and its clock network carried 14.87 of its 21.10 mW in ``idle``. SRAM power rests on
 the kit's behavioral model and Liberty power and is an estimate. Pad power is
 that of the kit's pad models driving 10 pF.
@@ -148,7 +148,7 @@ and each can be rerun with the script above:
 Each port's ``clk_core`` logic, buffers, front-end logic and RMII side have
 a clock gate at the root of their own tree, enabled from a register beside
 it, and synthesis infers finer gates below them (``plan.rst``, Power).
-96.68% of flops are behind a gate on r20b (``tests/power/gated_share.sh``).
+96.65% of flops are behind a gate on r22b (``tests/power/gated_share.sh``).
 
 Clocks
 ------
@@ -201,7 +201,7 @@ flop directly, and while ``test_mode`` is low the TAP is held in reset.
 The soft resets written through the configuration frames are pulses of 64
 ``clk_core`` cycles (``plan.rst``, Resets). They need nothing at the pins.
 
-The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r20b final
+The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r22b final
 netlist holds ``rst_n`` low for 500 ns with every clock running, releases it,
 and sees all 24 synchronizers released and every output pin at a known level
 for the next 10 us.
@@ -246,14 +246,14 @@ The eight chains use ``rmii{p}_txd[i]`` as ``scan_in[2p+i]`` and
 each chain's pads, length in shift cycles and end cells, is in ``scan.rst``,
 written by ``make scan-description`` from the final netlist and the flow's
 chain report. The full cell order of every chain is written beside the
-hand-off views (``scan_chains.txt``). In run r20b the chains hold 16,727 scan
+hand-off views (``scan_chains.txt``). In run r22b the chains hold 16,759 scan
 flops and 48 lockup latches, one where a chain steps between clock domains,
-and a load takes 2,091 shift cycles. Steps between the gated branches of one
+and a load takes 2,095 shift cycles. Steps between the gated branches of one
 domain have no latch: the shift mode's hold repair closes them, and sign-off
 times them in shift mode at every corner. The TAP
 registers are not on the chains.
 
-The gate-level shift (``tests/gate/scan_shift.sh``) on the r20b final netlist
+The gate-level shift (``tests/gate/scan_shift.sh``) on the r22b final netlist
 passes every chain. Capture and ATPG patterns have not been simulated.
 
 In shift and capture the front-end transmit pads show their rising-edge DDR
@@ -296,7 +296,7 @@ SRAM 2p is port p's receive buffer and 2p+1 its transmit buffer. March C-
 takes 5,120 ``clk_core`` cycles for each of its two backgrounds, 85.3 us in
 all at 120 MHz. A fail bit stays set until the next start.
 
-The gate-level BIST simulation (``tests/gate/bist.sh``) on the r20b final
+The gate-level BIST simulation (``tests/gate/bist.sh``) on the r22b final
 netlist printed::
 
    idcode 10001001 bypass 4a ir_capture 0001
@@ -343,9 +343,9 @@ insertion is inside them.
 
 .. include:: port_timing.inc
 
-In r20b the transmit pads meet the front end's window at every corner, with
+In r22b the transmit pads meet the front end's window at every corner, with
 seven delay cells behind each transmit mux (output hold +0.031 ns at fast,
-output setup +0.666 ns at slow). The input hold figures include the delay
+output setup +0.602 ns at slow). The input hold figures include the delay
 cells that the flow puts behind each receive and RMII input pad.
 
 Keep-out
@@ -404,13 +404,13 @@ Things to know when reading them:
   for each corner, so its slow figures are a little longer.
 - Each Liberty model is written in a session with only its corner loaded. The
   models leave out the 5% derates and the board driver at the clock pins, so
-  they read short of the sign-off (in r20b by 0.12 to 0.64 ns at slow, 0.06 to
-  0.27 ns at typ and 0.02 to 0.19 ns at fast). Chip timing must apply its own
+  they read short of the sign-off (in r22b by 0.11 to 0.61 ns at slow, 0.06 to
+  0.26 ns at typ and 0.02 to 0.17 ns at fast). Chip timing must apply its own
   derates to them.
 - The clock-to-output arcs of the forwarded clocks start at the front-end
   clock inputs.
 
-What the checks compare is in ``runs/r11_handoff.rst``. On the r20b views
+What the checks compare is in ``runs/r11_handoff.rst``. On the r22b views
 (``make handoff``) the LEF, the three Liberty models, the netlist and the
 constraints of the four modes pass them.
 
@@ -426,24 +426,28 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - figure
      - run
    * - receiver at clock offsets (``plan.rst``, Known limitation)
-     - four testbench runs fail on the RTL (``sync_offsets``, ``line_errors``, ``timestamps``, ``resets``), and the receiver runs on both netlists
-     - r20b (RTL and both netlists)
+     - four testbench runs fail on the RTL (``sync_offsets``, ``line_errors``, ``timestamps``, ``resets``), and the same runs on both netlists
+     - r22b (RTL and both netlists)
+   * - timing loop lock point against the far-end phase
+     - receive timestamps up to 7 ns early at a far-end phase of 0.85 sample (first part of ``timestamps``)
+     - RTL of r22b
    * - utilization of the final database
-     - 0.599 against 0.53 +- 0.05 (r19 0.621)
-     - r20b
+     - 0.597 against 0.53 +- 0.05 (r20b 0.599)
+     - r22b
    * - coverage and mutants
      - no figure for the full configuration while the receiver runs fail
-     - r20b
+     - r22b
 
-r20b's whole sign-off run ends in SIGNOFF OPEN: every check passes but
+r22b's whole sign-off run ends in SIGNOFF OPEN: every check passes but
 bench, coverage, mutants and gatesim, which fail only on their rows in
-``signoff/pending`` (the receiver at clock offsets). Setup and hold pass in
-every mode at every corner, and so do the transmit window, the outputs in the
-test modes, port skew, clock-pin slew, electrical limits, antennas, routing,
-parasitics, the power grid, power, static IR drop, drc and LVS. The run's drc
-applies the kit's main rules and density and leaves the extra rules out, as
-a release does above 10,000 cells (``signoff/drc_release.toml``). The extra
-rules passed on r20b's GDS in a drc of their own (``make drc-extra``, 3 of 3
-items, 863 rules, 84 minutes), as on r19's and r17's. The lock compare ran in the project's own
+``signoff/pending`` (the receiver at clock offsets and the lock point). Setup
+and hold pass in every mode at every corner, and so do crossings, the
+transmit window, the outputs in the test modes, port skew, clock-pin slew,
+electrical limits, antennas, routing, parasitics, the power grid, power,
+static IR drop, drc and LVS. The run's drc applies the kit's main rules and
+density and leaves the extra rules out, as a release does above 10,000 cells
+(``signoff/drc_release.toml``). The extra rules were not run on r22b's GDS;
+they passed on r20b's, r19's and r17's (``make drc-extra``). The lock compare
+ran in the project's own
 checkout (``signoff lock`` and ``--only lock``, 2 of 2 items), since the
 clone of the run had no copy of the locked limits beside it.

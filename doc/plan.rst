@@ -824,7 +824,7 @@ stages of ``u_sync_energy`` under energy detect, and port 0's
      - 37
    * - reset synchronizers and soft-reset holds
      - all
-     - 55
+     - 61
    * - energy detect and its synchronizers, four ports
      - front-end
      - 76
@@ -839,7 +839,7 @@ stages of ``u_sync_energy`` under energy detect, and port 0's
      - 76
    * - total
      -
-     - 1,746
+     - 1,752
 
 The burst path of a port is its ``tx_wake_burst`` (32 flops) and the six
 DDR launch flops. Its symbol counter runs on every front-end cycle, and it

@@ -269,3 +269,12 @@ did not reach.
      - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3)
      - 73,951 logic cells; ``clk_core`` spread 0.777 ns after the clock spread stage
      - r22_record.rst
+   * - r22b
+     - run of record: r22's stages through the clock spread stage, then the setup ECO stage (89 rebuffer cells on failing paths out, repair, 42 nets routed again), test modes, final database and GDS at commit ffdb38c; ``make signoff --record`` from a clean clone; SIGNOFF OPEN (bench, coverage, mutants, gatesim on their rows); ``make signoff`` exits non-zero, as for every verdict but PASS
+     - sign-off +0.164 (func and mbist), +11.956 (shift and capture)
+     - 0 (every mode, slow)
+     - met in every mode at every corner (+0.031 at fast, a transmit pin; +0.073 on the registers)
+     - 0 at global route (r22's stages)
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3); the extra rules not run
+     - 73,951 logic cells; utilization 59.7% final; ``clk_core`` spread 0.778 ns (pass)
+     - r22_record.rst

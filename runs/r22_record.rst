@@ -98,6 +98,82 @@ BUILD=build/punelo-r22b SIGNOFF_FLAGS=--record`` in a clean clone:
     setup eco routed: 0 violations, 0 antenna nets
     routed       setup slow  -0.011 ns    1 endpoints  hold fast   0.000 ns    0 endpoints
 
+Sign-off of r22b
+----------------
+
+The whole sign-off run of r22b (``make signoff`` in the clean clone, with
+the project's checks beside it) ends in SIGNOFF OPEN:
+
+.. code-block:: text
+
+    PASS  slack        75 of 75 items passed, 494 s
+    PASS  crossings    38 of 38 items passed, 496 s
+    PASS  drc          3 of 3 items passed, 1949 s
+    PASS  ir           2 of 2 items passed, 2913 s
+    PASS  lvs          23 of 23 items passed, 3258 s
+    PASS  rtl          7 of 7 items passed, 3449 s
+    OPEN  gatesim      16 of 24 items passed, 3726 s
+    SIGNOFF OPEN punelo (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r20b
+     - r22 (flow, before the ECO)
+     - r22b
+   * - setup, func and mbist, slow (ns)
+     - +0.223
+     - -0.251 (10 endpoints)
+     - +0.164
+   * - setup, shift and capture, slow (ns)
+     - +11.703
+     - -
+     - +11.956
+   * - hold at fast, transmit pin / registers (ns)
+     - +0.031 / +0.014
+     - -
+     - +0.031 / +0.073
+   * - transmit output setup at slow (ns)
+     - +0.666
+     - -
+     - +0.602
+   * - port skew fe_e, fe_n, rmii at slow (ns)
+     - 0.329, 0.195, 0.350
+     - -
+     - 0.397, 0.199, 0.412
+   * - ``clk_core`` spread (ns, project check)
+     - 0.798
+     - 0.777
+     - 0.778
+   * - IR drop VDD, VSS at full load
+     - 0.384%, 0.322%
+     - -
+     - 0.375%, 0.302% (135.7 mW)
+   * - logic cells, final utilization
+     - 73,585, 0.599
+     - 73,951
+     - 73,951, 0.597
+
+Handshake-qualified crossings into ``clk_core`` (``scripts/crossing_slack.tcl``
+on the final database with the run's slow SPEF):
+
+.. code-block:: text
+
+    transmit stamp       bound  15.833 ns  slack  14.474 ns  128 start cells
+    sample FIFO words    bound  24.167 ns  slack  19.017 ns  288 start cells
+    resync index         bound  24.167 ns  slack  23.055 ns  128 start cells
+
+The project's checks beside the run: scan shift (8 chains of 2,094 or 2,095
+flops), BIST, gated share (96.65%) pass; the power ratio passes (idle 10.0%, one_port 31.8% of full load, 83.52 mW of standard cells at full load); the idle activity check stopped on its set file, which still counted 55 reset-synchronizer flops for 61, and passes with the count fixed (756 of 16,835 flops toggle, all in the always-on set of 1,752); final utilization
+fails (0.597, own bar 0.58); the clock check passes (``clk_core`` 0.778 ns).
+The reset X check failed in the run although all 24 synchronizers had
+released: the script still expected 21. With the count fixed (commit
+0955cf2) it passes on r22b's netlist. ``make signoff`` therefore ended with
+a non-zero status, as it must for any verdict but SIGNOFF PASS. The hand-off
+views pass every hand-off check (LEF, Liberty at three corners, 0.11 to 0.61
+ns short of the sign-off at slow, netlist, four SDCs).
+
 Tests before and after
 ----------------------
 
@@ -135,3 +211,15 @@ reads the slack of each bounded group on the final database with the
 sign-off run's slow SPEF, and fails when a group has no path (seen with a
 pattern that matches nothing) or a negative slack. The make targets were
 seen to fail on run r22b (below).
+
+Not run or not checked
+----------------------
+
+- The kit's extra DRC rules were not run on r22b's GDS (``make drc-extra``
+  takes about 90 minutes); they passed on r20b's.
+- r22's own sign-off run was stopped after its drc; r22b's covers the same
+  database with the ECO's eight cells and 42 rerouted nets.
+- The setup ECO stage ran once, on r22's database; its routed estimate was
+  -0.011 ns on one endpoint, which the sign-off's extraction reads as met.
+- The review's finding G2 (soft resets with a stopped clock) has no RTL
+  change and no bench test; G4 was worked through by hand only.

@@ -10,56 +10,53 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r20b_final.png" width="480" alt="Routed chip, run r20b (run of record)">
+<img src="runs/r22b_final.png" width="480" alt="Routed chip, run r22b (run of record)">
 
-The design is **not signed off**. The run of record is r20b
-(`runs/r20_record.rst`): a clean clone of commit 577adb5 ran `make signoff
-SIGNOFF_FLAGS=--record` on a copy of run r20's build folder. r20 was built
-from an empty build folder in a clean clone (synthesis through placement at
-commit 38f0e30, the clock trees and every later stage at 59f98eb, whose
-changes leave the earlier stages' input hashes alone); r20b ran the last
-stage (hold in the four modes and the last slew and capacitance fixes), the
-final database and the GDS again. The whole sign-off run ends in
-**SIGNOFF OPEN**: 24 checks pass, setup and hold in every mode at every
-corner, drc, lvs, power and IR among them, and bench, coverage, mutants and
-gatesim fail only on their rows in `signoff/pending`, all through receiver
-limitation C1. The run's drc applies the kit's main rules and density and
-leaves its extra rules out, as a release does above 10,000 cells
-(`signoff/drc_release.toml`); `make drc-extra` runs them on the same GDS.
-The lock compare passes in the project's checkout (`signoff lock`); in the
-run's clone it was not applicable, for want of the locked limits beside the
-clone. The project's power, scan, reset, BIST, gated-share, idle-activity
-and clock checks pass on r20b, and its final utilization check fails (0.599
-against 0.58; r19 0.621). The kit's extra DRC rules pass on r20b's GDS
-(`make drc-extra`). Release 1.1 (tag `v1.1`) is r20b's state; release 1.0
-(tag `v1.0`) is r17's.
+The design is **not signed off**. The run of record is r22b
+(`runs/r22_record.rst`): run r22 built the chip from an empty build folder
+in a clean clone of commit 720b4dc, and r22b, a clean clone of commit
+ffdb38c, ran `make signoff SIGNOFF_FLAGS=--record` on a copy of r22's build
+folder, which reran the new setup ECO stage and every stage after it (test
+modes, final database, GDS) and then the whole sign-off run. The RTL of
+r22b is that of commit 720b4dc; later commits change the bench, the
+documents, the flow's ECO stage and the project's reset check only. The
+whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
+every corner, crossings, drc, lvs, power and IR pass, and bench, coverage,
+mutants and gatesim fail only on their rows in `signoff/pending`, through
+receiver limitation C1 and the timing loop's lock point. The run's drc
+applies the kit's main rules and density and leaves its extra rules out, as
+a release does above 10,000 cells (`signoff/drc_release.toml`); `make
+drc-extra` runs them on the same GDS and was not run on r22b. The lock
+compare passes in the project's checkout (`signoff lock`). Release 1.1 (tag
+`v1.1`) is r20b's state.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
 | timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load` on the RTL, commit of this README |
 | cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` on the RTL, commit of this README |
-| bench runs passing on the RTL | all | 8 of 13 (`sync_offsets`, `line_errors`, `timestamps` and `resets` fail through receiver limitation C1, and `timestamp_phases` because the receive timing is off at far-end phases of 0.12 to 0.95 sample) | `signoff run signoff/punelo.toml --only bench`, commit of this README |
-| line and branch coverage | at least 90% | 95.94% of lines, 95.05% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI) |
+| bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors` and `resets` fail through receiver limitation C1, `timestamps` through C1 and the timing loop's lock point at far-end phases of 0.12 to 0.95 sample) | `signoff run signoff/punelo.toml --only bench`, commit of this README |
+| line and branch coverage | at least 90% | 97.66% of lines, 96.47% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI, commit 76a5eb7) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
-| cells | about 32,000 planned | 73,585 logic cells (r14: 73,656) | synthesis of r17, r19 and r20 (commit e8df364 and later; the RTL is unchanged) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.0% utilization); 29 um2 of cells below the step to the next core size | floorplan of r17, r19 and r20 |
-| clock-gated flops | at least 90% | 96.68% of 16,803 flops | `tests/power/gated_share.sh` on the final netlist of r20b |
-| idle and one-port power over full load | at most 15% and 38% | 10.1% and 31.6% (idle 8.65 mW, one_port 27.13 mW, full_load 85.86 mW; r19: 9.9% and 31.9%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r20b, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,746 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r20b |
-| setup, every mode, slow corner | no negative slack | r20b: func +0.223 ns, mbist +0.223 ns, shift and capture +11.703 ns (r19: +0.300, +0.235, +11.619; r14: -0.671 ns in func and mbist, -2.120 ns at the transmit pins in shift and capture) | whole sign-off run of r20b |
-| hold, every mode, fast corner | no negative slack | r20b: func +0.031 ns (a transmit pin), every mode +0.014 ns on the registers at fast (a scan data pin; r19: +0.033 and +0.045 ns); met at every corner | whole sign-off run of r20b |
-| transmit pad window (output setup and hold) | no negative slack | r20b: hold +0.031 ns at fast, setup +0.666 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r20b (`doc/port_timing.inc`) |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r20b: fe_e 0.329 ns, fe_n 0.195 ns, rmii 0.350 ns at slow (r19: 0.247, 0.189, 0.386; r14: 0.763, 0.806, 0.408) | whole sign-off run of r20b |
-| clock-pin slew | 150 ps at typical | r20b: 130 ps (r19: 130 ps) | whole sign-off run of r20b |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r20b: 0.798 ns at slow on extracted wires (r19: 0.809 ns; r17: 0.998 ns; the check's figures before r19 were read on bare pins) | `scripts/check_clocks.tcl` on r20b |
-| antennas | clean | r20b: 0 nets | whole sign-off run of r20b |
-| slew, capacitance and fanout | within Liberty's limits | r20b: 0, 0 and 0 pins (r20: 0, 1 and 0; r15: 3, 0 and 0; r14: 14, 1 and 20) | whole sign-off run of r20b |
-| detailed routing violations | none | r20b: 0; sign-off routing 6 of 6 | whole sign-off run of r20b |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.384%, VSS 0.322% at full-load power (137.8 mW), 0.48% and 0.40% at 1.25 times | whole sign-off run of r20b (`doc/ir_drop.inc`) |
-| LVS | clean | r20b: pass (23 of 23 items); r19, r18, r17, r16, r15, r15b, r14, r12b and r09: pass | whole sign-off run of r20b |
-| DRC | clean | r20b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); r20b, r19 and r17: pass with the kit's extra rules (3 of 3 items, 863 rules); r15b, r14 and r12b: pass with the extra rules | whole sign-off run of r20b; `make drc-extra` on r20b (84 min), r19 (96 min) and r17 (99 min) |
-| gate-level bench runs | all | r20b: 16 of 24 (the four receiver runs fail on both netlists) | whole sign-off run of r20b |
-| gate-level scan, reset and BIST | pass | r20b: scan shift through 8 chains of 2,090 or 2,091 flops and 48 lockup latches, reset X check, and BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r20b |
+| cells | about 32,000 planned | 73,951 logic cells (r20: 73,585) | synthesis of r22 (commit 720b4dc) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.1% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r22 |
+| clock-gated flops | at least 90% | 96.65% of 16,835 flops | `tests/power/gated_share.sh` on the final netlist of r22b |
+| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 8.39 mW, one_port 26.57 mW, full_load 83.52 mW; r20b: 10.1% and 31.6%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r22b, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,752 of the set toggle, none outside it (with the set file counting the three new reset synchronizers; the run's own check stopped on the old count of 55) | `tests/power/idle_activity.sh` on the final netlist of r22b |
+| setup, every mode, slow corner | no negative slack | r22b: func +0.164 ns, mbist +0.164 ns, shift and capture +11.956 ns (r22 before the setup ECO: -0.251 ns in func and mbist; r20b: +0.223, +0.223, +11.703) | whole sign-off run of r22b |
+| hold, every mode, fast corner | no negative slack | r22b: func +0.031 ns (a transmit pin), every mode +0.073 ns on the registers at fast (r20b: +0.031 and +0.014 ns); met at every corner | whole sign-off run of r22b |
+| transmit pad window (output setup and hold) | no negative slack | r22b: hold +0.031 ns at fast, setup +0.602 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r22b (`doc/port_timing.inc`) |
+| handshake-qualified crossings into `clk_core` | within their bounds | r22b at slow: transmit stamp +14.474 ns of 15.833, sample FIFO words +19.017 ns and resync index +23.055 ns of 24.167 | `scripts/crossing_slack.tcl` on r22b's final database with its sign-off SPEF |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r22b: fe_e 0.397 ns, fe_n 0.199 ns, rmii 0.412 ns at slow (r20b: 0.329, 0.195, 0.350) | whole sign-off run of r22b |
+| clock-pin slew | 150 ps at typical | r22b: 130 ps (r20b: 130 ps) | whole sign-off run of r22b |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r22b: 0.778 ns at slow on extracted wires (r20b: 0.798 ns) | `scripts/check_clocks.tcl` on r22b |
+| antennas | clean | r22b: 0 nets | whole sign-off run of r22b |
+| slew, capacitance and fanout | within Liberty's limits | r22b: 0, 0 and 0 pins (electrical 37 of 37) | whole sign-off run of r22b |
+| detailed routing violations | none | r22b: 0; sign-off routing 6 of 6 | whole sign-off run of r22b |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.375%, VSS 0.302% at full-load power (135.7 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r22b (`doc/ir_drop.inc`) |
+| LVS | clean | r22b: pass (23 of 23 items); r20b, r19 and earlier runs of record: pass | whole sign-off run of r22b |
+| DRC | clean | r22b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); r22: pass; the kit's extra rules were not run on r22b (r20b, r19 and r17: pass) | whole sign-off run of r22b |
+| gate-level bench runs | all | r22b: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r22b |
+| gate-level scan, reset and BIST | pass | r22b: scan shift through 8 chains of 2,094 or 2,095 flops, BIST clean and with SRAM 5 stuck pass; reset X check: 24 of 24 synchronizers released and no unknown control output, which the run's own check failed for counting 21 (script fixed in commit 0955cf2 and run again on r22b's netlist) | `tests/gate/*.sh` on the final netlist of r22b |
 
 Open items, each with its best figure and cause:
 
@@ -74,24 +71,31 @@ Open items, each with its best figure and cause:
   that follows the far end, which is a change to the specification of the
   front-end interface. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
-- **Final utilization** 59.9% on r20b (r19: 62.1%) against 53% +- 5%
-  (`check_floorplan.tcl`); the floorplan itself is at 53.0%. Three changes
-  at the causes of the growth took 95,000 um2 out (`runs/r20_record.rst`):
-  fanout trees from the x2 buffer, `buf_4` on register-only clock leaves of
-  at most 200 um, and lockup latches only between clock domains. The bar
-  needs about 81,000 um2 more; what is left is mostly the trees that the
-  Liberty fanout limit of 8 calls for (`scan_en`, resets, selects) and hold
-  cells.
-- **Bench runtime** 47 s for the twelve runs (sign-off run of r20b) against
-  an aim of 40 s: 28 s of it are the four runs of limitation C1, which run on
-  to their watchdog after the first error.
-- **Outline margin.** The cells at the floorplan lie 29 um2 below the step
-  at which the 53% core grows to the next size, past the outline goal. Any
-  further RTL change can move synthesis by thousands of um2.
+- **Timing loop lock point.** At 0 ppm the loop settles where the phase and
+  the equalizer taps share the work of forming 1 + D, which moves with the
+  far end's phase; near `mu` = 0.5 it has a second stable point. On a
+  raised-cosine pulse with the far end 0.85 sample after the samples, port 2
+  settles at `mu` 36 to 40 of 64 instead of about 54, and its receive
+  timestamps are 6 to 7 ns early against 0.4 ns (first part of bench
+  `test=timestamps`; model figures in `doc/plan/receive_dsp.rst`, Lock point).
+  The two detectors tried in the model lose margin on the channel
+  (`runs/r21_lock_point.rst`); the loop is unchanged.
+- **Final utilization** 59.7% on r22b (r20b: 59.9%) against 53% +- 5% (`check_floorplan.tcl`);
+  the floorplan itself is at 53.1%. What is left is mostly the trees that
+  the Liberty fanout limit of 8 calls for (`scan_en`, resets, selects) and
+  hold cells (`runs/r20_record.rst`).
+- **Bench runtime** 88 s for the twelve runs (CI on commit 76a5eb7, with a
+  layout run beside it) against an aim of 40 s; most of it is the four
+  failing runs, which run on to their watchdog after the first error, and the
+  pad monitors added to every run.
+- **Soft resets with a stopped clock.** A soft reset reaches a front-end or
+  RMII domain only at that domain's clock edges, so a domain whose clock is
+  stopped through a whole pulse is not reset (review table, G2); the plan
+  states it, and the bench does not test it.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
-power, IR and clock tables come from r20b, and every hand-off check passes on
-them (`runs/r20_record.rst`, `doc/integration.rst`).
+power, IR and clock tables come from r22b (`runs/r22_record.rst`,
+`doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -156,8 +160,9 @@ This runs, and ends with a line `N passed, N failed`:
     make place            # placement, scan chains, repair, timing reports, picture
     make cts              # clock trees, setup and hold repair, hold in the test modes
     make route            # global routing with repair, detailed routing with antenna rounds, post-route repair,
-                          # the clk_core spread on the extracted wires, then hold in all four modes and the
-                          # last slew and capacitance fixes
+                          # the clk_core spread on the extracted wires, the setup ECO (rebuffer chains on
+                          # failing paths out, repair, changed nets routed), then hold in all four modes and
+                          # the last slew and capacitance fixes
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run, and the project's checks beside it
     make drc-extra        # the kit's extra DRC rules on the same GDS (about 100 minutes)
@@ -165,6 +170,10 @@ This runs, and ends with a line `N passed, N failed`:
     make handoff-checks   # the views read back: LEF pins, Liberty arcs, netlist, constraints
     make FFE_TAPS=6 synth # another equalizer length, in build/punelo-taps6
 
+`make signoff`, `make project-checks` and `make drc-extra` run every check
+to its end and exit non-zero unless the verdict is SIGNOFF PASS (PASS or
+PARTIAL for the `--only drc` run of `drc-extra`) and every project check
+passes; on run r22b `make signoff` ended with SIGNOFF OPEN and failed.
 `make signoff` runs `signoff run signoff/punelo.toml` on the final database
 (with `SIGNOFF_FLAGS=--record` it also writes the run's figures to
 `runs/signoff.csv`, which the record check compares) and, beside it, the
