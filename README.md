@@ -19,7 +19,8 @@ ffdb38c, ran `make signoff SIGNOFF_FLAGS=--record` on a copy of r22's build
 folder, which reran the new setup ECO stage and every stage after it (test
 modes, final database, GDS) and then the whole sign-off run. The RTL of
 r22b is that of commit 720b4dc; later commits change the bench, the
-documents, the flow's ECO stage and the project's reset check only. The
+documents, the crossing entries, the flow's setup ECO stage and the counts in
+the project's reset and idle-activity checks only. The
 whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
 every corner, crossings, drc, lvs, power and IR pass, and bench, coverage,
 mutants and gatesim fail only on their rows in `signoff/pending`, through
@@ -192,7 +193,7 @@ Run `make drc-extra` after `make signoff`, not beside it: with both running
 on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
 simulators and power runs). On 15 cores the GDS takes about 2 h 15 min from an
-empty build (run r20), the whole sign-off run 64 to 75 minutes (r20b, r19),
+empty build (run r20; 1 h 52 min for r22), the whole sign-off run 62 to 75 minutes (r22b, r20b, r19),
 and `make drc-extra` about 100 minutes (r19, r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
