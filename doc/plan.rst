@@ -453,10 +453,16 @@ does not remove it either. With an ideal interpolator (a windowed sinc of
 found by a delay filter. A 6-tap or 8-tap Farrow interpolator was therefore
 not built. A filter fitted to the channel does better in the model but still
 fails in one band of ``mu``, and it would hold only for that channel.
-Clearing the limitation needs less content above 20 MHz ahead of the
-sampler, more than one sample per symbol, a front-end clock that follows the
-far end, or a fitted interpolator that the model shows to hold at every
-``mu``. This is open; the review table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
+A least-squares bound on every linear receiver shows that no setting of the
+timing loop can clear it. After the cubic, with the cursor on the newest
+tap, the best single receiver still leaves an error of 12.8 to 17.1 eighths
+of a level at some ``mu``, on the raised-cosine pulse and on the channel,
+with 6 and 8 taps. Clearing the limitation needs an equalizer with
+look-ahead and a timing loop that does not wait for it, an equalizer on the
+samples that takes up the sampling phase, less content above 20 MHz ahead
+of the sampler, more than one sample per symbol, a front-end clock that
+follows the far end, or a fitted interpolator that the model shows to hold
+at every ``mu``. Each changes the receiver's structure. This is open; the review table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
 
 Timing loop
 ~~~~~~~~~~~

@@ -348,6 +348,72 @@ def alias():
     print("sampled response at 18 MHz by timing / 16, LSB per level: " + " ".join("%.1f" % v for v in folded))
 
 
+def reach(pulse_name, taps, noise):
+    """Worst error of the best linear equalizer by sampling phase, interpolator phase and look-ahead."""
+    rng = np.random.default_rng(1)
+    count = 3000
+    mapper = dsp.Pam8Map()
+    levels = np.array([mapper.step(int(u)) for u in rng.integers(0, 8, count)])
+    pulse = pulse_for(pulse_name)
+    peak = np.argmax(pulse) / dsp_channel.PULSE_STEPS
+    interpolator = dsp.CubicInterpolator()
+
+    def taken_at(timing, m):
+        # samples start timing - m / 64 after a pulse peak, interpolated by m / 64 (m = None: no interpolator)
+        mu = 0 if m is None else m / MU_STEPS
+        start = (peak + timing - mu) % 1.0
+        samples = dsp_channel.Channel(pulse, noise, 0.0, start, 5).samples(levels, count - 80)
+        if m is None:
+            taken = np.array([2 * int(v) for v in samples[64:len(samples) - 64]], float)
+        else:
+            taken = np.array([interpolator([int(v) for v in samples[b - 1:b + 3]], m * 256 // MU_STEPS)
+                              for b in range(64, len(samples) - 64)], float)
+        # the cursor is the symbol whose peak lies nearest the equalizer's newest input
+        cursor = np.arange(64, len(taken) + 64) + int(np.floor(start + mu - peak + 0.5))
+        return taken, cursor
+
+    def worst(taken, cursor, lead):
+        # look-ahead L: the output decides the symbol L before the cursor and the one before it
+        n = np.arange(20, len(taken) - 20)
+        rows = np.stack([taken[n - k] for k in range(taps)], 1)
+        newer = cursor[n] - lead
+        target = 8.0 * (levels[newer] + levels[newer - 1])
+        weights = np.linalg.lstsq(rows, target, rcond=None)[0]
+        return np.abs(rows @ weights - target).max()
+
+    ahead = (0, 1, 2, 4)
+    print("%s pulse, %d taps, noise %.1f LSB: worst error of the best equalizer in 1/8 level (decision distance %d)" % (
+        pulse_name, taps, noise, DECISION))
+    print("direct samples t/16 sample after the pulse peak, look-ahead " + ", ".join("%d" % lead for lead in ahead))
+    for t in range(PHASES):
+        taken, cursor = taken_at(t / PHASES, None)
+        print("t %2d  " % t + "  ".join("%5.1f" % worst(taken, cursor, lead) for lead in ahead))
+    print("cubic interpolator by mu / 64, timing at the pulse peak, look-ahead " + ", ".join("%d" % lead for lead in ahead))
+    for m in range(0, MU_STEPS, 4):
+        taken, cursor = taken_at(0.0, m)
+        print("mu %2d  " % m + "  ".join("%5.1f" % worst(taken, cursor, lead) for lead in ahead))
+
+    # one receiver: a single timing and look-ahead for every mu
+    steps = range(0, MU_STEPS, 4)
+    table = {}
+    for t in range(PHASES):
+        inputs = [taken_at(t / PHASES, m) for m in steps]
+        for lead in range(-1, 5):
+            table[(t, lead)] = [worst(taken, cursor, lead) for taken, cursor in inputs]
+    for name, leads in (("look-ahead 0", [0]), ("look-ahead -1 to 4", range(-1, 5))):
+        t, lead = min(((t, lead) for t in range(PHASES) for lead in leads), key=lambda key: max(table[key]))
+        print("cubic interpolator, best common timing, %s: worst %.1f at timing %d/16 after the peak, look-ahead %d" % (
+            name, max(table[(t, lead)]), t, lead))
+        print("    by mu / 64: " + " ".join("%d:%.1f" % (m, e) for m, e in zip(steps, table[(t, lead)])))
+
+    # no offset: the loop may settle at any timing, and the samples fix mu
+    row = []
+    for phase in range(PHASES):
+        choices = [(table[(t, 0)][(t - phase) % PHASES], t) for t in range(PHASES)]
+        row.append("%d:%.1f" % (phase, min(choices)[0]))
+    print("no offset, best timing for samples p/16 after the peak, look-ahead 0: " + " ".join(row))
+
+
 def clean_levels(count, seed):
     """Random levels with runs of 4 to 23 equal symbols at -7 or +7 in about one place in twenty."""
     rng = np.random.default_rng(seed)
@@ -504,7 +570,7 @@ def lock_track(pulse_name, peak, taps, noise, symbols, every=256):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias", "clean", "lock", "track"])
+    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias", "clean", "lock", "track", "reach"])
     parser.add_argument("--ppm", type=float, default=0.0)
     parser.add_argument("--symbols", type=int, default=6000)
     parser.add_argument("--taps", type=int, default=6)
@@ -540,6 +606,8 @@ def main():
         lock_points(args.pulse, args.taps, args.noise, args.symbols)
     elif args.study == "track":
         lock_track(args.pulse, args.peak, args.taps, args.noise, args.symbols)
+    elif args.study == "reach":
+        reach(args.pulse, args.taps, args.noise)
     else:
         equalizer_bound(args.taps)
 

@@ -278,3 +278,12 @@ did not reach.
      - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3); the extra rules not run
      - 73,951 logic cells; utilization 59.7% final; ``clk_core`` spread 0.778 ns (pass)
      - r22_record.rst
+   * - r23
+     - model study only (``dsp_performance.py reach``): least-squares bound on every linear receiver after the cubic and on the samples, raised-cosine pulse and channel, 6 and 8 taps; no RTL, bench or layout run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r23_receiver_reach.rst

@@ -654,6 +654,59 @@ every timing (``dsp_performance.py bound``):
 One or two pre-cursor taps with the cubic left 0.18 and 0.11 level rms at
 ``mu`` = 96 and one timing.
 
+Reach of a linear receiver
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing loop only chooses the timing and, through its decisions, the
+taps. We therefore bounded every linear receiver by its least-squares
+equalizer, the best that any adaptation can reach, fitted over 2,900 random
+symbols (``dsp_performance.py reach --pulse P --taps N --noise Z``). The
+look-ahead is the decision delay in symbols, counted from the symbol whose
+peak lies nearest the equalizer's newest input. The present design has none,
+because each symbol of look-ahead adds 3 cycles to the loop. Worst error in
+1/8 level, over every ``mu`` for one receiver after the cubic at its best
+common timing, and over every sampling phase for the samples themselves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pulse, taps
+     - cubic, no look-ahead
+     - cubic, best look-ahead
+     - samples, no look-ahead
+     - samples, look-ahead up to 4
+   * - raised cosine, 6
+     - 12.8 (13.4)
+     - 8.0 (8.6)
+     - 15.7 (16.0)
+     - 7.4 (7.8)
+   * - raised cosine, 8
+     - 13.0 (13.3)
+     - 7.0 (7.1)
+     - 16.1 (16.3)
+     - 5.1 (6.0)
+   * - channel, 6
+     - 16.0 (17.1)
+     - 8.2 (9.3)
+     - 19.6 (20.3)
+     - 5.2 (7.1)
+   * - channel, 8
+     - 16.6 (17.0)
+     - 6.5 (7.5)
+     - 19.7 (20.4)
+     - 4.7 (6.4)
+
+Figures are without noise, and with 1.0 LSB of noise in parentheses. The
+best look-ahead after the cubic is 2 or 3 symbols. Without an offset the
+loop may settle at any timing, yet for samples taken 4/16 to 7/16 sample
+after the raised-cosine peak (4/16 to 6/16 on the channel) no timing brings
+the error without look-ahead below 8.7, even without noise. The loss therefore lies in the
+structure (a constant-delay equalizer with its cursor on the newest tap,
+after an interpolator, at one sample per symbol) and not in the loop's
+settings. An equalizer with look-ahead on the samples themselves stays
+below the decision distance at every phase, which is what a receiver that
+clears C1 would have to approach (run record ``runs/r23_receiver_reach.rst``).
+
 Lock point
 ~~~~~~~~~~
 

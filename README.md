@@ -67,10 +67,16 @@ Open items, each with its best figure and cause:
   windowed sinc of 64 or 256 samples) and an interpolator fitted to the
   channel fail the same way, because the channel's content above 20 MHz
   folds at one sample per symbol (`doc/plan/receive_dsp.rst`,
-  `runs/r11_receiver.rst`). Clearing it needs less content above 20 MHz
-  ahead of the sampler, more than one sample per symbol, or a front-end clock
-  that follows the far end, which is a change to the specification of the
-  front-end interface. Four bench runs, coverage of the full configuration,
+  `runs/r11_receiver.rst`). A least-squares bound on every linear receiver
+  (`runs/r23_receiver_reach.rst`) shows that no setting of the timing loop
+  can clear it: after the cubic, with the cursor on the newest tap, the best
+  single receiver leaves an error of 12.8 to 17.1 eighths of a level (8 is
+  the decision distance) at some `mu`, with 6 and 8 taps, on the
+  raised-cosine pulse and on the channel. Clearing it needs a change to the
+  receiver's structure that the specification fixes: an equalizer with
+  look-ahead and a timing loop that does not wait for it, an equalizer on
+  the samples that takes up the sampling phase, more than one sample per
+  symbol, or a front-end clock that follows the far end. Four bench runs, coverage of the full configuration,
   mutants and the gate-level bench runs stay open for this reason.
 - **Timing loop lock point.** At 0 ppm the loop settles where the phase and
   the equalizer taps share the work of forming 1 + D, which moves with the
@@ -80,7 +86,11 @@ Open items, each with its best figure and cause:
   timestamps are 6 to 7 ns early against 0.4 ns (first part of bench
   `test=timestamps`; model figures in `doc/plan/receive_dsp.rst`, Lock point).
   The two detectors tried in the model lose margin on the channel
-  (`runs/r21_lock_point.rst`); the loop is unchanged.
+  (`runs/r21_lock_point.rst`); the loop is unchanged. The bound of run r23
+  leaves no lock point at all where the samples fall 4/16 to 7/16 sample
+  after the raised-cosine peak, so the 0.4 ns rule cannot hold at every
+  far-end phase with this structure; the four phases of the bench do have
+  one.
 - **Final utilization** 59.7% on r22b (r20b: 59.9%) against 53% +- 5% (`check_floorplan.tcl`);
   the floorplan itself is at 53.1%. What is left is mostly the trees that
   the Liberty fanout limit of 8 calls for (`scan_en`, resets, selects) and
