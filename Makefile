@@ -198,16 +198,16 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/6_final.gds
 	@$(MAKE) --no-print-directory project-checks > $(BUILD)/project_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/punelo.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; \
-	wait $$checks; checks_status=$$?; verdict=$$(tail -n 1 $(BUILD)/signoff.log); \
-	cat $(BUILD)/project_checks.log; echo "$$verdict"; \
-	test "$$verdict" = "SIGNOFF PASS" && test $$checks_status -eq 0
+	wait $$checks; checks_status=$$?; \
+	cat $(BUILD)/project_checks.log; tail -n 1 $(BUILD)/signoff.log; \
+	python3 scripts/signoff_verdict.py $(SIGNOFF_OUT)/report.json PASS && test $$checks_status -eq 0
 
 # The kit's extra rules (its maximal deck), which the sign-off run leaves out as a release does above
 # 10,000 cells (signoff/drc_release.toml); its run takes about three hours on the whole die.
 drc-extra: $(BUILD)/6_final.gds
 	signoff run signoff/punelo.toml -D build=$(BUILD) -D drc_rules=extra --only drc --out $(SIGNOFF_OUT)-drc-extra \
 		2>&1 | tee $(BUILD)/signoff_drc_extra.log; \
-	tail -n 1 $(BUILD)/signoff_drc_extra.log | grep -Eq '^SIGNOFF (PASS|PARTIAL)$$'
+	python3 scripts/signoff_verdict.py $(SIGNOFF_OUT)-drc-extra/report.json PASS,PARTIAL drc
 
 # The project's own checks alone, on the final netlist and database.
 project-checks: $(BUILD)/6_final.gds

@@ -275,7 +275,7 @@ did not reach.
      - 0 (every mode, slow)
      - met in every mode at every corner (+0.031 at fast, a transmit pin; +0.073 on the registers)
      - 0 at global route (r22's stages)
-     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3); the extra rules not run
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3), and with the kit's extra rules (3 of 3)
      - 73,951 logic cells; utilization 59.7% final; ``clk_core`` spread 0.778 ns (pass)
      - r22_record.rst
    * - r23

@@ -36,7 +36,8 @@ Causes and fixes
   words and ``resync_index`` at 24.167 ns (three periods less the limit).
 - Make targets. ``make signoff`` succeeds only on SIGNOFF PASS with every
   project check passing, ``project-checks`` only when each check passes,
-  ``drc-extra`` only on PASS or PARTIAL.
+  ``drc-extra`` only on PASS or PARTIAL with its drc passing (as mended
+  after the run, below).
 - Floorplan. The new logic took the synthesized area 2,487 um2 past the
   point where rounding the core side up adds a 30.24 um step (r21's first
   floorplan: core 2,116.80 um, utilization 0.515, die over the outline
@@ -215,11 +216,32 @@ seen to fail on run r22b (below).
 Not run or not checked
 ----------------------
 
-- The kit's extra DRC rules were not run on r22b's GDS (``make drc-extra``
-  takes about 90 minutes); they passed on r20b's.
 - r22's own sign-off run was stopped after its drc; r22b's covers the same
   database with the ECO's eight cells and 42 rerouted nets.
 - The setup ECO stage ran once, on r22's database; its routed estimate was
   -0.011 ns on one endpoint, which the sign-off's extraction reads as met.
 - The review's finding G2 (soft resets with a stopped clock) has no RTL
   change and no bench test; G4 was worked through by hand only.
+
+Kit's extra rules on r22b's GDS
+-------------------------------
+
+``make drc-extra BUILD=build/punelo-r22b`` in the clean clone of commit
+ffdb38c ran the kit's main and extra rules on r22b's GDS after the record:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 6161 s
+    SIGNOFF PARTIAL punelo (not signed off): 1 passed; not run: lock, design, ...
+    make: *** [Makefile:208: drc-extra] Error 1
+
+The target failed on a passing run. It matched the last line against
+``^SIGNOFF (PASS|PARTIAL)$``, but the verdict line goes on with the design's
+name, so the pattern could never match; ``make signoff`` compared the whole
+line with ``SIGNOFF PASS`` and would have failed on a pass the same way.
+Both targets now read the verdict and the check's status from the run's
+``report.json`` (``scripts/signoff_verdict.py``). Seen by hand on r22b's
+reports: the drc-extra report passes, the whole run's report (OPEN) fails,
+a copy with the drc status set to fail fails, and a missing report fails
+with exit 2.
+

@@ -27,9 +27,10 @@ mutants and gatesim fail only on their rows in `signoff/pending`, through
 receiver limitation C1 and the timing loop's lock point. The run's drc
 applies the kit's main rules and density and leaves its extra rules out, as
 a release does above 10,000 cells (`signoff/drc_release.toml`); `make
-drc-extra` runs them on the same GDS and was not run on r22b. The lock
-compare passes in the project's checkout (`signoff lock`). Release 1.1 (tag
-`v1.1`) is r20b's state.
+drc-extra` runs them on the same GDS, and they pass on r22b's (3 of 3
+items, 103 minutes). The lock compare passes in the project's checkout
+(`signoff lock`). Release 1.2 is r22b's GDS and hand-off views; release 1.1
+was r20b's (commit 42cfdcd). The repository carries no release tags.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -55,7 +56,7 @@ compare passes in the project's checkout (`signoff lock`). Release 1.1 (tag
 | detailed routing violations | none | r22b: 0; sign-off routing 6 of 6 | whole sign-off run of r22b |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.375%, VSS 0.302% at full-load power (135.7 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r22b (`doc/ir_drop.inc`) |
 | LVS | clean | r22b: pass (23 of 23 items); r20b, r19 and earlier runs of record: pass | whole sign-off run of r22b |
-| DRC | clean | r22b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); r22: pass; the kit's extra rules were not run on r22b (r20b, r19 and r17: pass) | whole sign-off run of r22b |
+| DRC | clean | r22b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); r22: pass; with the kit's extra rules: pass (3 of 3) | whole sign-off run of r22b; `make drc-extra` on r22b's GDS |
 | gate-level bench runs | all | r22b: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r22b |
 | gate-level scan, reset and BIST | pass | r22b: scan shift through 8 chains of 2,094 or 2,095 flops, BIST clean and with SRAM 5 stuck pass; reset X check: 24 of 24 synchronizers released and no unknown control output, which the run's own check failed for counting 21 (script fixed in commit 0955cf2 and run again on r22b's netlist) | `tests/gate/*.sh` on the final netlist of r22b |
 
