@@ -698,12 +698,17 @@ module punelo_tb;
 
     // The front end of port 1 sticks at full scale for 30 us: energy without a signal takes
     // the port to ACQUIRE, and the energy lost afterwards takes it back down.
+    // Port 3 sticks at -28, whose magnitude is only 4 above the threshold of 24.
     far_ends[1].dc_level = 127;
+    far_ends[3].dc_level = -28;
     wait_ns(8000.0);
     read_port(1, PORT_STATUS, value);
     expect_equal("port 1 state and energy with the front end stuck", value[2:0], 3'b101);
+    read_port(3, PORT_STATUS, value);
+    expect_equal("port 3 state and energy with the front end stuck below zero", value[2:0], 3'b101);
     wait_ns(10000.0);
     far_ends[1].dc_level = 0;
+    far_ends[3].dc_level = 0;
 
     far_ends[0].inject(2, 60, 63, 0, 1);
     uncorrectable_bits(16, 359, bits);
@@ -722,6 +727,8 @@ module punelo_tb;
     check_counters(4'b0001);
     read_port(1, PORT_STATUS, value);
     expect_equal("port 1 state and energy once the front end is released", value[2:0], 3'b000);
+    read_port(3, PORT_STATUS, value);
+    expect_equal("port 3 state and energy once the front end is released", value[2:0], 3'b000);
     check_timestamps(0, 0, 32'h0, 1);
     check_timestamps(0, 1, 32'h0, 1);
     expect_links(4'b0001);
