@@ -634,6 +634,21 @@ module punelo_tb;
     read_loop_latency(4'b1111, latency);
     $display("FIGURE loop_latency_cycles %0d", latency);
     check_counters(4'b1111);
+    check_taps_adapted(4'b1111);
+  endtask
+
+  // With 1 LSB of noise the LMS moves the cursor and the first post-cursor tap off 82/256.
+  task automatic check_taps_adapted(input logic [3:0] ports);
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        for (int k = 0; k < 2; k++) begin
+          read_port(p, FFE_COEF + 16'(k), value);
+          note($sformatf("port %0d FFE_COEF %0d %08h", p, k, value));
+          check_count++;
+          if (value == 32'h0000_1480)
+            fail($sformatf("port %0d: FFE tap %0d still at its reset value 82/256 with adaptation on", p, k));
+        end
   endtask
 
   // THROUGHPUT
