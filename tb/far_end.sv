@@ -60,6 +60,7 @@ module far_end #(
   logic [7:0]  next_sample;
   logic [5:0]  rx_code;
   real         rx_code_start;
+  longint      fwd_cycles = 0;
 
   // SETUP
   initial begin
@@ -364,6 +365,11 @@ module far_end #(
     #(sample_delay);
     rx_code[5:3] = txd;
     check_whole_code(rx_code, start);
+    fwd_cycles++;
+    if (c.log_codes && !$isunknown(rx_code) && rx_code != 6'd0) begin
+      c.code_log.push_back(sign6(rx_code));
+      c.code_cycle.push_back(fwd_cycles);
+    end
     receive_code(c.rx_connected ? rx_code : 6'd0, start);
   end
 

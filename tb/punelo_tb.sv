@@ -791,6 +791,9 @@ module punelo_tb;
     for (int p = 0; p < 4; p++)
       far_ends[p].signal_on = 0;
     power_on(300.0);
+    for (int p = 0; p < 4; p++)
+      far_ends[p].log_codes = 1;
+    cut_wake_burst(2);
 
     read_check(REG_CHIP_ID, CHIP_ID_VALUE);
     read_check(REG_SCRATCH, 32'h0);
@@ -874,10 +877,27 @@ module punelo_tb;
   task automatic check_bursts();
     real period;
     real spacing;
+    real last;
     period = 65536.0 * fe_e_period;
-    if (far_ends[0].lock_times.size() > 0 && far_ends[0].lock_times[0] + period + 3000.0 > $realtime)
-      wait_ns(far_ends[0].lock_times[0] + period + 3000.0 - $realtime);
+    last = 0.0;
     for (int p = 0; p < 4; p++) begin
+      repeat (lock_base[p])
+        void'(far_ends[p].lock_times.pop_front());
+      if (p == wake_cut_port && wake_cut_due > last)
+        last = wake_cut_due;
+      else if (far_ends[p].lock_times.size() > 0 && far_ends[p].lock_times[0] + period + 3000.0 > last)
+        last = far_ends[p].lock_times[0] + period + 3000.0;
+    end
+    if (last > $realtime)
+      wait_ns(last - $realtime);
+    for (int p = 0; p < 4; p++) begin
+      // The far end's precoder runs on through our reset, so it misreads the first symbol of the cut
+      // burst and locks to the whole one only.
+      if (p == wake_cut_port) begin
+        expect_equal($sformatf("port %0d: far-end locks to wake-up bursts after the reset", p),
+                     far_ends[p].lock_times.size(), 1);
+        continue;
+      end
       check_count++;
       if (far_ends[p].lock_times.size() != 2) begin
         fail($sformatf("port %0d: %0d wake-up bursts seen in %0.1f us, expected 2", p, far_ends[p].lock_times.size(),
@@ -889,6 +909,114 @@ module punelo_tb;
         fail($sformatf("port %0d: wake-up bursts %0.3f us apart, expected %0.3f us", p, spacing / 1000.0,
                        period / 1000.0));
     end
+    for (int p = 0; p < 4; p++)
+      check_wake_codes(p, 2, p == wake_cut_port ? 0 : -1);
+    note($sformatf("port %0d: wake-up burst cut after %0d codes", wake_cut_port, wake_cut_length));
+  endtask
+
+  // WAKE-UP CODES AT THE PADS
+  int lock_base[4] = '{0, 0, 0, 0};         // far-end locks before the port's last reset
+  int wake_cut_port = -1;
+  int wake_cut_length = -1;
+  real wake_cut_due;                        // the whole burst after the cut one has ended
+  logic [CW_BITS-1:0] down_sync_cw;
+
+  function automatic void build_down_sync();
+    logic [14:0] s = 15'h7FFF;
+    down_sync_cw = '0;
+    down_sync_cw[47:0] = SYNC_WORD;
+    for (int i = 56; i < 360; i++)
+      down_sync_cw[i] = scramble_bit(s);
+    bch_encode(down_sync_cw);
+  endfunction
+
+  // The codes kept since the port's last front-end reset, one burst to each run of nonzero codes.
+  // Every burst but the one numbered cut must be whole.
+  function automatic void check_wake_codes(int p, int bursts, int cut = -1);
+    FarEnd f = far_ends[p];
+    logic [2:0] precoder = 3'd0;
+    logic [2:0] a;
+    int count = 0;
+    int n = 0;
+    int x;
+    int x_prev = 0;
+    int expected;
+    bit reported = 0;
+    if (down_sync_cw[47:0] != SYNC_WORD)
+      build_down_sync();
+    for (int i = 0; i <= f.code_log.size(); i++) begin
+      if (n > 0 && (i == f.code_log.size() || f.code_cycle[i] != f.code_cycle[i - 1] + 1)) begin
+        check_count++;
+        if (count == cut)
+          wake_cut_length = n;
+        else if (n != CW_SYMBOLS)
+          fail($sformatf("port %0d: wake-up burst %0d has %0d codes, expected %0d", p, count, n, CW_SYMBOLS));
+        count++;
+        n = 0;
+        x_prev = 0;
+        reported = 0;
+      end
+      if (i == f.code_log.size())
+        break;
+      if (n < CW_SYMBOLS) begin
+        a = gray_to_index(down_sync_cw[3 * n +: 3]);
+        precoder = a - precoder;
+        x = 2 * int'(precoder) - 7;
+        expected = dac_code(x, x_prev, f.preemph);
+        check_count++;
+        if (f.code_log[i] != expected && !reported) begin
+          fail($sformatf("port %0d: wake-up burst %0d symbol %0d has DAC code %0d, expected %0d", p, count, n,
+                         f.code_log[i], expected));
+          reported = 1;
+        end
+        x_prev = x;
+      end
+      n++;
+    end
+    expect_equal($sformatf("port %0d wake-up bursts at the pads", p), count, bursts);
+    f.code_log.delete();
+    f.code_cycle.delete();
+  endfunction
+
+  // A port reset, and a disable of the port sent right behind it on the wire, whose padding holds
+  // it back into the first burst after the reset. The port is enabled again at once.
+  int wake_padding = 24;
+
+  task automatic cut_wake_burst(input int p);
+    Frame reset_request;
+    Frame disable_request;
+    byte unsigned r[$];
+    real deadline;
+    void'($value$plusargs("wake_padding=%d", wake_padding));
+    wait_ns(4000.0);
+    check_wake_codes(p, 1);
+    lock_base[p] = far_ends[p].lock_times.size();
+    wake_cut_port = p;
+    reset_request = make_request(8'h02, 8'hB0, REG_SOFT_RESET, 32'h10 << p, CFG_DA, CFG_TYPE, 0);
+    disable_request = make_request(8'h02, 8'hB1, port_reg(p, PORT_CTRL), PORT_CTRL_RESET & ~32'h1, CFG_DA,
+                                   CFG_TYPE, 0);
+    repeat (wake_padding)
+      disable_request.data.insert(60, 8'h00);
+    refresh_fcs(disable_request);
+    while (host_busy)
+      @(posedge rmii_ref_clk);
+    host_busy = 1;
+    macs[0].send_urgent(reset_request);
+    macs[0].send_urgent(disable_request);
+    deadline = $realtime + 40000.0;
+    while (macs[0].responses.size() < 1 && $realtime < deadline)
+      wait_ns(200.0);
+    wake_cut_due = $realtime + 65536.0 * (p < 2 ? fe_e_period : fe_n_period) + 8000.0;
+    while (macs[0].responses.size() < 2 && $realtime < deadline)
+      wait_ns(200.0);
+    expect_equal("responses to a port reset and a disable right behind it", macs[0].responses.size(), 2);
+    while (macs[0].responses.size() > 0) begin
+      r = macs[0].responses.pop_front();
+      host_executed++;
+      expect_equal($sformatf("status of the request with tag %02h", r[15]), r[22], 0);
+    end
+    host_busy = 0;
+    write(port_reg(p, PORT_CTRL), PORT_CTRL_RESET);
   endtask
 
   // FACING PORTS

@@ -562,6 +562,9 @@ package punelo_tb_pkg;
     int     rx_codeword_errors;
     int     rx_locks;
     real    lock_times[$];
+    bit     log_codes = 0;         // keep every nonzero DAC code from our transmitter
+    int     code_log[$];
+    longint code_cycle[$];         // forwarded-clock cycle of each kept code
     int     rx_frames;
     int     rx_aborts;             // frames ended by an end header with the abort bit
     int     rx_sync_seen;
