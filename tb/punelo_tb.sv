@@ -626,9 +626,18 @@ module punelo_tb;
 
   task automatic run_full_load();
     int latency;
+    logic [31:0] value;
     watchdog_ns = 2.0e6;
     power_on(300.0);
     bring_up(4'b1111, 600000.0);
+
+    // Far end 1 runs 100 ppm slow for 1500 symbols. Its phase moves 0.15 sample, in the direction
+    // that keeps mu out of the band where the receiver cannot hold lock, and the loop must follow.
+    far_ends[1].ppm = -100.0;
+    wait_ns(37500.0);
+    far_ends[1].ppm = 0.0;
+    read_port(1, CW_UNCORRECTABLE, value);
+    expect_equal("port 1 CW_UNCORRECTABLE after its far end moved 0.15 sample", value, 0);
     line_rate(4'b1111, full_load_frames);
     drain(4'b1111, 300000.0 * full_load_frames);
     read_loop_latency(4'b1111, latency);
