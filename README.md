@@ -38,7 +38,7 @@ was r20b's (commit 42cfdcd). The repository carries no release tags.
 | cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` on the RTL, commit of this README |
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors` and `resets` fail through receiver limitation C1, `timestamps` through C1 and the timing loop's lock point at far-end phases of 0.12 to 0.95 sample) | `signoff run signoff/punelo.toml --only bench`, commit of this README |
 | line and branch coverage | at least 90% | 97.66% of lines, 96.47% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI, commit 76a5eb7) |
-| mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the passing runs 21 of 30 and 15 of 20 (before four survivors got tests) | `--only mutants`, `runs/r11_*` and `signoff/pending` |
+| mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the eight passing runs 24 of 30 (80%) and 16 of 20 (80%) | `signoff run signoff/coverage_passing.toml --only mutants` on the RTL and bench of commit f6bd43b; survivors in `signoff/pending` |
 | cells | about 32,000 planned | 73,951 logic cells (r20: 73,585) | synthesis of r22 (commit 720b4dc) |
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.1% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r22 |
 | clock-gated flops | at least 90% | 96.65% of 16,835 flops | `tests/power/gated_share.sh` on the final netlist of r22b |
@@ -100,6 +100,12 @@ Open items, each with its best figure and cause:
   layout run beside it) against an aim of 40 s; most of it is the four
   failing runs, which run on to their watchdog after the first error, and the
   pad monitors added to every run.
+- **Wake-up precoder after a reset.** A port or front-end reset restarts the
+  wake-up burst's precoder at zero, while the far end's decoder keeps the
+  level of the last burst, so the first symbol of the first burst after the
+  reset can be misread by up to 3 bits and that burst can be lost. Seen only
+  on a burst cut short in bench run `idle`; a whole burst after a reset was
+  not tested.
 - **Soft resets with a stopped clock.** A soft reset reaches a front-end or
   RMII domain only at that domain's clock edges, so a domain whose clock is
   stopped through a whole pulse is not reset (review table, G2); the plan
