@@ -103,9 +103,10 @@ Open items, each with its best figure and cause:
 - **Wake-up precoder after a reset.** A port or front-end reset restarts the
   wake-up burst's precoder at zero, while the far end's decoder keeps the
   level of the last burst, so the first symbol of the first burst after the
-  reset can be misread by up to 3 bits and that burst can be lost. Seen only
-  on a burst cut short in bench run `idle`; a whole burst after a reset was
-  not tested.
+  reset can be misread by up to 3 bits. This follows from the plan and the
+  far-end model and was seen only on a burst cut short in bench run `idle`.
+  A whole burst after a reset was not tested, so whether the far end then
+  misses that burst is not known.
 - **Soft resets with a stopped clock.** A soft reset reaches a front-end or
   RMII domain only at that domain's clock edges, so a domain whose clock is
   stopped through a whole pulse is not reset (review table, G2); the plan
