@@ -42,8 +42,8 @@ was r20b's (commit 42cfdcd). The repository carries no release tags.
 | cells | about 32,000 planned | 73,951 logic cells (r20: 73,585) | synthesis of r22 (commit 720b4dc) |
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.1% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r22 |
 | clock-gated flops | at least 90% | 96.65% of 16,835 flops | `tests/power/gated_share.sh` on the final netlist of r22b |
-| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 8.39 mW, one_port 26.57 mW, full_load 83.52 mW; r20b: 10.1% and 31.6%; r10: 20.4% and 39.6%) | `tests/power/power_ratio.sh` on r22b, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,752 of the set toggle, none outside it (with the set file counting the three new reset synchronizers; the run's own check stopped on the old count of 55) | `tests/power/idle_activity.sh` on the final netlist of r22b |
+| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 8.39 mW, one_port 26.57 mW, full_load 83.52 mW); with the bench of commit f6bd43b on the same netlist 10.1% and 31.9% (8.39, 26.61 and 83.33 mW); r20b: 10.1% and 31.6%; r10: 20.4% and 39.6% | `tests/power/power_ratio.sh` on r22b, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 756 flops of the 1,752 of the set toggle, none outside it (with the set file counting the three new reset synchronizers; the run's own check stopped on the old count of 55); 758 with the bench of commit f6bd43b | `tests/power/idle_activity.sh` on the final netlist of r22b |
 | setup, every mode, slow corner | no negative slack | r22b: func +0.164 ns, mbist +0.164 ns, shift and capture +11.956 ns (r22 before the setup ECO: -0.251 ns in func and mbist; r20b: +0.223, +0.223, +11.703) | whole sign-off run of r22b |
 | hold, every mode, fast corner | no negative slack | r22b: func +0.031 ns (a transmit pin), every mode +0.073 ns on the registers at fast (r20b: +0.031 and +0.014 ns); met at every corner | whole sign-off run of r22b |
 | transmit pad window (output setup and hold) | no negative slack | r22b: hold +0.031 ns at fast, setup +0.602 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r22b (`doc/port_timing.inc`) |
