@@ -18,9 +18,10 @@ in a clean clone of commit 720b4dc, and r22b, a clean clone of commit
 ffdb38c, ran `make signoff SIGNOFF_FLAGS=--record` on a copy of r22's build
 folder, which reran the new setup ECO stage and every stage after it (test
 modes, final database, GDS) and then the whole sign-off run. The RTL of
-r22b is that of commit 720b4dc; later commits change the bench, the
-documents, the crossing entries, the flow's setup ECO stage and the counts in
-the project's reset and idle-activity checks only. The
+r22b is that of commit 720b4dc; later commits change the bench, the model's
+studies, the documents, the crossing entries, the flow's setup ECO stage, the
+make targets' verdict check and the counts in the project's reset and
+idle-activity checks only. The
 whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
 every corner, crossings, drc, lvs, power and IR pass, and bench, coverage,
 mutants and gatesim fail only on their rows in `signoff/pending`, through
