@@ -58,7 +58,7 @@ was r20b's (commit 42cfdcd). The repository carries no release tags.
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.375%, VSS 0.302% at full-load power (135.7 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r22b (`doc/ir_drop.inc`) |
 | LVS | clean | r22b: pass (23 of 23 items); r20b, r19 and earlier runs of record: pass | whole sign-off run of r22b |
 | DRC | clean | r22b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); r22: pass; with the kit's extra rules: pass (3 of 3) | whole sign-off run of r22b; `make drc-extra` on r22b's GDS |
-| gate-level bench runs | all | r22b: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r22b |
+| gate-level bench runs | all | r22b: 16 of 24 (the four failing runs of the RTL fail on both netlists), and 16 of 24 with the bench of commit f6bd43b (`--only gatesim` on r22b's netlists) | whole sign-off run of r22b |
 | gate-level scan, reset and BIST | pass | r22b: scan shift through 8 chains of 2,094 or 2,095 flops, BIST clean and with SRAM 5 stuck pass; reset X check: 24 of 24 synchronizers released and no unknown control output, which the run's own check failed for counting 21 (script fixed in commit 0955cf2 and run again on r22b's netlist) | `tests/gate/*.sh` on the final netlist of r22b |
 
 Open items, each with its best figure and cause:
