@@ -97,10 +97,11 @@ Open items, each with its best figure and cause:
   the floorplan itself is at 53.1%. What is left is mostly the trees that
   the Liberty fanout limit of 8 calls for (`scan_en`, resets, selects) and
   hold cells (`runs/r20_record.rst`).
-- **Bench runtime** 88 s for the twelve runs (CI on commit 76a5eb7, with a
-  layout run beside it) against an aim of 40 s; most of it is the four
-  failing runs, which run on to their watchdog after the first error, and the
-  pad monitors added to every run.
+- **Bench runtime** 115 s for the twelve runs (CI on commit a1b595f, on an
+  idle machine) against an aim of 40 s; the four failing runs, which run on
+  to their watchdog after the first error, take 65 s of it, and the checks
+  that catch the surviving mutants added about 5 s to full_load, one_port
+  and idle.
 - **Wake-up precoder after a reset.** A port or front-end reset restarts the
   wake-up burst's precoder at zero, while the far end's decoder keeps the
   level of the last burst, so the first symbol of the first burst after the
