@@ -129,6 +129,12 @@ class Ffe:
             self.coef[k] = saturate(self.coef[k] + step, self.width(k))
 
 
+def symbol_time(base, mu):
+    """Sample index and phase in 1/64 sample of a symbol, the phase rounded to the nearest step."""
+    rounded = (mu + (1 << (MU_BITS - 7))) >> (MU_BITS - 6)
+    return base + (rounded >> 6), rounded & 63
+
+
 def slice_symbol(equalized):
     level = saturate(equalized, EQ_BITS)
     index = (level + 8) >> 4

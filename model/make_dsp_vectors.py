@@ -58,8 +58,8 @@ def write_receive_case(pulse, name, taps, ppm, phase, symbols, adapt, seed):
         out.write("%043x\n" % len(trace))
         for record in trace:
             coef = [(c >> dsp.REPORT_SHIFT) & 0xFFFF for c in record["coef"]] + [0] * (8 - taps)
-            out.write("%04x%01x%02x%04x" % (record["base"] & 0xFFFF, record["bits"],
-                                            record["mu"] >> 2, record["freq"] & 0xFFFF))
+            index, phase = dsp.symbol_time(record["base"], record["mu"])
+            out.write("%04x%01x%02x%04x" % (index & 0xFFFF, record["bits"], phase, record["freq"] & 0xFFFF))
             out.write("".join("%04x" % c for c in reversed(coef)) + "\n")
 
     advances = [b - a for a, b in zip([r["base"] for r in trace], [r["base"] for r in trace[1:]])]

@@ -40,6 +40,10 @@ module rx_slicer (
     wire [2:0] index = decision[2:0] + 3'd7;
     wire [2:0] bits  = index ^ {1'b0, index[2:1]};
 
+    // SYMBOL TIME
+    // The phase is rounded to the nearest 1/64 sample, so a phase of 254/256 or more counts as the next sample.
+    wire [6:0] phase_rounded = {1'b0, ffe_mu[7:2]} + {6'd0, ffe_mu[1]};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_valid    <= 1'b0;
@@ -62,8 +66,8 @@ module rx_slicer (
             slc_probe <= ffe_probe;
             if (ffe_valid) begin
                 sym_bits     <= bits;
-                sym_mu       <= ffe_mu[7:2];
-                sym_index    <= ffe_index;
+                sym_mu       <= phase_rounded[5:0];
+                sym_index    <= ffe_index + {15'd0, phase_rounded[6]};
                 slc_level    <= level;
                 slc_decision <= decision;
                 slc_bad      <= bad;
