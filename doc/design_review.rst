@@ -71,7 +71,7 @@ eased.
      - The far end and the front end differ by 200 ppm, so ``mu`` sweeps a sample every 125 us. At ``mu`` = 0.5 the cubic taps are (-1, 9, 9, -1)/16, a zero at 20 MHz, so an alternating pattern interpolates to zero and a single-cursor equalizer loses the link.
      - serious
      - The line keeps eight levels, with modulo-8 precoding at the transmitter and a 1 + D target at the receiver (15-level slicer), which needs no content at 20 MHz. The model shows this clears ``mu`` = 0.5 but not the range from about 0.25 to 0.7 on either side of it. A longer interpolator was planned next, but with an ideal one (a windowed sinc of 64 or 256 samples) the loop still loses lock for ``mu`` between 0.2 and 0.4 at 0, +/-100 and +/-200 ppm, because the channel's content above 20 MHz folds at one sample per symbol. A filter fitted to the channel holds lock more often but still fails in one band of ``mu`` at each of the timings it was fitted to. No interpolator was built and the case stays open (``plan.rst``, Known limitation).
-     - open: ``model/dsp_performance.py bound``, ``mu --ppm 200``, ``sweep`` and ``eye`` with ``--interp sinc`` or ``fitted`` fail (runs/r11_receiver.rst); ``reach`` bounds every linear receiver with the cursor on the newest tap above the decision distance at some ``mu`` (runs/r23_receiver_reach.rst); bench runs ``sync_offsets``, ``line_errors`` and ``timestamps`` are listed in ``signoff/pending``
+     - open: ``model/dsp_performance.py bound``, ``mu --ppm 200``, ``sweep`` and ``eye`` with ``--interp sinc`` or ``fitted`` fail (runs/r11_receiver.rst); ``reach`` bounds every linear receiver with the cursor on the newest tap above the decision distance at some ``mu`` (runs/r23_receiver_reach.rst); ``adaptation`` shows that with look-ahead and the timing held on the far end's symbols the equalizer neither converges from its start taps at mid ``mu`` nor tracks an offset of 100 ppm (runs/r25_receiver_adaptation.rst); bench runs ``sync_offsets``, ``line_errors`` and ``timestamps`` are listed in ``signoff/pending``
    * - C2
      - A frame of 1,500 zero bytes gives zero parity too, so the line carries about 4,200 equal symbols; the Mueller-Muller error is then zero at every phase and the loop coasts, and LMS controls only the sum of the taps.
      - serious

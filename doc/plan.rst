@@ -445,24 +445,20 @@ and 0.7 of a sample (0.5 itself excepted), whatever the channel's band limit.
 The link therefore holds lock only where the far end and the front end keep
 ``mu`` outside that range, which at a relative clock offset of 200 ppm they do
 not. The 1 + D target removes the failure at ``mu`` = 0.5 that a single-cursor
-target has, but not the one on either side of it. A longer interpolator
-does not remove it either. With an ideal interpolator (a windowed sinc of
-64 or 256 samples) in place of the cubic, the loop still loses lock for
-``mu`` between 0.2 and 0.4 at every offset. The channel's content above
-20 MHz folds at one sample per symbol, so samples between them cannot be
-found by a delay filter. A 6-tap or 8-tap Farrow interpolator was therefore
-not built. A filter fitted to the channel does better in the model but still
-fails in one band of ``mu``, and it would hold only for that channel.
-A least-squares bound on every linear receiver shows that no setting of the
-timing loop can clear it. After the cubic, with the cursor on the newest
-tap, the best single receiver still leaves an error of 12.8 to 17.1 eighths
-of a level at some ``mu``, on the raised-cosine pulse and on the channel,
-with 6 and 8 taps. Clearing the limitation needs an equalizer with
-look-ahead and a timing loop that does not wait for it, an equalizer on the
-samples that takes up the sampling phase, less content above 20 MHz ahead
-of the sampler, more than one sample per symbol, a front-end clock that
-follows the far end, or a fitted interpolator that the model shows to hold
-at every ``mu``. Each changes the receiver's structure. This is open; the review table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
+target has, but not the one on either side of it. A longer or ideal
+interpolator does not remove it, because the channel's content above 20 MHz
+folds at one sample per symbol, and a filter fitted to the channel still
+fails in one band of ``mu``. Look-ahead in the equalizer does not remove it
+either. A least-squares bound allows it with 8 taps, but an equalizer that
+adapts does not reach that bound: with the timing held exactly on the far
+end's symbols it converges from its start taps only within about 1/4 sample
+of the samples, trained on the sent symbols it still errs on up to 2.2e-3
+of the symbols at mid ``mu`` with 8 taps, and at 100 ppm it loses the stream
+where ``mu`` passes the middle of the sample. So no timing detector, loop
+filter or look-ahead can clear the limitation. Clearing it needs more than
+one sample per symbol, a front-end clock that follows the far end, or a
+receiver other than a linear equalizer and slicer, and each is a change of
+the requirements. This is open; the review table lists it as C1. The figures are in ``plan/receive_dsp.rst``.
 
 Timing loop
 ~~~~~~~~~~~
@@ -690,7 +686,8 @@ Each port counts front-end cycles in a 32-bit sample index. A port's index
 is 0 in the first front-end cycle after the port wakes from DOWN, and both
 directions of the port count the same index. A receive
 timestamp is the index of the cursor sample of the delimiter symbol plus the
-interpolator's ``mu`` in 1/64 of a sample (0.39 ns). A transmit timestamp is
+interpolator's ``mu``, rounded to the nearest 1/64 of a sample (0.39 ns). A
+``mu`` that rounds up to a whole sample moves the index on by one. A transmit timestamp is
 the index at which the delimiter's DAC code leaves ``tx_dac_fifo``. Every
 delimiter is timestamped, but only PTP event frames are queued: EtherType
 0x88F7 at bytes 12-13 and a messageType (low nibble of byte 14) of 0 to 3.
@@ -705,9 +702,14 @@ registers (RX_PATH_DELAY, TX_PATH_DELAY). With them, the receive and
 transmit timestamps of a port must give the delimiters' times at the pins on
 one time scale to 0.4 ns, at every phase of the far end.
 
-The lock point of the timing loop, and with it the receive timestamp, moves
-with the far end's phase by up to 23/64 of a sample in the model
-(Receive signal processing, Lock point). This misses the rule above.
+On the clean line the loop settles 1/256 to 5/256 sample before the
+sample, so with the rounded ``mu`` every receive timestamp there lies within
+1/64 sample (0.39 ns) of the sample with 4, 6 and 8 taps. On the fiber the
+lock point of the timing loop, and with it the receive timestamp, moves with
+the far end's phase by up to 23/64 of a sample in the model (Receive signal
+processing, Lock point). A detector on the interpolated samples alone, which
+the taps cannot move, still moves by 1.8/64 over the phases that lock,
+through the cubic's error on the channel's pulse. This misses the rule above.
 
 Resets
 ------

@@ -497,12 +497,16 @@ class CandidateTed:
 
 
 DETECTOR = "mm"
+LEAD = 0                    # look-ahead of the equalizer in the closed loop
 
 
 def make_receiver(taps, interpolator=None):
     interpolator = interpolator or dsp.CubicInterpolator()
     if DETECTOR == "mm":
-        return dsp.Receiver(taps, True, interpolator)
+        receiver = dsp.Receiver(taps, True, interpolator)
+        if LEAD > 0:
+            receiver.ffe = LeadFfe(taps, LEAD)
+        return receiver
     recorder = Recorder(interpolator)
     receiver = dsp.Receiver(taps, True, recorder)
     receiver.ted = CandidateTed(recorder, CandidateTed.WEIGHTS[DETECTOR])
@@ -568,9 +572,157 @@ def lock_track(pulse_name, peak, taps, noise, symbols, every=256):
             np.mean([r["locked"] for r in part]), part[-1]["freq"], tap[0], tap[1], tap[2]))
 
 
+class LeadFfe(dsp.Ffe):
+    """The design's equalizer with its 1 + D start taps moved lead taps back, so it decides lead symbols late."""
+
+    def __init__(self, taps, lead):
+        self.lead = lead
+        super().__init__(taps)
+
+    def initial(self):
+        return [dsp.CURSOR_INIT if k in (self.lead, self.lead + 1) else 0 for k in range(self.taps)]
+
+    def width(self, k):
+        return dsp.TAP_BITS + dsp.COEF_EXTRA
+
+
+# taps, look-ahead and the common timing of the reach study (sixteenths of a sample after the pulse peak)
+ADAPTATION_CASES = [(6, 0, 0), (6, 2, 2), (8, 0, 15), (8, 3, 1)]
+EXACT_STEP = 2e-6
+
+
+def held_run(case, mu, ppm, symbols, train, seed=11):
+    """Timing held on the far end's symbols at the common timing: sign-error LMS of the design from its start taps
+    (train = 0), or exact LMS on the sent symbols for train symbols and on the decisions after them."""
+    taps, lead, sixteenths = case
+    pulse = pulse_for("channel")
+    peak = np.argmax(pulse) / dsp_channel.PULSE_STEPS
+    levels, _ = levels_for(symbols + 16, start=seed)
+    phase = (peak + sixteenths / 16.0 - mu / 256.0) % 1.0
+    channel = dsp_channel.Channel(pulse, NOISE_LSB, ppm, phase, seed)
+    samples = channel.samples(levels, int(symbols * channel.period) + 16)
+    sign_lms = LeadFfe(taps, lead)
+    weights = np.array(sign_lms.initial(), float) / (1 << (dsp.COEF_EXTRA + 8))
+    history = np.zeros(taps)
+    right = np.zeros(symbols, bool)
+    taken = np.zeros(symbols, int)
+    for n in range(symbols):
+        # the point lies the timing after the peak of symbol n + 1, which is the nearest peak below half a sample
+        point = (n + 1 + peak + sixteenths / 16.0) * channel.period - phase
+        base = int(np.floor(point))
+        taken[n] = int((point - base) * 256) & 255
+        r = dsp.interpolate([int(v) for v in samples[base - 1:base + 3]], taken[n])
+        newer = n + 1 + (sixteenths >= 8) - lead
+        want = (levels[newer] + levels[newer - 1]) // 2 if newer >= 1 else 0
+        if train == 0:
+            level, index, error, _ = dsp.slice_symbol(sign_lms.equalize(r))
+            sign_lms.adapt(error, True, False)
+        else:
+            history = np.concatenate(([r], history[:-1]))
+            level = weights @ history
+            index = max(-7, min(7, int(np.floor((level + 8) / 16))))
+            weights -= EXACT_STEP * (level - 16 * (want if n < train else index)) * history
+        right[n] = index == want
+    return right, taken
+
+
+def adaptation_worker(job):
+    kind, case, mu, ppm, symbols, train = job
+    right, taken = held_run(case, mu, ppm, symbols, train)
+    return job, right, taken
+
+
+def adaptation(symbols, workers):
+    """Error rates of real adaptation with the timing held on the far end's symbols."""
+    import multiprocessing
+    steps = range(0, 256, 16)
+    jobs = [("start", case, mu, 0.0, symbols, 0) for case in ADAPTATION_CASES for mu in steps]
+    jobs += [("known", case, mu, 0.0, symbols, symbols) for case in ADAPTATION_CASES for mu in steps]
+    jobs += [("offset", case, 0, ppm, 5 * symbols, symbols) for case in ADAPTATION_CASES if case[1] > 0
+             for ppm in (100.0, -100.0, 200.0, -200.0)]
+    with multiprocessing.Pool(workers) as pool:
+        results = pool.map(adaptation_worker, jobs)
+    settle = symbols // 2
+    print("channel, %.1f LSB of noise, timing held at the common timing of the reach study, symbols %d to %d" % (
+        NOISE_LSB, settle, symbols))
+    for kind, title in (("start", "symbol error rate, sign-error LMS of the design from its start taps"),
+                        ("known", "symbol error rate, exact LMS (step %g) on the sent symbols" % EXACT_STEP)):
+        print(title + ", by mu / 256")
+        print("taps look-ahead timing  " + " ".join("%6d" % mu for mu in steps))
+        for case in ADAPTATION_CASES:
+            rates = [1.0 - right[settle:].mean() for job, right, _ in results if job[0] == kind and job[1] == case]
+            print("%4d %10d %4d/16  " % case + " ".join("%6.4f" % rate for rate in rates))
+    print("symbol error rate at an offset, timing following the far end, exact LMS on the sent symbols for %d symbols "
+          "and on its decisions after them, by mu / 256 in eighths" % symbols)
+    for job, right, taken in results:
+        if job[0] != "offset":
+            continue
+        after = np.arange(len(right)) >= symbols
+        rates = ["%6.4f" % (1.0 - right[after & (taken // 32 == b)].mean()) for b in range(8)]
+        print("%4d taps, look-ahead %d, %+4d ppm: " % (job[1][0], job[1][1], job[3]) + " ".join(rates))
+
+
+def detector_zero(phase, timings, symbols=8000, seed=3):
+    """Mean of (r[n] - r[n-1]) q[n] at each held timing, with the design's equalizer adapting from its start taps."""
+    pulse = pulse_for("channel")
+    levels, _ = levels_for(symbols + 16, start=seed)
+    channel = dsp_channel.Channel(pulse, NOISE_LSB, 0.0, phase, seed)
+    samples = channel.samples(levels, symbols + 16)
+    means = []
+    for timing in timings:
+        # timing is the interpolated point's position within the symbol period
+        mu = int(round(((timing - phase) % 1.0) * 256)) % 256
+        ffe = dsp.Ffe(4)
+        previous = 0
+        total = []
+        bad = 0
+        for n in range(symbols):
+            r = dsp.interpolate([int(v) for v in samples[n + 1:n + 5]], mu)
+            level, index, error, _ = dsp.slice_symbol(ffe.equalize(r))
+            ffe.adapt(error, True, False)
+            if n >= symbols // 2:
+                total.append((r - previous) * index)
+                bad += abs(error) >= dsp.HUNT_ERROR
+            previous = r
+        # open as the loop's eye check sees it: at most HUNT_LIMIT large errors in a window
+        means.append((np.mean(total), bad <= dsp.HUNT_LIMIT * len(total) / dsp.HUNT_WINDOW, np.std(total)))
+    return means
+
+
+def detector(workers):
+    """Where a detector on the interpolated samples alone settles, over the far-end phases that lock."""
+    import multiprocessing
+    phases = [0.5, 0.5625, 0.625, 0.6875, 0.75]
+    timings = np.arange(0.5, 0.8, 1 / 64.0)
+    with multiprocessing.Pool(workers) as pool:
+        results = pool.starmap(detector_zero, [(phase, timings) for phase in phases])
+    print("channel, %.1f LSB of noise, 4 taps from their start values, timing held: zero of the mean of "
+          "(r[n] - r[n-1]) q[n]" % NOISE_LSB)
+    print("phase  zero (position in the symbol period, eye open on one side at least)  mu there  "
+          "symbols to average to 1/256 sample")
+    zeros = []
+    for phase, means in zip(phases, results):
+        # the zero with the longest run of open timings around it
+        found = None
+        for k in range(len(timings) - 1):
+            (a, open_a, spread), (b, open_b, _) = means[k], means[k + 1]
+            if a > 0 >= b and (open_a or open_b):
+                found = timings[k] + (timings[k + 1] - timings[k]) * a / (a - b)
+                # symbols whose mean holds the zero to a quarter of a 1/64 step, one sigma
+                averaging = (spread / ((a - b) / 4.0)) ** 2
+        zeros.append(found)
+        if found is None:
+            print("%.4f  none" % phase)
+        else:
+            print("%.4f  %.4f  %.1f/64  %.0f" % (phase, found, ((found - phase) % 1.0) * 64, averaging))
+    found = [z for z in zeros if z is not None]
+    print("spread of the zeros: %.1f/64 sample" % (64 * (max(found) - min(found))))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias", "clean", "lock", "track", "reach"])
+    parser.add_argument("study", choices=["acquisition", "mu", "bound", "sweep", "eye", "alias", "clean", "lock", "track", "reach",
+                                          "adaptation", "detector"])
     parser.add_argument("--ppm", type=float, default=0.0)
     parser.add_argument("--symbols", type=int, default=6000)
     parser.add_argument("--taps", type=int, default=6)
@@ -584,10 +736,13 @@ def main():
     parser.add_argument("--fit-noise", type=float, default=0.0)
     parser.add_argument("--quiet-error", type=int, default=dsp.QUIET_ERROR)
     parser.add_argument("--seed", type=int, default=0)
+    parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--lead", type=int, default=0)
     args = parser.parse_args()
     dsp.QUIET_ERROR = args.quiet_error
-    global DETECTOR
+    global DETECTOR, LEAD
     DETECTOR = args.detector
+    LEAD = args.lead
     if DETECTOR != "mm":
         print("%s detector" % DETECTOR)
     if args.study == "acquisition":
@@ -608,6 +763,10 @@ def main():
         lock_track(args.pulse, args.peak, args.taps, args.noise, args.symbols)
     elif args.study == "reach":
         reach(args.pulse, args.taps, args.noise)
+    elif args.study == "adaptation":
+        adaptation(args.symbols, args.workers)
+    elif args.study == "detector":
+        detector(args.workers)
     else:
         equalizer_bound(args.taps)
 

@@ -49,7 +49,7 @@ Number formats
    * - ``mu``
      - 8, unsigned
      - 1/256 sample
-     - top 8 of the 24-bit phase fraction; ``sym_mu`` is ``mu[7:2]``
+     - top 8 of the 24-bit phase fraction; ``sym_mu`` is ``(mu + 2) >> 2``, rounded to the nearest 1/64
    * - Farrow coefficients ``c0`` to ``c3``
      - 12, signed
      - 1/2 LSB
@@ -127,7 +127,8 @@ multiplier in consecutive cycles, with the first at twice its scale
 ``d1 = s[1] - s[0]``, ``d0 = s[0] - s[-1]`` and ``d2 = s[2] - s[-1]``, as
 ``c2 = 4 d1 - d0 - d2`` and ``c3 = d2 - 3 d1``. The widths hold the extremes of every
 window of full-scale samples, so nothing wraps. ``sym_index`` is the low 16
-bits of ``smp_count`` of ``s[0]``.
+bits of ``smp_count`` of ``s[0]``, plus one when ``mu`` is 254 or 255 and so
+rounds to the next sample.
 
 After ``dsp_run`` rises the interpolator fills three samples, and the queue
 starts with four symbols that each take one sample at ``mu`` = 128. The first
@@ -704,8 +705,47 @@ the error without look-ahead below 8.7, even without noise. The loss therefore l
 structure (a constant-delay equalizer with its cursor on the newest tap,
 after an interpolator, at one sample per symbol) and not in the loop's
 settings. An equalizer with look-ahead on the samples themselves stays
-below the decision distance at every phase, which is what a receiver that
-clears C1 would have to approach (run record ``runs/r23_receiver_reach.rst``).
+below the decision distance at every phase, but it has no interpolator, so
+its timestamps could not take the interpolator's phase (run record
+``runs/r23_receiver_reach.rst``).
+
+Adaptation with look-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound above is a fit that no receiver makes. We ran the equalizer with
+its start taps moved ``L`` taps back, so that it decides ``L`` symbols late,
+with the timing held exactly on the far end's symbols at the common timing
+of the bound, so that only the adaptation is judged (``dsp_performance.py
+adaptation``, run record ``runs/r25_receiver_adaptation.rst``). Worst symbol
+error rate over ``mu``, channel with 1.0 LSB of noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps, look-ahead
+     - sign-error LMS from the start taps, at 0 ppm
+     - exact LMS on the sent symbols, at 0 ppm
+     - exact LMS, then on its decisions, at 100 ppm
+   * - 6, 2
+     - 0.71 (converges for ``mu`` 0 to 64 and 240)
+     - 7.2e-3
+     - 0.41 (-100 ppm: 0.39)
+   * - 8, 3
+     - 0.79 (converges for ``mu`` 0 to 64, 224 and 240)
+     - 2.2e-3
+     - 0.20 (-100 ppm: 0.13)
+
+Decision-directed adaptation opens the eye only where ``mu`` lies within
+about 1/16 sample below and 1/4 above the sample, as without look-ahead, so
+the closed loop with look-ahead acquires at 4 to 6 of the 16 phases of
+Results (the chip's 4 taps without look-ahead: 5). Trained on the sent
+symbols, which no receiver has, exact LMS still errs at mid ``mu`` often
+enough to lose about one codeword in 350 with 8 taps. With the timing
+following a far end 100 ppm away, the decisions lose the stream where
+``mu`` passes 3/8 to 5/8 of a sample, and at 200 ppm everywhere, because the
+best taps change fastest where the cubic's zero crosses the unit circle.
+A timing loop cannot do better than held timing, so look-ahead does not
+clear C1.
 
 Lock point
 ~~~~~~~~~~
@@ -824,7 +864,13 @@ raised-cosine pulse and 19/64 on the channel, where 0.4 ns is asked.
 
 No detector tried in the model removes the second point without losing
 margin on the channel, so the timing loop is unchanged (run record
-``runs/r21_lock_point.rst``).
+``runs/r21_lock_point.rst``). A detector on the interpolated samples alone,
+``(r[n] - r[n-1]) q[n]``, has a zero that the taps cannot move, yet with the
+timing held its zero still moves by 1.8/64 sample over the far-end phases
+0.5625 to 0.6875, where the eye stays open around it, through the cubic's
+error on the channel's pulse. Its self-noise needs 60,000 to 85,000 symbols
+of averaging to hold the zero to 1/256 sample (``dsp_performance.py
+detector``, run record ``runs/r25_receiver_adaptation.rst``).
 
 Verification
 ------------

@@ -26,7 +26,7 @@ Receive
      - ``smp_valid`` is FIFO not empty; ``smp_pop`` takes the head; ``smp_count`` is the index of the head sample, which is the front-end cycle in which it was written, counted from the release of the port's front-end reset while the front-end root gate is open. ``rx_interp`` drives ``smp_pop`` while ``dsp_run`` is high; otherwise every sample is popped and dropped.
    * - ``rx_slicer`` -> ``rx_deframer``
      - ``sym_valid``, ``sym_bits[2:0]``, ``sym_mu[5:0]``, ``sym_index[15:0]``
-     - one decided symbol; ``sym_index`` is the low 16 bits of the count of samples popped by ``rx_interp`` at its cursor sample, ``sym_mu`` the interpolator phase in 1/64 sample
+     - one decided symbol; ``sym_index`` is the low 16 bits of the count of samples popped by ``rx_interp`` at its cursor sample, ``sym_mu`` the interpolator phase rounded to the nearest 1/64 sample, a phase that rounds up to a whole sample counting in ``sym_index``
    * - ``rx_deframer`` -> ``rx_bch_dec``, ``timestamp``
      - ``dfr_valid``, ``dfr_bits[2:0]``, ``dfr_mu[5:0]``, ``dfr_index[15:0]``, ``dfr_pos[6:0]``, ``dfr_sync_cw``
      - symbols with lock, their position in the codeword (0 to 125) and whether the codeword is the sync codeword; nothing while unlocked
