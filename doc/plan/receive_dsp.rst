@@ -902,8 +902,14 @@ the taps start from their reset values.
 
 Every decision after symbol 3000 is compared with the mean of the level at
 the symbol's peak sample and the level before it. The peak sample is ``s[0]``
-for ``mu`` below one half and ``s[1]`` above it. The case ``planted_line``
-inverts sample 60,000 of the 4-tap case and must fail.
+for ``mu`` below one half and ``s[1]`` above it. The time of each of these
+symbols (``64 sym_index + sym_mu``, in 1/64 sample) must also lie within 1/64
+sample of 64 times its peak sample, which is the largest error that keeps a
+receive timestamp within 0.4 ns. The peak sample is found from the same
+``sym_index``, so this compare holds the phase and leaves a wrong index to
+the decision check. The case ``planted_line`` inverts sample 60,000 of the
+4-tap case, and ``planted_time`` moves the time reference of that case by
+3/64 sample. Both must fail.
 
 Results of ``sh tests/unit/dsp/run.sh``, 120,000 samples a case, each run
 taking under a second:
@@ -915,22 +921,38 @@ taking under a second:
      - taps
      - decisions checked
      - wrong decisions
+     - symbols timed
+     - time misses
    * - ``t4_line``
      - 4
+     - 116,998
+     - 0
      - 116,998
      - 0
    * - ``t6_line``
      - 6
      - 116,998
      - 0
+     - 116,998
+     - 0
    * - ``t8_line``
      - 8
+     - 116,998
+     - 0
      - 116,998
      - 0
    * - ``planted_line``
      - 4
      - up to symbol 59,999
      - the planted error (expected)
+     - 116,998
+     - 0
+   * - ``planted_time``
+     - 4
+     - 116,998
+     - 0
+     - 116,998
+     - 116,998 (expected)
 
 The quiet-error rule of Adaptation holds the taps in runs of equal symbols,
 where every post-cursor tap would otherwise step the same way each symbol.

@@ -74,6 +74,8 @@ run_rx fail 6 planted_sample +samples=$BUILD/planted_samples.hex \
 run_rx fail 6 planted_expect +samples=$CASES/dsp_rx_t6_fast_samples.hex \
     +expect=$BUILD/planted_expect.hex +samples_count=2600 +mode=0
 run_rx fail 4 planted_line +line_samples=120000 +mode=0 +flip_at=60000
+# The time reference moves by 3/64 sample, so that every symbol within 1/64 of its peak misses.
+run_rx fail 4 planted_time +line_samples=120000 +mode=0 +timing_shift=3
 
 # TRANSMIT
 "$BUILD/tx/Vtb_dsp_tx" > "$BUILD/tx.log" 2>&1

@@ -157,7 +157,7 @@ module tb_dsp_rx;
         end
     endtask
 
-    // DECISIONS ON A CLEAN LINE
+    // DECISIONS AND SYMBOL TIMES ON A CLEAN LINE
     // The symbol peaks at s[0] for mu below one half and at s[1] above it, and the 1 + D target
     // decides the mean of that level and the one before.
     integer checked;
@@ -166,6 +166,11 @@ module tb_dsp_rx;
     integer tap;
     reg signed [4:0] sum_sent;
     reg signed [3:0] want_decision;
+    integer timed;
+    integer time_misses;
+    integer timing_shift;          // reference moved by this many 1/64 sample
+    reg [21:0] sym_time;           // 1/64 sample, index less INDEX_OFFSET
+    reg signed [18:0] time_error;  // 1/64 sample
 
     always @(posedge clk) begin
         if (rst_n && sym_valid && line_samples > 0 && symbols >= warmup) begin
@@ -184,6 +189,20 @@ module tb_dsp_rx;
                 end
             end
             checked = checked + 1;
+
+            // Symbol time
+            // The error is taken modulo the 8192-sample ring, because the peak is a ring address.
+            // The 16-bit index wraps at a multiple of the ring, so its wrap drops out as well.
+            sym_time = {sym_index - INDEX_OFFSET[15:0], sym_mu};
+            time_error = sym_time[18:0] - 64 * peak - timing_shift;
+            if (time_error > 1 || time_error < -1) begin
+                time_misses = time_misses + 1;
+                failures = failures + 1;
+                if (time_misses <= 10)
+                    $display("mismatch time at symbol %0d: error %0d/64, time %0d + %0d/64, peak sample %0d",
+                             symbols, time_error, sym_time[21:6] % 8192, sym_mu, peak);
+            end
+            timed = timed + 1;
         end
     end
 
@@ -302,10 +321,13 @@ module tb_dsp_rx;
         if (!$value$plusargs("line_samples=%d", line_samples)) line_samples = 0;
         if (!$value$plusargs("warmup=%d", warmup)) warmup = 3000;
         if (!$value$plusargs("flip_at=%d", flip_at)) flip_at = -1;
+        if (!$value$plusargs("timing_shift=%d", timing_shift)) timing_shift = 0;
         discard = 1'b0;
         adapt_enable = (adapt != 0);
         checked = 0;
         wrong = 0;
+        timed = 0;
+        time_misses = 0;
         run_left = 0;
         run_level = 4'sd0;
         line_state = 32'h2545_f491 + seed;
@@ -347,8 +369,10 @@ module tb_dsp_rx;
             $display("decisions checked %0d, expected at least %0d", checked, total_symbols - warmup);
             failures = failures + 1;
         end
-        if (line_samples > 0)
+        if (line_samples > 0) begin
             $display("decisions checked %0d, wrong %0d", checked, wrong);
+            $display("symbols timed %0d, time misses %0d", timed, time_misses);
+        end
         if (line_samples == 0 && symbols != total_symbols) begin
             $display("symbol count %0d, model %0d", symbols, total_symbols);
             failures = failures + 1;
