@@ -287,3 +287,12 @@ did not reach.
      - -
      - -
      - r23_receiver_reach.rst
+   * - r25
+     - model study only (``dsp_performance.py adaptation``, ``acquisition --lead``, ``detector``): the equalizer with 1 to 3 symbols of look-ahead, timing held on the far end's symbols, from its start taps, trained on the sent symbols and tracking 100 and 200 ppm; the closed loop with look-ahead at 16 phases; a detector on the interpolated samples alone; no RTL, bench or layout run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r25_receiver_adaptation.rst
