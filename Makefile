@@ -25,7 +25,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png $(BUILD)/timing.rpt
 cts: $(BUILD)/4_hold.odb
-route: $(BUILD)/5_4_test_modes.odb
+route: $(BUILD)/5_5_antenna.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -125,6 +125,7 @@ $(BUILD)/5_2_post_route.hash: $(BUILD)/5_route.odb FORCE
 $(BUILD)/5_2_post_route.odb: $(BUILD)/5_2_post_route.hash
 	$(call timed,post_route,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/post_route.tcl > $(BUILD)/5_2_post_route.log 2>&1 \
 		|| { tail -20 $(BUILD)/5_2_post_route.log; exit 1; })
+	@touch $@
 	@cat $(BUILD)/5_2_post_route.rpt
 
 # CLOCK SPREAD ON THE ROUTED WIRES
@@ -147,6 +148,7 @@ $(BUILD)/5_3_setup_eco.hash: $(BUILD)/5_3_clock_skew.odb FORCE
 $(BUILD)/5_3_setup_eco.odb: $(BUILD)/5_3_setup_eco.hash
 	$(call timed,setup_eco,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_3_clock_skew.odb $(OPENROAD) flow/setup_eco.tcl \
 		> $(BUILD)/5_3_setup_eco.log 2>&1 || { tail -20 $(BUILD)/5_3_setup_eco.log; exit 1; })
+	@touch $@
 	@cat $(BUILD)/5_3_setup_eco.rpt
 
 # HOLD IN EVERY MODE AND SLEW ON THE ROUTED WIRES
@@ -159,12 +161,22 @@ $(BUILD)/5_4_test_modes.odb: $(BUILD)/5_4_test_modes.hash
 		> $(BUILD)/5_4_test_modes.log 2>&1 || { tail -20 $(BUILD)/5_4_test_modes.log; exit 1; })
 	@cat $(BUILD)/5_4_test_modes.rpt
 
+# ANTENNA ECO ON THE ROUTED WIRES
+$(BUILD)/5_5_antenna.hash: $(BUILD)/5_4_test_modes.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_4_test_modes.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/antenna_eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/5_5_antenna.odb: $(BUILD)/5_5_antenna.hash
+	$(call timed,antenna_eco,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_4_test_modes.odb $(OPENROAD) flow/antenna_eco.tcl \
+		> $(BUILD)/5_5_antenna.log 2>&1 || { tail -20 $(BUILD)/5_5_antenna.log; exit 1; })
+	@touch $@
+	@cat $(BUILD)/5_5_antenna.rpt
+
 # FINAL DATABASE, DEF AND NETLIST
-$(BUILD)/6_final.hash: $(BUILD)/5_4_test_modes.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_4_test_modes.odb flow/setup.tcl flow/final.tcl,)
+$(BUILD)/6_final.hash: $(BUILD)/5_5_antenna.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_5_antenna.odb flow/setup.tcl flow/final.tcl,)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_4_test_modes.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_5_antenna.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
 		|| { tail -20 $(BUILD)/6_final.log; exit 1; })
 
 # GDS
