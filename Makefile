@@ -25,7 +25,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png $(BUILD)/timing.rpt
 cts: $(BUILD)/4_hold.odb
-route: $(BUILD)/5_5_antenna.odb
+route: $(BUILD)/5_5_route_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -161,22 +161,22 @@ $(BUILD)/5_4_test_modes.odb: $(BUILD)/5_4_test_modes.hash
 		> $(BUILD)/5_4_test_modes.log 2>&1 || { tail -20 $(BUILD)/5_4_test_modes.log; exit 1; })
 	@cat $(BUILD)/5_4_test_modes.rpt
 
-# ANTENNA ECO ON THE ROUTED WIRES
-$(BUILD)/5_5_antenna.hash: $(BUILD)/5_4_test_modes.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_4_test_modes.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/antenna_eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+# LAST FIXES ON THE ROUTED WIRES: OVERLAPS OF CELLS SIZED IN PLACE, ANTENNAS
+$(BUILD)/5_5_route_eco.hash: $(BUILD)/5_4_test_modes.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_4_test_modes.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/route_eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(BUILD)/5_5_antenna.odb: $(BUILD)/5_5_antenna.hash
-	$(call timed,antenna_eco,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_4_test_modes.odb $(OPENROAD) flow/antenna_eco.tcl \
-		> $(BUILD)/5_5_antenna.log 2>&1 || { tail -20 $(BUILD)/5_5_antenna.log; exit 1; })
+$(BUILD)/5_5_route_eco.odb: $(BUILD)/5_5_route_eco.hash
+	$(call timed,route_eco,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_4_test_modes.odb $(OPENROAD) flow/route_eco.tcl \
+		> $(BUILD)/5_5_route_eco.log 2>&1 || { tail -20 $(BUILD)/5_5_route_eco.log; exit 1; })
 	@touch $@
-	@cat $(BUILD)/5_5_antenna.rpt
+	@cat $(BUILD)/5_5_route_eco.rpt
 
 # FINAL DATABASE, DEF AND NETLIST
-$(BUILD)/6_final.hash: $(BUILD)/5_5_antenna.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_5_antenna.odb flow/setup.tcl flow/final.tcl,)
+$(BUILD)/6_final.hash: $(BUILD)/5_5_route_eco.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_5_route_eco.odb flow/setup.tcl flow/final.tcl,)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_5_antenna.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_5_route_eco.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
 		|| { tail -20 $(BUILD)/6_final.log; exit 1; })
 
 # GDS

@@ -1,0 +1,96 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] eco.tcl]
+set_thread_count $threads
+
+# LAST FIXES ON THE ROUTED WIRES
+# Placement overlaps of cells sized in place and nets that still break the antenna ratio, mended on
+# the routed database before the final database is written. A clean database passes unchanged.
+read_db $::env(DB_IN)
+set started [clock seconds]
+set report [open $out_dir/5_5_route_eco.rpt w]
+set block [ord::get_db_block]
+remove_fillers
+
+# CELLS SIZED IN PLACE
+# The test-mode stage sizes up drivers, and a locked cell that grows overlaps its neighbour (run r24:
+# the write-enable flop in the pin channel of port 0's transmit SRAM). Each overlapping pair is freed,
+# legalized with every other cell held, and the nets on it routed again.
+set rows {}
+foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst getPlacementStatus] eq "NONE"} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set free {}
+dict for {row insts} $rows {
+    set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+    foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
+        if {[[$left getBBox] xMax] > [[$right getBBox] xMin]} {
+            dict set free [$left getName] $left
+            dict set free [$right getName] $right
+        }
+    }
+}
+puts $report "overlaps: [expr {[dict size $free] / 2}] pairs, [dict keys $free]"
+
+if {[dict size $free] > 0} {
+    global_route_settings
+    global_route -start_incremental -allow_congestion
+    set status {}
+    foreach {name inst} $free {
+        dict set status $name [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+    }
+    set locked [lock_placed $free]
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach {name inst} $free {
+        $inst setPlacementStatus [dict get $status $name]
+    }
+    set nets {}
+    foreach inst [dict values $free] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    set violations [detailed_route_changes 5_5_route_eco]
+    puts $report "overlaps legalized: [dict size $nets] nets routed again, $violations violations, [expr {[clock seconds] - $started}] s"
+    remove_fillers
+}
+
+# ANTENNAS
+# The test-mode stage mends the antennas of the nets it routes in two passes; a net that still breaks
+# the ratio after them (run r24: one synchronizer net on Metal4) gets further passes here.
+set antenna_nets [check_antennas -report_file $out_dir/5_5_route_eco_antenna.rpt]
+puts $report "antennas: $antenna_nets nets"
+for {set pass 1} {$pass <= 4 && $antenna_nets > 0} {incr pass} {
+    remove_fillers
+    set locked [lock_placed {}]
+    global_route_settings
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set violations [detailed_route_changes 5_5_route_eco]
+    set antenna_nets [check_antennas -report_file $out_dir/5_5_route_eco_antenna.rpt]
+    puts $report "antenna pass $pass: $violations violations, $antenna_nets antenna nets, [expr {[clock seconds] - $started}] s"
+    flush $report
+}
+
+# Fillers go back in for a database that needed no change too.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+close $report
+write_db $out_dir/5_5_route_eco.odb
