@@ -89,7 +89,9 @@ for {set pass 1} {$pass <= 4 && $antenna_nets > 0} {incr pass} {
     flush $report
 }
 
-# Fillers go back in for a database that needed no change too.
+# Fillers go back in once, also for a database that needed no change. Each routing above placed its
+# own, and a second set over them fails the sign-off placement check (run r24).
+remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 close $report
