@@ -21,7 +21,11 @@ modes, final database, GDS) and then the whole sign-off run. The RTL of
 r22b is that of commit 720b4dc; later commits change the bench, the model's
 studies, the documents, the crossing entries, the flow's setup ECO stage, the
 make targets' verdict check and the counts in the project's reset and
-idle-activity checks only. The
+idle-activity checks and the rounding of the receive symbol time in
+`rx_slicer.v` (to the nearest 1/64 sample, with a carry into the sample
+index), and add a further ECO stage on the routed database
+(`flow/route_eco.tcl`, `make route`); r22b, its hand-off views and release
+1.2 carry neither the rounding nor that stage. The
 whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
 every corner, crossings, drc, lvs, power and IR pass, and bench, coverage,
 mutants and gatesim fail only on their rows in `signoff/pending`, through
@@ -65,21 +69,12 @@ Open items, each with its best figure and cause:
 
 - **Receiver limitation C1.** The receiver loses lock where the interpolator
   phase lies between about 0.2 and 0.7 of a sample, so any far-end clock
-  offset breaks the link. The model shows that an ideal interpolator (a
-  windowed sinc of 64 or 256 samples) and an interpolator fitted to the
-  channel fail the same way, because the channel's content above 20 MHz
-  folds at one sample per symbol (`doc/plan/receive_dsp.rst`,
-  `runs/r11_receiver.rst`). A least-squares bound on every linear receiver
-  (`runs/r23_receiver_reach.rst`) shows that no setting of the timing loop
-  can clear it: after the cubic, with the cursor on the newest tap, the best
-  single receiver leaves an error of 12.8 to 17.1 eighths of a level (8 is
-  the decision distance) at some `mu`, with 6 and 8 taps, on the
-  raised-cosine pulse and on the channel. Clearing it needs a change to the
-  receiver's structure that the specification fixes: an equalizer with
-  look-ahead and a timing loop that does not wait for it, an equalizer on
-  the samples that takes up the sampling phase, more than one sample per
-  symbol, or a front-end clock that follows the far end. Four bench runs, coverage of the full configuration,
-  mutants and the gate-level bench runs stay open for this reason.
+  offset breaks the link. What clears it, and why nothing within the
+  receiver's present structure does, is stated in `doc/plan.rst` (Known
+  limitation); the studies are in `runs/r11_receiver.rst`,
+  `runs/r23_receiver_reach.rst` and `runs/r25_receiver_adaptation.rst`. Four
+  bench runs, coverage of the full configuration, mutants and the gate-level
+  bench runs stay open for this reason.
 - **Timing loop lock point.** At 0 ppm the loop settles where the phase and
   the equalizer taps share the work of forming 1 + D, which moves with the
   far end's phase; near `mu` = 0.5 it has a second stable point. On a
