@@ -7,13 +7,12 @@ give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
 
 The chip is **not signed off** (see Open items). Every figure below names the
-run that made it. The database of record is run r22b (``runs/r22_record.rst``).
-Its stages through the clock spread stage are those of r22, built from a clean
-checkout and an empty build folder at commit 720b4dc; r22b runs the setup ECO
-stage (rebuffer chains on failing paths taken out, repair, changed nets
-routed), the last stage (hold in the four modes, the last slew and capacitance
-fixes), the final database and the GDS again. The views, pinout, scan
-description, pin timing, power, IR and clock tables come from r22b. Every
+run that made it. The database of record is run r24 (``runs/r24_record.rst``).
+It was built from a clean checkout and an empty build folder at commit
+0fc2b8b; the same checkout, brought to commit bfbefc4 (flow changes only),
+ran the ECO stage on the routed database, the final database, the GDS and
+the whole sign-off run. The views, pinout, scan description, pin timing,
+power, IR and clock tables come from r24. Every
 generated table
 here names its command in its first line, and ``make handoff-docs`` rebuilds
 them all from one run.
@@ -42,7 +41,7 @@ Die and pad ring
      - 300 um square at the core's north-east corner (see below)
 
 The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
-bond-pad positions from the GDS of run r22b. The 49 um bond pads of
+bond-pad positions from the GDS of run r24. The 49 um bond pads of
 ``flow/gds.py`` meet the kit's recommended pad rules (opening 25.7 um from the
 seal ring against 25, exit metal 7.5 um against 7.0), and the sign-off drc
 finds no marker on the GDS of r12b, which has the same pad ring.
@@ -50,7 +49,7 @@ finds no marker on the GDS of r12b, which has the same pad ring.
 Pinout
 ------
 
-The pinout of run r22b is in ``pinout.rst`` and, for tools, in
+The pinout of run r24 is in ``pinout.rst`` and, for tools, in
 ``pinout.csv``. Both are written by ``make pinout`` from the final DEF and GDS
 and give, for each of the 76 pads, the pad cell, edge, order along the edge,
 the centres of the pad cell and of its bond pad, the direction and the function
@@ -118,8 +117,8 @@ those reports.
 .. include:: power.inc
 
 The specification limits ``idle`` to 15% and ``one_port`` to 38% of
-``full_load``. Run r22b meets both, at 10.0% and 31.8% (r20b: 10.1% and
-31.6%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
+``full_load``. Run r24 meets both, at 10.2% and 31.9% (r22b: 10.0% and
+31.8%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
 and its clock network carried 14.87 of its 21.10 mW in ``idle``. SRAM power rests on
 the kit's behavioral model and Liberty power and is an estimate. Pad power is
 that of the kit's pad models driving 10 pF.
@@ -148,7 +147,7 @@ and each can be rerun with the script above:
 Each port's ``clk_core`` logic, buffers, front-end logic and RMII side have
 a clock gate at the root of their own tree, enabled from a register beside
 it, and synthesis infers finer gates below them (``plan.rst``, Power).
-96.65% of flops are behind a gate on r22b (``tests/power/gated_share.sh``).
+96.65% of flops are behind a gate on r24 (``tests/power/gated_share.sh``).
 
 Clocks
 ------
@@ -201,7 +200,7 @@ flop directly, and while ``test_mode`` is low the TAP is held in reset.
 The soft resets written through the configuration frames are pulses of 64
 ``clk_core`` cycles (``plan.rst``, Resets). They need nothing at the pins.
 
-The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r22b final
+The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r24 final
 netlist holds ``rst_n`` low for 500 ns with every clock running, releases it,
 and sees all 24 synchronizers released and every output pin at a known level
 for the next 10 us.
@@ -246,14 +245,14 @@ The eight chains use ``rmii{p}_txd[i]`` as ``scan_in[2p+i]`` and
 each chain's pads, length in shift cycles and end cells, is in ``scan.rst``,
 written by ``make scan-description`` from the final netlist and the flow's
 chain report. The full cell order of every chain is written beside the
-hand-off views (``scan_chains.txt``). In run r22b the chains hold 16,759 scan
-flops and 48 lockup latches, one where a chain steps between clock domains,
-and a load takes 2,095 shift cycles. Steps between the gated branches of one
+hand-off views (``scan_chains.txt``). In run r24 the chains hold 16,771 scan
+flops and 52 lockup latches, one where a chain steps between clock domains,
+and a load takes 2,097 shift cycles. Steps between the gated branches of one
 domain have no latch: the shift mode's hold repair closes them, and sign-off
 times them in shift mode at every corner. The TAP
 registers are not on the chains.
 
-The gate-level shift (``tests/gate/scan_shift.sh``) on the r22b final netlist
+The gate-level shift (``tests/gate/scan_shift.sh``) on the r24 final netlist
 passes every chain. Capture and ATPG patterns have not been simulated.
 
 In shift and capture the front-end transmit pads show their rising-edge DDR
@@ -296,7 +295,7 @@ SRAM 2p is port p's receive buffer and 2p+1 its transmit buffer. March C-
 takes 5,120 ``clk_core`` cycles for each of its two backgrounds, 85.3 us in
 all at 120 MHz. A fail bit stays set until the next start.
 
-The gate-level BIST simulation (``tests/gate/bist.sh``) on the r22b final
+The gate-level BIST simulation (``tests/gate/bist.sh``) on the r24 final
 netlist printed::
 
    idcode 10001001 bypass 4a ir_capture 0001
@@ -343,9 +342,9 @@ insertion is inside them.
 
 .. include:: port_timing.inc
 
-In r22b the transmit pads meet the front end's window at every corner, with
-seven delay cells behind each transmit mux (output hold +0.031 ns at fast,
-output setup +0.602 ns at slow). The input hold figures include the delay
+In r24 the transmit pads meet the front end's window at every corner, with
+seven delay cells behind each transmit mux (output hold +0.032 ns at fast,
+output setup +0.678 ns at slow). The input hold figures include the delay
 cells that the flow puts behind each receive and RMII input pad.
 
 Keep-out
@@ -404,13 +403,13 @@ Things to know when reading them:
   for each corner, so its slow figures are a little longer.
 - Each Liberty model is written in a session with only its corner loaded. The
   models leave out the 5% derates and the board driver at the clock pins, so
-  they read short of the sign-off (in r22b by 0.11 to 0.61 ns at slow, 0.06 to
-  0.26 ns at typ and 0.02 to 0.17 ns at fast). Chip timing must apply its own
+  they read short of the sign-off (in r24 by 0.10 to 0.63 ns at slow, 0.06 to
+  0.26 ns at typ and 0.02 to 0.19 ns at fast). Chip timing must apply its own
   derates to them.
 - The clock-to-output arcs of the forwarded clocks start at the front-end
   clock inputs.
 
-What the checks compare is in ``runs/r11_handoff.rst``. On the r22b views
+What the checks compare is in ``runs/r11_handoff.rst``. On the r24 views
 (``make handoff``) the LEF, the three Liberty models, the netlist and the
 constraints of the four modes pass them.
 
@@ -427,18 +426,18 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - run
    * - receiver at clock offsets (``plan.rst``, Known limitation)
      - four testbench runs fail on the RTL (``sync_offsets``, ``line_errors``, ``timestamps``, ``resets``), and the same runs on both netlists
-     - r22b (RTL and both netlists)
+     - r24 (RTL and both netlists)
    * - timing loop lock point against the far-end phase
      - receive timestamps up to 7 ns early at a far-end phase of 0.85 sample (first part of ``timestamps``)
-     - RTL of r22b
+     - RTL of r24
    * - utilization of the final database
-     - 0.597 against 0.53 +- 0.05 (r20b 0.599)
-     - r22b
+     - 0.598 against 0.53 +- 0.05 (r22b 0.597)
+     - r24
    * - coverage and mutants
      - no figure for the full configuration while the receiver runs fail
-     - r22b
+     - r24
 
-r22b's whole sign-off run ends in SIGNOFF OPEN: every check passes but
+r24's whole sign-off run ends in SIGNOFF OPEN: every check passes but
 bench, coverage, mutants and gatesim, which fail only on their rows in
 ``signoff/pending`` (the receiver at clock offsets and the lock point). Setup
 and hold pass in every mode at every corner, and so do crossings, the
@@ -446,8 +445,8 @@ transmit window, the outputs in the test modes, port skew, clock-pin slew,
 electrical limits, antennas, routing, parasitics, the power grid, power,
 static IR drop, drc and LVS. The run's drc applies the kit's main rules and
 density and leaves the extra rules out, as a release does above 10,000 cells
-(``signoff/drc_release.toml``). The extra rules pass on r22b's GDS too
-(``make drc-extra``, 3 of 3 items). The lock compare
+(``signoff/drc_release.toml``). The extra rules (``make drc-extra``) have
+not been run on r24's GDS; they passed on r22b's (3 of 3 items). The lock compare
 ran in the project's own
 checkout (``signoff lock`` and ``--only lock``, 2 of 2 items), since the
 clone of the run had no copy of the locked limits beside it.

@@ -287,6 +287,15 @@ did not reach.
      - -
      - -
      - r23_receiver_reach.rst
+   * - r24
+     - run of record: the rounded receive symbol time (commit 0fc2b8b) from an empty build in a clean clone (GDS after 2 h 25 min); then at commit bfbefc4 the ECO stage on the routed database (one antenna net, one pair of overlapping cells after a sizing, fillers placed once), final database and GDS; ``make signoff --record`` SIGNOFF OPEN (bench, coverage, mutants, gatesim on their rows) on the third start, the first two ended at their placement check
+     - -0.753 at global route (r22 -1.307); sign-off +0.230 (func), +0.409 (mbist), +11.855 (shift and capture)
+     - -4.511 at global route; 0 at sign-off (every mode, slow)
+     - met in every mode at every corner (+0.032 at fast, a transmit pin; +0.059 on the registers)
+     - 0 at global route
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3); extra rules not run
+     - 74,256 logic cells; utilization 59.8% final; ``clk_core`` spread 0.794 ns (pass)
+     - r24_record.rst
    * - r25
      - model study only (``dsp_performance.py adaptation``, ``acquisition --lead``, ``detector``): the equalizer with 1 to 3 symbols of look-ahead, timing held on the far end's symbols, from its start taps, trained on the sent symbols and tracking 100 and 200 ppm; the closed loop with look-ahead at 16 phases; a detector on the interpolated samples alone; no RTL, bench or layout run
      - -

@@ -10,60 +10,57 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r22b_final.png" width="480" alt="Routed chip, run r22b (run of record)">
+<img src="runs/r24_final.png" width="480" alt="Routed chip, run r24 (run of record)">
 
-The design is **not signed off**. The run of record is r22b
-(`runs/r22_record.rst`): run r22 built the chip from an empty build folder
-in a clean clone of commit 720b4dc, and r22b, a clean clone of commit
-ffdb38c, ran `make signoff SIGNOFF_FLAGS=--record` on a copy of r22's build
-folder, which reran the new setup ECO stage and every stage after it (test
-modes, final database, GDS) and then the whole sign-off run. The RTL of
-r22b is that of commit 720b4dc; later commits change the bench, the model's
-studies, the documents, the crossing entries, the flow's setup ECO stage, the
-make targets' verdict check and the counts in the project's reset and
-idle-activity checks and the rounding of the receive symbol time in
-`rx_slicer.v` (to the nearest 1/64 sample, with a carry into the sample
-index), and add a further ECO stage on the routed database
-(`flow/route_eco.tcl`, `make route`); r22b, its hand-off views and release
-1.2 carry neither the rounding nor that stage. The
+The design is **not signed off**. The run of record is r24
+(`runs/r24_record.rst`): a clean clone of commit 0fc2b8b built the chip
+from an empty build folder, and the same clone, brought to commit bfbefc4
+(flow changes only), ran `make signoff SIGNOFF_FLAGS=--record`, which ran
+the ECO stage on the routed database, the final database and the GDS and
+then the whole sign-off run. The RTL, bench and flow of r24 are those of
+commit bfbefc4, with the receive symbol time rounded to the nearest 1/64
+sample and the routed-database ECO stage (`flow/route_eco.tcl`, `make
+route`); later commits change the documents and run records only. The
 whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
 every corner, crossings, drc, lvs, power and IR pass, and bench, coverage,
 mutants and gatesim fail only on their rows in `signoff/pending`, through
 receiver limitation C1 and the timing loop's lock point. The run's drc
 applies the kit's main rules and density and leaves its extra rules out, as
 a release does above 10,000 cells (`signoff/drc_release.toml`); `make
-drc-extra` runs them on the same GDS, and they pass on r22b's (3 of 3
-items, 103 minutes). The lock compare passes in the project's checkout
-(`signoff lock`). Release 1.2 is r22b's GDS and hand-off views; release 1.1
-was r20b's (commit 42cfdcd). The repository carries no release tags.
+drc-extra` runs them on the same GDS; on r24's GDS it has not been run (on r22b's
+it passed, 3 of 3 items, 103 minutes). The lock compare
+passes in the project's checkout (`signoff lock`). Release 1.2 is r22b's GDS and hand-off views, which
+carry neither the rounded receive symbol time nor the routed-database ECO
+stage; release 1.1 was r20b's (commit 42cfdcd). r24 becomes a release only
+once the extra rules pass on its GDS. The repository carries no release tags.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
 | timing loop, interpolator sample to next phase | at most 10 cycles | 9 cycles | bench `test=full_load` on the RTL, commit of this README |
 | cycles per symbol, slowest of eight paths | at most 3.0 | 2.9994 | bench `test=throughput` on the RTL, commit of this README |
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors` and `resets` fail through receiver limitation C1, `timestamps` through C1 and the timing loop's lock point at far-end phases of 0.12 to 0.95 sample) | `signoff run signoff/punelo.toml --only bench`, commit of this README |
-| line and branch coverage | at least 90% | 97.66% of lines, 96.47% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage` (CI, commit 76a5eb7) |
-| mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the eight passing runs 24 of 30 (80%) and 16 of 20 (80%) | `signoff run signoff/coverage_passing.toml --only mutants` on the RTL and bench of commit f6bd43b; survivors in `signoff/pending` |
-| cells | about 32,000 planned | 73,951 logic cells (r20: 73,585) | synthesis of r22 (commit 720b4dc) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.1% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r22 |
-| clock-gated flops | at least 90% | 96.65% of 16,835 flops | `tests/power/gated_share.sh` on the final netlist of r22b |
-| idle and one-port power over full load | at most 15% and 38% | 10.0% and 31.8% (idle 8.39 mW, one_port 26.57 mW, full_load 83.52 mW); with the bench of commit f6bd43b on the same netlist 10.1% and 31.9% (8.39, 26.61 and 83.33 mW); r20b: 10.1% and 31.6%; r10: 20.4% and 39.6% | `tests/power/power_ratio.sh` on r22b, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 756 flops of the 1,752 of the set toggle, none outside it (with the set file counting the three new reset synchronizers; the run's own check stopped on the old count of 55); 758 with the bench of commit f6bd43b | `tests/power/idle_activity.sh` on the final netlist of r22b |
-| setup, every mode, slow corner | no negative slack | r22b: func +0.164 ns, mbist +0.164 ns, shift and capture +11.956 ns (r22 before the setup ECO: -0.251 ns in func and mbist; r20b: +0.223, +0.223, +11.703) | whole sign-off run of r22b |
-| hold, every mode, fast corner | no negative slack | r22b: func +0.031 ns (a transmit pin), every mode +0.073 ns on the registers at fast (r20b: +0.031 and +0.014 ns); met at every corner | whole sign-off run of r22b |
-| transmit pad window (output setup and hold) | no negative slack | r22b: hold +0.031 ns at fast, setup +0.602 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r22b (`doc/port_timing.inc`) |
-| handshake-qualified crossings into `clk_core` | within their bounds | r22b at slow: transmit stamp +14.474 ns of 15.833, sample FIFO words +19.017 ns and resync index +23.055 ns of 24.167 | `scripts/crossing_slack.tcl` on r22b's final database with its sign-off SPEF |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r22b: fe_e 0.397 ns, fe_n 0.199 ns, rmii 0.412 ns at slow (r20b: 0.329, 0.195, 0.350) | whole sign-off run of r22b |
-| clock-pin slew | 150 ps at typical | r22b: 130 ps (r20b: 130 ps) | whole sign-off run of r22b |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r22b: 0.778 ns at slow on extracted wires (r20b: 0.798 ns) | `scripts/check_clocks.tcl` on r22b |
-| antennas | clean | r22b: 0 nets | whole sign-off run of r22b |
-| slew, capacitance and fanout | within Liberty's limits | r22b: 0, 0 and 0 pins (electrical 37 of 37) | whole sign-off run of r22b |
-| detailed routing violations | none | r22b: 0; sign-off routing 6 of 6 | whole sign-off run of r22b |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.375%, VSS 0.302% at full-load power (135.7 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r22b (`doc/ir_drop.inc`) |
-| LVS | clean | r22b: pass (23 of 23 items); r20b, r19 and earlier runs of record: pass | whole sign-off run of r22b |
-| DRC | clean | r22b: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); r22: pass; with the kit's extra rules: pass (3 of 3) | whole sign-off run of r22b; `make drc-extra` on r22b's GDS |
-| gate-level bench runs | all | r22b: 16 of 24 (the four failing runs of the RTL fail on both netlists), and 16 of 24 with the bench of commit f6bd43b (`--only gatesim` on r22b's netlists) | whole sign-off run of r22b |
-| gate-level scan, reset and BIST | pass | r22b: scan shift through 8 chains of 2,094 or 2,095 flops, BIST clean and with SRAM 5 stuck pass; reset X check: 24 of 24 synchronizers released and no unknown control output, which the run's own check failed for counting 21 (script fixed in commit 0955cf2 and run again on r22b's netlist) | `tests/gate/*.sh` on the final netlist of r22b |
+| line and branch coverage | at least 90% | 97.66% of lines, 96.47% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage`, commit 87d8e56 (RTL and bench of r24) |
+| mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the eight passing runs 24 of 30 (80%) and 16 of 20 (80%) | `signoff run signoff/coverage_passing.toml --only mutants`, commit 87d8e56; survivors in `signoff/pending` |
+| cells | about 32,000 planned | 74,256 logic cells (r22: 73,951) | synthesis of r24 (commit 0fc2b8b) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.2% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r24 |
+| clock-gated flops | at least 90% | 96.65% of 16,847 flops | `tests/power/gated_share.sh` on the final netlist of r24 |
+| idle and one-port power over full load | at most 15% and 38% | 10.2% and 31.9% (idle 8.51 mW, one_port 26.54 mW, full_load 83.09 mW); r22b: 10.0% and 31.8%; r10: 20.4% and 39.6% | `tests/power/power_ratio.sh` on r24, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 758 flops of the 1,752 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r24 |
+| setup, every mode, slow corner | no negative slack | r24: func +0.230 ns, mbist +0.409 ns, shift and capture +11.855 ns (r22b: +0.164, +0.164, +11.956) | whole sign-off run of r24 |
+| hold, every mode, fast corner | no negative slack | r24: func +0.032 ns (a transmit pin), every mode +0.059 ns on the registers at fast (r22b: +0.031 and +0.073 ns); met at every corner | whole sign-off run of r24 |
+| transmit pad window (output setup and hold) | no negative slack | r24: hold +0.032 ns at fast, setup +0.678 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r24 (`doc/port_timing.inc`) |
+| handshake-qualified crossings into `clk_core` | within their bounds | r24 at slow: transmit stamp +14.423 ns of 15.833, sample FIFO words +19.008 ns and resync index +22.631 ns of 24.167 | `scripts/crossing_slack.tcl` on r24's final database with its sign-off SPEF |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r24: fe_e 0.226 ns, fe_n 0.389 ns, rmii 0.363 ns at slow (r22b: 0.397, 0.199, 0.412) | whole sign-off run of r24 |
+| clock-pin slew | 150 ps at typical | r24: 119 ps (r22b: 130 ps) | whole sign-off run of r24 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r24: 0.794 ns at slow on extracted wires (r22b: 0.778 ns) | `scripts/check_clocks.tcl` on r24 |
+| antennas | clean | r24: 0 nets | whole sign-off run of r24 |
+| slew, capacitance and fanout | within Liberty's limits | r24: 0, 0 and 0 pins (electrical 37 of 37) | whole sign-off run of r24 |
+| detailed routing violations | none | r24: 0; sign-off routing 6 of 6 | whole sign-off run of r24 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.377%, VSS 0.302% at full-load power (134.4 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r24 (`doc/ir_drop.inc`) |
+| LVS | clean | r24: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r24 |
+| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules not run on r24 (r22b: pass, 3 of 3) | whole sign-off run of r24; `make drc-extra` on r24's GDS |
+| gate-level bench runs | all | r24: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r24 |
+| gate-level scan, reset and BIST | pass | r24: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with 24 of 24 synchronizers released and no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r24 |
 
 Open items, each with its best figure and cause:
 
@@ -75,23 +72,25 @@ Open items, each with its best figure and cause:
   `runs/r23_receiver_reach.rst` and `runs/r25_receiver_adaptation.rst`. Four
   bench runs, coverage of the full configuration, mutants and the gate-level
   bench runs stay open for this reason.
-- **Timing loop lock point.** At 0 ppm the loop settles where the phase and
-  the equalizer taps share the work of forming 1 + D, which moves with the
-  far end's phase; near `mu` = 0.5 it has a second stable point. On a
-  raised-cosine pulse with the far end 0.85 sample after the samples, port 2
-  settles at `mu` 36 to 40 of 64 instead of about 54, and its receive
-  timestamps are 6 to 7 ns early against 0.4 ns (first part of bench
-  `test=timestamps`; model figures in `doc/plan/receive_dsp.rst`, Lock point).
-  The two detectors tried in the model lose margin on the channel
-  (`runs/r21_lock_point.rst`); the loop is unchanged. The bound of run r23
-  leaves no lock point at all where the samples fall 4/16 to 7/16 sample
-  after the raised-cosine peak, so the 0.4 ns rule cannot hold at every
-  far-end phase with this structure; the four phases of the bench do have
-  one.
-- **Final utilization** 59.7% on r22b (r20b: 59.9%) against 53% +- 5% (`check_floorplan.tcl`);
-  the floorplan itself is at 53.1%. What is left is mostly the trees that
-  the Liberty fanout limit of 8 calls for (`scan_en`, resets, selects) and
-  hold cells (`runs/r20_record.rst`).
+- **Timing loop lock point.** On the fiber at 0 ppm the loop settles where
+  the phase and the equalizer taps share the work of forming 1 + D, which
+  moves with the far end's phase; near `mu` = 0.5 it has a second stable
+  point. On a raised-cosine pulse with the far end 0.85 sample after the
+  samples, port 2 settles at `mu` 36 to 40 of 64 instead of about 54, and its
+  receive timestamps are 6 to 7 ns early against 0.4 ns (first part of bench
+  `test=timestamps`; `doc/plan/receive_dsp.rst`, Lock point). A detector on
+  the interpolated samples alone, which the taps cannot move, still moves by
+  1.8/64 sample over the phases that lock
+  (`runs/r25_receiver_adaptation.rst`). On the clean line of `plan.rst`
+  (no noise, the far end on the port's own clock) the receive symbol time
+  lies within 1/64 sample (0.39 ns) of the sample with 4, 6 and 8 taps
+  (`tests/unit/dsp`); that check takes the sample from the symbol index that
+  the RTL gives, so it holds the phase only, and the top-level bench has no
+  timestamp run on that line.
+- **Final utilization** 59.8% on r24 (r22b: 59.7%) against 53% +- 5%
+  (`check_floorplan.tcl`); the floorplan itself is at 53.2%. What is left is
+  mostly the trees that the Liberty fanout limit of 8 calls for (`scan_en`,
+  resets, selects) and hold cells (`runs/r20_record.rst`).
 - **Bench runtime** 115 s for the twelve runs (CI on commit a1b595f, on an
   idle machine) against an aim of 40 s; the four failing runs, which run on
   to their watchdog after the first error, take 65 s of it, and the checks
@@ -110,7 +109,7 @@ Open items, each with its best figure and cause:
   states it, and the bench does not test it.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
-power, IR and clock tables come from r22b (`runs/r22_record.rst`,
+power, IR and clock tables come from r24 (`runs/r24_record.rst`,
 `doc/integration.rst`).
 
 ## Layout of the repository
@@ -189,7 +188,7 @@ This runs, and ends with a line `N passed, N failed`:
 `make signoff`, `make project-checks` and `make drc-extra` run every check
 to its end and exit non-zero unless the verdict is SIGNOFF PASS (PASS or
 PARTIAL for the `--only drc` run of `drc-extra`) and every project check
-passes; on run r22b `make signoff` ended with SIGNOFF OPEN and failed.
+passes; on run r24 `make signoff` ended with SIGNOFF OPEN and failed.
 `make signoff` runs `signoff run signoff/punelo.toml` on the final database
 (with `SIGNOFF_FLAGS=--record` it also writes the run's figures to
 `runs/signoff.csv`, which the record check compares) and, beside it, the
@@ -208,7 +207,7 @@ Run `make drc-extra` after `make signoff`, not beside it: with both running
 on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
 simulators and power runs). On 15 cores the GDS takes about 2 h 15 min from an
-empty build (run r20; 1 h 52 min for r22), the whole sign-off run 62 to 75 minutes (r22b, r20b, r19),
+empty build (run r20; 1 h 52 min for r22, 2 h 25 min for r24), the whole sign-off run 62 to 75 minutes (r24, r22b, r20b, r19),
 and `make drc-extra` about 100 minutes (r19, r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
