@@ -176,8 +176,9 @@ This runs, and ends with a line `N passed, N failed`:
     make cts              # clock trees, setup and hold repair, hold in the test modes
     make route            # global routing with repair, detailed routing with antenna rounds, post-route repair,
                           # the clk_core spread on the extracted wires, the setup ECO (rebuffer chains on
-                          # failing paths out, repair, changed nets routed), then hold in all four modes and
-                          # the last slew and capacitance fixes
+                          # failing paths out, repair, changed nets routed), hold in all four modes and
+                          # the last slew and capacitance fixes, then the ECO on the routed database
+                          # (overlaps after sizing legalized, antenna diodes, changed nets routed)
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run, and the project's checks beside it
     make drc-extra        # the kit's extra DRC rules on the same GDS (about 100 minutes)
