@@ -65,7 +65,7 @@ once the extra rules pass on its GDS. The repository carries no release tags.
 Open items, each with its best figure and cause:
 
 - **Receiver limitation C1.** The receiver loses lock where the interpolator
-  phase lies between about 0.2 and 0.7 of a sample, so any far-end clock
+  phase lies between about 0.25 and 0.7 of a sample, so any far-end clock
   offset breaks the link. What clears it, and why nothing within the
   receiver's present structure does, is stated in `doc/plan.rst` (Known
   limitation); the studies are in `runs/r11_receiver.rst`,
