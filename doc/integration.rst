@@ -445,8 +445,8 @@ transmit window, the outputs in the test modes, port skew, clock-pin slew,
 electrical limits, antennas, routing, parasitics, the power grid, power,
 static IR drop, drc and LVS. The run's drc applies the kit's main rules and
 density and leaves the extra rules out, as a release does above 10,000 cells
-(``signoff/drc_release.toml``). The extra rules (``make drc-extra``) have
-not been run on r24's GDS; they passed on r22b's (3 of 3 items). The lock compare
+(``signoff/drc_release.toml``). The extra rules pass on r24's GDS too
+(``make drc-extra``, 3 of 3 items). The lock compare
 ran in the project's own
 checkout (``signoff lock`` and ``--only lock``, 2 of 2 items), since the
 clone of the run had no copy of the locked limits beside it.

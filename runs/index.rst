@@ -293,7 +293,7 @@ did not reach.
      - -4.511 at global route; 0 at sign-off (every mode, slow)
      - met in every mode at every corner (+0.032 at fast, a transmit pin; +0.059 on the registers)
      - 0 at global route
-     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3); extra rules not run
+     - 0 router violations; 0 antenna nets; sign-off drc passes (3 of 3), and with the kit's extra rules (3 of 3)
      - 74,256 logic cells; utilization 59.8% final; ``clk_core`` spread 0.794 ns (pass)
      - r24_record.rst
    * - r25

@@ -117,6 +117,9 @@ point), as on r22b. ``runs/signoff.csv`` holds its figures.
    * - drc (main rules and density) / lvs
      - 3 of 3 / 23 of 23
      - 3 of 3 (3,366 s) / 23 of 23
+   * - drc with the kit's extra rules (``make drc-extra``, run alone afterwards)
+     - 3 of 3
+     - 3 of 3 (863 rules, 6,270 s)
 
 The project's other checks pass on r24: reset X check,
 memory BIST clean and with SRAM 5 stuck, and the clock check. ``make
@@ -130,7 +133,6 @@ pinout, scan description, power, pin timing, IR and clock tables under
 What was not run
 ----------------
 
-- The kit's extra DRC rules (``make drc-extra``) on r24's GDS.
 - The first two sign-off runs were ended after their placement check
   failed (causes above), so their other checks give no figure.
 - The bench has no top-level run on the clean line of ``plan.rst`` and none

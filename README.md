@@ -27,12 +27,12 @@ mutants and gatesim fail only on their rows in `signoff/pending`, through
 receiver limitation C1 and the timing loop's lock point. The run's drc
 applies the kit's main rules and density and leaves its extra rules out, as
 a release does above 10,000 cells (`signoff/drc_release.toml`); `make
-drc-extra` runs them on the same GDS; on r24's GDS it has not been run (on r22b's
-it passed, 3 of 3 items, 103 minutes). The lock compare
-passes in the project's checkout (`signoff lock`). Release 1.2 is r22b's GDS and hand-off views, which
-carry neither the rounded receive symbol time nor the routed-database ECO
-stage; release 1.1 was r20b's (commit 42cfdcd). r24 becomes a release only
-once the extra rules pass on its GDS. The repository carries no release tags.
+drc-extra` runs them on the same GDS, and they pass on r24's (3 of 3
+items, 863 rules, 105 minutes). The lock compare
+passes in the project's checkout (`signoff lock`). Release 1.3 is r24's GDS and hand-off views (commit
+bfbefc4). Release 1.2 was r22b's (commit ffdb38c), which carries neither
+the rounded receive symbol time nor the routed-database ECO stage, and
+release 1.1 r20b's (commit 42cfdcd). The repository carries no release tags.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -58,7 +58,7 @@ once the extra rules pass on its GDS. The repository carries no release tags.
 | detailed routing violations | none | r24: 0; sign-off routing 6 of 6 | whole sign-off run of r24 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.377%, VSS 0.302% at full-load power (134.4 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r24 (`doc/ir_drop.inc`) |
 | LVS | clean | r24: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r24 |
-| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); the kit's extra rules not run on r24 (r22b: pass, 3 of 3) | whole sign-off run of r24; `make drc-extra` on r24's GDS |
+| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3) | whole sign-off run of r24; `make drc-extra` on r24's GDS |
 | gate-level bench runs | all | r24: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r24 |
 | gate-level scan, reset and BIST | pass | r24: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with 24 of 24 synchronizers released and no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r24 |
 
@@ -209,7 +209,7 @@ on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
 simulators and power runs). On 15 cores the GDS takes about 2 h 15 min from an
 empty build (run r20; 1 h 52 min for r22, 2 h 25 min for r24), the whole sign-off run 62 to 75 minutes (r24, r22b, r20b, r19),
-and `make drc-extra` about 100 minutes (r19, r17).
+and `make drc-extra` about 100 minutes (r24, r19, r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
 and the installed tools; a stage reruns when the content of its inputs
