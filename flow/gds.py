@@ -34,15 +34,17 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # BOND PADS
-# A 49 um square bond pad of the kit outside the pad pin of every pad cell, with 7.5 um of exit metal
-# on Metal3 to TopMetal2 from its inner edge across the pin. The pin is the TopMetal2 pin shape on the
-# outer edge of the cell, because the supply pads label it with their net name. The pad's passivation
-# opening must stay 25 um from the seal ring (Pad.dR), whose Activ ends 36.4 um inside the die edge,
-# and 11.2 um from the pad cell's Activ 6 um inside its outer edge (Pad.d1R). The exit metal stops
-# 4 um inside the cell, 2.2 um short of the cell's own Metal3 to TopMetal1 buses.
+# A 49 um square bond pad of the kit outside the pad pin of every pad cell, with 7 um of exit metal
+# on Metal3 to TopMetal2 from its inner edge across the pin (Pad.fR). The pin is the TopMetal2 pin
+# shape on the outer edge of the cell, because the supply pads label it with their net name. The pad's
+# passivation opening must stay 25 um from the seal ring (Pad.dR), whose Activ ends 36.4 um inside the
+# die edge, and 11.2 um from the pad cell's Activ 6 um inside its outer edge (Pad.d1R).
+# The exit metal ends with the pin, 3 um inside the cell. The cell's TopMetal2 bus starts 8.5 um
+# inside, and a wider line beside it needs 5 um of space (TM2.bR), so the exit metal must not reach
+# further in. Its Metal3 to TopMetal1 then stops 3.2 um short of the cell's buses on those layers.
 bond_size = 49.0
-exit_outside = 3.5
-exit_inside = 4.0
+exit_outside = 4.0
+exit_inside = 3.0
 seal_inner = 36.4
 opening_to_seal = 25.0
 passiv_enclosure = 2.1

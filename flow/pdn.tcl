@@ -16,7 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # feed. The Metal1 rails rise to the TopMetal1 straps through
 # stacked vias; Metal5 straps across the rails would cut those stacks, so Metal5 serves the SRAMs only.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 4.0 \
+# The ring's lines are 10 um wide and run the length of the core, so they keep the 5 um that the kit
+# asks between wide TopMetal2 lines over a long run (TM2.bR), not the 2 um minimum space.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.0 \
     -connect_to_pads -connect_to_pad_layers TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 49.2 -offset 12.3 -extend_to_core_ring
