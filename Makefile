@@ -18,7 +18,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_splash -exit
 FLOW_ENV := TOP=$(TOP) OUT_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS)
 
-.PHONY: ci synth floorplan place cts route final gds signoff drc-extra project-checks handoff handoff-checks handoff-bad-cases pinout scan-description handoff-docs ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route final gds signoff drc-extra project-checks drc-own-bad handoff handoff-checks handoff-bad-cases pinout scan-description handoff-docs ci-flow check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -220,6 +220,19 @@ drc-extra: $(BUILD)/6_final.gds
 	signoff run signoff/punelo.toml -D build=$(BUILD) -D drc_rules=extra --only drc --out $(SIGNOFF_OUT)-drc-extra \
 		2>&1 | tee $(BUILD)/signoff_drc_extra.log; \
 	python3 scripts/signoff_verdict.py $(SIGNOFF_OUT)-drc-extra/report.json PASS,PARTIAL drc
+
+# The project's own drc deck (signoff/rules), which the sign-off run adds to the kit's, on a drawn case
+# with one TM2.bR fault among three near misses. It must report exactly that one.
+OWN_DECK_CASE := $(BUILD)/own_deck_case
+
+drc-own-bad:
+	@mkdir -p $(OWN_DECK_CASE)
+	klayout -zz -r tests/cases/topmetal2_wide_space.py -rd output=$(OWN_DECK_CASE)/case.gds
+	klayout -b -r signoff/rules/topmetal2_wide_space.drc -rd input=$(OWN_DECK_CASE)/case.gds -rd top_cell=tm2_cases \
+		-rd report=$(OWN_DECK_CASE)/case.lyrdb > $(OWN_DECK_CASE)/case.log 2>&1 || { cat $(OWN_DECK_CASE)/case.log; exit 1; }
+	@count=$$(grep -c "<category>'TM2.bR'</category>" $(OWN_DECK_CASE)/case.lyrdb); \
+	items=$$(grep -c "<item>" $(OWN_DECK_CASE)/case.lyrdb); \
+	echo "TM2.bR markers $$count of $$items, 1 expected"; test $$count -eq 1 && test $$items -eq 1
 
 # The project's own checks alone, on the final netlist and database.
 project-checks: $(BUILD)/6_final.gds

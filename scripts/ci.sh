@@ -43,6 +43,7 @@ step flow_to_placement make ci-flow
 step signoff_early signoff_step early signoff/punelo.toml --early build/punelo/3_place.odb
 step floorplan_targets make check-floorplan
 step floorplan_check_fails_on_bad_input make check-floorplan-bad
+step own_drc_deck_fails_on_bad_input make drc-own-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

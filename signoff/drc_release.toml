@@ -4,4 +4,7 @@
 # hour for the whole run without them. Sign-off prints a note on every run that leaves them out.
 # `make drc-extra` runs them on the same GDS (-D drc_rules=extra, signoff/drc_extra.toml).
 [decks]
+# The own deck checks TM2.bR, TopMetal2 space beside wide lines, for which the kit's deck reports no
+# marker (make drc-own-bad shows it failing on a drawn case).
+own = ["signoff/rules/topmetal2_wide_space.drc"]
 extra_rules = false
