@@ -34,7 +34,7 @@ Die and pad ring
    * - corner cells
      - 180 x 180 um
    * - bond pads
-     - 49 um square, the kit's bond-pad cell, 3.5 um outside each pad cell, joined to the pad's outer pin by a 70 um wide strip on Metal3 to TopMetal2
+     - 49 um square, the kit's bond-pad cell, 4 um outside each pad cell, joined to the pad's outer pin by a 70 um wide strip on Metal3 to TopMetal2 that ends with the pin
    * - seal ring
      - the kit's, drawn by its own script in the GDS
    * - keep-out
@@ -42,9 +42,10 @@ Die and pad ring
 
 The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
 bond-pad positions from the GDS of run r24. The 49 um bond pads of
-``flow/gds.py`` meet the kit's recommended pad rules (opening 25.7 um from the
-seal ring against 25, exit metal 7.5 um against 7.0), and the sign-off drc
-finds no marker on the GDS of r12b, which has the same pad ring.
+``flow/gds.py`` meet the kit's recommended pad rules (opening 25.2 um from the
+seal ring against 25, exit metal 7.0 um against 7.0). The exit metal keeps
+5.5 um from the pad cell's TopMetal2 bus and the core ring's nets keep 5 um,
+as TM2.bR asks beside lines wider than 5 um.
 
 Pinout
 ------
@@ -88,7 +89,7 @@ The core supply enters through one VDD and one VSS pad on each edge. The pad
 ring has its own supply, IOVDD on the east and west edges and IOVSS on the
 north and south. The pads' supply bars run through the whole ring by
 abutment. The core ring (TopMetal1 and TopMetal2) reaches down onto the bars
-in the east and west pad rows, at 34 points on VDD and 88 on VSS, and the
+in the east and west pad rows, at 35 points on VDD and 88 on VSS, and the
 grid inside the core is a mesh of TopMetal1 and TopMetal2 straps over Metal1
 rails, with Metal5 stripes across each SRAM.
 

@@ -170,6 +170,11 @@ def main():
     if len(bonds) != len(pads):
         fail(f"{len(bonds)} bond pads in {args.gds} for {len(pads)} pads")
 
+    bond_sizes = {round(box.width(), 3) for box in bonds}
+    if len(bond_sizes) != 1:
+        fail(f"bond pads of {len(bond_sizes)} sizes in {args.gds}")
+    bond_size = bond_sizes.pop()
+
     rows = []
     used = set()
     for instance, pad in pads.items():
@@ -239,7 +244,7 @@ def main():
                   f"West and east count from south to north, south and north from west to east. "
                   f"The edges hold {counts['west']} pads (west), {counts['south']} (south), "
                   f"{counts['east']} (east) and {counts['north']} (north). Coordinates are the centres "
-                  f"of the pad cell and of its 70 um bond pad.\n\n")
+                  f"of the pad cell and of its {bond_size:g} um bond pad.\n\n")
         out.write(".. list-table::\n   :header-rows: 1\n\n")
         out.write("   * - " + "\n     - ".join(headers) + "\n")
         for row in rows:

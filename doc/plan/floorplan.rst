@@ -56,14 +56,17 @@ Die and pad ring
 From the die edge inwards:
 
 - 112.5 um for the seal ring and the bond pads. The kit's seal ring ends
-  36.4 um inside the die edge. A 49 um bond pad stands 3.5 um outside its
-  pad and is joined to the pad's pin by exit metal, which keeps its opening
-  25.7 um from the seal ring (Pad.dR asks 25 um) and gives 7.5 um of exit
-  metal (Pad.fR asks 7.0 um). A 70 um bond pad would need the pads 20.5 um
-  deeper, which the core ring and the outline do not allow.
+  36.4 um inside the die edge. A 49 um bond pad stands 4 um outside its
+  pad and is joined to the pad's 3 um pin by exit metal, which keeps its
+  opening 25.2 um from the seal ring (Pad.dR asks 25 um) and gives 7.0 um
+  of exit metal (Pad.fR asks 7.0 um). The exit metal ends with the pin,
+  5.5 um from the pad cell's TopMetal2 bus, because a line wider than 5 um
+  needs 5 um of space over a long run (TM2.bR). A 70 um bond pad would need
+  the pads about 21 um deeper, which the core ring and the outline do not
+  allow.
 - 180 um of pads. Corners are 180 x 180 um and pads 80 um wide.
 - At least 40 um between the pads and the core for the core ring, which
-  takes 28 um. The core origin is rounded up from 332.5 um to the same
+  takes 29 um. The core origin is rounded up from 332.5 um to the same
   30.24 um grid, which gives 332.64 um.
 
 The die is therefore ``C + 2 x 332.64`` um. Each edge has a pad row of
@@ -98,7 +101,7 @@ pads and fillers. Every front-end pad thus faces free core. The sixteen
 front-end pads of an edge share the rest of the row, 114 um apart here. The
 pads' core supply bars run through the whole ring by abutment and are fed by
 the four VDD and four VSS pads. The core ring's straps reach down onto those
-bars in the east and west pad rows (34 points on VDD, 88 on VSS), which are
+bars in the east and west pad rows (35 points on VDD, 88 on VSS), which are
 the feed points that sign-off uses for the IR drop. The bars' own resistance
 is left out of that figure.
 
@@ -176,7 +179,7 @@ Power grid
      - width
      - pitch
    * - TopMetal1, TopMetal2
-     - core ring, 4 um from the core, 4 um between the nets
+     - core ring, 4 um from the core, 5 um between the nets (TM2.bR)
      - 10 um
      -
    * - TopMetal1 (upright), TopMetal2 (across)
