@@ -223,13 +223,16 @@ drc-extra: $(BUILD)/6_final.gds
 
 # The project's own drc deck (signoff/rules), which the sign-off run adds to the kit's, on a drawn case
 # with one TM2.bR fault among three near misses. It must report exactly that one.
-OWN_DECK_CASE := $(BUILD)/own_deck_case
+# KLayout takes a relative report path from the input's folder, and exits with 0 when it cannot write
+# the report, so the paths are absolute and the report must exist.
+OWN_DECK_CASE := $(abspath $(BUILD)/own_deck_case)
 
 drc-own-bad:
 	@mkdir -p $(OWN_DECK_CASE)
 	klayout -zz -r tests/cases/topmetal2_wide_space.py -rd output=$(OWN_DECK_CASE)/case.gds
 	klayout -b -r signoff/rules/topmetal2_wide_space.drc -rd input=$(OWN_DECK_CASE)/case.gds -rd top_cell=tm2_cases \
 		-rd report=$(OWN_DECK_CASE)/case.lyrdb > $(OWN_DECK_CASE)/case.log 2>&1 || { cat $(OWN_DECK_CASE)/case.log; exit 1; }
+	@test -s $(OWN_DECK_CASE)/case.lyrdb || { cat $(OWN_DECK_CASE)/case.log; echo "no report from the own deck"; exit 1; }
 	@count=$$(grep -c "<category>'TM2.bR'</category>" $(OWN_DECK_CASE)/case.lyrdb); \
 	items=$$(grep -c "<item>" $(OWN_DECK_CASE)/case.lyrdb); \
 	echo "TM2.bR markers $$count of $$items, 1 expected"; test $$count -eq 1 && test $$items -eq 1
