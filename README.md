@@ -137,7 +137,12 @@ The project needs the installed OpenROAD, Yosys (with read_slang), Verilator,
 Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
 command `signoff`. Only a run of `signoff` that ends in SIGNOFF PASS signs the
 design off; the project writes no check of its own that stands in for one of
-its checks.
+its checks. Its drc also runs the project's deck
+`signoff/rules/topmetal2_wide_space.drc` (items `own/topmetal2_wide_space/*`),
+which checks the kit's recommended rule TM2.bR: 5 um of space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um. The kit's own
+deck leaves its recommended rules out of the sign-off drc, and even when they
+are on it reports no marker for two wide lines too close.
 
 ## Test command
 
@@ -167,6 +172,8 @@ This runs, and ends with a line `N passed, N failed`:
 6. `make check-floorplan`, which holds the placed design to the floorplan and
    scan targets, and `make check-floorplan-bad`, which shows that check
    failing on a bad case.
+7. `make drc-own-bad`, which runs the project's own drc deck on a drawn case
+   with one TM2.bR fault and three near misses and needs exactly one marker.
 
 ## Build
 
