@@ -140,9 +140,10 @@ design off; the project writes no check of its own that stands in for one of
 its checks. Its drc also runs the project's deck
 `signoff/rules/topmetal2_wide_space.drc` (items `own/topmetal2_wide_space/*`),
 which checks the kit's recommended rule TM2.bR: 5 um of space beside a
-TopMetal2 line wider than 5 um over a run of more than 50 um. The kit's own
-deck leaves its recommended rules out of the sign-off drc, and even when they
-are on it reports no marker for two wide lines too close.
+TopMetal2 line wider than 5 um over a run of more than 50 um. The sign-off
+drc passed r24's GDS with 72 such places in it, and the kit's deck run with
+its recommended rules on (`run_drc.py --table topmetal2`) reports none of
+them on the floorplan's GDS, where this deck reports all 72.
 
 ## Test command
 
