@@ -305,3 +305,12 @@ did not reach.
      - -
      - -
      - r25_receiver_adaptation.rst
+   * - r26
+     - GDS from a clean clone of commit 3c58db8 (core ring nets 5 um apart, exit metal ending with the pad pin); no sign-off run
+     - -0.753 at global route, as r24
+     - -4.511 at global route
+     - -
+     - 0 at global route
+     - 0 router violations, 0 antenna nets; TM2.bR 0 markers on the final GDS (own deck; r24's flow 72)
+     - as r24
+     - r26_record.rst

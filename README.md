@@ -33,6 +33,10 @@ passes in the project's checkout (`signoff lock`). Release 1.3 is r24's GDS and 
 bfbefc4). Release 1.2 was r22b's (commit ffdb38c), which carries neither
 the rounded receive symbol time nor the routed-database ECO stage, and
 release 1.1 r20b's (commit 42cfdcd). The repository carries no release tags.
+The GDS of r24, and so every release, breaks the kit's TM2.bR (known issue
+below). The flow keeps that space from commit 3c58db8, and run r26
+(`runs/r26_record.rst`) built the chip with it to GDS, with no marker of the
+rule; its whole sign-off run has not been made.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -58,7 +62,7 @@ release 1.1 r20b's (commit 42cfdcd). The repository carries no release tags.
 | detailed routing violations | none | r24: 0; sign-off routing 6 of 6 | whole sign-off run of r24 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.377%, VSS 0.302% at full-load power (134.4 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r24 (`doc/ir_drop.inc`) |
 | LVS | clean | r24: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r24 |
-| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3) | whole sign-off run of r24; `make drc-extra` on r24's GDS |
+| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26: 0 TM2.bR markers, no sign-off drc | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on r26's GDS |
 | gate-level bench runs | all | r24: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r24 |
 | gate-level scan, reset and BIST | pass | r24: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with 24 of 24 synchronizers released and no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r24 |
 
@@ -107,6 +111,17 @@ Open items, each with its best figure and cause:
   RMII domain only at that domain's clock edges, so a domain whose clock is
   stopped through a whole pulse is not reset (review table, G2); the plan
   states it, and the bench does not test it.
+
+Known issues:
+
+- **`punelo:drc:rule/TM2.bR`**, 72 markers on r24's GDS (release 1.3 and
+  every earlier release): the kit asks 5 um of space beside a TopMetal2 line
+  wider than 5 um over a run of more than 50 um. The two 10 um lines of the
+  core ring were 4 um apart (2 markers, south and north), and each bond
+  pad's exit metal ended 4.5 um from its pad cell's TopMetal2 bus (70
+  markers). Commit 3c58db8 sets 5 um and 5.5 um, and the project's deck
+  reports no marker on the GDS of r26. No sign-off run or release has been
+  made from r26 yet.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r24 (`runs/r24_record.rst`,
