@@ -51,6 +51,11 @@ slack (-0.753 ns, TNS -4.511 ns); post-route round 1 the same 96 cells and
 again leaves one antenna net and one overlapping pair at port 0's transmit
 SRAM, and the routed-database ECO mends both with 0 router violations.
 
+On the final GDS the project's deck reports no TM2.bR marker (26 s), and
+the kit's pad and TopMetal2 tables with their recommended rules
+(``run_drc.py --table pad --table topmetal2``, so Pad.fR, Pad.dR and
+Pad.d1R among them) report none either (408 s).
+
 .. list-table::
    :header-rows: 1
 
