@@ -76,7 +76,8 @@ module rx_rmii #(
 
     always @(posedge clk_rmii or negedge rst_rmii_n) begin
         if (!rst_rmii_n) begin
-            state           <= IDLE;
+            // A reset may cut a frame toward the MAC, so the gap follows it as it follows a frame.
+            state           <= GAP;
             dibit           <= 2'd0;
             count           <= 6'd0;
             shift           <= 8'd0;
