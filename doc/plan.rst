@@ -533,7 +533,8 @@ Receive path after the slicer
   which ends with abort, is ended early toward the MAC (the MAC sees a bad
   FCS, since RMII has no RX_ER).
 - ``rx_rmii`` sends preamble, SFD and the frame on ``rmii{p}_rxd`` with
-  ``rmii{p}_crs_dv`` high, then holds an inter-frame gap.
+  ``rmii{p}_crs_dv`` high, then holds an inter-frame gap. It leaves its
+  reset in the gap too, because a reset can cut a frame.
 
 Buffers and start levels
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -556,7 +556,13 @@ module punelo_tb;
       "idle":        run_idle();
       "facing":      run_facing();
       "one_port":    run_one_port();
-      "config_load": run_config_load();
+      "config_load": begin
+        run_config_load();
+        // the second part starts from rst_n, which the far ends must not take for a line fault
+        for (int p = 0; p < 4; p++)
+          far_ends[p].check_tx = 0;
+        run_rmii_reset_gap();
+      end
       "resets":      run_resets();
       "link_pull": begin
         run_link_pull();
@@ -1686,6 +1692,140 @@ module punelo_tb;
           note($sformatf("port %0d: crs_dv fell %0.3f us after the response to the soft reset %08h", p,
                          (macs[p].rx_last_fall - response_end) / 1000.0, bits));
       end
+  endtask
+
+  // GAP AFTER AN RMII RESET
+  // Ports 1 to 3 each carry a maximum frame toward the MAC with the next frame right behind it on
+  // the line, which runs faster than RMII. The RMII reset is timed to cut the long frames a few
+  // bytes before their end, when the next frames are stored well past their start level, so
+  // rx_rmii may start them as soon as the pulse ends. The gap is then judged against the pulse.
+  real reset_gap_margin = 4000.0;           // cut before the end of the long frames, in ns
+
+  task automatic run_rmii_reset_gap();
+    Frame long_frame[4];
+    Frame next[4];
+    real rise[4];
+    real fall[4];
+    real next_rise[4];
+    int cut_before[4];
+    int frames_before[4];
+    real requested;
+    real lead;
+    real target;
+    real deadline;
+    real byte_ns;
+    real line_byte_ns;
+    real pulse_cycles;
+    int sent;
+    int level;
+    int gap;
+    int required;
+    watchdog_ns = 1.0e6;
+    byte_ns = 4.0 * rmii_period;
+    line_byte_ns = 8.0 / 0.1092;
+    pulse_cycles = 64.0 * core_period / rmii_period;
+    power_on(300.0);
+    bring_up(4'b1111, 600000.0);
+
+    // time a request from the MAC to the end of its response
+    requested = $realtime;
+    read_check(REG_CHIP_ID, CHIP_ID_VALUE);
+    lead = macs[0].rx_last_fall - requested;
+
+    // long frames with the next ones queued behind, and two frames from each MAC
+    for (int p = 1; p < 4; p++) begin
+      far_ends[p].pace_frames = 0;
+      cut_before[p] = sb_rx[p].cut;
+      frames_before[p] = macs[p].rx_frames;
+      long_frame[p] = far_frame(p, 1522, -1);
+      next[p] = far_frame(p, 300, -1);
+      void'(mac_frame(p, 1000, -1));
+      void'(mac_frame(p, 1000, -1));
+    end
+    deadline = $realtime + 100000.0;
+    while (!(macs[1].crs_high && macs[2].crs_high && macs[3].crs_high) && $realtime < deadline)
+      wait_ns(20.0);
+    check_count++;
+    if (!(macs[1].crs_high && macs[2].crs_high && macs[3].crs_high)) begin
+      fail("ports 1 to 3: the long frames did not start toward the MACs");
+      return;
+    end
+
+    // write the reset so that the pulse reaches RMII shortly before the earliest end
+    target = 1.0e12;
+    for (int p = 1; p < 4; p++) begin
+      rise[p] = macs[p].rx_last_rise;
+      if (rise[p] + real'(8 + 1522) * byte_ns < target)
+        target = rise[p] + real'(8 + 1522) * byte_ns;
+    end
+    target -= reset_gap_margin + lead;
+    if (target > $realtime)
+      wait_ns(target - $realtime);
+    for (int p = 0; p < 4; p++)
+      mark_event(p);
+    for (int p = 1; p < 4; p++) begin
+      long_frame[p].must_cut = 1;
+      next[p].may_lose = 0;
+      next[p].may_cut = 0;
+    end
+    requested = $realtime;
+    write(REG_SOFT_RESET, 32'h0000_0004);
+
+    // the next frames after the cut
+    deadline = $realtime + 20000.0;
+    for (int p = 1; p < 4; p++) begin
+      while (macs[p].rx_last_rise == rise[p] && $realtime < deadline)
+        wait_ns(20.0);
+      fall[p] = macs[p].rx_last_fall;
+      next_rise[p] = macs[p].rx_last_rise;
+    end
+
+    // each gap against 32 cycles, and against 48 while the buffer holds 512 bytes or fewer
+    for (int p = 1; p < 4; p++) begin
+      check_count++;
+      if (fall[p] < requested || next_rise[p] == rise[p]) begin
+        fail($sformatf("port %0d: the long frame was not cut by the RMII reset, or no frame followed it", p));
+        continue;
+      end
+      sent = int'((fall[p] - rise[p]) / byte_ns) - 8;
+      gap = int'((next_rise[p] - fall[p]) / rmii_period);
+      level = (1522 - sent) + int'((next_rise[p] - next[p].delimiter_time) / line_byte_ns) + 43;
+      required = (level <= 512) ? 48 : 32;
+      note($sformatf("port %0d: cut after %0d of 1522 bytes, next frame %0.2f us on the line before the pulse, gap %0d rmii_clk cycles (%0.1f after the pulse), at most %0d bytes stored",
+                     p, sent, (fall[p] - next[p].delimiter_time) / 1000.0, gap, gap - pulse_cycles, level));
+      check_count++;
+      if (sent >= 1522)
+        fail($sformatf("port %0d: the long frame reached its end before the RMII reset", p));
+      check_count++;
+      if (gap < required)
+        fail($sformatf("port %0d: gap toward the MAC of %0d rmii_clk cycles after an RMII reset, at least %0d required",
+                       p, gap, required));
+      check_count++;
+      if (real'(gap) > pulse_cycles + real'(required) + 8.0)
+        fail($sformatf("port %0d: the next frame came %0d rmii_clk cycles after the cut, so it was not ready as the pulse ended",
+                       p, gap));
+    end
+
+    // the next frames whole, and every port passes traffic again
+    drain(4'b1111, 300000.0);
+    for (int p = 1; p < 4; p++) begin
+      expect_equal($sformatf("port %0d frames cut by the RMII reset", p), sb_rx[p].cut - cut_before[p], 1);
+      expect_equal($sformatf("port %0d frames toward the MAC from the long frame on", p),
+                   macs[p].rx_frames - frames_before[p], 2);
+      check_count++;
+      if (!next[p].delivered)
+        fail($sformatf("port %0d: the frame behind the cut one did not arrive", p));
+    end
+    for (int p = 0; p < 4; p++) begin
+      macs[p].event_window = 0;
+      far_ends[p].check_tx = 1;
+      far_ends[p].pace_frames = 1;
+    end
+    for (int p = 1; p < 4; p++) begin
+      void'(far_frame(p, 200, -1));
+      void'(mac_frame(p, 200, -1));
+    end
+    drain(4'b1111, 100000.0);
   endtask
 
   // SYNC OFFSETS: maximum frames placed around the sync codeword

@@ -21,7 +21,8 @@ planted[tb_frontend]="data:data count:count restart:restart overflow:no_overflow
     test_select:test_select"
 planted[tb_rmii]="tx_bytes:tx_data tx_bad:tx_bad tx_bad:tx_boundary tx_sfd:tx_sfd tx_down:tx_down rx_frames:rx_data
     rx_preamble:rx_preamble rx_gap:rx_gap rx_start:rx_start rx_underrun:rx_underrun rx_abort:rx_abort rx_down:rx_down
-    rx_idle:rx_idle tx_port0:tx_port0 rx_port0:rx_port0 rx_cut:rx_cut"
+    rx_idle:rx_idle tx_port0:tx_port0 rx_port0:rx_port0 rx_cut:rx_cut rx_reset_gap:reset_gap
+    rx_reset_hit:reset_late"
 planted[tb_buffers]="tx_frames:tx_data tx_start:tx_start tx_discard:tx_claim tx_overflow:tx_overflow tx_flush:tx_flush
     men:men rx_frames:rx_data rx_start:rx_start rx_abort:rx_abort rx_room:rx_room short_gap:short_gap
     rx_flush:rx_flush rx_rate:rx_rate bist_pass:bist_early bist_detect:bist_no_fault bist_clear:bist_clear

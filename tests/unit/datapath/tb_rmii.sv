@@ -220,23 +220,36 @@ module tb_rmii;
     logic       underrun [2];
     logic       mac_idle [2];
     logic       source_hold = 0;
+    logic       source_drop = 0;          // give up the word in hand and the rest of the frame
 
     wire source_ready = fifo_room[0] & fifo_room[1] & !source_hold;
 
+    // An RMII soft reset of the receive path. As in the chip, the clk_core side of the FIFOs enters
+    // and leaves it first, and rx_rmii and the FIFOs' read side follow two rmii_clk edges later.
+    // The pad flops keep the bench's own reset.
+    logic       rx_reset = 0;
+    logic [1:0] rx_reset_rmii = 0;
+
+    always @(posedge clk_rmii)
+        rx_reset_rmii <= {rx_reset_rmii[0], rx_reset};
+
+    wire rx_rst_core_n = rst_core_n & ~rx_reset;
+    wire rx_rst_rmii_n = rst_rmii_n & ~rx_reset_rmii[1];
+
     for (genvar p = 0; p < 2; p++) begin : g_rx
         cdc_fifo #(.WIDTH (10), .DEPTH (4)) u_fifo (
-            .clk_wr (clk_core), .rst_wr_n (rst_core_n), .wr_en (src_valid & source_ready),
+            .clk_wr (clk_core), .rst_wr_n (rx_rst_core_n), .wr_en (src_valid & source_ready),
             .wr_data (src_word), .wr_full (), .wr_room (fifo_room[p]),
-            .clk_rd (clk_rmii), .rst_rd_n (rst_rmii_n), .rd_en (fifo_pop[p]),
+            .clk_rd (clk_rmii), .rst_rd_n (rx_rst_rmii_n), .rd_en (fifo_pop[p]),
             .rd_valid (fifo_valid[p]), .rd_data (fifo_word[p]));
 
         rx_rmii #(.PORT (p)) u_rx (
-            .clk_rmii (clk_rmii), .rst_rmii_n (rst_rmii_n), .rst_pad_n (rst_rmii_n),
+            .clk_rmii (clk_rmii), .rst_rmii_n (rx_rst_rmii_n), .rst_pad_n (rst_rmii_n),
             .rmii_rx_valid (fifo_valid[p]), .rmii_rx_data (fifo_word[p][7:0]),
             .rmii_rx_last (fifo_word[p][8]), .rmii_rx_abort (fifo_word[p][9]),
             .rmii_rx_pop (fifo_pop[p]), .short_gap (short_gap), .line_down (line_down_rx),
             .rmii_rxd (rxd[p]), .rmii_crs_dv (crs_dv[p]),
-            .clk_core (clk_core), .rst_core_n (rst_core_n),
+            .clk_core (clk_core), .rst_core_n (rx_rst_core_n),
             .rmii_underrun (underrun[p]), .mac_idle (mac_idle[p]));
     end
 
@@ -246,16 +259,20 @@ module tb_rmii;
         @(negedge clk_core);
         src_word = {abort, last, data};
         src_valid = 1;
-        while (!source_ready)
+        while (!source_ready && !source_drop)
             @(negedge clk_core);
-        @(posedge clk_core);
+        if (!source_drop)
+            @(posedge clk_core);
         #0.1;
         src_valid = 0;
     endtask
 
     task automatic line_frame(bytes_t data);
-        foreach (data[i])
+        foreach (data[i]) begin
+            if (source_drop)
+                break;
             line_word(data[i], i == data.size() - 1, 0);
+        end
     endtask
 
     // RECEIVE SIDE: MAC RECEIVER MODELS
@@ -264,6 +281,7 @@ module tb_rmii;
     int     rx_gaps [2][$];
     int     underrun_pulses [2];
     time    crs_fall [2];
+    time    crs_rise [2];
 
     for (genvar p = 0; p < 2; p++) begin : g_mac
         int         dibits;
@@ -289,6 +307,7 @@ module tb_rmii;
             if (carrier) begin
                 if (!in_frame) begin
                     rx_gaps[p].push_back(gap);
+                    crs_rise[p] = $time;
                     in_frame = 1;
                     dibits = 0;
                     bytes = {};
@@ -360,6 +379,76 @@ module tb_rmii;
                 break;
         end
         repeat (20) @(posedge clk_core);
+    endtask
+
+    // GAP AFTER A RESET
+    // The reset cuts a frame 100 bytes in, the source drops the rest as rx_buffer does, and the next
+    // frame enters the FIFOs as soon as their write side leaves the reset, so it waits in them when
+    // rx_rmii leaves it.
+    time rx_released;
+
+    always @(negedge rx_reset_rmii[1])
+        rx_released = $time;
+
+    task automatic reset_under_frame(bit short);
+        bytes_t cut_frame;
+        bytes_t next_frame;
+        int     underruns_before;
+        int     minimum;
+        int     gap;
+        int     start;
+
+        short_gap = short;
+        wait_idle();
+        for (int p = 0; p < 2; p++) begin
+            rx_frames[p].delete();
+            rx_whole[p].delete();
+            rx_gaps[p].delete();
+        end
+        underruns_before = underrun_pulses[0] + underrun_pulses[1];
+        cut_frame = random_frame(300, 80 + short);
+        next_frame = random_frame(100, 82 + short);
+
+        fork
+            line_frame(cut_frame);
+        join_none
+        wait (crs_dv[0] && crs_dv[1]);
+        repeat (4 * 100) @(posedge clk_rmii);
+
+        // pulse of 64 clk_core cycles
+        @(negedge clk_core);
+        source_drop = 1;
+        rx_reset = 1;
+        wait fork;
+        repeat (64) @(posedge clk_core);
+        #1;
+        rx_reset = 0;
+        source_drop = 0;
+        if (plant == "reset_late")
+            repeat (300) @(posedge clk_core);
+        line_frame(next_frame);
+        wait_idle();
+
+        minimum = (short ? 32 : 48) + 40 * (plant == "reset_gap");
+        for (int p = 0; p < 2; p++) begin
+            expect_prefix(p, cut_frame, cut_frame.size() - 1, "rx_reset_hit");
+            expect_rx(p, next_frame, "rx_frames");
+            if (rx_gaps[p].size() != 2) begin
+                fail("rx_reset_hit", $sformatf("port %0d: %0d frames around the reset, expected 2", p, rx_gaps[p].size()));
+                continue;
+            end
+            gap = rx_gaps[p][1];
+            start = int'((crs_rise[p] - rx_released) / 20);
+            $display("port %0d: gap of %0d rmii_clk cycles after the reset (short_gap %0d), next frame %0d cycles after its release",
+                     p, gap, short, start);
+            if (gap < minimum)
+                fail("rx_reset_gap", $sformatf("port %0d: gap of %0d cycles after a reset, at least %0d required", p, gap, minimum));
+            if (start > (short ? 32 : 48) + 8)
+                fail("rx_reset_hit", $sformatf("port %0d: next frame %0d cycles after the reset, so it did not wait in the FIFO", p, start));
+        end
+        if (underrun_pulses[0] + underrun_pulses[1] != underruns_before)
+            fail("rx_underrun", "underrun pulse for a reset");
+        short_gap = 0;
     endtask
 
     task automatic receive_tests();
@@ -487,6 +576,10 @@ module tb_rmii;
         expect_rx(0, random_frame(4, 61), "rx_port0");
         expect_prefix(1, frame, 300, "rx_down");
         expect_rx(1, random_frame(4, 61), "rx_frames");
+
+        // RMII reset under a frame, with both gap lengths
+        reset_under_frame(0);
+        reset_under_frame(1);
     endtask
 
     // IDLE REPORT
@@ -500,7 +593,7 @@ module tb_rmii;
         always @(posedge clk_core) begin
             logic idle;
             idle = mac_idle[p] | (plant == "rx_idle" && p == 0 && crs_high_cycles[p] > 100);
-            if (crs_high_cycles[p] > 4 && idle)
+            if (crs_high_cycles[p] > 4 && idle && rx_rst_core_n)
                 fail("rx_idle", $sformatf("port %0d: mac_idle high while a frame goes out", p));
         end
     end
