@@ -314,3 +314,12 @@ did not reach.
      - 0 router violations, 0 antenna nets; TM2.bR 0 markers on the final GDS (own deck; r24's flow 72)
      - as r24
      - r26_record.rst
+   * - r27
+     - GDS from an empty build in a clean clone of commit fd28e7b (``rx_rmii`` leaves its reset in the gap, TM2.bR space of r26); 885 balance stages in the clock-spread stage; no sign-off run
+     - -0.731 at global route
+     - -4.992 at global route
+     - -0.056 at fast at global route; repaired in every mode in the test-mode stage (flow estimate)
+     - 0 at global route
+     - 0 router violations, 0 antenna nets; TM2.bR 0 markers on the final GDS (own deck)
+     - 74,156 logic cells; ``clk_core`` spread 0.798 ns (flow estimate)
+     - r27_record.rst

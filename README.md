@@ -20,7 +20,7 @@ the ECO stage on the routed database, the final database and the GDS and
 then the whole sign-off run. The RTL, bench and flow of r24 are those of
 commit bfbefc4, with the receive symbol time rounded to the nearest 1/64
 sample and the routed-database ECO stage (`flow/route_eco.tcl`, `make
-route`); later commits change the documents and run records only. The
+route`). The
 whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
 every corner, crossings, drc, lvs, power and IR pass, and bench, coverage,
 mutants and gatesim fail only on their rows in `signoff/pending`, through
@@ -33,10 +33,16 @@ passes in the project's checkout (`signoff lock`). Release 1.3 is r24's GDS and 
 bfbefc4). Release 1.2 was r22b's (commit ffdb38c), which carries neither
 the rounded receive symbol time nor the routed-database ECO stage, and
 release 1.1 r20b's (commit 42cfdcd). The repository carries no release tags.
-The GDS of r24, and so every release, breaks the kit's TM2.bR (known issue
-below). The flow keeps that space from commit 3c58db8, and run r26
-(`runs/r26_record.rst`) built the chip with it to GDS, with no marker of the
-rule; its whole sign-off run has not been made.
+The GDS of r24, and so every release, breaks the kit's TM2.bR, and its RTL
+lets a frame toward the MAC follow an RMII reset with a short gap (both
+known issues below). Later commits mend both: the flow keeps the TopMetal2
+space from commit 3c58db8, `rx_rmii` leaves its reset in the gap from
+commit fd28e7b, and the bench checks that gap from commit 6fa4622. The last
+layout built is r27 (`runs/r27_record.rst`): a clean clone of commit
+fd28e7b built the chip from an empty build folder to GDS, with both
+mends, in 4 h 24 min, with 0 router violations, 0 antenna nets and no
+TM2.bR marker. Its whole sign-off run has not been made, so r27 has no
+sign-off figure and no release.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -45,7 +51,7 @@ rule; its whole sign-off run has not been made.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors` and `resets` fail through receiver limitation C1, `timestamps` through C1 and the timing loop's lock point at far-end phases of 0.12 to 0.95 sample) | `signoff run signoff/punelo.toml --only bench`, commit of this README |
 | line and branch coverage | at least 90% | 97.66% of lines, 96.47% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage`, commit 87d8e56 (RTL and bench of r24) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the eight passing runs 24 of 30 (80%) and 16 of 20 (80%) | `signoff run signoff/coverage_passing.toml --only mutants`, commit 87d8e56; survivors in `signoff/pending` |
-| cells | about 32,000 planned | 74,256 logic cells (r22: 73,951) | synthesis of r24 (commit 0fc2b8b) |
+| cells | about 32,000 planned | 74,256 logic cells (r22: 73,951; r27: 74,156) | synthesis of r24 (commit 0fc2b8b) and of r27 (commit fd28e7b) |
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.2% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r24 |
 | clock-gated flops | at least 90% | 96.65% of 16,847 flops | `tests/power/gated_share.sh` on the final netlist of r24 |
 | idle and one-port power over full load | at most 15% and 38% | 10.2% and 31.9% (idle 8.51 mW, one_port 26.54 mW, full_load 83.09 mW); r22b: 10.0% and 31.8%; r10: 20.4% and 39.6% | `tests/power/power_ratio.sh` on r24, routed and extracted, typical corner |
@@ -62,7 +68,7 @@ rule; its whole sign-off run has not been made.
 | detailed routing violations | none | r24: 0; sign-off routing 6 of 6 | whole sign-off run of r24 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.377%, VSS 0.302% at full-load power (134.4 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r24 (`doc/ir_drop.inc`) |
 | LVS | clean | r24: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r24 |
-| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26: 0 TM2.bR markers, no sign-off drc | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on r26's GDS |
+| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26 and r27: 0 TM2.bR markers, no sign-off drc | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on the GDS of r26 and r27 |
 | gate-level bench runs | all | r24: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r24 |
 | gate-level scan, reset and BIST | pass | r24: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with 24 of 24 synchronizers released and no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r24 |
 
@@ -99,7 +105,9 @@ Open items, each with its best figure and cause:
   idle machine) against an aim of 40 s; the four failing runs, which run on
   to their watchdog after the first error, take 65 s of it, and the checks
   that catch the surviving mutants added about 5 s to full_load, one_port
-  and idle.
+  and idle. The second part of config_load (the gap after an RMII reset)
+  simulates 386 us and took about 5 s alone; the bench's total was not
+  measured again.
 - **Wake-up precoder after a reset.** A port or front-end reset restarts the
   wake-up burst's precoder at zero, while the far end's decoder keeps the
   level of the last burst, so the first symbol of the first burst after the
@@ -120,8 +128,17 @@ Known issues:
   core ring were 4 um apart (2 markers, south and north), and each bond
   pad's exit metal ended 4.5 um from its pad cell's TopMetal2 bus (70
   markers). Commit 3c58db8 sets 5 um and 5.5 um, and the project's deck
-  reports no marker on the GDS of r26. No sign-off run or release has been
-  made from r26 yet.
+  reports no marker on the GDS of r26 and r27. No sign-off run or
+  release has been made from either.
+- **Gap toward the MAC after an RMII reset**, in the RTL of r24 (release
+  1.3 and every earlier release): a reset of the RMII domain
+  (SOFT_RESET = 0x04) that cuts a frame toward the MAC lets a frame that
+  `rx_buffer` already holds start as the reset ends, 31
+  `rmii_clk` cycles (62 bit times) after `crs_dv` fell, against the 8-byte
+  minimum. From commit fd28e7b `rx_rmii` leaves its reset in the gap (48
+  cycles, 32 once `rx_buffer` holds more than 512 bytes). The second part
+  of bench run `config_load` and the unit bench `tb_rmii` check it, and
+  fail on the RTL of r24 (gap 31 cycles). r27 carries the mend.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r24 (`runs/r24_record.rst`,
@@ -231,7 +248,7 @@ Run `make drc-extra` after `make signoff`, not beside it: with both running
 on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
 simulators and power runs). On 15 cores the GDS takes about 2 h 15 min from an
-empty build (run r20; 1 h 52 min for r22, 2 h 25 min for r24), the whole sign-off run 62 to 75 minutes (r24, r22b, r20b, r19),
+empty build (run r20; 1 h 52 min for r22, 2 h 25 min for r24, 4 h 24 min for r27 on a slower machine with other work beside it), the whole sign-off run 62 to 75 minutes (r24, r22b, r20b, r19),
 and `make drc-extra` about 100 minutes (r24, r19, r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
