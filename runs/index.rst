@@ -315,7 +315,7 @@ did not reach.
      - as r24
      - r26_record.rst
    * - r27
-     - GDS from an empty build in a clean clone of commit fd28e7b (``rx_rmii`` leaves its reset in the gap, TM2.bR space of r26); 885 balance stages in the clock-spread stage; no sign-off run
+     - GDS from an empty build in a clean clone of commit fd28e7b (``rx_rmii`` leaves its reset in the gap, TM2.bR space of r26); 885 balance stages in the clock-spread stage; sign-off run ended unfinished, electrical (2 slew pins) and parasitics (one net in two pieces) fail, slack passes
      - -0.731 at global route
      - -4.992 at global route
      - -0.056 at fast at global route; repaired in every mode in the test-mode stage (flow estimate)

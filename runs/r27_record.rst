@@ -105,11 +105,46 @@ net, so it changed nothing.
 The 885 balance stages add area and clock power that r24 and r26 did not
 have; their size was not measured before the sign-off run.
 
+Sign-off run, not finished
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started on r27's final
+database in the same clone, brought to commit 6fa4622 (bench only, no
+stage reran). It was ended before its drc, lvs, IR, gate-level runs and
+the project's checks had finished, so it gives no verdict and wrote no
+row to ``runs/signoff.csv``. Of the items that had ended:
+
+.. code-block:: text
+
+    FAIL  parasitics   0 of 3 items passed, 528 s
+            fail slow_1p08V_125C: 1 of 96412 loaded nets have no or partial parasitics (unrouted or open?): _073193_
+    FAIL  electrical   33 of 37 items passed, 539 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst _260464_/GATE 2.557 ns (at most 2.507), _253006_/Y 2.556 ns (at most 2.507)
+    PASS  routing      6 of 6 items passed, 2193 s
+
+- Pass: design, placement, size, structure, antenna, equiv, grid,
+  macros, crossings, corners, slack (75 of 75, setup and hold in every
+  mode at every corner), exceptions, clocks, constrained, sdc, routing and
+  power. Bench, coverage and mutants are open on their rows in
+  ``signoff/pending`` (15 of 19 bench items, as r24); ``config_load``
+  passes with its new part.
+- Slew: ``_253006_`` (``sg13g2_nor3_1``, at 2,148 / 775 um) drives the
+  enable of the clock gate ``_260464_`` about 500 um away, 0.05 ns over
+  the limit in every mode at the slow corner. The test-mode stage's own
+  slew repair, on the flow's extraction, did not count it over.
+- Parasitics: in the extracted net ``_073193_`` (``sg13g2_nor2_1``
+  ``_153096_`` driving five inputs) the input A of ``_243751_`` hangs on a
+  wire piece of its own, with no resistor to the rest of the net. The
+  flow's own SPEF shows the same split from post-route round 1 on, so it
+  comes from detailed routing. The router's checks and sign-off's routing
+  item pass, and whether the piece is a real open was not settled before
+  the run was ended (its lvs had not reported).
+
 What was not run
 ----------------
 
-- The whole sign-off run on r27 was not made, so r27 has no sign-off
-  figure (timing, drc, lvs, power, IR, gate-level runs). r24 stays the run
-  of record, and no release carries either fix.
+- The whole sign-off run on r27 did not finish (above), so r27 has no
+  sign-off drc, lvs, IR or gate-level figure. r24 stays the run of record,
+  and no release carries either fix.
 - ``make drc-extra``, ``make handoff`` and ``make handoff-docs`` were not
   run on r27.

@@ -41,8 +41,11 @@ commit fd28e7b, and the bench checks that gap from commit 6fa4622. The last
 layout built is r27 (`runs/r27_record.rst`): a clean clone of commit
 fd28e7b built the chip from an empty build folder to GDS, with both
 mends, in 4 h 24 min, with 0 router violations, 0 antenna nets and no
-TM2.bR marker. Its whole sign-off run has not been made, so r27 has no
-sign-off figure and no release.
+TM2.bR marker. Its whole sign-off run was started and ended before its drc,
+lvs, IR and gate-level runs had finished. Of the items that ended, slack
+passes in every mode at every corner, and two fail: electrical (2 pins 0.05
+ns over the slew limit at the enable of one clock gate) and parasitics (one
+net extracted in two pieces). So r27 has no verdict and no release.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
