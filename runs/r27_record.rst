@@ -139,6 +139,11 @@ row to ``runs/signoff.csv``. Of the items that had ended:
   comes from detailed routing. The router's checks and sign-off's routing
   item pass, and whether the piece is a real open was not settled before
   the run was ended (its lvs had not reported).
+- The project's checks beside it that had ended pass: scan shift through
+  8 chains of 2,096 or 2,097 flops (16,771), reset X check, memory BIST
+  clean and with SRAM 5 stuck, and 96.65% of 16,847 flops behind a clock
+  gate. Power ratio, idle activity, the final floorplan and the clock
+  check had not ended.
 
 What was not run
 ----------------
