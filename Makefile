@@ -153,7 +153,7 @@ $(BUILD)/5_3_setup_eco.odb: $(BUILD)/5_3_setup_eco.hash
 
 # HOLD IN EVERY MODE AND SLEW ON THE ROUTED WIRES
 $(BUILD)/5_4_test_modes.hash: $(BUILD)/5_3_setup_eco.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_3_setup_eco.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/spef.tcl flow/test_modes.tcl \
+	$(call inputs_hash,$(BUILD)/5_3_setup_eco.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/resize.tcl flow/spef.tcl flow/test_modes.tcl \
 		$(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/5_4_test_modes.odb: $(BUILD)/5_4_test_modes.hash
@@ -161,9 +161,9 @@ $(BUILD)/5_4_test_modes.odb: $(BUILD)/5_4_test_modes.hash
 		> $(BUILD)/5_4_test_modes.log 2>&1 || { tail -20 $(BUILD)/5_4_test_modes.log; exit 1; })
 	@cat $(BUILD)/5_4_test_modes.rpt
 
-# LAST FIXES ON THE ROUTED WIRES: OVERLAPS OF CELLS SIZED IN PLACE, ANTENNAS
+# LAST FIXES ON THE ROUTED WIRES: SLEW, SPLIT NETS, OVERLAPS OF CELLS SIZED IN PLACE, ANTENNAS
 $(BUILD)/5_5_route_eco.hash: $(BUILD)/5_4_test_modes.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_4_test_modes.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/route_eco.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call inputs_hash,$(BUILD)/5_4_test_modes.odb flow/setup.tcl flow/legalize.tcl flow/eco.tcl flow/resize.tcl flow/spef.tcl flow/route_eco.tcl constraints/func.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/5_5_route_eco.odb: $(BUILD)/5_5_route_eco.hash
 	$(call timed,route_eco,$(FLOW_ENV) NUM_THREADS=$(ROUTE_THREADS) DB_IN=$(BUILD)/5_4_test_modes.odb $(OPENROAD) flow/route_eco.tcl \

@@ -1,16 +1,89 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source [file join [file dirname [info script]] resize.tcl]
 set_thread_count $threads
 
 # LAST FIXES ON THE ROUTED WIRES
-# Placement overlaps of cells sized in place and nets that still break the antenna ratio, mended on
-# the routed database before the final database is written. A clean database passes unchanged.
+# Slew on the final wires, nets split in their extraction, placement overlaps of cells sized in place
+# and nets that still break the antenna ratio, mended on the routed database before the final
+# database is written. A clean database passes unchanged.
 read_db $::env(DB_IN)
 set started [clock seconds]
 set report [open $out_dir/5_5_route_eco.rpt w]
 set block [ord::get_db_block]
 remove_fillers
+
+# SLEW AND SPLIT NETS ON THE FINAL WIRES
+# Hold repair and the routers change nets after the test-mode stage has judged slew. In run r27 a
+# nor3_1 driving a clock gate's enable 480 um away read 2.557 ns at slow, against the cell library's
+# limit of 2.507 ns, both here and at sign-off. The final wires are therefore extracted again, and the
+# driver of every pin over 90% of the limit takes a larger cell, so that a small difference between
+# this extraction and sign-off's cannot decide. In the same run one input of a net sat on a piece of
+# wire of its own in the extraction, although the routed shapes touch, which failed the sign-off
+# parasitics check, so every such net is routed again. Both are checked once more on the mended
+# wires.
+set flow_dir [file dirname [info script]]
+proc extract {db name} {
+    global out_dir flow_dir
+    exec env DB_IN=$db SPEF=$out_dir/$name.spef openroad -no_splash -exit $flow_dir/spef.tcl \
+        > $out_dir/${name}_spef.log 2>@1
+}
+set slew_limit [expr {0.9 * 2.5074}]
+proc slew_pins {} {
+    set pins [lsearch -all -inline [slew_violators] */*]
+    if {[llength [slew_violators]] == 0 && [sta::max_slew_violation_count] > 0} {
+        error "[sta::max_slew_violation_count] slew violations, but none read from the report"
+    }
+    return $pins
+}
+extract $::env(DB_IN) 5_5_route_eco
+foreach lib $libs(slow) {
+    read_liberty $lib
+}
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $out_dir/5_5_route_eco_slow.spef
+set_max_transition $slew_limit [current_design]
+set violators [slew_pins]
+set split [split_nets $out_dir/5_5_route_eco.spef]
+puts $report "final wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [llength $split] split nets $split"
+
+if {[llength $violators] > 0 || [llength $split] > 0} {
+    set pins_before [net_pins]
+    set masters_before [inst_masters]
+    global_route_settings
+    global_route -start_incremental -allow_congestion
+    set sized [size_up_drivers $violators]
+    dict for {name change} $sized {
+        puts $report "    $name $change"
+    }
+    # The global router sees only nets whose connections changed, so each split net is taken off
+    # one pin and put back before its wire is removed.
+    foreach name $split {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "split net $name is not in the design"
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbWire_destroy [$net getWire]
+    }
+    route_changes 5_5_route_eco "final wires" $masters_before $pins_before
+    remove_fillers
+
+    write_db $out_dir/5_5_route_eco_mended.odb
+    extract $out_dir/5_5_route_eco_mended.odb 5_5_route_eco_mended
+    read_spef $out_dir/5_5_route_eco_mended_slow.spef
+    set violators [slew_pins]
+    set split [split_nets $out_dir/5_5_route_eco_mended.spef]
+    puts $report "mended wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [llength $split] split nets $split"
+    flush $report
+    if {[llength $split] > 0} {
+        error "nets still split after routing them again: $split"
+    }
+}
 
 # CELLS SIZED IN PLACE
 # The test-mode stage sizes up drivers, and a locked cell that grows overlaps its neighbour (run r24:

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source [file join [file dirname [info script]] resize.tcl]
 set_thread_count $threads
 
 # HOLD IN EVERY MODE ON THE ROUTED WIRES
@@ -74,30 +75,6 @@ global_route -start_incremental -allow_congestion
 # 2.1 mm (613 fF at sign-off against 600). The driver of each such net takes the next larger cell of
 # its kind, or a buffer where there is none, judged on the extracted wires loaded here. Pad pins keep
 # their own drivers.
-proc slew_violators {{check -max_slew}} {
-    sta::redirect_string_begin
-    report_check_types $check -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    return [lsort -unique $pins]
-}
-proc larger_master {master} {
-    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
-        return NULL
-    }
-    foreach next {2 4 8 16} {
-        if {$next > $drive && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
-            return [[ord::get_db] findMaster $stem$next]
-        }
-    }
-    return NULL
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set violators [slew_violators]
 if {[llength $violators] == 0 && [sta::max_slew_violation_count] > 0} {
     error "[sta::max_slew_violation_count] slew violations, but none read from the report"
@@ -106,39 +83,7 @@ set cap_violators [slew_violators -max_capacitance]
 if {[llength $cap_violators] == 0 && [sta::max_capacitance_violation_count] > 0} {
     error "[sta::max_capacitance_violation_count] capacitance violations, but none read from the report"
 }
-set drivers {}
-foreach name [lsort -unique [concat $violators $cap_violators]] {
-    if {![string match {*\\\[*} $name]} {
-        set name [string map {[ {\[} ] {\]}} $name]
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        error "slew violator $name is not one pin"
-    }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} continue
-    dict set drivers [$inst getName] [list $inst [get_cells -of_objects $driver] \
-        [get_pins -of_objects $net -filter "direction == input"]]
-}
-set sized {}
-dict for {name entry} $drivers {
-    lassign $entry inst cell loads
-    set master [$inst getMaster]
-    set larger [larger_master $master]
-    if {$larger ne "NULL"} {
-        replace_cell $cell [$larger getName]
-        dict set sized $name "[$master getName] to [$larger getName]"
-        continue
-    }
-    # A cell without a larger drive (o21ai_1) gets a buffer beside it for the long wire.
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${name}_slew \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    dict set sized $name "[$master getName], buf_4 beside it"
-}
+set sized [size_up_drivers [concat $violators $cap_violators]]
 # A buffered net keeps its extracted wire until the next extraction, so the count after the change
 # still holds it.
 puts $report "slew: [llength $violators] pins over the limit, pads included, [llength [slew_violators]] after; capacitance: [llength $cap_violators] pins over the limit, pads included, [llength [slew_violators -max_capacitance]] after; [dict size $sized] drivers were sized up or buffered"
