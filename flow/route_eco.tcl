@@ -16,13 +16,13 @@ remove_fillers
 
 # SLEW AND SPLIT NETS ON THE FINAL WIRES
 # Hold repair and the routers change nets after the test-mode stage has judged slew. In run r27 a
-# nor3_1 driving a clock gate's enable 480 um away read 2.557 ns at slow, against the cell library's
-# limit of 2.507 ns, both here and at sign-off. The final wires are therefore extracted again, and the
-# driver of every pin over 90% of the limit takes a larger cell, so that a small difference between
-# this extraction and sign-off's cannot decide. In the same run one input of a net sat on a piece of
-# wire of its own in the extraction, although the routed shapes touch, which failed the sign-off
-# parasitics check, so every such net is routed again. Both are checked once more on the mended
-# wires.
+# nor3_1 driving a clock gate's enable about 540 um away read 2.557 ns at slow, against the cell
+# library's limit of 2.507 ns, both here and at sign-off. The final wires are therefore extracted
+# again, and the driver of every pin over 90% of the limit takes a larger cell, so that a small
+# difference between this extraction and sign-off's cannot decide. In the same run one input of a
+# net sat on a piece of wire of its own in the extraction, although the routed shapes touch, which
+# failed the sign-off parasitics check, so every such net is routed again. Both are checked once
+# more on the mended wires.
 set flow_dir [file dirname [info script]]
 proc extract {db name} {
     global out_dir flow_dir
