@@ -21,8 +21,7 @@ remove_fillers
 # again, and the driver of every pin over 90% of the limit takes a larger cell, so that a small
 # difference between this extraction and sign-off's cannot decide. In the same run one input of a
 # net sat on a piece of wire of its own in the extraction, although the routed shapes touch, which
-# failed the sign-off parasitics check, so every such net is routed again. Both are checked once
-# more on the mended wires.
+# failed the sign-off parasitics check. Both are checked once more on the mended wires.
 set flow_dir [file dirname [info script]]
 proc extract {db name} {
     global out_dir flow_dir
@@ -47,9 +46,9 @@ read_spef $out_dir/5_5_route_eco_slow.spef
 set_max_transition $slew_limit [current_design]
 set violators [slew_pins]
 set split [split_nets $out_dir/5_5_route_eco.spef]
-puts $report "final wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [llength $split] split nets $split"
+puts $report "final wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [dict size $split] split nets $split"
 
-if {[llength $violators] > 0 || [llength $split] > 0} {
+if {[llength $violators] > 0 || [dict size $split] > 0} {
     set pins_before [net_pins]
     set masters_before [inst_masters]
     global_route_settings
@@ -58,17 +57,37 @@ if {[llength $violators] > 0 || [llength $split] > 0} {
     dict for {name change} $sized {
         puts $report "    $name $change"
     }
-    # The global router sees only nets whose connections changed, so each split net is taken off
-    # one pin and put back before its wire is removed.
-    foreach name $split {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "split net $name is not in the design"
+    # Routed again in place, the net came out the same (run r27b), so each cell with a pin on a
+    # piece of its own moves two sites along its row, left or else right, and every net on it is
+    # routed again. A cell that legalization puts back in its old place stops the stage.
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    dict for {name names} $split {
+        foreach inst_name $names {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "instance $inst_name of split net $name is not in the design"
+            }
+            set origin [$inst getLocation]
+            foreach step {-2 2} {
+                $inst setLocation [expr {[lindex $origin 0] + $step * $site_width}] [lindex $origin 1]
+                set locked [lock_placed [dict create $inst_name $inst]]
+                legalize
+                foreach other $locked {
+                    $other setPlacementStatus PLACED
+                }
+                if {[$inst getLocation] ne $origin} break
+            }
+            if {[$inst getLocation] eq $origin} {
+                error "instance $inst_name of split net $name stays in its place"
+            }
+            puts $report "    $inst_name moved from $origin to [$inst getLocation]"
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
         }
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
-        odb::dbWire_destroy [$net getWire]
     }
     route_changes 5_5_route_eco "final wires" $masters_before $pins_before
     remove_fillers
@@ -78,9 +97,9 @@ if {[llength $violators] > 0 || [llength $split] > 0} {
     read_spef $out_dir/5_5_route_eco_mended_slow.spef
     set violators [slew_pins]
     set split [split_nets $out_dir/5_5_route_eco_mended.spef]
-    puts $report "mended wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [llength $split] split nets $split"
+    puts $report "mended wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [dict size $split] split nets $split"
     flush $report
-    if {[llength $split] > 0} {
+    if {[dict size $split] > 0} {
         error "nets still split after routing them again: $split"
     }
 }
