@@ -66,9 +66,8 @@ proc size_up_drivers {violators} {
 }
 
 # NETS SPLIT IN THE EXTRACTION
-# Nets of a SPEF file with a pin that no resistor joins to the net's driver, each with the
-# instances of those pins. Nets with a top port are left out, because a pad's outside pin has no
-# wire to its port.
+# Nets of a SPEF file with a pin that no resistor joins to the net's other pins. Nets with a top
+# port are left out, because a pad's outside pin has no wire to its port.
 proc split_nets {spef} {
     set file [open $spef]
     set names {}
@@ -88,18 +87,14 @@ proc split_nets {spef} {
             D_NET {
                 regexp {^\*D_NET \*(\d+) } $line -> net
                 set pins {}
-                set driver ""
                 set port 0
                 array unset parent
                 incr nets
             }
             CONN {
-                if {[regexp {^\*I (\S+) (\S)} $line -> pin direction]} {
+                if {[regexp {^\*I (\S+) } $line -> pin]} {
                     lappend pins $pin
                     set parent($pin) $pin
-                    if {$direction eq "O"} {
-                        set driver $pin
-                    }
                 } elseif {[regexp {^\*P } $line]} {
                     set port 1
                 }
@@ -118,25 +113,15 @@ proc split_nets {spef} {
             }
             END {
                 if {!$port && [llength $pins] > 1} {
-                    if {$driver eq ""} {
-                        set driver [lindex $pins 0]
-                    }
-                    set main [spef_root parent $driver]
-                    set apart {}
+                    set roots {}
                     foreach pin $pins {
-                        if {[spef_root parent $pin] ne $main} {
-                            regexp {^\*(\d+):} $pin -> index
-                            if {![dict exists $names $index]} {
-                                error "instance *$index of $spef has no name"
-                            }
-                            lappend apart [dict get $names $index]
-                        }
+                        dict set roots [spef_root parent $pin] 1
                     }
-                    if {[llength $apart] > 0} {
+                    if {[dict size $roots] > 1} {
                         if {![dict exists $names $net]} {
                             error "net *$net of $spef has no name"
                         }
-                        dict set split [dict get $names $net] $apart
+                        lappend split [dict get $names $net]
                     }
                 }
                 set section ""

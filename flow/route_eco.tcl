@@ -28,6 +28,60 @@ proc extract {db name} {
     exec env DB_IN=$db SPEF=$out_dir/$name.spef openroad -no_splash -exit $flow_dir/spef.tcl \
         > $out_dir/${name}_spef.log 2>@1
 }
+# Instances of the pins of the named nets that no resistor in the SPEF file joins to the driver.
+proc pins_apart {spef net_names} {
+    set file [open $spef]
+    set names {}
+    set apart {}
+    set section ""
+    set net ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*(NAME_MAP|PORTS|D_NET|CONN|CAP|RES|END)\M} $line -> keyword]} {
+            set section $keyword
+        }
+        if {$section eq "NAME_MAP" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            dict set names $index $name
+        } elseif {$section eq "D_NET"} {
+            regexp {^\*D_NET \*(\d+) } $line -> index
+            set net [expr {[dict exists $names $index] ? [dict get $names $index] : ""}]
+            set driver ""
+            set pins {}
+            array unset parent
+        } elseif {$net ni $net_names} {
+            continue
+        } elseif {$section eq "CONN" && [regexp {^\*I (\S+) (\S)} $line -> pin direction]} {
+            lappend pins $pin
+            set parent($pin) $pin
+            if {$direction eq "O"} {
+                set driver $pin
+            }
+        } elseif {$section eq "RES" && [regexp {^\d+ (\S+) (\S+) } $line -> from to]} {
+            foreach node [list $from $to] {
+                if {![info exists parent($node)]} {
+                    set parent($node) $node
+                }
+            }
+            set parent([spef_root parent $from]) [spef_root parent $to]
+        } elseif {$section eq "END"} {
+            set main [spef_root parent [expr {$driver eq "" ? [lindex $pins 0] : $driver}]]
+            foreach pin $pins {
+                regexp {^\*(\d+):} $pin -> index
+                if {[spef_root parent $pin] ne $main} {
+                    dict lappend apart $net [dict get $names $index]
+                }
+            }
+            set net ""
+        }
+    }
+    close $file
+    foreach name $net_names {
+        if {![dict exists $apart $name]} {
+            error "no pin apart found for split net $name in $spef"
+        }
+    }
+    return $apart
+}
+
 set slew_limit [expr {0.9 * 2.5074}]
 proc slew_pins {} {
     set pins [lsearch -all -inline [slew_violators] */*]
@@ -46,9 +100,9 @@ read_spef $out_dir/5_5_route_eco_slow.spef
 set_max_transition $slew_limit [current_design]
 set violators [slew_pins]
 set split [split_nets $out_dir/5_5_route_eco.spef]
-puts $report "final wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [dict size $split] split nets $split"
+puts $report "final wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [llength $split] split nets $split"
 
-if {[llength $violators] > 0 || [dict size $split] > 0} {
+if {[llength $violators] > 0 || [llength $split] > 0} {
     set pins_before [net_pins]
     set masters_before [inst_masters]
     global_route_settings
@@ -61,7 +115,7 @@ if {[llength $violators] > 0 || [dict size $split] > 0} {
     # piece of its own moves two sites along its row, left or else right, and every net on it is
     # routed again. A cell that legalization puts back in its old place stops the stage.
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    dict for {name names} $split {
+    dict for {name names} [pins_apart $out_dir/5_5_route_eco.spef $split] {
         foreach inst_name $names {
             set inst [$block findInst $inst_name]
             if {$inst eq "NULL"} {
@@ -97,9 +151,9 @@ if {[llength $violators] > 0 || [dict size $split] > 0} {
     read_spef $out_dir/5_5_route_eco_mended_slow.spef
     set violators [slew_pins]
     set split [split_nets $out_dir/5_5_route_eco_mended.spef]
-    puts $report "mended wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [dict size $split] split nets $split"
+    puts $report "mended wires: [llength $violators] pins over [format %.3f $slew_limit] ns at slow, pads included; [llength $split] split nets $split"
     flush $report
-    if {[dict size $split] > 0} {
+    if {[llength $split] > 0} {
         error "nets still split after routing them again: $split"
     }
 }
