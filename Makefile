@@ -201,7 +201,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/fill.py
 # The whole sign-off run on the final database and GDS, then the project's own checks on the final
 # netlist and database. Every step runs even after a failure; the summary lists each with its verdict.
 SIGNOFF_OUT := build/signoff/punelo
-PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio idle_activity final_floorplan clocks
+PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio idle_activity final_floorplan clocks split_nets
 
 SIGNOFF_FLAGS ?=
 
@@ -248,6 +248,7 @@ project-checks: $(BUILD)/6_final.gds
 			idle_activity) command="bash tests/power/idle_activity.sh $(BUILD)/6_final.v build/power/idle/activity.vcd" ;; \
 			final_floorplan) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl" ;; \
 			clocks) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl" ;; \
+			split_nets) command="env DB=$(BUILD)/6_final.odb DEF=$(BUILD)/6_final.def REPORT=$(BUILD)/5_5_route_eco.rpt $(OPENROAD) scripts/net_connectivity.tcl" ;; \
 		esac; \
 		SCAN_CHAINS=$(BUILD)/scan_chains.rpt $$command > $(BUILD)/check_$$check.log 2>&1; status=$$?; \
 		echo "$$check $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ): $$(tail -n 1 $(BUILD)/check_$$check.log)" \
