@@ -323,3 +323,12 @@ did not reach.
      - 0 router violations, 0 antenna nets; TM2.bR 0 markers on the final GDS (own deck)
      - 74,156 logic cells; ``clk_core`` spread 0.798 ns (flow estimate)
      - r27_record.rst
+   * - r27b
+     - r27's test-mode database through the route ECO stage of commit 7e0c241 (drivers over 90% of the slew limit sized up on the final wires: 3 nor3 to nor3_2, 2 buf_4 added); net ``_073193_`` stays split in the extraction, routed shapes whole (own check); sign-off run not ended at this commit
+     - as r27
+     - as r27
+     - as r27 (flow estimate)
+     - as r27
+     - 0 router violations, 0 antenna nets; TM2.bR 0 markers on the final GDS (own deck)
+     - r27 plus 2 buf_4
+     - r27b_record.rst

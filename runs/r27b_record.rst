@@ -1,0 +1,109 @@
+Run r27b: slew and a split net on r27's routed database
+=======================================================
+
+Run r27's sign-off run, ended before it finished, had failed two items on
+the routed database of the RMII reset-gap mend:
+
+.. code-block:: text
+
+    FAIL  electrical   33 of 37 items passed
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst _260464_/GATE 2.557 ns (at most 2.507), _253006_/Y 2.556 ns (at most 2.507)
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 96412 loaded nets have no or partial parasitics (unrouted or open?): _073193_
+
+Cause
+-----
+
+- Slew. ``_253006_`` (``sg13g2_nor3_1``) drives the enable of clock gate
+  ``_260464_`` about 540 um away (130 fF of wire). The flow's own
+  extraction of r27's final database reads 2.559 ns there too, so the two
+  extractions agree; the test-mode stage had judged slew before its hold
+  repair and routing, and nothing judged it after them.
+- Split net. In the extraction of ``_073193_`` (``_153096_`` nor2_1
+  driving five inputs), input A of ``_243751_`` hangs on a piece of its
+  own: the Metal2 wire from the junction at (1735.68, 1979.04) um up to the
+  pin gets no resistor, although the routed shapes touch. The flow's SPEF
+  shows the same from detailed routing on. ``scripts/net_connectivity.tcl``
+  joins the net's routed shapes by geometry and finds all 32 in one piece
+  that reaches all six pins; with that Metal2 segment taken out
+  (``tests/cases/net_connectivity``) it fails with ``_243751_/A`` apart.
+
+Fix
+---
+
+The routed-database ECO stage (``flow/route_eco.tcl``) now extracts the
+final wires, and every driver of a pin over 90% of the slew limit at slow
+takes the next larger cell, or a buf_4 beside it where there is none. The
+split net could not be mended in the flow. Two trials of the stage on r27's
+test-mode database routed ``_073193_`` again: in place it came out exactly
+as before, and with ``_243751_`` moved two sites to the left the router drew
+it straight up Metal2 to the pin, and the extraction again left the piece
+above the junction (a Metal2 patch, two vias and three Metal2 paths meet
+there) without a resistor. Each trial took about 35 minutes and stopped
+with the net still split. The stage therefore reports split nets, before
+and after its own changes, and the project check ``split_nets`` judges
+their routed shapes; ``signoff/pending`` holds the parasitics item as a
+fault of the extraction.
+
+How the run was made
+--------------------
+
+In r27's clean clone and build folder, brought to commit 7e0c241 (flow
+only), ``make gds``. The test-mode stage ran again, since its slew procs
+moved to ``flow/resize.tcl``, and gave r27's figures exactly (391 cells new
+or resized, every mode repaired); then the route ECO stage, the final
+database and the GDS.
+database and the GDS. Stage times: test modes 2,329 s, route ECO 2,158 s,
+final database 25 s, GDS 197 s.
+
+.. code-block:: text
+
+    final wires: 40 pins over 2.257 ns at slow, pads included; 1 split nets _073193_
+        _188103_ sg13g2_o21ai_1, buf_4 beside it
+        _204418_ sg13g2_o21ai_1, buf_4 beside it
+        _247832_ sg13g2_nor3_1 to sg13g2_nor3_2
+        _250342_ sg13g2_nor3_1 to sg13g2_nor3_2
+        _253006_ sg13g2_nor3_1 to sg13g2_nor3_2
+    final wires: 5 cells new or resized, 16 nets routed again
+    final wires routed: 0 violations, 1 antenna nets, 1204 s
+    final wires antenna pass 1: 0 violations, 0 antenna nets, 1958 s
+    mended wires: 27 pins over 2.257 ns at slow, pads included; 1 split nets _073193_
+
+The 27 pins left over 90% of the limit are the pads' outside pins, which
+the flow does not size. Of the 13 core pins over it before, the two of r27's
+sign-off failure were the only ones over the limit itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r27
+     - r27b
+   * - core pins over 90% of the slew limit at slow (flow extraction)
+     - 13 (2 over the limit)
+     - 0
+   * - split nets in the flow's extraction
+     - 1 (``_073193_``)
+     - 1 (``_073193_``, not rerouted)
+   * - router violations, antenna nets at the end
+     - 0, 0
+     - 0, 0
+   * - TM2.bR markers on the final GDS (own deck)
+     - 0
+     - 0
+
+Sign-off run
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started on r27b's GDS in the
+same clone at commit 69b6d7c, which adds the ``split_nets`` project check
+and the pending row; no stage ran again. It had not ended when this record
+was written, so r27b has no verdict yet.
+
+What was not run
+----------------
+
+- ``make drc-extra``, ``make handoff`` and ``make handoff-docs`` on r27b.
+- A fresh build from an empty folder at commit 7e0c241: r27b shares r27's
+  stages up to the test-mode database, whose inputs the flow commits did not
+  change apart from the moved procs.

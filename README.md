@@ -38,14 +38,17 @@ lets a frame toward the MAC follow an RMII reset with a short gap (both
 known issues below). Later commits mend both: the flow keeps the TopMetal2
 space from commit 3c58db8, `rx_rmii` leaves its reset in the gap from
 commit fd28e7b, and the bench checks that gap from commit 6fa4622. The last
-layout built is r27 (`runs/r27_record.rst`): a clean clone of commit
-fd28e7b built the chip from an empty build folder to GDS, with both
-mends, in 4 h 24 min, with 0 router violations, 0 antenna nets and no
-TM2.bR marker. Its whole sign-off run was started and ended before its drc,
-lvs, IR and gate-level runs had finished. Of the items that ended, slack
-passes in every mode at every corner, and two fail: electrical (2 pins 0.05
-ns over the slew limit at the enable of one clock gate) and parasitics (one
-net extracted in two pieces). So r27 has no verdict and no release.
+layout built is r27b (`runs/r27b_record.rst`): r27's database (a clean
+clone of commit fd28e7b built from an empty build folder, with both mends,
+`runs/r27_record.rst`) taken through the routed-database ECO stage of
+commit 7e0c241, which sizes up the drivers that r27's unfinished sign-off
+run found over the slew limit. Its GDS has 0 router violations, 0 antenna
+nets and no TM2.bR marker. Its whole sign-off run had not ended at this
+commit, so r24 (commit bfbefc4) is the last layout whose sign-off run
+finished. Sign-off's extraction leaves one input of net `_073193_` without
+a resistor to the rest of the net, although the routed shapes join it
+(own check `split_nets`), which is listed as a fault of the extraction in
+`signoff/pending`.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -71,7 +74,7 @@ net extracted in two pieces). So r27 has no verdict and no release.
 | detailed routing violations | none | r24: 0; sign-off routing 6 of 6 | whole sign-off run of r24 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.377%, VSS 0.302% at full-load power (134.4 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r24 (`doc/ir_drop.inc`) |
 | LVS | clean | r24: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r24 |
-| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26 and r27: 0 TM2.bR markers, no sign-off drc | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on the GDS of r26 and r27 |
+| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26, r27 and r27b: 0 TM2.bR markers, no sign-off drc | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on the GDS of r26, r27 and r27b |
 | gate-level bench runs | all | r24: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r24 |
 | gate-level scan, reset and BIST | pass | r24: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with 24 of 24 synchronizers released and no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r24 |
 
@@ -131,8 +134,8 @@ Known issues:
   core ring were 4 um apart (2 markers, south and north), and each bond
   pad's exit metal ended 4.5 um from its pad cell's TopMetal2 bus (70
   markers). Commit 3c58db8 sets 5 um and 5.5 um, and the project's deck
-  reports no marker on the GDS of r26 and r27. No sign-off run or
-  release has been made from either.
+  reports no marker on the GDS of r26, r27 and r27b. No release has
+  been made from them.
 - **Gap toward the MAC after an RMII reset**, in the RTL of r24 (release
   1.3 and every earlier release): a reset of the RMII domain
   (SOFT_RESET = 0x04) that cuts a frame toward the MAC lets a frame that
@@ -141,7 +144,7 @@ Known issues:
   minimum. From commit fd28e7b `rx_rmii` leaves its reset in the gap (48
   cycles, 32 once `rx_buffer` holds more than 512 bytes). The second part
   of bench run `config_load` and the unit bench `tb_rmii` check it, and
-  fail on the RTL of r24 (gap 31 cycles). r27 carries the mend.
+  fail on the RTL of r24 (gap 31 cycles). r27 and r27b carry the mend.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r24 (`runs/r24_record.rst`,
