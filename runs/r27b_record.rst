@@ -98,7 +98,55 @@ Sign-off run
 ``make signoff SIGNOFF_FLAGS=--record`` was started on r27b's GDS in the
 same clone at commit 69b6d7c, which adds the ``split_nets`` project check
 and the pending row; no stage ran again. It had not ended when this record
-was written, so r27b has no verdict yet.
+was last written, so r27b has no verdict yet. The items that had ended:
+
+.. code-block:: text
+
+    PASS  design       14 of 14 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    OPEN  bench        15 of 19 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    OPEN  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 96414 loaded nets have no or partial parasitics (unrouted or open?): _073193_ [open: tool: ...]
+    PASS  electrical   37 of 37 items passed
+    PASS  corners      18 of 18 items passed
+    PASS  slack        75 of 75 items passed
+    PASS  crossings    38 of 38 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  clocks       35 of 35 items passed
+    PASS  sdc          42 of 42 items passed
+
+Electrical passes, so the sized drivers cleared the slew failure.
+Parasitics is open on its pending row only. The worst slacks in the run's
+timing tables (``sta.tsv`` of each mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at slow
+     - hold at slow
+     - hold at fast
+   * - func
+     - +0.271 ns
+     - +0.186 ns
+     - +0.042 ns (port 3 ``tx_buffer`` SRAM ``A_ADDR[7]``)
+   * - mbist
+     - +0.271 ns
+     - +0.176 ns
+     - +0.042 ns
+   * - shift, capture
+     - +11.903 ns
+     - +0.107 ns
+     - +0.042 ns
 
 What was not run
 ----------------
