@@ -45,7 +45,9 @@ commit 7e0c241, which sizes up the drivers that r27's unfinished sign-off
 run found over the slew limit. Its GDS has 0 router violations, 0 antenna
 nets and no TM2.bR marker. Its whole sign-off run had not ended at this
 commit, so r24 (commit bfbefc4) is the last layout whose sign-off run
-finished. Sign-off's extraction leaves one input of net `_073193_` without
+finished. Of r27b's items that had ended, electrical (37 of 37) and slack
+(75 of 75, every mode at every corner) pass, and parasitics is open on its
+pending row. Sign-off's extraction leaves one input of net `_073193_` without
 a resistor to the rest of the net, although the routed shapes join it
 (own check `split_nets`), which is listed as a fault of the extraction in
 `signoff/pending`.
