@@ -324,11 +324,11 @@ did not reach.
      - 74,156 logic cells; ``clk_core`` spread 0.798 ns (flow estimate)
      - r27_record.rst
    * - r27b
-     - r27's test-mode database through the route ECO stage of commit 7e0c241 (drivers over 90% of the slew limit sized up on the final wires: 3 nor3 to nor3_2, 2 buf_4 added); net ``_073193_`` stays split in the extraction, routed shapes whole (own check); sign-off run not ended at this commit
+     - r27's test-mode database through the route ECO stage of commit 7e0c241 (drivers over 90% of the slew limit sized up on the final wires: 3 nor3 to nor3_2, 2 buf_4 added); net ``_073193_`` stays split in the extraction, routed shapes whole (own check); SIGNOFF FAIL on drc (1 M2.b marker), electrical passes, parasitics open (tool row)
      - as r27
      - as r27
-     - as r27 (flow estimate)
+     - +0.042 at fast (sign-off)
      - as r27
-     - 0 router violations, 0 antenna nets; TM2.bR 0 markers on the final GDS (own deck)
-     - r27 plus 2 buf_4
+     - 0 router violations, 0 antenna nets; sign-off drc 1 M2.b marker; TM2.bR 0 markers (own deck)
+     - r27 plus 2 buf_4; final utilization 0.604
      - r27b_record.rst

@@ -95,34 +95,46 @@ sign-off failure were the only ones over the limit itself.
 Sign-off run
 ------------
 
-``make signoff SIGNOFF_FLAGS=--record`` was started on r27b's GDS in the
-same clone at commit 69b6d7c, which adds the ``split_nets`` project check
-and the pending row; no stage ran again. It had not ended when this record
-was last written, so r27b has no verdict yet. The items that had ended:
+``make signoff SIGNOFF_FLAGS=--record`` ran on r27b's GDS in the same clone
+at commit 69b6d7c, which adds the ``split_nets`` project check and the
+pending row; no stage ran again. Its last item ended after 5,440 s, and it ends in
+**SIGNOFF FAIL**, on drc alone:
 
 .. code-block:: text
 
-    PASS  design       14 of 14 items passed
-    PASS  placement    3 of 3 items passed
-    PASS  size         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  antenna      1 of 1 items passed
-    OPEN  bench        15 of 19 items passed
-    OPEN  coverage     1 of 2 items passed
-    OPEN  mutants      0 of 1 items passed
-    PASS  grid         11 of 11 items passed
-    PASS  macros       7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
+    SIGNOFF FAIL punelo (not signed off): 22 passed; failed: drc; open: bench, coverage, mutants, gatesim, parasitics
+    FAIL  drc          4 of 5 items passed, 4382 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1630.08, 1202.71) in punelo_top
     OPEN  parasitics   0 of 3 items passed
             fail slow_1p08V_125C: 1 of 96414 loaded nets have no or partial parasitics (unrouted or open?): _073193_ [open: tool: ...]
     PASS  electrical   37 of 37 items passed
-    PASS  corners      18 of 18 items passed
     PASS  slack        75 of 75 items passed
-    PASS  crossings    38 of 38 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  constrained  33 of 33 items passed
-    PASS  clocks       35 of 35 items passed
-    PASS  sdc          42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          23 of 23 items passed
+    OPEN  gatesim      16 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+
+Design, placement, size, structure, antenna, grid, macros, equiv, corners,
+crossings, exceptions, constrained, clocks and sdc pass as well; bench (15
+of 19), coverage and mutants are open on their rows, as on r24. The M2.b
+marker was not traced: the router reported 0 violations after the ECO
+routing, and r24's and r27's sign-off drc had none, so it most likely comes
+from the 16 nets routed again, which was not checked. The project's checks
+beside the run:
+
+.. code-block:: text
+
+    scan_shift PASS: 8 chains, 16771 scan flops, lengths 2096 2097 2096 2096 2096 2096 2096 2096
+    reset_xcheck PASS: 0 unknown samples, crs_dv high 0, tdo high 0
+    bist PASS: fail bits 00000000 clean and 00100000 with SRAM 5 stuck
+    gated_share PASS: 96.65% (16283 of 16847 flops behind a clock gate)
+    power_ratio PASS: idle 10.5% (at most 15%), one_port 32.0% (at most 38%), parasitics extracted
+    idle_activity PASS: 758 of 16847 flops toggle, all in the always-on set of 1752
+    final_floorplan FAIL: utilization 0.604 is outside 0.48 to 0.58 (pending row, r24 0.598)
+    clocks PASS
+    split_nets PASS: _073193_: 32 shapes in 1 pieces, 6 pins on the driver's piece
 
 Electrical passes, so the sized drivers cleared the slew failure.
 Parasitics is open on its pending row only. The worst slacks in the run's
@@ -151,7 +163,8 @@ timing tables (``sta.tsv`` of each mode and corner):
 What was not run
 ----------------
 
-- ``make drc-extra``, ``make handoff`` and ``make handoff-docs`` on r27b.
+- ``make drc-extra``, ``make handoff`` and ``make handoff-docs`` on r27b,
+  and no release: the sign-off run fails drc.
 - A fresh build from an empty folder at commit 7e0c241: r27b shares r27's
   stages up to the test-mode database, whose inputs the flow commits did not
   change apart from the moved procs.

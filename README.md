@@ -42,15 +42,16 @@ layout built is r27b (`runs/r27b_record.rst`): r27's database (a clean
 clone of commit fd28e7b built from an empty build folder, with both mends,
 `runs/r27_record.rst`) taken through the routed-database ECO stage of
 commit 7e0c241, which sizes up the drivers that r27's unfinished sign-off
-run found over the slew limit. Its GDS has 0 router violations, 0 antenna
-nets and no TM2.bR marker. Its whole sign-off run had not ended at this
-commit, so r24 (commit bfbefc4) is the last layout whose sign-off run
-finished. Of r27b's items that had ended, electrical (37 of 37) and slack
-(75 of 75, every mode at every corner) pass, and parasitics is open on its
-pending row. Sign-off's extraction leaves one input of net `_073193_` without
-a resistor to the rest of the net, although the routed shapes join it
-(own check `split_nets`), which is listed as a fault of the extraction in
-`signoff/pending`.
+run found over the slew limit. Its whole sign-off run, at commit 69b6d7c, ends in
+**SIGNOFF FAIL** on drc alone: one marker of M2.b (Metal2 space) at
+(1630.08, 1202.71) um, not yet traced. Electrical (37 of 37), slack (75 of
+75), lvs, IR, power and routing pass; bench, coverage, mutants and gatesim
+are open on their rows as on r24, and parasitics on a row of its own:
+sign-off's extraction leaves one input of net `_073193_` without a
+resistor to the rest of the net, although the routed shapes join it (own
+check `split_nets`), which `signoff/pending` lists as a fault of the
+extraction. So r24 (commit bfbefc4), whose sign-off run ends in SIGNOFF
+OPEN, stays the run of record, and no release carries the two mends.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -76,7 +77,7 @@ a resistor to the rest of the net, although the routed shapes join it
 | detailed routing violations | none | r24: 0; sign-off routing 6 of 6 | whole sign-off run of r24 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.377%, VSS 0.302% at full-load power (134.4 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r24 (`doc/ir_drop.inc`) |
 | LVS | clean | r24: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r24 |
-| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26, r27 and r27b: 0 TM2.bR markers, no sign-off drc | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on the GDS of r26, r27 and r27b |
+| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26, r27 and r27b: 0 TM2.bR markers; r27b sign-off drc: 1 M2.b marker (fail) | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on the GDS of r26, r27 and r27b; whole sign-off run of r27b |
 | gate-level bench runs | all | r24: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r24 |
 | gate-level scan, reset and BIST | pass | r24: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with 24 of 24 synchronizers released and no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r24 |
 
@@ -147,6 +148,10 @@ Known issues:
   cycles, 32 once `rx_buffer` holds more than 512 bytes). The second part
   of bench run `config_load` and the unit bench `tb_rmii` check it, and
   fail on the RTL of r24 (gap 31 cycles). r27 and r27b carry the mend.
+- **`punelo:drc:rule/M2.b`**, one marker on r27b's GDS at (1630.08,
+  1202.71) um (Metal2 space or notch below 0.21 um), which its router
+  did not report. r24's and r27's sign-off drc had none of this rule.
+  Not traced yet, so r27b carries no release.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r24 (`runs/r24_record.rst`,
