@@ -119,9 +119,12 @@ pending row; no stage ran again. Its last item ended after 5,440 s, and it ends 
 Design, placement, size, structure, antenna, grid, macros, equiv, corners,
 crossings, exceptions, constrained, clocks and sdc pass as well; bench (15
 of 19), coverage and mutants are open on their rows, as on r24. The M2.b
-marker was not traced: the router reported 0 violations after the ECO
-routing, and r24's and r27's sign-off drc had none, so it most likely comes
-from the 16 nets routed again, which was not checked. The project's checks
+marker was not traced. The router reported 0 violations, the nearest
+cells (``_154381_`` xor2_1, ``_154459_`` a21o_1, ``_154457_`` and2_1) are
+none that the ECO changed, and whether one of the 16 nets routed again
+passes there was not checked. r24's sign-off drc had no marker of this
+rule; r27's sign-off run was ended before its drc, so whether r27 had it
+too is not known. The project's checks
 beside the run:
 
 .. code-block:: text

@@ -150,8 +150,9 @@ Known issues:
   fail on the RTL of r24 (gap 31 cycles). r27 and r27b carry the mend.
 - **`punelo:drc:rule/M2.b`**, one marker on r27b's GDS at (1630.08,
   1202.71) um (Metal2 space or notch below 0.21 um), which its router
-  did not report. r24's and r27's sign-off drc had none of this rule.
-  Not traced yet, so r27b carries no release.
+  did not report. It is not beside a cell that the ECO changed. r24's
+  sign-off drc had none of this rule, and r27's sign-off run ended before
+  its drc. Not traced yet, so r27b carries no release.
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r24 (`runs/r24_record.rst`,
