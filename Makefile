@@ -25,7 +25,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png $(BUILD)/timing.rpt
 cts: $(BUILD)/4_hold.odb
-route: $(BUILD)/5_5_route_eco.odb
+route: $(BUILD)/5_6_notch.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -171,12 +171,21 @@ $(BUILD)/5_5_route_eco.odb: $(BUILD)/5_5_route_eco.hash
 	@touch $@
 	@cat $(BUILD)/5_5_route_eco.rpt
 
+# NOTCHES OF ONE NET, PATCHED AFTER THE LAST ROUTING
+$(BUILD)/5_6_notch.hash: $(BUILD)/5_5_route_eco.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_5_route_eco.odb flow/setup.tcl flow/notch.tcl flow/notch.py,)
+
+$(BUILD)/5_6_notch.odb: $(BUILD)/5_6_notch.hash
+	$(call timed,notch,$(FLOW_ENV) DB_IN=$(BUILD)/5_5_route_eco.odb $(OPENROAD) flow/notch.tcl > $(BUILD)/5_6_notch.log 2>&1 \
+		|| { tail -20 $(BUILD)/5_6_notch.log; exit 1; })
+	@cat $(BUILD)/5_6_notch.rpt
+
 # FINAL DATABASE, DEF AND NETLIST
-$(BUILD)/6_final.hash: $(BUILD)/5_5_route_eco.odb FORCE
-	$(call inputs_hash,$(BUILD)/5_5_route_eco.odb flow/setup.tcl flow/final.tcl,)
+$(BUILD)/6_final.hash: $(BUILD)/5_6_notch.odb FORCE
+	$(call inputs_hash,$(BUILD)/5_6_notch.odb flow/setup.tcl flow/final.tcl,)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_5_route_eco.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+	$(call timed,final,$(FLOW_ENV) DB_IN=$(BUILD)/5_6_notch.odb $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
 		|| { tail -20 $(BUILD)/6_final.log; exit 1; })
 
 # GDS
@@ -201,7 +210,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/fill.py
 # The whole sign-off run on the final database and GDS, then the project's own checks on the final
 # netlist and database. Every step runs even after a failure; the summary lists each with its verdict.
 SIGNOFF_OUT := build/signoff/punelo
-PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio idle_activity final_floorplan clocks split_nets
+PROJECT_CHECKS := scan_shift reset_xcheck bist gated_share power_ratio idle_activity final_floorplan clocks split_nets notch
 
 SIGNOFF_FLAGS ?=
 
@@ -237,6 +246,16 @@ drc-own-bad:
 	items=$$(grep -c "<item>" $(OWN_DECK_CASE)/case.lyrdb); \
 	echo "TM2.bR markers $$count of $$items, 1 expected"; test $$count -eq 1 && test $$items -eq 1
 
+# The notch check of flow/notch.py on a drawn case: a jog 45 nm below a Via2 pad, and beside it a near
+# miss 46 nm below. It must fail with exactly one notch.
+NOTCH_CASE := $(abspath $(BUILD)/notch_case)
+
+notch-bad:
+	@mkdir -p $(NOTCH_CASE)
+	@klayout -zz -r flow/notch.py -rd def_file=tests/cases/notch/jog_below_via.def -rd report_file=$(NOTCH_CASE)/notch.rpt \
+		> $(NOTCH_CASE)/notch.log 2>&1; status=$$?; grep -v '^Warning' $(NOTCH_CASE)/notch.log; \
+	test $$status -eq 1 && grep -q "^notches: 1$$" $(NOTCH_CASE)/notch.rpt
+
 # The project's own checks alone, on the final netlist and database.
 project-checks: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/project_checks.rpt
@@ -249,6 +268,7 @@ project-checks: $(BUILD)/6_final.gds
 			final_floorplan) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl" ;; \
 			clocks) command="env DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl" ;; \
 			split_nets) command="env DB=$(BUILD)/6_final.odb DEF=$(BUILD)/6_final.def REPORT=$(BUILD)/5_5_route_eco.rpt $(OPENROAD) scripts/net_connectivity.tcl" ;; \
+			notch) command="klayout -zz -r flow/notch.py -rd def_file=$(BUILD)/6_final.def -rd report_file=$(abspath $(BUILD))/check_notch.rpt" ;; \
 		esac; \
 		SCAN_CHAINS=$(BUILD)/scan_chains.rpt $$command > $(BUILD)/check_$$check.log 2>&1; status=$$?; \
 		echo "$$check $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ): $$(tail -n 1 $(BUILD)/check_$$check.log)" \

@@ -44,6 +44,7 @@ step signoff_early signoff_step early signoff/punelo.toml --early build/punelo/3
 step floorplan_targets make check-floorplan
 step floorplan_check_fails_on_bad_input make check-floorplan-bad
 step own_drc_deck_fails_on_bad_input make drc-own-bad
+step notch_check_fails_on_bad_input make notch-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
