@@ -1,0 +1,125 @@
+Run r28: the M2.b notch of r27b, traced and patched
+===================================================
+
+Run r27b's sign-off drc failed on one marker:
+
+.. code-block:: text
+
+    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1630.08, 1202.71) in punelo_top
+
+How the run was made
+--------------------
+
+r28 rebuilt r27b from an empty build folder: a clean clone of commit df671ab
+(the RTL of fd28e7b, the flow of r27b) ran ``make route`` on 15 cores with
+``NUM_THREADS`` 8 and ``ROUTE_THREADS`` 12. Every stage report that r27 and
+r27b recorded came out the same: global route -0.731 ns and -4.992 ns at
+slow, -0.056 ns hold at fast; the test-mode stage 391 cells new or resized
+and 832 nets routed again; the route ECO stage 40 pins over 90% of the slew
+limit, the same five drivers sized up or buffered, 16 nets routed again, 0
+violations and 0 antenna nets at the end. So r28's route ECO database stands
+for r27b's. Stage times on this machine: synthesis 88 s, floorplan 119 s,
+placement 117 s, clock trees 488 s, hold 94 s, global route 899 s, detailed
+route 1,709 s, post-route 931 s, clock spread 864 s, setup ECO 68 s, test
+modes 999 s, route ECO 839 s.
+
+The clone was then brought to commit 0409d3c, which adds the notch stage,
+and ``make signoff SIGNOFF_FLAGS=--record`` ran the notch stage (65 s), the
+final database (11 s), the GDS (97 s) and the whole sign-off run.
+
+Cause
+-----
+
+The marker is a notch inside one net, ``_074431_`` (``_154366_`` driving
+``_154381_`` A and ``_154459_`` A2), and it is already in the detailed
+routing stage's database (``5_route.odb``), so the ECO stages did not draw
+it. The router's path there, from the routed DEF:
+
+.. code-block:: text
+
+    - _074431_ ( _154381_ A ) ( _154459_ A2 ) ( _154366_ X ) + USE SIGNAL
+      + ROUTED Metal2 ( 1630080 1202860 ) ( * 1202880 )
+      NEW Metal2 ( 1630075 1202880 ) ( 1630080 * )
+      NEW Metal2 ( 1630075 1202590 ) ( * 1202880 )
+      NEW Metal2 ( 1629600 1202590 ) ( 1630075 * )
+      NEW Metal2 ( 1629600 1180620 ) ( * 1202590 )
+      ...
+      NEW Metal2 ( 1630080 1202880 ) Via2_YX
+
+A Metal2 jog ends with its top edge at y 1202.690 um in a short wire that
+rises to a Via2 pad. The pad's Metal2 is 0.21 um wide against the wire's
+0.20 um, so the right edge of the net's metal steps out at the pad's lower
+edge, y 1202.735 (the wire also sits 5 nm left of the via's centre, which
+adds a second 5 nm step at y 1202.715). The inner corner of the jog,
+(1629.975, 1202.690), and the step corner at (1630.180, 1202.735) are
+0.2099 um apart across the wire, which the kit's Euclidean space check
+counts as a notch under 0.21 um; with the wire on the via's centre the two
+corners would be 0.205 um apart. The router judges space between different
+nets only, so neither its repair passes nor its own check
+(``drt::check_drc`` over a 40 um box around the point, on the detailed
+routing database) report it. The same notch occurs wherever a jog's inner
+corner lies less than about 46 nm below the lower edge of a wider via pad on
+the same wire, which any routing stage can draw.
+
+Fix
+---
+
+- ``flow/notch.py`` reads a routed DEF with the kit's LEF (cells as their
+  pins, without obstructions) and runs a notch check with Euclidean
+  distances on Metal1 to Metal5, at each layer's smallest space from the
+  LEF (0.18 um on Metal1, 0.21 um above). For each notch it proposes the
+  smallest rectangle, made of the marker's box and shapes that touch it,
+  that joins no other shape and leaves no space or notch marker around
+  itself.
+- The new stage ``5_6_notch`` (``flow/notch.tcl``) runs after the last
+  routing stage, so it covers every stage that routes. It adds each patch to
+  the net's wire at a point of the wire inside the patch, checks the DEF
+  again and runs the router's check around each patch. A notch left, a
+  notch without a patch or a router marker fails the stage.
+- The project check ``notch`` runs the same script on the final DEF.
+  ``make notch-bad`` (also in CI) runs it on ``tests/cases/notch``, a drawn
+  copy of the geometry (jog 45 nm below the pad) beside a near miss (46 nm),
+  and needs exactly one notch.
+
+The check alone (``flow/notch.py`` without a patch file) on the DEF of
+r28's route ECO database, that is on r27b's, fails as it should:
+
+.. code-block:: text
+
+    Metal2 notch 0.2099 um at (1629.975, 1202.690) - (1630.180, 1202.735), nets ['_074431_']
+    FAIL: 1 notches under the layer's space
+
+The stage on the same database:
+
+.. code-block:: text
+
+    Metal2 notch 0.2099 um at (1629.975, 1202.690) - (1630.180, 1202.735), net _074431_, patch (1629.975, 1202.690) - (1630.185, 1203.025)
+    notches: 1, 1 patched, 0 without a patch
+        _074431_ Metal2 patch (1629975 1202690) - (1630185 1203025) at (1630080 1202860)
+    after the patches: PASS: no notch under the layer's space on Metal1 to Metal5
+    router's check around 1 patches: 0 markers
+
+The patch widens the wire below the pad to the pad's 0.21 um down to the
+jog, so the right edge is straight. The kit's expression for M2.b
+(``space(0.21.um, euclidian)`` on Metal2) run by KLayout on a 10 um clip of
+the detailed routing database's DEF gave one marker before the patch and none after it. On the detailed
+routing database the flow's extraction of the patched net is whole; the
+only split net stays ``_073193_``, as in r27b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r27b
+     - r28
+   * - same-net notches under the space, Metal1 to Metal5 (``flow/notch.py``)
+     - 1 (not checked at the time; 1 on r28's route ECO database)
+     - 0
+   * - M2.b markers, sign-off drc
+     - 1
+     - see below
+
+Sign-off run
+------------
+
+The whole sign-off run on r28 had not ended when this record was written.

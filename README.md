@@ -37,21 +37,19 @@ The GDS of r24, and so every release, breaks the kit's TM2.bR, and its RTL
 lets a frame toward the MAC follow an RMII reset with a short gap (both
 known issues below). Later commits mend both: the flow keeps the TopMetal2
 space from commit 3c58db8, `rx_rmii` leaves its reset in the gap from
-commit fd28e7b, and the bench checks that gap from commit 6fa4622. The last
-layout built is r27b (`runs/r27b_record.rst`): r27's database (a clean
-clone of commit fd28e7b built from an empty build folder, with both mends,
-`runs/r27_record.rst`) taken through the routed-database ECO stage of
-commit 7e0c241, which sizes up the drivers that r27's unfinished sign-off
-run found over the slew limit. Its whole sign-off run, at commit 69b6d7c, ends in
-**SIGNOFF FAIL** on drc alone: one marker of M2.b (Metal2 space) at
-(1630.08, 1202.71) um, not yet traced. Electrical (37 of 37), slack (75 of
-75), lvs, IR, power and routing pass; bench, coverage, mutants and gatesim
-are open on their rows as on r24, and parasitics on a row of its own:
-sign-off's extraction leaves one input of net `_073193_` without a
-resistor to the rest of the net, although the routed shapes join it (own
-check `split_nets`), which `signoff/pending` lists as a fault of the
-extraction. So r24 (commit bfbefc4), whose sign-off run ends in SIGNOFF
-OPEN, stays the run of record, and no release carries the two mends.
+commit fd28e7b, and the bench checks that gap from commit 6fa4622. The last layout built is r28 (`runs/r28_record.rst`): a clean clone of
+commit df671ab rebuilt r27b from an empty build folder, with every stage
+report equal to r27's and r27b's, and commit 0409d3c took it through the new
+notch stage, the final database and the GDS. r27b's whole sign-off run (at
+commit 69b6d7c) had ended in **SIGNOFF FAIL** on drc alone, on one marker of
+M2.b (Metal2 space or notch) at (1630.08, 1202.71) um. That marker is a
+notch inside net `_074431_` that detailed routing drew and that the router
+does not judge; the notch stage (`flow/notch.tcl`) patches every such notch
+after the last routing, and found and patched only this one. r28's whole
+sign-off run has not ended at this commit. Until a run of a layout with
+both mends ends in SIGNOFF OPEN or PASS, r24 (commit bfbefc4) stays the run
+of record and the last finished, signed-off layout, and no release carries
+the two mends.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -149,10 +147,14 @@ Known issues:
   of bench run `config_load` and the unit bench `tb_rmii` check it, and
   fail on the RTL of r24 (gap 31 cycles). r27 and r27b carry the mend.
 - **`punelo:drc:rule/M2.b`**, one marker on r27b's GDS at (1630.08,
-  1202.71) um (Metal2 space or notch below 0.21 um), which its router
-  did not report. It is not beside a cell that the ECO changed. r24's
-  sign-off drc had none of this rule, and r27's sign-off run ended before
-  its drc. Not traced yet, so r27b carries no release.
+  1202.71) um: the inner corner of a Metal2 jog of net `_074431_` lies
+  0.2099 um across the wire from the step where a Via2 pad, 10 nm wider
+  than the wire, begins 45 nm above the jog. Detailed routing drew it, and
+  the router judges space between different nets only. r24 had no marker of
+  this rule. From commit 0409d3c the notch stage patches such notches on
+  Metal1 to Metal5 after the last routing, and the project check `notch`
+  runs the same search on the final DEF (r28: 1 notch found and patched,
+  0 left).
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r24 (`runs/r24_record.rst`,
@@ -189,7 +191,10 @@ which checks the kit's recommended rule TM2.bR: 5 um of space beside a
 TopMetal2 line wider than 5 um over a run of more than 50 um. The sign-off
 drc passed r24's GDS with 72 such places in it, and the kit's deck run with
 its recommended rules on (`run_drc.py --table topmetal2`) reports none of
-them on the floorplan's GDS, where this deck reports all 72.
+them on the floorplan's GDS, where this deck reports all 72. The notch search of `flow/notch.py` is a flow check, not
+a sign-off check: it finds notches inside one net, which the router does
+not judge, so that the flow can patch them before the GDS, and the
+sign-off drc still judges M1.b to M5.b on the GDS.
 
 ## Test command
 
@@ -221,6 +226,9 @@ This runs, and ends with a line `N passed, N failed`:
    failing on a bad case.
 7. `make drc-own-bad`, which runs the project's own drc deck on a drawn case
    with one TM2.bR fault and three near misses and needs exactly one marker.
+8. `make notch-bad`, which runs the notch search of `flow/notch.py` on a
+   drawn jog 45 nm below a Via2 pad beside a near miss at 46 nm, and needs
+   exactly one notch.
 
 ## Build
 
@@ -232,7 +240,8 @@ This runs, and ends with a line `N passed, N failed`:
                           # the clk_core spread on the extracted wires, the setup ECO (rebuffer chains on
                           # failing paths out, repair, changed nets routed), hold in all four modes and
                           # the last slew and capacitance fixes, then the ECO on the routed database
-                          # (overlaps after sizing legalized, antenna diodes, changed nets routed)
+                          # (overlaps after sizing legalized, antenna diodes, changed nets routed),
+                          # then patches on notches inside one net
     make gds              # final database, DEF, netlist and the GDS with seal ring, bond pads and fill
     make signoff          # the whole sign-off run, and the project's checks beside it
     make drc-extra        # the kit's extra DRC rules on the same GDS (about 100 minutes)
@@ -248,10 +257,12 @@ passes; on run r24 `make signoff` ended with SIGNOFF OPEN and failed.
 (with `SIGNOFF_FLAGS=--record` it also writes the run's figures to
 `runs/signoff.csv`, which the record check compares) and, beside it, the
 project's own checks on the final netlist: `tests/gate/*.sh`,
-`tests/power/*.sh`, `scripts/check_floorplan.tcl` and
-`scripts/check_clocks.tcl`. Each of these was seen to fail on a bad input
+`tests/power/*.sh`, `scripts/check_floorplan.tcl`,
+`scripts/check_clocks.tcl`, `scripts/net_connectivity.tcl` (`split_nets`)
+and `flow/notch.py` (`notch`). Each of these was seen to fail on a bad input
 (`tests/gate/bad_cases.sh`, `tests/power/bad_cases.sh`,
-`make check-floorplan-bad`, and `scripts/check_clocks.tcl` on a placed
+`make check-floorplan-bad`, `tests/cases/net_connectivity`, `make
+notch-bad` and r27b's route ECO database, and `scripts/check_clocks.tcl` on a placed
 database, whose empty extraction it refuses, and on the final database of
 run r18, whose `clk_core` registers spread over 1.021 ns). Up to run r18 the
 clock check read its arrivals after an in-session extraction, which
