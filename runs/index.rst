@@ -333,11 +333,11 @@ did not reach.
      - r27 plus 2 buf_4; final utilization 0.604
      - r27b_record.rst
    * - r28
-     - r27b rebuilt from an empty build in a clean clone of commit df671ab (every stage report as r27 and r27b; the M2.b marker traced to a notch of ``_074431_`` in the detailed routing database), then the notch stage of commit 0409d3c, the final database and the GDS; whole sign-off run started
-     - -0.731 at global route, as r27
+     - r27b rebuilt from an empty build in a clean clone of commit df671ab (every stage report as r27 and r27b; the M2.b marker traced to a notch of ``_074431_`` in the detailed routing database), then the notch stage of commit 0409d3c, the final database and the GDS; whole sign-off run SIGNOFF OPEN (drc 4 of 4, parasitics open on its tool row); run of record
+     - -0.731 at global route, as r27; +0.271 at sign-off
      - -4.992 at global route
-     - -0.056 at fast at global route, as r27
+     - +0.029 at fast (sign-off, transmit pin)
      - 0 at global route
-     - 0 router violations, 0 antenna nets; 1 notch inside one net found and patched, 0 left (``flow/notch.py``)
-     - as r27b
+     - 0 router violations, 0 antenna nets; 1 notch inside one net found and patched, 0 left (``flow/notch.py``); sign-off drc 0 markers
+     - as r27b; sign-off utilization 59.1% of the core
      - r28_record.rst

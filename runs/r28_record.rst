@@ -122,4 +122,66 @@ only split net stays ``_073193_``, as in r27b.
 Sign-off run
 ------------
 
-The whole sign-off run on r28 had not ended when this record was written.
+``make signoff SIGNOFF_FLAGS=--record`` on r28's GDS, at commit 0409d3c.
+Its last item ended after 3,503 s, and it ends in **SIGNOFF OPEN**:
+
+.. code-block:: text
+
+    SIGNOFF OPEN punelo (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, parasitics; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  drc          4 of 4 items passed, 1829 s
+    OPEN  parasitics   0 of 3 items passed, 302 s
+            fail slow_1p08V_125C: 1 of 96414 loaded nets have no or partial parasitics (unrouted or open?): _073193_ [open: tool: ...]
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        75 of 75 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          23 of 23 items passed
+    OPEN  gatesim      16 of 24 items passed, 3503 s
+    PASS  rtl          7 of 7 items passed
+
+The drc ran the kit's 591 main rules and density and the project's TM2.bR
+deck, with no marker, and found every shape of the database in the GDS. The
+parasitics item fails on the same net as in r27b, ``_073193_``, whose
+extraction leaves input A of ``_243751_`` apart; the notch stage did not
+touch that net. Bench (15 of 19), coverage, mutants and gatesim are open on
+their rows, as on r24. Design, placement, size, structure, antenna, grid,
+macros, equiv, corners, crossings, exceptions, constrained, clocks, sdc and
+goals pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r24
+     - r28
+   * - logic cells (synthesis)
+     - 74,256
+     - 74,156
+   * - setup, slow: func / mbist / shift and capture
+     - +0.230 / +0.409 / +11.855 ns
+     - +0.271 / +0.271 / +11.903 ns
+   * - hold, fast: worst (transmit pin) / registers
+     - +0.032 / +0.059 ns
+     - +0.029 (``fe1_txd[0]``) / +0.042 ns
+   * - port skew at slow: fe_e / fe_n / rmii
+     - 0.226 / 0.389 / 0.363 ns
+     - 0.141 / 0.414 / 0.352 ns
+   * - clock-pin slew at typical
+     - 119 ps
+     - 91 ps
+   * - crossings into ``clk_core`` at slow (``crossing_slack.tcl``): transmit stamp / FIFO words / resync index
+     - +14.423 / +19.008 / +22.631 ns
+     - +13.991 / +19.373 / +22.425 ns
+   * - power at full load (sign-off, typical) / IR drop VDD, VSS
+     - 134.4 mW / 0.377%, 0.302%
+     - 137.0 mW / 0.379%, 0.302%
+   * - electrical / antennas / routing / placement
+     - 37 of 37 / 0 nets / 6 of 6 / 3 of 3
+     - 37 of 37 / 0 nets / 6 of 6 / 3 of 3
+   * - drc (main rules and density) / lvs
+     - 3 of 3 (no own deck yet) / 23 of 23
+     - 4 of 4 (1,829 s) / 23 of 23
+   * - gate-level bench runs
+     - 16 of 24
+     - 16 of 24

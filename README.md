@@ -10,46 +10,35 @@ flat level, `punelo`: 76 pads around a core with eight 512x32 SRAMs, to be
 signed off at 120 MHz at slow_1p08V_125C in the modes func, shift, capture
 and mbist.
 
-<img src="runs/r24_final.png" width="480" alt="Routed chip, run r24 (run of record)">
+<img src="runs/r28_final.png" width="480" alt="Routed chip, run r28 (run of record)">
 
-The design is **not signed off**. The run of record is r24
-(`runs/r24_record.rst`): a clean clone of commit 0fc2b8b built the chip
-from an empty build folder, and the same clone, brought to commit bfbefc4
-(flow changes only), ran `make signoff SIGNOFF_FLAGS=--record`, which ran
-the ECO stage on the routed database, the final database and the GDS and
-then the whole sign-off run. The RTL, bench and flow of r24 are those of
-commit bfbefc4, with the receive symbol time rounded to the nearest 1/64
-sample and the routed-database ECO stage (`flow/route_eco.tcl`, `make
-route`). The
+The design is **not signed off**. The run of record is r28
+(`runs/r28_record.rst`): a clean clone of commit df671ab built the chip from
+an empty build folder, and the same clone, brought to commit 0409d3c (flow
+only), ran `make signoff SIGNOFF_FLAGS=--record`, which ran the notch stage,
+the final database and the GDS and then the whole sign-off run. The RTL and
+bench of r28 are those of commit fd28e7b, in which `rx_rmii` leaves its reset
+in the gap, and its flow keeps the TopMetal2 space of commit 3c58db8. The
 whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
-every corner, crossings, drc, lvs, power and IR pass, and bench, coverage,
-mutants and gatesim fail only on their rows in `signoff/pending`, through
-receiver limitation C1 and the timing loop's lock point. The run's drc
-applies the kit's main rules and density and leaves its extra rules out, as
-a release does above 10,000 cells (`signoff/drc_release.toml`); `make
-drc-extra` runs them on the same GDS, and they pass on r24's (3 of 3
-items, 863 rules, 105 minutes). The lock compare
-passes in the project's checkout (`signoff lock`). Release 1.3 is r24's GDS and hand-off views (commit
-bfbefc4). Release 1.2 was r22b's (commit ffdb38c), which carries neither
-the rounded receive symbol time nor the routed-database ECO stage, and
-release 1.1 r20b's (commit 42cfdcd). The repository carries no release tags.
-The GDS of r24, and so every release, breaks the kit's TM2.bR, and its RTL
-lets a frame toward the MAC follow an RMII reset with a short gap (both
-known issues below). Later commits mend both: the flow keeps the TopMetal2
-space from commit 3c58db8, `rx_rmii` leaves its reset in the gap from
-commit fd28e7b, and the bench checks that gap from commit 6fa4622. The last layout built is r28 (`runs/r28_record.rst`): a clean clone of
-commit df671ab rebuilt r27b from an empty build folder, with every stage
-report equal to r27's and r27b's, and commit 0409d3c took it through the new
-notch stage, the final database and the GDS. r27b's whole sign-off run (at
-commit 69b6d7c) had ended in **SIGNOFF FAIL** on drc alone, on one marker of
-M2.b (Metal2 space or notch) at (1630.08, 1202.71) um. That marker is a
-notch inside net `_074431_` that detailed routing drew and that the router
-does not judge; the notch stage (`flow/notch.tcl`) patches every such notch
-after the last routing, and found and patched only this one. r28's whole
-sign-off run has not ended at this commit. Until a run of a layout with
-both mends ends in SIGNOFF OPEN or PASS, r24 (commit bfbefc4) stays the run
-of record and the last finished, signed-off layout, and no release carries
-the two mends.
+every corner, crossings, electrical, drc, lvs, power and IR pass; bench,
+coverage, mutants and gatesim fail only on their rows in `signoff/pending`,
+through receiver limitation C1 and the timing loop's lock point, and
+parasitics only on its row: the extraction leaves one input of net
+`_073193_` without a resistor to the rest of the net, although the routed
+shapes join it (own check `split_nets`). The run's drc applies the kit's
+main rules and density and leaves its extra rules out, as a release does
+above 10,000 cells (`signoff/drc_release.toml`); `make drc-extra` runs them
+on the same GDS, and on r28's it had not ended at this commit. The lock
+compare passes in the project's checkout (`signoff lock`).
+
+Release 1.3 is r24's GDS and hand-off views (commit bfbefc4), release 1.2
+r22b's (commit ffdb38c), which carries neither the rounded receive symbol
+time nor the routed-database ECO stage, and release 1.1 r20b's (commit
+42cfdcd). Every one of them breaks the kit's TM2.bR and lets a frame toward
+the MAC follow an RMII reset with a short gap (known issues below). No
+release carries r28 yet. The repository carries no release tags. The flow's
+routed-database stages (route ECO and notch patches) run in every build
+from `make route`, and no ECO script or patch outside the flow is kept.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -58,26 +47,26 @@ the two mends.
 | bench runs passing on the RTL | all | 8 of 12 (`sync_offsets`, `line_errors` and `resets` fail through receiver limitation C1, `timestamps` through C1 and the timing loop's lock point at far-end phases of 0.12 to 0.95 sample) | `signoff run signoff/punelo.toml --only bench`, commit of this README |
 | line and branch coverage | at least 90% | 97.66% of lines, 96.47% of branches over the 8 passing runs | `signoff run signoff/coverage_passing.toml --only coverage`, commit 87d8e56 (RTL and bench of r24) |
 | mutants caught | 85% of 30, 70% of 20 in control | check stops before drawing: the four failing runs fail with no mutant on; over the eight passing runs 24 of 30 (80%) and 16 of 20 (80%) | `signoff run signoff/coverage_passing.toml --only mutants`, commit 87d8e56; survivors in `signoff/pending` |
-| cells | about 32,000 planned | 74,256 logic cells (r22: 73,951; r27: 74,156) | synthesis of r24 (commit 0fc2b8b) and of r27 (commit fd28e7b) |
-| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.2% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r24 |
-| clock-gated flops | at least 90% | 96.65% of 16,847 flops | `tests/power/gated_share.sh` on the final netlist of r24 |
+| cells | about 32,000 planned | 74,156 logic cells (r24: 74,256; r22: 73,951) | synthesis of r28 (RTL of commit fd28e7b) and of r24 (commit 0fc2b8b) |
+| die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.2% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r28, as r24 |
+| clock-gated flops | at least 90% | 96.65% of 16,847 flops | `tests/power/gated_share.sh` on the final netlist of r28 |
 | idle and one-port power over full load | at most 15% and 38% | 10.2% and 31.9% (idle 8.51 mW, one_port 26.54 mW, full_load 83.09 mW); r22b: 10.0% and 31.8%; r10: 20.4% and 39.6% | `tests/power/power_ratio.sh` on r24, routed and extracted, typical corner |
 | idle activity | only the always-on set toggles | 758 flops of the 1,752 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r24 |
-| setup, every mode, slow corner | no negative slack | r24: func +0.230 ns, mbist +0.409 ns, shift and capture +11.855 ns (r22b: +0.164, +0.164, +11.956) | whole sign-off run of r24 |
-| hold, every mode, fast corner | no negative slack | r24: func +0.032 ns (a transmit pin), every mode +0.059 ns on the registers at fast (r22b: +0.031 and +0.073 ns); met at every corner | whole sign-off run of r24 |
+| setup, every mode, slow corner | no negative slack | r28: func +0.271 ns, mbist +0.271 ns, shift and capture +11.903 ns (r24: +0.230, +0.409, +11.855) | whole sign-off run of r28 |
+| hold, every mode, fast corner | no negative slack | r28: func +0.029 ns (transmit pin `fe1_txd[0]`), every mode +0.042 ns on the registers at fast (r24: +0.032 and +0.059 ns); met at every corner | whole sign-off run of r28 |
 | transmit pad window (output setup and hold) | no negative slack | r24: hold +0.032 ns at fast, setup +0.678 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r24 (`doc/port_timing.inc`) |
-| handshake-qualified crossings into `clk_core` | within their bounds | r24 at slow: transmit stamp +14.423 ns of 15.833, sample FIFO words +19.008 ns and resync index +22.631 ns of 24.167 | `scripts/crossing_slack.tcl` on r24's final database with its sign-off SPEF |
-| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r24: fe_e 0.226 ns, fe_n 0.389 ns, rmii 0.363 ns at slow (r22b: 0.397, 0.199, 0.412) | whole sign-off run of r24 |
-| clock-pin slew | 150 ps at typical | r24: 119 ps (r22b: 130 ps) | whole sign-off run of r24 |
+| handshake-qualified crossings into `clk_core` | within their bounds | r28 at slow: transmit stamp +13.991 ns of 15.833, sample FIFO words +19.373 ns and resync index +22.425 ns of 24.167 (r24: +14.423, +19.008, +22.631) | `scripts/crossing_slack.tcl` on r28's final database with its sign-off SPEF |
+| port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r28: fe_e 0.141 ns, fe_n 0.414 ns, rmii 0.352 ns at slow (r24: 0.226, 0.389, 0.363) | whole sign-off run of r28 |
+| clock-pin slew | 150 ps at typical | r28: 91 ps (r24: 119 ps) | whole sign-off run of r28 |
 | `clk_core` register spread | a tenth of the period (0.833 ns) | r24: 0.794 ns at slow on extracted wires (r22b: 0.778 ns) | `scripts/check_clocks.tcl` on r24 |
-| antennas | clean | r24: 0 nets | whole sign-off run of r24 |
-| slew, capacitance and fanout | within Liberty's limits | r24: 0, 0 and 0 pins (electrical 37 of 37) | whole sign-off run of r24 |
-| detailed routing violations | none | r24: 0; sign-off routing 6 of 6 | whole sign-off run of r24 |
-| static IR drop | at most 2% at 1.25 times full load | VDD 0.377%, VSS 0.302% at full-load power (134.4 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r24 (`doc/ir_drop.inc`) |
-| LVS | clean | r24: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r24 |
-| DRC | clean | r24: pass (3 of 3 items, 0 markers, the kit's main rules and density, GDS held to the database); with the kit's extra rules: pass (3 of 3); but 72 markers of TM2.bR, which neither run checked (known issue); r26, r27 and r27b: 0 TM2.bR markers; r27b sign-off drc: 1 M2.b marker (fail) | whole sign-off run of r24; `make drc-extra` on r24's GDS; `signoff/rules/topmetal2_wide_space.drc` on the GDS of r26, r27 and r27b; whole sign-off run of r27b |
-| gate-level bench runs | all | r24: 16 of 24 (the four failing runs of the RTL fail on both netlists) | whole sign-off run of r24 |
-| gate-level scan, reset and BIST | pass | r24: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with 24 of 24 synchronizers released and no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r24 |
+| antennas | clean | r28: 0 nets | whole sign-off run of r28 |
+| slew, capacitance and fanout | within Liberty's limits | r28: 0, 0 and 0 pins (electrical 37 of 37) | whole sign-off run of r28 |
+| detailed routing violations | none | r28: 0; sign-off routing 6 of 6 | whole sign-off run of r28 |
+| static IR drop | at most 2% at 1.25 times full load | VDD 0.379%, VSS 0.302% at full-load power (137.0 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r28 (`doc/ir_drop.inc`) |
+| LVS | clean | r28: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r28 |
+| DRC | clean | r28: pass (4 of 4 items, 0 markers: the kit's main rules and density, the project's TM2.bR deck, GDS held to the database); r27b: 1 M2.b marker (fail), patched by the notch stage in r28; r24: pass, but 72 TM2.bR markers that its run did not check (known issue) | whole sign-off run of r28 and of r27b; `signoff/rules/topmetal2_wide_space.drc` |
+| gate-level bench runs | all | r28: 16 of 24 (the four failing runs of the RTL fail on both netlists), as r24 | whole sign-off run of r28 |
+| gate-level scan, reset and BIST | pass | r28: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r28 |
 
 Open items, each with its best figure and cause:
 
@@ -135,8 +124,8 @@ Known issues:
   core ring were 4 um apart (2 markers, south and north), and each bond
   pad's exit metal ended 4.5 um from its pad cell's TopMetal2 bus (70
   markers). Commit 3c58db8 sets 5 um and 5.5 um, and the project's deck
-  reports no marker on the GDS of r26, r27 and r27b. No release has
-  been made from them.
+  reports no marker on the GDS of r26, r27, r27b and r28 (on r28 within
+  its sign-off drc).
 - **Gap toward the MAC after an RMII reset**, in the RTL of r24 (release
   1.3 and every earlier release): a reset of the RMII domain
   (SOFT_RESET = 0x04) that cuts a frame toward the MAC lets a frame that
@@ -145,7 +134,7 @@ Known issues:
   minimum. From commit fd28e7b `rx_rmii` leaves its reset in the gap (48
   cycles, 32 once `rx_buffer` holds more than 512 bytes). The second part
   of bench run `config_load` and the unit bench `tb_rmii` check it, and
-  fail on the RTL of r24 (gap 31 cycles). r27 and r27b carry the mend.
+  fail on the RTL of r24 (gap 31 cycles). r27, r27b and r28 carry the mend.
 - **`punelo:drc:rule/M2.b`**, one marker on r27b's GDS at (1630.08,
   1202.71) um: the inner corner of a Metal2 jog of net `_074431_` lies
   0.2099 um across the wire from the step where a Via2 pad, 10 nm wider
@@ -154,7 +143,7 @@ Known issues:
   this rule. From commit 0409d3c the notch stage patches such notches on
   Metal1 to Metal5 after the last routing, and the project check `notch`
   runs the same search on the final DEF (r28: 1 notch found and patched,
-  0 left).
+  0 left; its sign-off drc has no M2.b marker).
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r24 (`runs/r24_record.rst`,
