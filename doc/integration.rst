@@ -7,12 +7,12 @@ give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
 
 The chip is **not signed off** (see Open items). Every figure below names the
-run that made it. The database of record is run r24 (``runs/r24_record.rst``).
+run that made it. The database of record is run r28 (``runs/r28_record.rst``).
 It was built from a clean checkout and an empty build folder at commit
-0fc2b8b; the same checkout, brought to commit bfbefc4 (flow changes only),
-ran the ECO stage on the routed database, the final database, the GDS and
+df671ab; the same checkout, brought to commit 0409d3c (flow changes only),
+ran the notch stage on the routed database, the final database, the GDS and
 the whole sign-off run. The views, pinout, scan description, pin timing,
-power, IR and clock tables come from r24. Every
+power, IR and clock tables come from r28. Every
 generated table
 here names its command in its first line, and ``make handoff-docs`` rebuilds
 them all from one run.
@@ -41,7 +41,7 @@ Die and pad ring
      - 300 um square at the core's north-east corner (see below)
 
 The sizes are derived in ``plan/floorplan.rst``. The pinout below reads the
-bond-pad positions from the GDS of run r24. The 49 um bond pads of
+bond-pad positions from the GDS of run r28. The 49 um bond pads of
 ``flow/gds.py`` meet the kit's recommended pad rules (opening 25.2 um from the
 seal ring against 25, exit metal 7.0 um against 7.0). The exit metal keeps
 5.5 um from the pad cell's TopMetal2 bus and the core ring's nets keep 5 um,
@@ -50,7 +50,7 @@ as TM2.bR asks beside lines wider than 5 um.
 Pinout
 ------
 
-The pinout of run r24 is in ``pinout.rst`` and, for tools, in
+The pinout of run r28 is in ``pinout.rst`` and, for tools, in
 ``pinout.csv``. Both are written by ``make pinout`` from the final DEF and GDS
 and give, for each of the 76 pads, the pad cell, edge, order along the edge,
 the centres of the pad cell and of its bond pad, the direction and the function
@@ -118,8 +118,8 @@ those reports.
 .. include:: power.inc
 
 The specification limits ``idle`` to 15% and ``one_port`` to 38% of
-``full_load``. Run r24 meets both, at 10.2% and 31.9% (r22b: 10.0% and
-31.8%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
+``full_load``. Run r28 meets both, at 10.5% and 32.0% (r24: 10.2% and
+31.9%). Run r10, before the root clock gates, missed both (20.4% and 39.6%),
 and its clock network carried 14.87 of its 21.10 mW in ``idle``. SRAM power rests on
 the kit's behavioral model and Liberty power and is an estimate. Pad power is
 that of the kit's pad models driving 10 pF.
@@ -148,7 +148,7 @@ and each can be rerun with the script above:
 Each port's ``clk_core`` logic, buffers, front-end logic and RMII side have
 a clock gate at the root of their own tree, enabled from a register beside
 it, and synthesis infers finer gates below them (``plan.rst``, Power).
-96.65% of flops are behind a gate on r24 (``tests/power/gated_share.sh``).
+96.65% of flops are behind a gate on r28 (``tests/power/gated_share.sh``).
 
 Clocks
 ------
@@ -201,7 +201,7 @@ flop directly, and while ``test_mode`` is low the TAP is held in reset.
 The soft resets written through the configuration frames are pulses of 64
 ``clk_core`` cycles (``plan.rst``, Resets). They need nothing at the pins.
 
-The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r24 final
+The gate-level reset check (``tests/gate/reset_xcheck.sh``) on the r28 final
 netlist holds ``rst_n`` low for 500 ns with every clock running, releases it,
 and sees all 24 synchronizers released and every output pin at a known level
 for the next 10 us.
@@ -246,14 +246,14 @@ The eight chains use ``rmii{p}_txd[i]`` as ``scan_in[2p+i]`` and
 each chain's pads, length in shift cycles and end cells, is in ``scan.rst``,
 written by ``make scan-description`` from the final netlist and the flow's
 chain report. The full cell order of every chain is written beside the
-hand-off views (``scan_chains.txt``). In run r24 the chains hold 16,771 scan
-flops and 52 lockup latches, one where a chain steps between clock domains,
+hand-off views (``scan_chains.txt``). In run r28 the chains hold 16,771 scan
+flops and 56 lockup latches, one where a chain steps between clock domains,
 and a load takes 2,097 shift cycles. Steps between the gated branches of one
 domain have no latch: the shift mode's hold repair closes them, and sign-off
 times them in shift mode at every corner. The TAP
 registers are not on the chains.
 
-The gate-level shift (``tests/gate/scan_shift.sh``) on the r24 final netlist
+The gate-level shift (``tests/gate/scan_shift.sh``) on the r28 final netlist
 passes every chain. Capture and ATPG patterns have not been simulated.
 
 In shift and capture the front-end transmit pads show their rising-edge DDR
@@ -296,7 +296,7 @@ SRAM 2p is port p's receive buffer and 2p+1 its transmit buffer. March C-
 takes 5,120 ``clk_core`` cycles for each of its two backgrounds, 85.3 us in
 all at 120 MHz. A fail bit stays set until the next start.
 
-The gate-level BIST simulation (``tests/gate/bist.sh``) on the r24 final
+The gate-level BIST simulation (``tests/gate/bist.sh``) on the r28 final
 netlist printed::
 
    idcode 10001001 bypass 4a ir_capture 0001
@@ -343,9 +343,9 @@ insertion is inside them.
 
 .. include:: port_timing.inc
 
-In r24 the transmit pads meet the front end's window at every corner, with
-seven delay cells behind each transmit mux (output hold +0.032 ns at fast,
-output setup +0.678 ns at slow). The input hold figures include the delay
+In r28 the transmit pads meet the front end's window at every corner, with
+seven delay cells behind each transmit mux (output hold +0.029 ns at fast,
+output setup +0.673 ns at slow). The input hold figures include the delay
 cells that the flow puts behind each receive and RMII input pad.
 
 Keep-out
@@ -404,13 +404,13 @@ Things to know when reading them:
   for each corner, so its slow figures are a little longer.
 - Each Liberty model is written in a session with only its corner loaded. The
   models leave out the 5% derates and the board driver at the clock pins, so
-  they read short of the sign-off (in r24 by 0.10 to 0.63 ns at slow, 0.06 to
-  0.26 ns at typ and 0.02 to 0.19 ns at fast). Chip timing must apply its own
+  they read short of the sign-off (in r28 by 0.11 to 0.58 ns at slow, 0.06 to
+  0.25 ns at typ and 0.02 to 0.19 ns at fast). Chip timing must apply its own
   derates to them.
 - The clock-to-output arcs of the forwarded clocks start at the front-end
   clock inputs.
 
-What the checks compare is in ``runs/r11_handoff.rst``. On the r24 views
+What the checks compare is in ``runs/r11_handoff.rst``. On the r28 views
 (``make handoff``) the LEF, the three Liberty models, the netlist and the
 constraints of the four modes pass them.
 
@@ -427,27 +427,29 @@ Each miss stands in ``signoff/pending`` with its cause. In short:
      - run
    * - receiver at clock offsets (``plan.rst``, Known limitation)
      - four testbench runs fail on the RTL (``sync_offsets``, ``line_errors``, ``timestamps``, ``resets``), and the same runs on both netlists
-     - r24 (RTL and both netlists)
+     - r28 (RTL and both netlists)
    * - timing loop lock point against the far-end phase
      - receive timestamps up to 7 ns early at a far-end phase of 0.85 sample (first part of ``timestamps``)
-     - RTL of r24
+     - RTL of r28
    * - utilization of the final database
-     - 0.598 against 0.53 +- 0.05 (r22b 0.597)
-     - r24
+     - 0.604 against 0.53 +- 0.05 (r24 0.598)
+     - r28
    * - coverage and mutants
      - no figure for the full configuration while the receiver runs fail
-     - r24
+     - r28
 
-r24's whole sign-off run ends in SIGNOFF OPEN: every check passes but
+r28's whole sign-off run ends in SIGNOFF OPEN: every check passes but
 bench, coverage, mutants and gatesim, which fail only on their rows in
-``signoff/pending`` (the receiver at clock offsets and the lock point). Setup
-and hold pass in every mode at every corner, and so do crossings, the
-transmit window, the outputs in the test modes, port skew, clock-pin slew,
-electrical limits, antennas, routing, parasitics, the power grid, power,
-static IR drop, drc and LVS. The run's drc applies the kit's main rules and
-density and leaves the extra rules out, as a release does above 10,000 cells
-(``signoff/drc_release.toml``). The extra rules pass on r24's GDS too
-(``make drc-extra``, 3 of 3 items). The lock compare
+``signoff/pending`` (the receiver at clock offsets and the lock point), and
+parasitics, which fails only on its row: the extraction leaves one input of
+net ``_073193_`` without a resistor to the rest of the net, although the
+routed shapes join it. Setup and hold pass in every mode at every corner,
+and so do crossings, the transmit window, the outputs in the test modes,
+port skew, clock-pin slew, electrical limits, antennas, routing, the power
+grid, power, static IR drop, drc and LVS. The run's drc applies the kit's
+main rules and density and the project's TM2.bR deck, and leaves the
+kit's extra rules out, as a release does above 10,000 cells
+(``signoff/drc_release.toml``). The lock compare
 ran in the project's own
 checkout (``signoff lock`` and ``--only lock``, 2 of 2 items), since the
 clone of the run had no copy of the locked limits beside it.

@@ -185,3 +185,57 @@ goals pass.
    * - gate-level bench runs
      - 16 of 24
      - 16 of 24
+   * - idle and one_port over full load (``power_ratio.sh``)
+     - 10.2% / 31.9% (8.51, 26.54 and 83.09 mW)
+     - 10.5% / 32.0% (8.97, 27.41 and 85.66 mW)
+   * - gated flops / idle activity
+     - 96.65% of 16,847 / 758 of 1,752
+     - 96.65% of 16,847 / 758 of 1,752
+   * - ``clk_core`` register spread, extracted (``check_clocks.tcl``)
+     - 0.794 ns
+     - 0.798 ns (limit 0.833)
+   * - transmit pad window: setup slow / hold fast
+     - +0.678 / +0.032 ns
+     - +0.673 / +0.029 ns
+   * - scan chains (``scan_shift.sh``)
+     - 2,096 or 2,097 flops (16,771), 52 lockup latches
+     - 2,096 or 2,097 flops (16,771), 56 lockup latches
+   * - utilization, final (``check_floorplan.tcl``)
+     - 0.598 (fail)
+     - 0.604 (fail, pending row); sign-off 59.1% of the core
+
+The project's checks beside the run:
+
+.. code-block:: text
+
+    scan_shift PASS: 8 chains, 16771 scan flops, lengths 2096 2097 2096 2096 2096 2096 2096 2096, 83 s
+    reset_xcheck PASS: 0 unknown samples, crs_dv high 0, tdo high 0, forwarded clock edges 400 400, 19 s
+    bist PASS: IDCODE 10001001, fail bits 00000000 clean and 00100000 with SRAM 5 stuck, 138 s
+    gated_share PASS: 96.65% (16283 of 16847 flops behind a clock gate), target at least 90%
+    power_ratio PASS: idle 10.5% (at most 15%), one_port 32.0% (at most 38%), parasitics extracted
+    idle_activity PASS: 758 of 16847 flops toggle, all in the always-on set of 1752 (994 of the set never toggle); 9 latches toggle, each behind a flop of the set
+    final_floorplan FAIL: utilization 0.604 is outside 0.48 to 0.58 (pending row)
+    clocks PASS: clk_core 14846 registers, skew 0.798 ns (limit 0.833)
+    split_nets PASS: _073193_: 32 shapes in 1 pieces, 6 pins on the driver's piece
+    notch PASS: no notch under the layer's space on Metal1 to Metal5
+
+``scripts/crossing_slack.tcl`` on the final database with the sign-off run's
+slow SPEF gives the crossing figures above. ``make handoff`` passes its
+checks: the LEF abstract, the netlist, the constraints of the four modes,
+and the three Liberty models, which read short of the sign-off by 0.11 to
+0.58 ns at slow, 0.06 to 0.25 ns at typ and 0.02 to 0.19 ns at fast. ``make
+handoff-docs RUN=r28`` wrote the pinout, scan description, power, pin
+timing, IR and clock tables under ``doc/``. ``signoff lock`` and
+``--only lock`` pass in the project's checkout.
+
+What was not run
+----------------
+
+- A second build of r28's commit from an empty folder, to show that the
+  notch stage gives the same database again.
+- The notch stage on r24's database: r24's sign-off drc had no M2.b marker,
+  and its GDS is not rebuilt.
+- The notch search reads the cells as their LEF pins, so a notch between
+  routed metal and a cell's own drawn Metal1 beyond its pins would not be
+  found; the sign-off drc, which reads the cells' layouts, found none on
+  r28.

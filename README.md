@@ -50,15 +50,15 @@ from `make route`, and no ECO script or patch outside the flow is kept.
 | cells | about 32,000 planned | 74,156 logic cells (r24: 74,256; r22: 73,951) | synthesis of r28 (RTL of commit fd28e7b) and of r24 (commit 0fc2b8b) |
 | die outline | at most 7,580,000 um2 | 7,572,623 um2 (core 2,086.56 um, die 2,751.84 um, 53.2% utilization at the floorplan, core side rounded to the nearest 30.24 um step) | floorplan of r28, as r24 |
 | clock-gated flops | at least 90% | 96.65% of 16,847 flops | `tests/power/gated_share.sh` on the final netlist of r28 |
-| idle and one-port power over full load | at most 15% and 38% | 10.2% and 31.9% (idle 8.51 mW, one_port 26.54 mW, full_load 83.09 mW); r22b: 10.0% and 31.8%; r10: 20.4% and 39.6% | `tests/power/power_ratio.sh` on r24, routed and extracted, typical corner |
-| idle activity | only the always-on set toggles | 758 flops of the 1,752 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r24 |
+| idle and one-port power over full load | at most 15% and 38% | 10.5% and 32.0% (idle 8.97 mW, one_port 27.41 mW, full_load 85.66 mW); r24: 10.2% and 31.9%; r10: 20.4% and 39.6% | `tests/power/power_ratio.sh` on r28, routed and extracted, typical corner |
+| idle activity | only the always-on set toggles | 758 flops of the 1,752 of the set toggle, none outside it | `tests/power/idle_activity.sh` on the final netlist of r28 |
 | setup, every mode, slow corner | no negative slack | r28: func +0.271 ns, mbist +0.271 ns, shift and capture +11.903 ns (r24: +0.230, +0.409, +11.855) | whole sign-off run of r28 |
 | hold, every mode, fast corner | no negative slack | r28: func +0.029 ns (transmit pin `fe1_txd[0]`), every mode +0.042 ns on the registers at fast (r24: +0.032 and +0.059 ns); met at every corner | whole sign-off run of r28 |
-| transmit pad window (output setup and hold) | no negative slack | r24: hold +0.032 ns at fast, setup +0.678 ns at slow on all 12 pins (r10: hold -1.59 ns) | whole sign-off run of r24 (`doc/port_timing.inc`) |
+| transmit pad window (output setup and hold) | no negative slack | r28: hold +0.029 ns at fast, setup +0.673 ns at slow on all 12 pins (r24: +0.032 and +0.678; r10: hold -1.59 ns) | whole sign-off run of r28 (`doc/port_timing.inc`) |
 | handshake-qualified crossings into `clk_core` | within their bounds | r28 at slow: transmit stamp +13.991 ns of 15.833, sample FIFO words +19.373 ns and resync index +22.425 ns of 24.167 (r24: +14.423, +19.008, +22.631) | `scripts/crossing_slack.tcl` on r28's final database with its sign-off SPEF |
 | port skew at the pad registers | 0.75 ns front end, 0.6 ns RMII | r28: fe_e 0.141 ns, fe_n 0.414 ns, rmii 0.352 ns at slow (r24: 0.226, 0.389, 0.363) | whole sign-off run of r28 |
 | clock-pin slew | 150 ps at typical | r28: 91 ps (r24: 119 ps) | whole sign-off run of r28 |
-| `clk_core` register spread | a tenth of the period (0.833 ns) | r24: 0.794 ns at slow on extracted wires (r22b: 0.778 ns) | `scripts/check_clocks.tcl` on r24 |
+| `clk_core` register spread | a tenth of the period (0.833 ns) | r28: 0.798 ns at slow on extracted wires (r24: 0.794 ns) | `scripts/check_clocks.tcl` on r28 |
 | antennas | clean | r28: 0 nets | whole sign-off run of r28 |
 | slew, capacitance and fanout | within Liberty's limits | r28: 0, 0 and 0 pins (electrical 37 of 37) | whole sign-off run of r28 |
 | detailed routing violations | none | r28: 0; sign-off routing 6 of 6 | whole sign-off run of r28 |
@@ -93,7 +93,7 @@ Open items, each with its best figure and cause:
   (`tests/unit/dsp`); that check takes the sample from the symbol index that
   the RTL gives, so it holds the phase only, and the top-level bench has no
   timestamp run on that line.
-- **Final utilization** 59.8% on r24 (r22b: 59.7%) against 53% +- 5%
+- **Final utilization** 60.4% on r28 (r24: 59.8%) against 53% +- 5%
   (`check_floorplan.tcl`); the floorplan itself is at 53.2%. What is left is
   mostly the trees that the Liberty fanout limit of 8 calls for (`scan_en`,
   resets, selects) and hold cells (`runs/r20_record.rst`).
@@ -146,7 +146,7 @@ Known issues:
   0 left; its sign-off drc has no M2.b marker).
 
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
-power, IR and clock tables come from r24 (`runs/r24_record.rst`,
+power, IR and clock tables come from r28 (`runs/r28_record.rst`,
 `doc/integration.rst`).
 
 ## Layout of the repository
@@ -241,7 +241,7 @@ This runs, and ends with a line `N passed, N failed`:
 `make signoff`, `make project-checks` and `make drc-extra` run every check
 to its end and exit non-zero unless the verdict is SIGNOFF PASS (PASS or
 PARTIAL for the `--only drc` run of `drc-extra`) and every project check
-passes; on run r24 `make signoff` ended with SIGNOFF OPEN and failed.
+passes; on run r28 `make signoff` ended with SIGNOFF OPEN and failed, as on r24.
 `make signoff` runs `signoff run signoff/punelo.toml` on the final database
 (with `SIGNOFF_FLAGS=--record` it also writes the run's figures to
 `runs/signoff.csv`, which the record check compares) and, beside it, the
@@ -262,7 +262,7 @@ Run `make drc-extra` after `make signoff`, not beside it: with both running
 on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
 simulators and power runs). On 15 cores the GDS takes about 2 h 15 min from an
-empty build (run r20; 1 h 52 min for r22, 2 h 25 min for r24, 4 h 24 min for r27 on a slower machine with other work beside it), the whole sign-off run 62 to 75 minutes (r24, r22b, r20b, r19),
+empty build (run r20; 1 h 52 min for r22, 2 h 25 min for r24, 4 h 24 min for r27 on a slower machine with other work beside it, 2 h 03 min for r28), the whole sign-off run 58 to 75 minutes (r28, r24, r22b, r20b, r19),
 and `make drc-extra` about 100 minutes (r24, r19, r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
