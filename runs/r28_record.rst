@@ -215,7 +215,7 @@ The project's checks beside the run:
     power_ratio PASS: idle 10.5% (at most 15%), one_port 32.0% (at most 38%), parasitics extracted
     idle_activity PASS: 758 of 16847 flops toggle, all in the always-on set of 1752 (994 of the set never toggle); 9 latches toggle, each behind a flop of the set
     final_floorplan FAIL: utilization 0.604 is outside 0.48 to 0.58 (pending row)
-    clocks PASS: clk_core 14846 registers, skew 0.798 ns (limit 0.833)
+    clocks PASS (CHECK clock clk_core registers 14846 insertion mean 4.853 ns min 4.655 max 5.453 skew 0.798 ns (limit 0.833))
     split_nets PASS: _073193_: 32 shapes in 1 pieces, 6 pins on the driver's piece
     notch PASS: no notch under the layer's space on Metal1 to Metal5
 
