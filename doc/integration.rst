@@ -6,7 +6,8 @@ of the kit's I/O library around a core with eight 512x32 SRAMs. These notes
 give what a chip or package team needs beyond the specification
 (``plan.rst``) and the pin and register description (``interface.rst``).
 
-The chip is **not signed off** (see Open items). Every figure below names the
+The chip is **not signed off** (see Open items). Release 1.4 is the GDS
+and the views of run r28. Every figure below names the
 run that made it. The database of record is run r28 (``runs/r28_record.rst``).
 It was built from a clean checkout and an empty build folder at commit
 df671ab; the same checkout, brought to commit 0409d3c (flow changes only),
@@ -449,7 +450,8 @@ port skew, clock-pin slew, electrical limits, antennas, routing, the power
 grid, power, static IR drop, drc and LVS. The run's drc applies the kit's
 main rules and density and the project's TM2.bR deck, and leaves the
 kit's extra rules out, as a release does above 10,000 cells
-(``signoff/drc_release.toml``). The lock compare
+(``signoff/drc_release.toml``). The extra rules pass on r28's GDS too
+(``make drc-extra``, 4 of 4 items, 863 rules). The lock compare
 ran in the project's own
 checkout (``signoff lock`` and ``--only lock``, 2 of 2 items), since the
 clone of the run had no copy of the locked limits beside it.

@@ -333,7 +333,7 @@ did not reach.
      - r27 plus 2 buf_4; final utilization 0.604
      - r27b_record.rst
    * - r28
-     - r27b rebuilt from an empty build in a clean clone of commit df671ab (every stage report as r27 and r27b; the M2.b marker traced to a notch of ``_074431_`` in the detailed routing database), then the notch stage of commit 0409d3c, the final database and the GDS; whole sign-off run SIGNOFF OPEN (drc 4 of 4, parasitics open on its tool row); run of record
+     - r27b rebuilt from an empty build in a clean clone of commit df671ab (every stage report as r27 and r27b; the M2.b marker traced to a notch of ``_074431_`` in the detailed routing database), then the notch stage of commit 0409d3c, the final database and the GDS; whole sign-off run SIGNOFF OPEN (drc 4 of 4, parasitics open on its tool row); extra DRC rules pass (4 of 4); run of record, release 1.4
      - -0.731 at global route, as r27; +0.271 at sign-off
      - -4.992 at global route
      - +0.029 at fast (sign-off, transmit pin)

@@ -185,6 +185,9 @@ goals pass.
    * - gate-level bench runs
      - 16 of 24
      - 16 of 24
+   * - drc with the kit's extra rules (``make drc-extra``, run after the sign-off run)
+     - 3 of 3 (863 rules, 6,270 s)
+     - 4 of 4 (863 rules and the TM2.bR deck, 5,382 s)
    * - idle and one_port over full load (``power_ratio.sh``)
      - 10.2% / 31.9% (8.51, 26.54 and 83.09 mW)
      - 10.5% / 32.0% (8.97, 27.41 and 85.66 mW)
@@ -226,7 +229,10 @@ and the three Liberty models, which read short of the sign-off by 0.11 to
 0.58 ns at slow, 0.06 to 0.25 ns at typ and 0.02 to 0.19 ns at fast. ``make
 handoff-docs RUN=r28`` wrote the pinout, scan description, power, pin
 timing, IR and clock tables under ``doc/``. ``signoff lock`` and
-``--only lock`` pass in the project's checkout.
+``--only lock`` pass in the project's checkout. ``make drc-extra`` ran after the
+sign-off run, beside the power simulations of the project checks and the
+hand-off, and passes (``SIGNOFF PARTIAL``, drc 4 of 4 items, 863 rules, no
+marker). r28's GDS and hand-off views are release 1.4.
 
 What was not run
 ----------------

@@ -16,9 +16,10 @@ The design is **not signed off**. The run of record is r28
 (`runs/r28_record.rst`): a clean clone of commit df671ab built the chip from
 an empty build folder, and the same clone, brought to commit 0409d3c (flow
 only), ran `make signoff SIGNOFF_FLAGS=--record`, which ran the notch stage,
-the final database and the GDS and then the whole sign-off run. The RTL and
-bench of r28 are those of commit fd28e7b, in which `rx_rmii` leaves its reset
-in the gap, and its flow keeps the TopMetal2 space of commit 3c58db8. The
+the final database and the GDS and then the whole sign-off run. The RTL of
+r28 is that of commit fd28e7b, in which `rx_rmii` leaves its reset in the
+gap, its bench checks that gap (from commit 6fa4622), and its flow keeps the
+TopMetal2 space of commit 3c58db8 and patches notches inside one net. The
 whole sign-off run ends in **SIGNOFF OPEN**: setup and hold in every mode at
 every corner, crossings, electrical, drc, lvs, power and IR pass; bench,
 coverage, mutants and gatesim fail only on their rows in `signoff/pending`,
@@ -28,17 +29,23 @@ parasitics only on its row: the extraction leaves one input of net
 shapes join it (own check `split_nets`). The run's drc applies the kit's
 main rules and density and leaves its extra rules out, as a release does
 above 10,000 cells (`signoff/drc_release.toml`); `make drc-extra` runs them
-on the same GDS, and on r28's it had not ended at this commit. The lock
-compare passes in the project's checkout (`signoff lock`).
+on the same GDS, and they pass on r28's (4 of 4 items, 863 rules and the
+project's TM2.bR deck, 90 minutes). The lock compare passes in the
+project's checkout (`signoff lock`).
 
-Release 1.3 is r24's GDS and hand-off views (commit bfbefc4), release 1.2
-r22b's (commit ffdb38c), which carries neither the rounded receive symbol
-time nor the routed-database ECO stage, and release 1.1 r20b's (commit
-42cfdcd). Every one of them breaks the kit's TM2.bR and lets a frame toward
-the MAC follow an RMII reset with a short gap (known issues below). No
-release carries r28 yet. The repository carries no release tags. The flow's
-routed-database stages (route ECO and notch patches) run in every build
-from `make route`, and no ECO script or patch outside the flow is kept.
+Release 1.4 is r28's GDS and hand-off views (commit 0409d3c, whose flow
+laid out the RTL of commit fd28e7b). It is the first release with the
+TopMetal2 space of commit 3c58db8 and with `rx_rmii` leaving its reset in
+the gap (commit fd28e7b; the bench checks the gap from commit 6fa4622), and
+its flow patches notches inside one net (commit 0409d3c). Release 1.3 was
+r24's GDS and hand-off views (commit bfbefc4), release 1.2 r22b's (commit
+ffdb38c), which carries neither the rounded receive symbol time nor the
+routed-database ECO stage, and release 1.1 r20b's (commit 42cfdcd). Every
+one of these three breaks the kit's TM2.bR and lets a frame toward the MAC
+follow an RMII reset with a short gap (known issues below). The repository
+carries no release tags. The flow's routed-database stages (route ECO and
+notch patches) run in every build from `make route`, and no ECO script or
+patch outside the flow is kept.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -64,7 +71,7 @@ from `make route`, and no ECO script or patch outside the flow is kept.
 | detailed routing violations | none | r28: 0; sign-off routing 6 of 6 | whole sign-off run of r28 |
 | static IR drop | at most 2% at 1.25 times full load | VDD 0.379%, VSS 0.302% at full-load power (137.0 mW), 0.47% and 0.38% at 1.25 times | whole sign-off run of r28 (`doc/ir_drop.inc`) |
 | LVS | clean | r28: pass (23 of 23 items); every earlier run of record: pass | whole sign-off run of r28 |
-| DRC | clean | r28: pass (4 of 4 items, 0 markers: the kit's main rules and density, the project's TM2.bR deck, GDS held to the database); r27b: 1 M2.b marker (fail), patched by the notch stage in r28; r24: pass, but 72 TM2.bR markers that its run did not check (known issue) | whole sign-off run of r28 and of r27b; `signoff/rules/topmetal2_wide_space.drc` |
+| DRC | clean | r28: pass (4 of 4 items, 0 markers: the kit's main rules and density, the project's TM2.bR deck, GDS held to the database); with the kit's extra rules: pass (4 of 4, 863 rules); r24: pass, but 72 TM2.bR markers that its run did not check (known issue) | whole sign-off run of r28; `make drc-extra` on r28's GDS; `signoff/rules/topmetal2_wide_space.drc` |
 | gate-level bench runs | all | r28: 16 of 24 (the four failing runs of the RTL fail on both netlists), as r24 | whole sign-off run of r28 |
 | gate-level scan, reset and BIST | pass | r28: scan shift through 8 chains of 2,096 or 2,097 flops, reset X check with no unknown control output, BIST clean and with SRAM 5 stuck pass | `tests/gate/*.sh` on the final netlist of r28 |
 
@@ -118,33 +125,24 @@ Open items, each with its best figure and cause:
 
 Known issues:
 
-- **`punelo:drc:rule/TM2.bR`**, 72 markers on r24's GDS (release 1.3 and
-  every earlier release): the kit asks 5 um of space beside a TopMetal2 line
+- **`punelo:drc:rule/TM2.bR`**, 72 markers on r24's GDS (releases 1.1 to
+  1.3): the kit asks 5 um of space beside a TopMetal2 line
   wider than 5 um over a run of more than 50 um. The two 10 um lines of the
   core ring were 4 um apart (2 markers, south and north), and each bond
   pad's exit metal ended 4.5 um from its pad cell's TopMetal2 bus (70
   markers). Commit 3c58db8 sets 5 um and 5.5 um, and the project's deck
   reports no marker on the GDS of r26, r27, r27b and r28 (on r28 within
-  its sign-off drc).
-- **Gap toward the MAC after an RMII reset**, in the RTL of r24 (release
-  1.3 and every earlier release): a reset of the RMII domain
+  its sign-off drc), so release 1.4 is clear of it.
+- **Gap toward the MAC after an RMII reset**, in the RTL of r24 (releases
+  1.1 to 1.3): a reset of the RMII domain
   (SOFT_RESET = 0x04) that cuts a frame toward the MAC lets a frame that
   `rx_buffer` already holds start as the reset ends, 31
   `rmii_clk` cycles (62 bit times) after `crs_dv` fell, against the 8-byte
   minimum. From commit fd28e7b `rx_rmii` leaves its reset in the gap (48
   cycles, 32 once `rx_buffer` holds more than 512 bytes). The second part
   of bench run `config_load` and the unit bench `tb_rmii` check it, and
-  fail on the RTL of r24 (gap 31 cycles). r27, r27b and r28 carry the mend.
-- **`punelo:drc:rule/M2.b`**, one marker on r27b's GDS at (1630.08,
-  1202.71) um: the inner corner of a Metal2 jog of net `_074431_` lies
-  0.2099 um across the wire from the step where a Via2 pad, 10 nm wider
-  than the wire, begins 45 nm above the jog. Detailed routing drew it, and
-  the router judges space between different nets only. r24 had no marker of
-  this rule. From commit 0409d3c the notch stage patches such notches on
-  Metal1 to Metal5 after the last routing, and the project check `notch`
-  runs the same search on the final DEF (r28: 1 notch found and patched,
-  0 left; its sign-off drc has no M2.b marker).
-
+  fail on the RTL of r24 (gap 31 cycles). r27, r27b and r28, and so release
+  1.4, carry the mend.
 The hand-off views (`make handoff`), pinout, scan description, pin timing,
 power, IR and clock tables come from r28 (`runs/r28_record.rst`,
 `doc/integration.rst`).
@@ -263,7 +261,7 @@ on 48 GB the kernel stopped the sign-off run for want of memory (its own
 process held 12 GB, and the extra-rule drc 13 GB beside the run's own decks,
 simulators and power runs). On 15 cores the GDS takes about 2 h 15 min from an
 empty build (run r20; 1 h 52 min for r22, 2 h 25 min for r24, 4 h 24 min for r27 on a slower machine with other work beside it, 2 h 03 min for r28), the whole sign-off run 58 to 75 minutes (r28, r24, r22b, r20b, r19),
-and `make drc-extra` about 100 minutes (r24, r19, r17).
+and `make drc-extra` 90 to 105 minutes (r28, r24, r19, r17).
 
 `build/` is never committed. Every result is rebuilt from the committed files
 and the installed tools; a stage reruns when the content of its inputs
